@@ -33,10 +33,10 @@ run_stage = $(PYTHON) scripts/stage.py --name $(1)/$(2) \
 	$(foreach file,$(5),--output $(file)) -- $(6)
 
 PNR_VARS := DESIGN_NAME RESULTS_DIR REPORTS_DIR SDC_FILE TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES \
-	PLATFORM_DIR NUM_CORES DONT_USE_CELLS ODB_IN ODB_OUT
+	PLATFORM_DIR NUM_CORES DONT_USE_CELLS ODB_IN ODB_OUT PNR_HOOKS
 
 # $(call pnr_stage,design,stage,previous stage,script folder,extra inputs,extra variables,extra outputs)
-pnr_stage = $(call run_stage,$(1),$(2),$(BUILD)/$(1)/$(3).odb flow/$(4)/$(2).tcl flow/common.tcl \
+pnr_stage = $(call run_stage,$(1),$(2),$(BUILD)/$(1)/$(3).odb flow/$(4)/$(2).tcl flow/common.tcl $(PNR_HOOKS) \
 	$(SDC_FILE) $(KIT_FILES) $(5),$(PNR_VARS) $(6),$(BUILD)/$(1)/$(2).odb $(7), \
 	env ODB_IN=$(BUILD)/$(1)/$(3).odb ODB_OUT=$(BUILD)/$(1)/$(2).odb $(PNR_RUN) flow/$(4)/$(2).tcl)
 
@@ -95,7 +95,7 @@ synth-lane:
 		$(LANE_NETLIST),$(call SYNTH_RUN,$(LANE_DIR)/synth/run_record.json))
 
 lane-floorplan: synth-lane
-	@$(call run_stage,$(LANE),floorplan,$(LANE_NETLIST) flow/lane/floorplan.tcl flow/common.tcl \
+	@$(call run_stage,$(LANE),floorplan,$(LANE_NETLIST) flow/lane/floorplan.tcl flow/common.tcl $(PNR_HOOKS) \
 		$(SDC_FILE) $(KIT_FILES),$(PNR_VARS) $(FLOORPLAN_VARS),$(LANE_DIR)/floorplan.odb, \
 		env ODB_OUT=$(LANE_DIR)/floorplan.odb $(PNR_RUN) flow/lane/floorplan.tcl)
 
@@ -130,7 +130,7 @@ export FAST_LIB_FILES = $(call lane_libs,fast)
 
 # $(call corner_stage,stage,previous stage,extra variables,extra outputs)
 corner_stage = $(call run_stage,$(LANE),$(1),$(LANE_DIR)/$(2).odb flow/lane/$(1).tcl flow/lane/corners.tcl \
-	flow/common.tcl $(SDC_FILE) $(KIT_FILES) $(SLOW_LIB_FILES) $(FAST_LIB_FILES),$(PNR_VARS) \
+	flow/common.tcl $(PNR_HOOKS) $(SDC_FILE) $(KIT_FILES) $(SLOW_LIB_FILES) $(FAST_LIB_FILES),$(PNR_VARS) \
 	SLOW_LIB_FILES FAST_LIB_FILES $(3),$(LANE_DIR)/$(1).odb $(4), \
 	env LIB_FILES= ODB_IN=$(LANE_DIR)/$(2).odb ODB_OUT=$(LANE_DIR)/$(1).odb $(PNR_RUN) flow/lane/$(1).tcl)
 
@@ -203,7 +203,7 @@ view_spef = $(if $(filter final,$(1)),$(LANE_DIR)/$(VIEW_SPEF_$(2)).spef)
 
 # $(call lane_views,database)
 lane_views = $(foreach corner,slow typ fast,$(call run_stage,$(LANE),views_$(corner), \
-	$(LANE_DIR)/$(1).odb flow/abstract.tcl flow/common.tcl $(SDC_FILE) $(call lane_libs,$(corner)) \
+	$(LANE_DIR)/$(1).odb flow/abstract.tcl flow/common.tcl $(PNR_HOOKS) $(SDC_FILE) $(call lane_libs,$(corner)) \
 	$(call view_spef,$(1),$(corner)), \
 	$(PNR_VARS) VIEW_CORNER VIEW_LIB VIEW_LEF SDC_NO_DRIVERS, \
 	$(LANE_VIEWS)/$(LANE)_$(corner).lib $(if $(filter slow,$(corner)),$(LANE_VIEWS)/$(LANE).lef), \

@@ -3,6 +3,10 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 file mkdir $results $reports
 
+# PLACE-AND-ROUTE HOOKS
+# Commands of the place-and-route tool beyond OpenROAD's, wrapped in procedures.
+source $::env(PNR_HOOKS)
+
 # KIT
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
@@ -18,6 +22,37 @@ proc load_design {} {
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_dont_use $::env(DONT_USE_CELLS)
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
+# WIRE RESISTANCE
+# The platform's estimate script (setRC.tcl) writes its per-unit-length values into the technology's
+# layers and cuts, and extraction then reads them in place of the LEF's sheet and via resistances: a
+# 4 mm top-level net came out at 2.1 kohm against 5.9 kohm from the LEF's values, which is what the
+# sign-off extracts with. Stages that extract, or estimate from the extraction rules, call this first.
+proc use_lef_resistance {} {
+    set tech [ord::get_db_tech]
+    set file [open $::env(TECH_LEF)]
+    set layer ""
+    set count 0
+    foreach line [split [read $file] \n] {
+        set line [string trim $line]
+        if {[regexp {^LAYER\s+(\S+)$} $line -> name]} {
+            set layer $name
+        } elseif {[regexp {^END\s+(\S+)$} $line -> name] && $name eq $layer} {
+            set layer ""
+        } elseif {$layer ne "" && [regexp {^RESISTANCE\s+(?:RPERSQ\s+)?([0-9.eE+-]+)\s*;} $line -> value]} {
+            set db_layer [$tech findLayer $layer]
+            if {$db_layer eq "NULL"} {
+                error "technology LEF layer $layer is not in the database"
+            }
+            $db_layer setResistance $value
+            incr count
+        }
+    }
+    close $file
+    if {$count == 0} {
+        error "no layer resistance found in $::env(TECH_LEF)"
+    }
 }
 
 proc stage_report {stage} {

@@ -55,7 +55,7 @@ export ROUTE_THREADS
 $(TOP_TARGETS): export SPARE_AREA_PCT := 1.5
 $(TOP_TARGETS): export SPARE_REACH := 150
 
-TOP_INPUTS := flow/common.tcl flow/$(TOP).sdc $(TECH_LEF) $(SC_LEF) $(TOP_LANE_LEF) $(TOP_LANE_LIB)
+TOP_INPUTS := flow/common.tcl $(PNR_HOOKS) flow/$(TOP).sdc $(TECH_LEF) $(SC_LEF) $(TOP_LANE_LEF) $(TOP_LANE_LIB)
 TOP_VARS := $(PNR_VARS) NETLIST MIN_ROUTING_LAYER MAX_ROUTING_LAYER MAX_WIRE_LENGTH
 
 .PHONY: $(TOP_TARGETS)
@@ -218,7 +218,7 @@ top_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CORNER_$(1)).lib $(BUILD)/arc_la
 
 views-top: final-top
 	@$(foreach corner,slow typ fast,$(call run_stage,$(TOP),views_$(corner), \
-		$(TOP_DIR)/final.odb flow/abstract.tcl flow/common.tcl $(SDC_FILE) $(call top_libs,$(corner)) \
+		$(TOP_DIR)/final.odb flow/abstract.tcl flow/common.tcl $(PNR_HOOKS) $(SDC_FILE) $(call top_libs,$(corner)) \
 		$(TOP_DIR)/final_$(VIEW_SPEF_$(corner):final_%=%).spef, \
 		$(PNR_VARS) VIEW_CORNER VIEW_LIB VIEW_LEF VIEW_SPEF SDC_NO_DRIVERS, \
 		$(TOP_VIEWS)/$(TOP)_$(corner).lib $(if $(filter slow,$(corner)),$(TOP_VIEWS)/$(TOP).lef), \

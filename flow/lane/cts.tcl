@@ -6,7 +6,7 @@ estimate_parasitics -placement
 # CLOCK TREE
 # Leaves of eight sinks at most, for the kit's fanout limit, which binds clock nets too. The skew
 # bound keeps the port registers near the mean arrival that the port budgets count from.
-clock_tree_synthesis -sink_clustering_size 8 -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
+build_clock_tree $::env(CTS_MAX_SKEW) $::env(CTS_MAX_SLEW) -sink_clustering_size 8
 report_cts -out_file $reports/cts_tree.txt
 
 # Port delays follow the built tree, so the constraints are read again.

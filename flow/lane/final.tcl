@@ -18,6 +18,7 @@ write_sdc $results/final.sdc
 
 # PARASITICS
 # The platform's rules hold one model, so both corners get the same extraction.
+use_lef_resistance
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $results/final_slow.spef
 file copy -force $results/final_slow.spef $results/final_fast.spef

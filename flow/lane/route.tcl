@@ -2,7 +2,7 @@ source flow/common.tcl
 source flow/lane/corners.tcl
 set ::clock_tree_built 1
 load_design
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+estimates_follow_extraction
 
 # GLOBAL ROUTE
 # Lower layers are held back for pin access, which keeps the detailed router's passes short.
@@ -82,7 +82,8 @@ set_thread_count $::env(NUM_CORES)
 set antenna_count [check_antennas -report_file $reports/route_antennas.txt]
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -for_timing
+use_lef_resistance
+extract_routed_for_timing
 detailed_route -check_only -output_drc $reports/route_drc_check.rpt
 
 # REPORTS

@@ -2,13 +2,14 @@ source flow/common.tcl
 source flow/top/corners.tcl
 load_design
 # Estimates follow the extraction rules, so that repair sees the long top-level wires as extraction will.
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+estimates_follow_extraction
+use_lef_resistance
 estimate_parasitics -placement
 
 # CLOCK TREES
 # Leaves of eight sinks at most, for the kit's fanout limit. The lanes' clock pins count with the insertion
 # delay of their views, so the pix_clk tree reaches each lane that much earlier than the top's flops.
-clock_tree_synthesis -sink_clustering_size 8 -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
+build_clock_tree $::env(CTS_MAX_SKEW) $::env(CTS_MAX_SLEW) -sink_clustering_size 8
 report_cts -out_file $reports/cts_tree.txt
 
 # Port delays follow the built tree, so the constraints are read again.
@@ -19,15 +20,15 @@ estimate_parasitics -placement
 # REPAIR
 # Both corners are loaded, so setup is repaired at slow and hold at fast as well as slow.
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
-repair_timing -setup -skip_pin_swap -skip_cell_moves
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_cell_moves
+repair_timing_in_place -setup -skip_pin_swap
+repair_timing_in_place -hold -hold_margin $::env(HOLD_MARGIN)
 
 # LEGALIZE
 detailed_placement
 check_placement
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap -skip_cell_moves
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_cell_moves
+repair_timing_in_place -setup -skip_pin_swap
+repair_timing_in_place -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 optimize_mirroring
 check_placement

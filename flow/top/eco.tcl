@@ -1,7 +1,8 @@
 source flow/common.tcl
 source flow/top/corners.tcl
 load_design
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+estimates_follow_extraction
+use_lef_resistance
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -22,13 +23,12 @@ detailed_placement
 
 # CLOCK PIN SLEW
 # A few leaf nets of pix_clk end at 153 ps of slew at the typical corner, over its 150 ps.
-repair_clock_tree -max_slew $::env(ECO_CLOCK_SLEW) -extract_args "-ext_model_file $rules"
+repair_routed_clock_tree $::env(ECO_CLOCK_SLEW) $rules
 
 # ROUTED REPAIR
 # Slew on the long read nets of the register port and the last setup misses of its read mux, repaired
 # on extracted wires and routed again.
-repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
-    -extract_args "-ext_model_file $rules"
+repair_routed_design $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $rules
 
 # FILLERS IN
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -2,7 +2,8 @@ source flow/common.tcl
 source flow/top/corners.tcl
 load_design
 # Estimates follow the extraction rules, so that repair sees the long top-level wires as extraction will.
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+estimates_follow_extraction
+use_lef_resistance
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 

@@ -2,7 +2,8 @@ source flow/common.tcl
 source flow/top/corners.tcl
 load_design
 # Estimates follow the extraction rules, so that repair sees the long top-level wires as extraction will.
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+estimates_follow_extraction
+use_lef_resistance
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
@@ -28,8 +29,8 @@ foreach corner {slow fast} {
 # REPAIR
 global_route -start_incremental
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
-repair_timing -setup -skip_pin_swap -skip_cell_moves -setup_margin $::env(ROUTE_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_cell_moves
+repair_timing_in_place -setup -skip_pin_swap -setup_margin $::env(ROUTE_SETUP_MARGIN)
+repair_timing_in_place -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -7,7 +7,8 @@ TOP_LANE_LIB ?= $(BUILD)/arc_lane/views/arc_lane_slow.lib
 TOP_RTL ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 TOP_TARGETS := synth-top floorplan-top scan-swap-top pdn-top place-global-top scan-stitch-top place-top ir-top \
 	cts-top finish-place-top route-top eco-top final-top gds-top picture-placed-top picture-top \
-	check-top check-tm2-top check-timing-top check-ir-top check-antenna-top views-top top-help
+	check-top check-tm2-top check-timing-top check-ir-top check-spares-top check-decap-top check-antenna-top \
+	views-top top-help
 
 $(TOP_TARGETS): export DESIGN_NAME := $(TOP)
 $(TOP_TARGETS): export RESULTS_DIR := $(TOP_DIR)
@@ -51,8 +52,11 @@ $(TOP_TARGETS): export DECAP_SHARE := 0.55
 ROUTE_THREADS ?= $(THREADS)
 export ROUTE_THREADS
 
-# Spare groups: share of the top's cell area, and the farthest a flop may lie from a group, in um
-$(TOP_TARGETS): export SPARE_AREA_PCT := 1.5
+# Spare groups: share of the top's cell area when they are placed, and the farthest a flop may lie from
+# a group, in um. Clock tree, routing and ECO repair add cells afterwards, which took a 1.5% share down to
+# 1.48% of the final cell area, so they are placed at 1.7% and the final layout is held to 1.5%.
+$(TOP_TARGETS): export SPARE_AREA_PCT := 1.7
+SPARE_FINAL_PCT := 1.5
 $(TOP_TARGETS): export SPARE_REACH := 150
 
 TOP_INPUTS := flow/common.tcl $(PNR_HOOKS) flow/$(TOP).sdc $(TECH_LEF) $(SC_LEF) $(TOP_LANE_LEF) $(TOP_LANE_LIB)
@@ -203,7 +207,16 @@ check-ir-top:
 check-antenna-top:
 	env KLAYOUT=$(KLAYOUT) scripts/check_top_antenna.sh $(TOP_DIR)/final.gds $(TOP) $(TOP_CHECKS)/antenna
 
-check-top: check-tm2-top check-timing-top check-ir-top check-antenna-top
+# Spares and decap on the final layout, which is what the ECO stage leaves.
+TOP_LEFS := --lef $(TECH_LEF) --lef $(SC_LEF) --lef $(TOP_LANE_LEF)
+check-spares-top:
+	$(PYTHON) scripts/check_lane_final.py spares --def $(TOP_DIR)/final.def $(TOP_LEFS) \
+		--min-pct $(SPARE_FINAL_PCT) --reach $(SPARE_REACH)
+
+check-decap-top:
+	$(PYTHON) scripts/check_lane_final.py decap --def $(TOP_DIR)/final.def $(TOP_LEFS) --min-pct 50
+
+check-top: check-tm2-top check-timing-top check-ir-top check-spares-top check-decap-top check-antenna-top
 
 ir-top: place-top
 	@$(call run_stage,$(TOP),ir,$(TOP_DIR)/place_detail.odb flow/top/ir.tcl $(TOP_INPUTS),$(TOP_VARS), \

@@ -8,7 +8,17 @@ read_sdc $::env(SDC_FILE)
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # FILLERS OUT
-# Repair needs the free sites back; the fillers go in again at the end.
+# Repair needs the free sites back, and the placer refuses to legalize around filler-class cells, which
+# in the kit's LEF include the decap cells. The decap cells' places are kept, so that they go back where
+# the routing was built around them; the fill cells go in again at the end.
+set block [ord::get_db_block]
+set decap_places {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match sg13g2_decap_* [$master getName]]} {
+        lappend decap_places [list [$inst getName] $master {*}[$inst getLocation] [$inst getOrient]]
+    }
+}
 remove_fillers
 
 # RESET REMOVAL IN SHIFT MODE
@@ -30,10 +40,57 @@ repair_routed_clock_tree $::env(ECO_CLOCK_SLEW) $rules
 # on extracted wires and routed again.
 repair_routed_design $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $rules
 
+# DECAP BACK
+# Each decap cell returns to its place unless a cell of the repair now overlaps it. Cells are swept row
+# by row in x order.
+set rows {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set restored 0
+set dropped 0
+set wanted {}
+foreach place $decap_places {
+    lassign $place name master x y orient
+    dict lappend wanted $y [list $x [expr {$x + [$master getWidth]}] $place]
+}
+dict for {y decaps} $wanted {
+    set taken [lsort -integer -index 0 [expr {[dict exists $rows $y] ? [dict get $rows $y] : {}}]]
+    set index 0
+    set count [llength $taken]
+    foreach decap [lsort -integer -index 0 $decaps] {
+        lassign $decap left right place
+        while {$index < $count && [lindex $taken $index 1] <= $left} {
+            incr index
+        }
+        if {$index < $count && [lindex $taken $index 0] < $right} {
+            incr dropped
+            continue
+        }
+        lassign $place name master x y orient
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr restored
+    }
+}
+
 # FILLERS IN
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
+
+# ROUTE AGAIN
+# The repair routed with the decap cells out: the router mends any wire that now meets one.
+detailed_route -output_drc $reports/eco_drc.rpt
+set drc_file [open $reports/eco_drc.rpt]
+set router_drc [regexp -all {violation type} [read $drc_file]]
+close $drc_file
 
 # REPORTS
 extract_parasitics -ext_model_file $rules
@@ -42,6 +99,8 @@ corner_report eco
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt
 set file [open $reports/eco.txt a]
 puts $file "antenna_nets    [check_antennas]"
+puts $file "decap_restored  $restored of [llength $decap_places] ($dropped overlapped by repair cells)"
+puts $file "router_drc      $router_drc"
 close $file
 
 write_db $::env(ODB_OUT)

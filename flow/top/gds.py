@@ -101,6 +101,42 @@ for name, rule in fill_rules["layers"].items():
     filled = top_shapes(fill_layer).area()
     report.append(f"{name:10s} {100 * drawn / top_area:9.1f} {100 * (drawn + filled) / top_area:11.1f}")
 
+# ACTIV FILL
+# The lanes' rows and the top's rows bring the die's Activ to about 34%, under the kit's global minimum of
+# 35% (layout rules 5.6, AFil.g). Activ filler goes where no cell or lane lies: the ring between core and
+# die edge and the gaps beside the lanes. It keeps 1.2 um from every cell and lane outline, which holds
+# the rules' spacing to Activ (0.42 um), to Cont and GatPoly (1.1 um) and to NWell (1.0 um), and comes in
+# squares of 4.6, 2.3 and 1.15 um (widths 1 to 5 um) 0.6 um apart (at least 0.42 um).
+activ = layout.layer(1, 0)
+activ_filler = layout.layer(1, 22)
+fill_tiles = {cell.cell_index() for cell in layout.each_cell() if cell.name.startswith(f"{design}_fill_")}
+outlines = pya.Region()
+for instance in top.each_inst():
+    if instance.cell_index not in fill_tiles:
+        outlines.insert(instance.bbox())
+outlines.merge()
+clearance = int(1.2 / layout.dbu)
+space = int(0.6 / layout.dbu)
+room = (outline.sized(-int(2.0 / layout.dbu)) - outlines.sized(clearance)).merged()
+for index, size in enumerate((4.6, 2.3, 1.15)):
+    width = int(round(size / layout.dbu))
+    tile = layout.create_cell(f"{design}_fill_Activ_{index}")
+    tile.shapes(activ_filler).insert(pya.Box(0, 0, width, width))
+    pitch = pya.Box(-space // 2, -space // 2, width + space - space // 2, width + space - space // 2)
+    top.fill_region(room, tile.cell_index(), pitch, None)
+    room -= top_shapes(activ_filler).sized(space)
+die_activ = pya.Region(top.begin_shapes_rec(activ)).merged().area() + top_shapes(activ_filler).area()
+for instance in top.each_inst():
+    if instance.cell.name == "arc_lane":
+        die_activ += pya.Region(instance.cell.begin_shapes_rec(activ_filler)).area()
+report.append(f"Activ filler {top_shapes(activ_filler).area() * layout.dbu ** 2:.0f} um2 in the top's area; "
+              f"die Activ with fill {100 * die_activ / die.area():.2f}% (at least 35%)")
+
+# Fill tiles that found no room are dropped, so that the GDS has one top cell.
+for cell in list(layout.top_cells()):
+    if cell.cell_index() != top.cell_index():
+        cell.delete()
+
 layout.write(out_file)
 with open(os.environ["GDS_REPORT"], "w") as handle:
     handle.write("\n".join(report) + "\n")

@@ -230,8 +230,9 @@ Antenna diodes, spares and decap
 --------------------------------
 
 The lane's abstract carries no antenna values, so every lane input gets an ``sg13g2_antennanp`` beside its pin (in the side keep-out or the channel), and every gate that a lane output drives gets one beside it.
-Spare groups of gates (``nand2``, ``nor2``, ``inv``, ``mux2``, ``a21oi``, with tie cells) are placed until no top flop lies more than 150 um from one, and they take 1.5% of the top's cell area or a little more.
+Spare groups of gates (``nand2``, ``nor2``, ``inv``, ``mux2``, ``a21oi``, with tie cells) are placed until no top flop lies more than 150 um from one, and they take 1.7% of the top's cell area when placed, so that the cells that the clock tree, routing and the ECO add later leave them at 1.5% or more of the final cell area.
 Decap fills 55% of the row space that cells leave free and goes in before detailed routing, where it keeps clear of the kit's Metal1 spacing rule.
+The ECO stage takes the decap cells out with their places kept (the placer does not legalize around filler-class cells), and puts each back where no repair cell now lies, then routes again.
 
 Routing and GDS
 ---------------
@@ -239,17 +240,19 @@ Routing and GDS
 Signals are routed on Metal2 to TopMetal1, and TopMetal2 carries only the grid.
 Global routing takes 0.65 of Metal2's capacity away, 0.5 of Metal3's and 0.15 of each layer above, which keeps Metal2 light for the detailed router.
 Estimates before routing follow the kit's extraction rules, since the long wires between the strips came out up to 0.4 ns slower extracted than estimated by the layers' nominal values.
+From the clock tree stage on, estimates and extraction use the LEF's sheet and via resistances, which the sign-off extracts with: the platform's estimate values, which its script writes into the layers, had made a 4 mm read-mux net 2.1 kohm against the sign-off's 5.9 kohm, and left it unbuffered with 4.65 ns of slew.
 Antennas are repaired with diodes after global routing and again after detailed routing if any are left.
 Fill cells go in after detailed routing.
 The GDS (``build/mekong_arc/final.gds``) is streamed from the final DEF with the kit's cells, the lanes' final GDS and the memory's GDS, with metal fill added outside the lanes, which carry their own.
 The lanes fill about 79% of the die, at 36.9% Metal2 and 35.8% Metal3, so the top's area must bring about 28% and 32% of these layers for the die to reach the kit's global minimum of 35%.
 The platform's fill pattern (tiles 1.2 um apart and 1 um off other metal) reached 20% there, so Metal1 to Metal5 are filled 0.6 um apart and 0.5 um off other metal (the kit asks 0.42 um, MFil.c), in tiles of the platform's size, then a half and a quarter of it.
-This gives 41% Metal2 and 39% Metal3 in the top's area.
+This gives 41% Metal2 and 37% Metal3 in the top's area.
+The die's Activ comes to about 35.2% from the lanes (36.3% each) and the top's cells, against the kit's global minimum of 35%, so Activ filler goes into the ring between core and die edge and beside the lanes, in squares of 4.6, 2.3 and 1.15 um, 0.6 um apart and 1.2 um from every cell and lane outline (which keeps the rules' spacing to Activ, Cont, GatPoly and NWell); that adds 0.093 mm2 and gives 36.1%.
 
 Results
 -------
 
-The figures below are of the layout built against the lanes' final views, at the slow (1.08 V, 125 C) and the fast corner, with 5% derates.
+The figures below are of the layout that ``make gds-top`` builds at the commit that adds the Activ filler, against the lanes' final views, at the slow (1.08 V, 125 C) and the fast corner, with 5% derates.
 
 .. list-table::
    :header-rows: 1
@@ -259,29 +262,36 @@ The figures below are of the layout built against the lanes' final views, at the
      - hold WNS slow (ns)
      - hold WNS fast (ns)
    * - placement (ideal clocks)
-     - -3.535
-     - 0.289
+     - -3.690
+     - 0.288
      - \-
    * - clock tree
-     - 0.662
-     - 0.350
-     - 0.147
+     - 0.375
+     - 0.369
+     - 0.146
    * - global route, repaired
-     - 0.463
-     - 0.329
-     - 0.148
+     - -0.061
+     - 0.259
+     - 0.150
+   * - ECO on the routed database
+     - 0.242
+     - 0.332
+     - 0.107
    * - final, extracted
-     - 0.385
-     - 0.308
-     - 0.136
-   * - flat, both levels (func)
-     - 0.753
-     - 0.185
-     - 0.078
+     - 0.237
+     - 0.332
+     - 0.039
+   * - flat, both levels (func, all endpoints)
+     - 0.383
+     - 0.187
+     - 0.046
+   * - sign-off (``--only slack,electrical,clocks``)
+     - 0.190
+     - \-
+     - 0.106 (worst of all corners)
 
 Setup TNS is 0 from the clock tree on.
-The placed figure times the lanes' outputs with ideal clocks, while their views give clock-to-output from a clock pin that the tree reaches 1.48 ns ahead of the top's flops.
-Against the placed lane's views, whose clock pin had no insertion delay, the same placement met setup by 0.125 ns.
+The placed figure times the lanes' outputs with ideal clocks, while their views give clock-to-output from a clock pin that the tree reaches well ahead of the top's flops.
 
 .. list-table::
    :header-rows: 1
@@ -289,23 +299,21 @@ Against the placed lane's views, whose clock pin had no insertion delay, the sam
    * - figure
      - value
    * - ``pix_clk`` tree
-     - latency 2.34 ns at the top's flops and 0.73 ns at the lanes' clock pins (slow), 408 ps between registers by the timer
-   * - ``hclk`` tree
-     - latency 0.63 to 0.65 ns, skew 19 ps
-   * - global route
-     - no overflow (3,672 gcell edges over the adjusted capacity, all within the tracks)
+     - latency 2.73 ns at the top's flops and 1.05 to 1.09 ns at the lanes' clock pins (slow), so the lanes' sinks at 2.60 to 2.64 ns
    * - detailed route
-     - 0 violations, 0 antenna nets
+     - 0 violations, 0 antenna nets, also after the ECO's second routing
    * - diodes
-     - 1,104 at lane inputs, 550 at gates that the lanes drive
+     - 1,104 at lane inputs, 549 at gates that the lanes drive
    * - spares
-     - 53 groups, 1.57% of the cell area, farthest flop 129 um from a group
+     - 53 groups, 1.64% of the final cell area, farthest flop 141 um from a group
    * - decap
-     - 55% of the free row space (0.89 of 1.62 mm2)
+     - 54.6% of the free row space after the ECO (71,048 of 71,864 cells back in place)
    * - static IR, final database
-     - VDD 5.9 mV (0.49%), VSS 6.2 mV (0.52%)
+     - VDD 6.09 mV (0.508%), VSS 6.08 mV (0.507%)
    * - TopMetal2
      - closest wide pair running over 50 um: 5.0 um
+   * - Activ
+     - 36.14% of the die with the filler
 
 Top-level checks
 ----------------
@@ -323,8 +331,12 @@ Top-level checks
      - static drop of the final database from the ten taps at 1.25 times the peak workload, at most 1.0% a rail
    * - ``make check-antenna-top``
      - the kit's antenna deck on the top's GDS, counting a diode only on the layers at and below the one measured; ratios up to 220 may stand against the limit of 200
+   * - ``make check-spares-top``
+     - spare cells at least 1.5% of the final cell area, and no top flop over 150 um from a group (final DEF)
+   * - ``make check-decap-top``
+     - decap in at least half of the row space that cells leave free (final DEF)
    * - ``make check-top``
-     - all four
+     - all six
 
 Every check fails when its input is missing.
 The flat check reports every endpoint, but only paths between registers and memories decide, since the port budgets follow the mean clock arrival, which the lanes' registers shift in a flat reading.

@@ -97,3 +97,23 @@ Each run with a record has its own note in this folder.
      - 0 (router)
      - 1,885,639
      - Top ECO on the routed database
+   * - top, LEF resistances
+     - top
+     - whole sign-off: all but Activ density
+     - +0.213
+     - 0.00
+     - +0.064
+     - 0
+     - 0 (router); AFil.g 34.11%
+     - 252,938 (sign-off: no decap or fill)
+     - Top: extraction with the LEF's resistances
+   * - top, decap kept, Activ filler
+     - top
+     - whole sign-off, SIGNOFF PASS
+     - +0.190
+     - 0.00
+     - +0.106
+     - 0
+     - 0 (router), DRC and LVS clean
+     - 258,694 (sign-off: no decap or fill)
+     - Top: extraction with the LEF's resistances

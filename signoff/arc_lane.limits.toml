@@ -9,6 +9,9 @@ ir_drop_pct = 0.6
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
+[decks]
+density = true
+
 # CLOCKS
 [[timing.clock]]
 name = ["*"]
@@ -26,3 +29,9 @@ uncertainty_ns = [0.05, 1.2]
 [[goal]]
 figure = "bench_lane_pixels_per_clock"
 min = 8.0
+
+# OUTLINE
+# 3,302.88 x 623.70 um at 52% starting utilization with scan flip-flops in.
+[[goal]]
+figure = "die_area_um2"
+max = 2060100.0

@@ -76,3 +76,9 @@ min = 8.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 20.0
+
+# OUTLINE
+# 3,610 x 2,900 um: four lanes with 40 um channels and the edge strips.
+[[goal]]
+figure = "die_area_um2"
+max = 10470000.0

@@ -31,7 +31,7 @@ signoff_ok() {
 # FUNCTION CHECKS, BOTH LEVELS IN PARALLEL
 run_function() {
     local level=$1
-    signoff run signoff/$level.toml --only lock,design,bench,mutants -j "$THREADS" \
+    signoff run signoff/$level.toml --only lock,design,bench,mutants,coverage -j "$THREADS" \
         --out build/signoff/ci_$level > "$LOGS/function_$level.log" 2>&1
     signoff_ok "$LOGS/function_$level.log"
 }

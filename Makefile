@@ -1,5 +1,8 @@
 BUILD ?= build
+# THREADS sets the sign-off, the simulator and the checks. Layout results depend on the thread count,
+# so synthesis and every layout stage run at the fixed FLOW_THREADS, and a rebuild repeats them exactly.
 THREADS ?= 4
+FLOW_THREADS := 8
 PYTHON ?= python3
 
 .DEFAULT_GOAL := help
@@ -23,7 +26,7 @@ KLAYOUT ?= klayout
 # flops enter only by instance and by the scan swap.
 export DONT_USE_CELLS := sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
 export KEEP_CELL := sg13g2_slgcp_1
-export NUM_CORES := $(THREADS)
+export NUM_CORES := $(FLOW_THREADS)
 
 # STAGE RUNNER
 # $(call run_stage,design,stage,inputs,variables,outputs,command)
@@ -78,7 +81,7 @@ $(LANE_TARGETS): export CTS_MAX_SKEW := 0.15
 $(LANE_TARGETS): export CTS_MAX_SLEW := 0.15
 $(LANE_TARGETS): export HOLD_MARGIN := 0.1
 $(LANE_TARGETS): export DECAP_SHARE_PCT := 60
-$(LANE_TARGETS): export ROUTE_THREADS := 8
+$(LANE_TARGETS): export ROUTE_THREADS := $(FLOW_THREADS)
 $(LANE_TARGETS): export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 $(LANE_TARGETS): export DECAP_CELLS := sg13g2_decap_8 sg13g2_decap_4
 

@@ -48,9 +48,8 @@ $(TOP_TARGETS): export ROUTE_SETUP_MARGIN := 0.3
 $(TOP_TARGETS): export ANTENNA_MARGIN := 20
 $(TOP_TARGETS): export DECAP_SHARE := 0.55
 
-# Threads of the detailed router alone; 8 when the machine is free
-ROUTE_THREADS ?= $(THREADS)
-export ROUTE_THREADS
+# Threads of the detailed router, fixed like the other layout stages
+$(TOP_TARGETS): export ROUTE_THREADS := $(FLOW_THREADS)
 
 # Spare groups: share of the top's cell area when they are placed, and the farthest a flop may lie from
 # a group, in um. Clock tree, routing and ECO repair add cells afterwards, which took a 1.5% share down to
@@ -255,4 +254,4 @@ top-help:
 	@echo "make views-top             top abstract and slow, typical and fast timing views"
 	@echo "make ir-top                static IR drop of the placed top from the ten taps"
 	@echo "make check-top             TopMetal2 spacing, flat timing, IR and the strict antenna deck"
-	@echo "Top variables: TOP_NETLIST TOP_LANE_LEF TOP_LANE_LIB TOP_LANE_FAST_LIB TOP_LANE_GDS ROUTE_THREADS"
+	@echo "Top variables: TOP_NETLIST TOP_LANE_LEF TOP_LANE_LIB TOP_LANE_FAST_LIB TOP_LANE_GDS"

@@ -1,43 +1,91 @@
 #!/bin/bash
+# Rebuilds both levels to filled GDS and the hand-off views, runs the sign-off on the lane and then on
+# the top, and the project's own checks of what the sign-off does not measure. The checks read only
+# the built layouts, so they run beside the sign-off. RELEASE=1 runs the sign-off with its release bars.
 set -u
 cd "$(dirname "$0")/.."
 
 THREADS=${THREADS:-8}
 PYTHON=${PYTHON:-python3}
+RELEASE=${RELEASE:-0}
 LOGS=build/signoff_logs
 mkdir -p "$LOGS"
 passed=0
 failed=0
+release_flag=()
+if [ "$RELEASE" = 1 ]; then
+    release_flag=(--release)
+fi
 
 record() {
-    local name=$1 status=$2
+    local name=$1 status=$2 seconds=$3
     if [ "$status" -eq 0 ]; then
-        echo "PASS  $name"
+        echo "PASS  $name (${seconds} s)"
         passed=$((passed + 1))
     else
-        echo "FAIL  $name (log: $LOGS/$name.log)"
+        echo "FAIL  $name (${seconds} s, log: $LOGS/$name.log)"
         tail -n 20 "$LOGS/$name.log" | sed 's/^/      /'
         failed=$((failed + 1))
     fi
 }
 
+# $(timed name command...): runs the command with its output in the step's log, and writes the exit
+# status and the wall time in seconds to the step's .status file.
+timed() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    "$@" > "$LOGS/$name.log" 2>&1
+    echo "$? $((SECONDS - start))" > "$LOGS/$name.status"
+}
+
+report() {
+    local name=$1 status seconds
+    if [ -f "$LOGS/$name.status" ]; then
+        read -r status seconds < "$LOGS/$name.status"
+    else
+        status=1
+        seconds=0
+        echo "no status written" >> "$LOGS/$name.log"
+    fi
+    record "$name" "$status" "$seconds"
+}
+
+signoff_level() {
+    # Only SIGNOFF PASS counts; OPEN, with every miss listed as pending, is reported as a miss here.
+    local level=$1
+    signoff run signoff/$level.toml "${release_flag[@]}" -j "$THREADS"
+}
+
+rm -f "$LOGS"/*.status
+begin=$SECONDS
+
 # BUILD
-make --no-print-directory handoff PYTHON="$PYTHON" THREADS="$THREADS" ROUTE_THREADS="$THREADS" > "$LOGS/build.log" 2>&1
-record build $?
+timed build make --no-print-directory handoff PYTHON="$PYTHON" THREADS="$THREADS"
+report build
+
+# PROJECT CHECKS, BESIDE THE SIGN-OFF
+project_checks() {
+    for target in check-lane check-top scan-sim reset-sim; do
+        timed $target make --no-print-directory $target PYTHON="$PYTHON" THREADS=2
+    done
+}
+project_checks &
+checks=$!
 
 # SIGN-OFF, LANE FIRST
-# Only SIGNOFF PASS counts; OPEN, with every miss listed as pending, is reported as a miss here.
 for level in arc_lane mekong_arc; do
-    signoff run signoff/$level.toml -j "$THREADS" > "$LOGS/signoff_$level.log" 2>&1
-    grep -q "^SIGNOFF PASS" "$LOGS/signoff_$level.log"
-    record signoff_$level $?
+    timed signoff_$level signoff_level $level
+    if [ -f "$LOGS/signoff_$level.status" ] && ! grep -q "^SIGNOFF PASS" "$LOGS/signoff_$level.log"; then
+        echo "1 $(cut -d' ' -f2 "$LOGS/signoff_$level.status")" > "$LOGS/signoff_$level.status"
+    fi
+    report signoff_$level
 done
 
-# PROJECT CHECKS
+wait $checks
 for target in check-lane check-top scan-sim reset-sim; do
-    make --no-print-directory $target PYTHON="$PYTHON" THREADS="$THREADS" > "$LOGS/$target.log" 2>&1
-    record $target $?
+    report $target
 done
 
-echo "signoff: $passed passed, $failed failed"
+echo "signoff: $passed passed, $failed failed, $((SECONDS - begin)) s"
 [ "$failed" -eq 0 ]

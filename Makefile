@@ -21,6 +21,11 @@ export LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 KIT_FILES := $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(LIB_FILES)
 KLAYOUT ?= klayout
 
+# TOPMETAL2 STRAPS
+# The top draws its straps over the lanes' TopMetal1 pin pairs, and each lane's GDS keeps its TopMetal2
+# fill out of their corridors, so both levels read the strap width from here.
+export TM2_STRAP_WIDTH := 14.0
+
 # CELLS
 # Scan flops, latches and clock gates are kept out of synthesis and repair. Clock gates and scan
 # flops enter only by instance and by the scan swap.
@@ -163,8 +168,9 @@ LANE_CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(SR
 
 gds-lane: final-lane
 	@$(call run_stage,$(LANE),gds,$(LANE_DIR)/final.def scripts/stream_gds.py $(LANE_CELL_GDS) \
-		$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(PLATFORM_DIR)/sg13g2.lyt,,$(LANE_GDS), \
+		$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(PLATFORM_DIR)/sg13g2.lyt,TM2_STRAP_WIDTH,$(LANE_GDS), \
 		$(KLAYOUT) -zz -r scripts/stream_gds.py -rd def_file=$(abspath $(LANE_DIR)/final.def) \
+		-rd strap_width=$(TM2_STRAP_WIDTH) \
 		-rd lefs="$(abspath $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS))" \
 		-rd gds="$(abspath $(LANE_CELL_GDS))" -rd tech=$(PLATFORM_DIR)/sg13g2.lyt \
 		-rd report=$(abspath $(LANE_DIR)/reports/gds.txt) -rd out=$(abspath $(LANE_GDS)))

@@ -110,6 +110,48 @@ for name, number in {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Met
 # TopMetal1 carries the supply straps, and its fill stays 3 um from them.
 add_fill("TopMetal1", 126, drawn_shapes(126).sized(grid(3.0)), (10.0, 5.0), 3.0, 3.0)
 
+# TopMetal2 belongs to the top, whose straps run north to south over each pair of TopMetal1 supply
+# straps, one on each side of a 5 um gap at the pair's middle. The lane's own TopMetal2 fill keeps 3 um
+# clear of those corridors, in strips 7.5 um wide and 3 um apart, at most three between two pairs. That
+# meets the kit's global minimum of 25% in the lane alone, and keeps the die under its maximum of 70%
+# with the straps over the lanes.
+strap_width = float(strap_width)
+strap_gap = 5.0
+clearance = 3.0
+strip_width = 7.5
+strip_space = 3.0
+most_strips = 3
+box = die.bbox()
+columns = sorted(polygon.bbox().center().x for polygon in drawn_shapes(126).each()
+                 if polygon.bbox().height() > 0.9 * box.height())
+middles = [(left + right) / 2 for left, right in zip(columns[::2], columns[1::2])]
+if len(columns) < 2 or len(columns) % 2 or any(
+        right - left > grid(30.0) for left, right in zip(columns[::2], columns[1::2])):
+    raise SystemExit(f"stream_gds: {len(columns)} TopMetal1 straps do not form pairs")
+reach = grid(strap_gap / 2 + strap_width + clearance)
+corridors = pya.Region()
+for middle in middles:
+    corridors.insert(pya.Box(int(middle) - reach, box.bottom, int(middle) + reach, box.top))
+edge = grid(clearance)
+free = (pya.Region(box.enlarged(-edge, -edge)) - corridors).merged()
+fill_layer = layout.layer(134, 22)
+for zone in free.each():
+    zone_box = zone.bbox()
+    width = zone_box.width()
+    count = 0
+    while count < most_strips and (count + 1) * grid(strip_width) + count * grid(strip_space) <= width:
+        count += 1
+    if count == 0:
+        continue
+    used = count * grid(strip_width) + (count - 1) * grid(strip_space)
+    left = zone_box.left + (width - used) // 2 // 5 * 5
+    for index in range(count):
+        x0 = left + index * grid(strip_width + strip_space)
+        top.shapes(fill_layer).insert(pya.Box(x0, zone_box.bottom, x0 + grid(strip_width), zone_box.top))
+filled = pya.Region(top.begin_shapes_rec(fill_layer))
+lines.append(f"{'TopMetal2':10s} {0.0:9.1f}  {100 * filled.area() / area:10.1f}"
+             f"  ({len(middles)} strap corridors of {strap_width} um straps kept clear)")
+
 layout.write(out)
 with open(report, "w") as handle:
     handle.write("\n".join(lines) + "\n")

@@ -111,8 +111,9 @@ foreach net {VDD VSS} {
 
 # TOPMETAL2
 # pdngen draws TopMetal2 only in its preferred direction (east to west), so the straps, the collector bars,
-# the TopMetal1 jumpers and the TopVia2 arrays that join them are drawn here.
-set strap_width 20.0
+# the TopMetal1 jumpers and the TopVia2 arrays that join them are drawn here. The lanes' own TopMetal2
+# fill keeps clear of where these straps lie over them, so the strap width is shared with the lane's GDS.
+set strap_width $::env(TM2_STRAP_WIDTH)
 set bar_width 40.0
 set bar_gap 5.0                 ;# TM2.bR: lines over 5 um wide that run side by side for over 50 um
 set jumper_overlap 10.0

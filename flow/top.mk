@@ -160,8 +160,8 @@ gds-top: final-top
 	@cat $(TOP_DIR)/reports/gds.txt
 
 # PICTURES
-# $(call top_picture,layout,png)
-top_picture = mkdir -p runs && env PICTURE_SOURCE=$(abspath $(1)) PICTURE_PNG=$(abspath $(2)) PICTURE_WIDTH=1200 \
+# $(call top_picture,layout,png,extra variables)
+top_picture = mkdir -p runs && env $(3) PICTURE_SOURCE=$(abspath $(1)) PICTURE_PNG=$(abspath $(2)) PICTURE_WIDTH=1200 \
 	ADDITIONAL_LEFS=$(abspath $(TOP_LANE_LEF)) $(KLAYOUT) -zz -r flow/top/picture.py && ls -l $(2)
 
 picture-placed-top: place-top
@@ -169,6 +169,7 @@ picture-placed-top: place-top
 
 picture-top: gds-top
 	@$(call top_picture,$(TOP_DIR)/final.def,runs/$(TOP)_final.png)
+	@$(call top_picture,$(TOP_DIR)/final.def,runs/$(TOP)_floorplan.png,PICTURE_SIGNALS=1)
 
 # TOP-LEVEL CHECKS
 # Each reads what the flow left and fails if it is missing.
@@ -250,7 +251,7 @@ top-help:
 	@echo "make eco-top               last repair of timing and limits on the routed top"
 	@echo "make final-top             final DEF, database, netlist and parasitics"
 	@echo "make gds-top               $(TOP_DIR)/final.gds with the lanes, memories and metal fill"
-	@echo "make picture-placed-top    runs/$(TOP)_placed.png; picture-top: runs/$(TOP)_final.png"
+	@echo "make picture-placed-top    runs/$(TOP)_placed.png; picture-top: runs/$(TOP)_final.png and _floorplan.png"
 	@echo "make views-top             top abstract and slow, typical and fast timing views"
 	@echo "make ir-top                static IR drop of the placed top from the ten taps"
 	@echo "make check-top             TopMetal2 spacing, flat timing, IR and the strict antenna deck"

@@ -61,7 +61,7 @@ rm -f "$LOGS"/*.status
 begin=$SECONDS
 
 # BUILD
-timed build make --no-print-directory handoff PYTHON="$PYTHON" THREADS="$THREADS"
+timed build make --no-print-directory handoff picture-lane picture-top PYTHON="$PYTHON" THREADS="$THREADS"
 report build
 
 # PROJECT CHECKS, BESIDE THE SIGN-OFF

@@ -55,7 +55,7 @@ LANE_RTL ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('de
 LANE_NETLIST := $(LANE_DIR)/synth/$(LANE).v
 LANE_TARGETS := synth-lane lane-floorplan lane-scan-swap lane-pdn lane-place-global \
 	lane-scan-stitch place-lane views-lane early-lane equiv-lane check-floorplan-lane \
-	lane-spares cts-lane route-lane final-lane gds-lane views-final-lane picture-lane \
+	lane-spares cts-lane route-lane final-lane gds-lane views-final-lane sdc-lane picture-lane \
 	check-spares-lane check-decap-lane check-utilization-lane check-clock-lane check-lane
 
 $(LANE_TARGETS): export DESIGN_NAME := $(LANE)
@@ -226,6 +226,18 @@ views-lane: place-lane
 
 views-final-lane: final-lane
 	@$(call lane_views,final)
+
+# HAND-OFF CONSTRAINTS
+# $(call mode_sdc,design,folder): one plain SDC a mode from the final database and its slow parasitics
+mode_sdc = $(foreach mode,func shift,$(call run_stage,$(1),sdc_$(mode), \
+	$(2)/final.odb $(2)/final_slow.spef flow/write_sdc.tcl flow/common.tcl $(PNR_HOOKS) $(SDC_FILE) $(LIB_FILES), \
+	$(PNR_VARS), $(2)/$(1)_$(mode).sdc, \
+	env SDC_MODE=$(mode) SIGNOFF_MODE=$(mode) ODB_IN=$(2)/final.odb VIEW_SPEF=$(2)/final_slow.spef \
+	SDC_OUT=$(2)/$(1)_$(mode).sdc $(PNR_RUN) flow/write_sdc.tcl) && \
+	! grep -n "source\|at_mean_arrival\|::env" $(2)/$(1)_$(mode).sdc &&) true
+
+sdc-lane: final-lane
+	@$(call mode_sdc,$(LANE),$(LANE_DIR))
 
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real

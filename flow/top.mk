@@ -8,7 +8,7 @@ TOP_RTL ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('des
 TOP_TARGETS := synth-top floorplan-top scan-swap-top pdn-top place-global-top scan-stitch-top place-top ir-top \
 	cts-top finish-place-top route-top eco-top final-top gds-top picture-placed-top picture-top \
 	check-top check-tm2-top check-timing-top check-ir-top check-spares-top check-decap-top check-antenna-top \
-	views-top top-help
+	views-top sdc-top top-help
 
 $(TOP_TARGETS): export DESIGN_NAME := $(TOP)
 $(TOP_TARGETS): export RESULTS_DIR := $(TOP_DIR)
@@ -222,6 +222,9 @@ ir-top: place-top
 	@$(call run_stage,$(TOP),ir,$(TOP_DIR)/place_detail.odb flow/top/ir.tcl $(TOP_INPUTS),$(TOP_VARS), \
 		$(TOP_DIR)/VDD.vsrc $(TOP_DIR)/VSS.vsrc $(TOP_DIR)/reports/ir.txt, \
 		env ODB_IN=$(TOP_DIR)/place_detail.odb $(PNR_RUN) flow/top/ir.tcl)
+
+sdc-top: final-top
+	@$(call mode_sdc,$(TOP),$(TOP_DIR))
 
 # VIEWS
 # The top's abstract and one timing view a corner, from the final database and its extracted

@@ -112,13 +112,13 @@ add_fill("TopMetal1", 126, drawn_shapes(126).sized(grid(3.0)), (10.0, 5.0), 3.0,
 
 # TopMetal2 belongs to the top, whose straps run north to south over each pair of TopMetal1 supply
 # straps, one on each side of a 5 um gap at the pair's middle. The lane's own TopMetal2 fill keeps 3 um
-# clear of those corridors, in strips 7.5 um wide and 3 um apart, at most three between two pairs. That
-# meets the kit's global minimum of 25% in the lane alone, and keeps the die under its maximum of 70%
-# with the straps over the lanes.
+# clear of those corridors, in columns of 10 um squares (the kit's largest fill shape) 3 um apart, at most
+# three columns between two pairs. That meets the kit's global minimum of 25% in the lane alone, and
+# keeps the die under its maximum of 70% with the straps over the lanes.
 strap_width = float(strap_width)
 strap_gap = 5.0
 clearance = 3.0
-strip_width = 7.5
+strip_width = 10.0
 strip_space = 3.0
 most_strips = 3
 box = die.bbox()
@@ -147,7 +147,10 @@ for zone in free.each():
     left = zone_box.left + (width - used) // 2 // 5 * 5
     for index in range(count):
         x0 = left + index * grid(strip_width + strip_space)
-        top.shapes(fill_layer).insert(pya.Box(x0, zone_box.bottom, x0 + grid(strip_width), zone_box.top))
+        y0 = zone_box.bottom
+        while y0 + grid(strip_width) <= zone_box.top:
+            top.shapes(fill_layer).insert(pya.Box(x0, y0, x0 + grid(strip_width), y0 + grid(strip_width)))
+            y0 += grid(strip_width + strip_space)
 filled = pya.Region(top.begin_shapes_rec(fill_layer))
 lines.append(f"{'TopMetal2':10s} {0.0:9.1f}  {100 * filled.area() / area:10.1f}"
              f"  ({len(middles)} strap corridors of {strap_width} um straps kept clear)")

@@ -110,9 +110,9 @@ place-top: scan-stitch-top
 		env ODB_IN=$(TOP_DIR)/scan_stitch.odb ODB_OUT=$(TOP_DIR)/place_detail.odb $(PNR_RUN) flow/top/place_detail.tcl)
 	@cat $(TOP_DIR)/reports/place_detail.txt
 
-# $(call top_stage,stage,stage before,extra variables,extra outputs)
+# $(call top_stage,stage,stage before,extra variables,extra outputs,extra inputs)
 top_stage = $(call run_stage,$(TOP),$(1),$(TOP_DIR)/$(2).odb flow/top/$(1).tcl flow/top/corners.tcl $(TOP_INPUTS) \
-	$(FAST_LIB_FILES),$(TOP_VARS) SLOW_LIB_FILES FAST_LIB_FILES $(3),$(TOP_DIR)/$(1).odb $(TOP_DIR)/reports/$(1).txt $(4), \
+	$(FAST_LIB_FILES) $(5),$(TOP_VARS) SLOW_LIB_FILES FAST_LIB_FILES $(3),$(TOP_DIR)/$(1).odb $(TOP_DIR)/reports/$(1).txt $(4), \
 	env LIB_FILES= ODB_IN=$(TOP_DIR)/$(2).odb ODB_OUT=$(TOP_DIR)/$(1).odb $(PNR_RUN) flow/top/$(1).tcl)
 
 cts-top: place-top
@@ -124,8 +124,10 @@ finish-place-top: cts-top
 	@$(call top_stage,spares,diodes,SPARE_AREA_PCT SPARE_REACH)
 	@cat $(TOP_DIR)/reports/diodes.txt $(TOP_DIR)/reports/spares.txt
 
-route-top: finish-place-top
-	@$(call top_stage,global_route,spares,ANTENNA_MARGIN DECAP_SHARE ROUTE_SETUP_MARGIN,$(TOP_DIR)/reports/global_route_congestion.rpt)
+# Global routing places decap by the drop from the ten taps, which the IR stage writes as voltage sources.
+route-top: finish-place-top ir-top
+	@$(call top_stage,global_route,spares,ANTENNA_MARGIN DECAP_SHARE ROUTE_SETUP_MARGIN, \
+		$(TOP_DIR)/reports/global_route_congestion.rpt,$(TOP_DIR)/VDD.vsrc)
 	@cat $(TOP_DIR)/reports/global_route.txt
 	@$(call top_stage,detailed_route,global_route,ANTENNA_MARGIN,$(TOP_DIR)/reports/detailed_route_drc.rpt)
 	@cat $(TOP_DIR)/reports/detailed_route.txt

@@ -1,0 +1,833 @@
+Mekong-ARC chip integration
+===========================
+
+``mekong_arc`` is delivered as one hard block of 3,610 x 2,900 um in IHP SG13G2.
+It holds the four ``arc_lane`` partitions (``u_lane0`` at the north to ``u_lane3`` at the south), each with its four 512x64 memories, and the top's own logic in strips around them.
+Pixels enter at the west edge and results leave at the east edge 14 pixel clocks later, and the AHB-Lite register port sits on the north edge.
+The block takes its supply from ten taps on TopMetal2.
+This note gives what chip integration needs to place the block and close the die around it.
+Behaviour, ports and registers are in the Mekong-ARC specification and the interface note.
+
+Hand-off views
+--------------
+
+``make handoff`` gathers the views of both levels from their final databases into ``build/handoff/arc_lane`` and ``build/handoff/mekong_arc``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - lane (``arc_lane``)
+     - top (``mekong_arc``)
+   * - filled GDS
+     - ``final.gds``
+     - ``final.gds``, with the lanes' and the memories' GDS inside
+   * - netlist
+     - ``final.v``
+     - ``final.v``, with the lanes as instances of ``arc_lane``
+   * - abstract
+     - ``arc_lane.lef``
+     - ``mekong_arc.lef``
+   * - Liberty
+     - ``arc_lane_slow.lib``, ``arc_lane_typ.lib``, ``arc_lane_fast.lib``
+     - ``mekong_arc_slow.lib``, ``mekong_arc_typ.lib``, ``mekong_arc_fast.lib``
+   * - parasitics
+     - ``final_slow.spef``, ``final_typ.spef``, ``final_fast.spef``
+     - the same three names
+   * - constraints
+     - ``arc_lane_func.sdc``, ``arc_lane_shift.sdc``
+     - ``mekong_arc_func.sdc``, ``mekong_arc_shift.sdc``
+
+``build/handoff/manifest.txt`` lists every file of both folders with its SHA-256 sum and its size in bytes.
+
+- Each GDS is copied unchanged from the file that the sign-off reads, and ``make handoff`` fails if the copy differs. The sign-off report of each level lists the sums of the GDS it read, so the manifest shows whether a hand-off is the signed-off layout.
+- The Liberty corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). The views are written without input drivers, because a view would count the driver into every arc. The top's views are timed with each corner's lane view.
+- The kit's extraction rules hold one nominal model, so the three SPEF files of a level have the same content, and ``final_typ.spef`` is a copy of ``final_slow.spef``. The sign-off makes its maximum and minimum from them by scaling capacitance by 1.12 and 0.88, and the chip's timing should do the same.
+- The SDC files are plain SDC written from the final database, one a mode, with the port delays resolved to reference pins (see Boundary timing). They call no procedure and read no environment variable.
+- Both netlists carry the scan flip-flops and chains, which are swapped in and stitched during layout, so test generation starts from the netlists and not from the RTL.
+
+Outline and layers
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - lane
+     - top
+   * - outline
+     - 3,302.88 x 623.70 um
+     - 3,610 x 2,900 um
+   * - core
+     - 3,298.08 x 616.14 um
+     - 3,589.92 x 2,876.58 um
+   * - signal routing
+     - Metal1 to Metal5
+     - Metal2 to TopMetal1
+   * - supply
+     - TopMetal1 pins, 43 a rail, 4 um wide over the core height
+     - TopMetal2 straps and bars, ten 40 um taps
+   * - obstruction in the LEF
+     - Metal1 to TopMetal1, whole outline
+     - Metal1 to TopMetal2, whole outline
+
+The lanes are placed in R0 at x = 153.60 um, with lower edges at y = 2,126.30, 1,462.60, 798.90 and 135.20 um (top floorplan note, Floorplan section).
+TopMetal2 carries no signal at either level, and the top's sign-off finds no signal net above TopMetal1.
+
+Pins
+^^^^
+
+Positions are pin centres from the top's final DEF, in um from the lower left corner of the outline.
+Signal pins lie on the outline, 0.72 x 0.20 um on Metal3 at the west and east edges and 0.20 x 0.72 um on Metal4 at the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - span (um)
+   * - ``pix_data_0``
+     - west
+     - Metal3
+     - y 2,459.10 to 2,524.62
+   * - ``pix_data_1``
+     - west
+     - Metal3
+     - y 1,789.62 to 1,861.02
+   * - ``pix_data_2``
+     - west
+     - Metal3
+     - y 1,132.74 to 1,199.10
+   * - ``pix_data_3``
+     - west
+     - Metal3
+     - y 469.98 to 535.50
+   * - ``pix_clk``, ``pix_line``, ``pix_rst_n``, ``pix_sector``, ``pix_valid``
+     - west
+     - Metal3
+     - y 1,458.66 to 1,462.02
+   * - ``scan_in[19:0]``
+     - west
+     - Metal3
+     - beside each lane (see Scan)
+   * - ``scan_in[23:20]``, ``test_mode``, ``scan_en``
+     - west
+     - Metal3
+     - y 2,750.58 to 2,775.78
+   * - ``res_data_0``
+     - east
+     - Metal3
+     - y 2,380.14 to 2,450.70
+   * - ``res_data_1``
+     - east
+     - Metal3
+     - y 1,679.58 to 1,789.62
+   * - ``res_data_2``
+     - east
+     - Metal3
+     - y 1,063.86 to 1,143.66
+   * - ``res_data_3``
+     - east
+     - Metal3
+     - y 397.74 to 478.38
+   * - ``res_line``, ``res_sector``, ``res_valid``
+     - east
+     - Metal3
+     - y 1,460.34 to 1,462.02
+   * - ``scan_out[19:0]``
+     - east
+     - Metal3
+     - beside each lane (see Scan)
+   * - ``scan_out[23:20]``
+     - east
+     - Metal3
+     - y 2,750.58 to 2,753.10
+   * - ``hclk``, ``hresetn``, ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``, ``hready``, ``hrdata``, ``hreadyout``, ``hresp``
+     - north
+     - Metal4
+     - x 1,105.44 to 2,501.28 (``hclk`` at 1,772.64)
+   * - ``VDD``, ``VSS``
+     - north and south
+     - TopMetal2
+     - the ten taps (see Supply)
+
+Routing over the block
+^^^^^^^^^^^^^^^^^^^^^^
+
+Nothing of the die may be routed over the block, on TopMetal2 or below.
+
+- The top's LEF obstructs every layer from Metal1 to TopMetal2 over the whole outline, and the kit has no routing layer above TopMetal2.
+- TopMetal2 over the die carries the top's straps, one over each of the lanes' 94 supply columns, and its four bars. The top's sign-off measured TopMetal2 at 55.64% of the die, against the kit's maximum of 70%.
+- Metal1 to TopMetal1 are filled in the free area to the kit's global minimum, and the block's DRC and density were signed off on the block alone (figures under Sign-off checklist).
+
+Metal and Activ fill stop 2 um inside the outline, and the signal pins sit on it.
+The abstract asks for no halo outside the outline, so the die keeps its own shapes at the kit's spacing from the outline and the pins.
+
+Supply
+------
+
+The lanes bring VDD and VSS as TopMetal1 pins in pairs 14 um apart, at a pitch of 75.6 um.
+The top runs a TopMetal2 strap north to south over each of these 94 columns and joins it to the pin with TopVia2 arrays, so each lane is fed from directly above.
+The straps end on two 40 um TopMetal2 bars along each of the north and south edges, 5 um apart, from x = 11.08 to 3,599.00 um.
+At the north the VDD bar is the outer one, at the south the VSS bar.
+The top floorplan note derives the grid in its Power grid section.
+Note that the straps are 14 um wide at this commit (``TM2_STRAP_WIDTH``), while the signed-off layout has 20 um straps.
+
+The taps are the pins of the ``VDD`` and ``VSS`` ports, five a rail, each a 40 um square on its bar.
+Currents are those of the top's whole sign-off run (record "Top: extraction with the LEF's resistances", section "Whole sign-off, SIGNOFF PASS"), summed over the grid segments that leave each tap in the run's current files.
+That run draws the workload testbench's power, 169.8 mW with each lane at 40.2 mW, so each rail carries 141.4 mA in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - edge, bar
+     - x (um)
+     - y (um)
+     - width (um)
+     - current (mA)
+     - at 1.25 times (mA)
+   * - VDD
+     - north, outer
+     - 361.00
+     - 2,866.92
+     - 40
+     - 32.8
+     - 41.0
+   * - VDD
+     - south, inner
+     - 1,083.00
+     - 77.34
+     - 40
+     - 17.7
+     - 22.1
+   * - VDD
+     - north, outer
+     - 1,805.00
+     - 2,866.92
+     - 40
+     - 39.7
+     - 49.7
+   * - VDD
+     - south, inner
+     - 2,527.00
+     - 77.34
+     - 40
+     - 18.0
+     - 22.5
+   * - VDD
+     - north, outer
+     - 3,249.00
+     - 2,866.92
+     - 40
+     - 33.1
+     - 41.4
+   * - VSS
+     - south, outer
+     - 361.00
+     - 32.34
+     - 40
+     - 19.8
+     - 24.8
+   * - VSS
+     - north, inner
+     - 1,083.00
+     - 2,821.92
+     - 40
+     - 38.8
+     - 48.4
+   * - VSS
+     - south, outer
+     - 1,805.00
+     - 32.34
+     - 40
+     - 24.2
+     - 30.3
+   * - VSS
+     - north, inner
+     - 2,527.00
+     - 2,821.92
+     - 40
+     - 38.9
+     - 48.7
+   * - VSS
+     - south, outer
+     - 3,249.00
+     - 32.34
+     - 40
+     - 19.7
+     - 24.6
+
+The top floorplan note estimates the peak at about 0.27 A (0.338 A at 1.25 times), about twice what the workload draws.
+If the die is sized on that estimate, the tap currents scale in proportion.
+
+Reaching the taps
+^^^^^^^^^^^^^^^^^
+
+Only the taps on the outer bars face the outline, the north VDD taps ending 13.08 um inside it and the south VSS taps 12.34 um inside it.
+The signed-off GDS has TopMetal2 fill in the band between the north bar and the outline, and none in the south band.
+The four taps on the inner bars (VSS at the north, VDD at the south) lie behind the other rail's outer bar, which runs the whole core width.
+We have no path on the kit's metal from outside the outline to these four taps, so the way every tap is fed must be agreed with the die's supply plan before the block is placed.
+
+Drop budget
+^^^^^^^^^^^
+
+Every rail must stay within 2% of 1.2 V (24 mV) at 1.25 times the peak workload power, and the drops of the lane, the top and the die's grid add.
+Each level's sign-off solves its own grid statically at the workload's power, the lane from ideal supplies at its 43 pins of each rail and the top from ideal supplies at its ten taps.
+The figures below are the sign-off's ``ir_drop_pct`` and ``ir_drop_mv``, which report the worse rail.
+A static drop scales with the current, so we scale the sum by 1.25.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - run
+     - ``ir_drop_pct`` (%)
+     - ``ir_drop_mv`` (mV)
+   * - lane
+     - lane's whole sign-off
+     - 0.101
+     - 1.211
+   * - top
+     - top's whole sign-off
+     - 0.250
+     - 3.000
+   * - sum
+     -
+     - 0.351
+     - 4.211
+   * - sum at 1.25 times
+     -
+     - 0.439
+     - 5.264
+   * - left for the die's grid
+     -
+     - 1.561
+     - 18.74
+
+VDD is the worse rail at both levels, and VSS reads 0.041% in the lane and 0.179% in the top.
+On the floorplan note's estimate at 1.25 times, the project's own check gives the top 0.508% on VDD and 0.507% on VSS (run record "Top: extraction with the LEF's resistances"), and the lane has no figure at that load.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - setup uncertainty
+     - hold uncertainty
+     - drives
+   * - ``pix_clk``
+     - 8.47 ns (118 MHz)
+     - 0.255 ns
+     - 0.05 ns
+     - lanes, band split, sequencer, result merge, summaries, FIFO write side
+   * - ``hclk``
+     - 10.0 ns (100 MHz)
+     - 0.30 ns
+     - 0.05 ns
+     - register port, FIFO read side
+   * - both, shift mode
+     - 40.0 ns
+     - 1.2 ns
+     - 0.05 ns
+     - scan chains
+
+``pix_clk`` and ``hclk`` are asynchronous to each other, and the block holds no generated clock.
+Every crossing is inside the block, through two-flop synchronizers, Gray-coded FIFO pointers or data held by the handshake (specification, Clocks and resets section).
+Timing carries 5% early and late derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - assertion
+     - release
+     - shortest low pulse
+   * - ``pix_rst_n``
+     - asynchronous, at any time
+     - asynchronous at the port, synchronized inside by ``arc_reset_sync`` (2 pixel clocks)
+     - 40 ns
+   * - ``hresetn``
+     - at any time
+     - synchronously to ``hclk``, as AHB-Lite requires
+     - 40 ns
+
+The shortest pulses come from the specification's Clocks and resets section (4 ``hclk`` cycles, 5 pixel clocks).
+``pix_rst_n`` is bounded to one pixel period from the port and takes no removal check.
+``hresetn`` resets the register port directly, so its release is timed as an ordinary input of ``hclk`` (Boundary timing), and it also empties both sides of the summary FIFO.
+A reset of one domain alone is allowed, with the outcome given in the specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - control
+     - functional
+     - shift
+   * - ``test_mode``
+     - 0
+     - 1
+   * - ``scan_en``
+     - 0
+     - 1
+   * - ``scan_in[23:0]``
+     - 0
+     - chain data
+
+``test_mode`` bypasses the reset synchronizers, and ``scan_en`` selects the scan input of every scan flip-flop and enables every clock gate.
+In shift mode the port resets therefore reach the flip-flops directly and are timed as inputs of their clock.
+No constraint file covers capture (``scan_en`` at 0 with ``test_mode`` at 1).
+
+Scan
+----
+
+The block has 24 mux-D scan chains.
+Chain ``5L+c`` is chain ``c`` of lane ``L`` and runs through the lane from ``scan_in[5L+c]`` to ``scan_out[5L+c]``, and chains 20 to 23 are the top's own.
+No chain mixes clocks, and none ends on a synchronizer's first stage.
+Lengths come from the chain lists that the stitch writes at each level, and agree with the final netlists.
+Pin positions are y in um on the west (in) and east (out) edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - in
+     - out
+     - y in
+     - y out
+     - clock
+     - flip-flops
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - 2,447.34
+     - 2,496.90
+     - ``pix_clk``
+     - 963
+   * - 1
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - 2,446.50
+     - 2,497.74
+     - ``pix_clk``
+     - 963
+   * - 2
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - 2,445.66
+     - 2,496.06
+     - ``pix_clk``
+     - 964
+   * - 3
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - 2,444.82
+     - 2,498.58
+     - ``pix_clk``
+     - 964
+   * - 4
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+     - 2,359.14
+     - 2,499.42
+     - ``pix_clk``
+     - 964
+   * - 5
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+     - 1,783.74
+     - 1,833.30
+     - ``pix_clk``
+     - 963
+   * - 6
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+     - 1,782.90
+     - 1,834.14
+     - ``pix_clk``
+     - 963
+   * - 7
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - 1,782.06
+     - 1,832.46
+     - ``pix_clk``
+     - 964
+   * - 8
+     - ``scan_in[8]``
+     - ``scan_out[8]``
+     - 1,781.22
+     - 1,834.98
+     - ``pix_clk``
+     - 964
+   * - 9
+     - ``scan_in[9]``
+     - ``scan_out[9]``
+     - 1,695.54
+     - 1,835.82
+     - ``pix_clk``
+     - 964
+   * - 10
+     - ``scan_in[10]``
+     - ``scan_out[10]``
+     - 1,120.14
+     - 1,169.70
+     - ``pix_clk``
+     - 963
+   * - 11
+     - ``scan_in[11]``
+     - ``scan_out[11]``
+     - 1,119.30
+     - 1,170.54
+     - ``pix_clk``
+     - 963
+   * - 12
+     - ``scan_in[12]``
+     - ``scan_out[12]``
+     - 1,118.46
+     - 1,168.86
+     - ``pix_clk``
+     - 964
+   * - 13
+     - ``scan_in[13]``
+     - ``scan_out[13]``
+     - 1,117.62
+     - 1,171.38
+     - ``pix_clk``
+     - 964
+   * - 14
+     - ``scan_in[14]``
+     - ``scan_out[14]``
+     - 1,031.94
+     - 1,172.22
+     - ``pix_clk``
+     - 964
+   * - 15
+     - ``scan_in[15]``
+     - ``scan_out[15]``
+     - 456.54
+     - 506.10
+     - ``pix_clk``
+     - 963
+   * - 16
+     - ``scan_in[16]``
+     - ``scan_out[16]``
+     - 455.70
+     - 506.94
+     - ``pix_clk``
+     - 963
+   * - 17
+     - ``scan_in[17]``
+     - ``scan_out[17]``
+     - 454.86
+     - 505.26
+     - ``pix_clk``
+     - 964
+   * - 18
+     - ``scan_in[18]``
+     - ``scan_out[18]``
+     - 454.02
+     - 507.78
+     - ``pix_clk``
+     - 964
+   * - 19
+     - ``scan_in[19]``
+     - ``scan_out[19]``
+     - 368.34
+     - 508.62
+     - ``pix_clk``
+     - 964
+   * - 20
+     - ``scan_in[20]``
+     - ``scan_out[20]``
+     - 2,753.10
+     - 2,750.58
+     - ``pix_clk``
+     - 749
+   * - 21
+     - ``scan_in[21]``
+     - ``scan_out[21]``
+     - 2,752.26
+     - 2,751.42
+     - ``pix_clk``
+     - 749
+   * - 22
+     - ``scan_in[22]``
+     - ``scan_out[22]``
+     - 2,751.42
+     - 2,752.26
+     - ``pix_clk``
+     - 749
+   * - 23
+     - ``scan_in[23]``
+     - ``scan_out[23]``
+     - 2,753.94
+     - 2,753.10
+     - ``hclk``
+     - 107
+
+The shift-mode SDC runs both clocks at 40 ns, with ``scan_en`` and ``test_mode`` at 1.
+The scan ports are budgeted at 40% of the period against their chain's clock, 16 ns in shift mode.
+
+Boundary timing
+---------------
+
+The block was closed on the budgets below, and the die must meet them.
+Each delay is the time spent outside the block, and the minimum of 0 ns means that hold at the pins is checked as if the outside added nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - direction
+     - max (ns)
+     - min (ns)
+     - clock
+   * - ``pix_data_*``, ``pix_valid``, ``pix_line``, ``pix_sector``
+     - west
+     - in
+     - 3.4
+     - 0
+     - ``pix_clk``
+   * - ``res_data_*``, ``res_valid``, ``res_line``, ``res_sector``
+     - east
+     - out
+     - 3.8
+     - 0
+     - ``pix_clk``
+   * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``, ``hready``, ``hresetn``
+     - north
+     - in
+     - 5.0
+     - 0
+     - ``hclk``
+   * - ``hrdata``, ``hreadyout``, ``hresp``
+     - north
+     - out
+     - 5.0
+     - 0
+     - ``hclk``
+   * - ``scan_in[22:0]``, ``scan_out[22:0]``
+     - west, east
+     - in, out
+     - 40% of the period (3.39)
+     - 0
+     - ``pix_clk``
+   * - ``scan_in[23]``, ``scan_out[23]``
+     - west, east
+     - in, out
+     - 40% of the period (4.0)
+     - 0
+     - ``hclk``
+   * - ``pix_rst_n``
+     - west
+     - in
+     - 8.47 from the port to the synchronizers, no hold or removal
+     - \-
+     - asynchronous
+
+In shift mode every other port takes 40% of the 40 ns period against its clock, and ``scan_en`` and ``test_mode`` are held by case analysis in each mode.
+
+Every input is assumed driven by a ``sg13g2_buf_4`` and every output loaded with 20 fF.
+The die must drive each input at least as hard as a ``sg13g2_buf_4`` at the pin and keep each output's load at 20 fF or less, which in practice means a register or a buffer close to the pins.
+
+The delays are not taken from the clock ports.
+They refer to the mean clock arrival at the block's own registers, and the written SDC carries this as a reference pin at the register nearest that mean.
+The top's whole sign-off measured these means:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow (ns)
+     - typical (ns)
+     - fast (ns)
+   * - ``pix_clk``
+     - 3.227
+     - 2.039
+     - 1.352
+   * - ``hclk``
+     - 0.879
+     - 0.537
+     - 0.339
+
+A west input must therefore arrive at its pin no later than 3.4 ns after the pixel clock edge reaches the top's registers, which is 3.23 ns after the edge enters ``pix_clk`` at the slow corner.
+The die balances its own tree to these arrivals, or moves the budgets by the difference, and must not let its registers at the block's edge be clocked later than these arrivals unless the path's own minimum delay covers the difference.
+
+Sign-off checklist
+------------------
+
+Figures come from the last whole sign-off run at each level and from the run records.
+The run column names these runs:
+
+- *lane sign-off* is the lane's whole run of the sign-off (SIGNOFF PASS, 29 checks), whose excerpt and recorded figures are kept with the run records.
+- *top sign-off* is the top's whole run (SIGNOFF PASS, 30 checks), described in the run record "Top: extraction with the LEF's resistances", section "Whole sign-off, SIGNOFF PASS".
+- *lane density run* is a run of the sign-off's DRC check alone, with the density deck, on the lane GDS that the lane sign-off read. It has no run record.
+
+Both whole runs read the lane GDS from before the lane's TopMetal2 fill, and a top with 20 um straps.
+The lane GDS now carries that fill and the straps are 14 um, so the views that ``make handoff`` writes at this commit have not been through a whole sign-off.
+Corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 6 22 40 18
+
+   * - item
+     - level
+     - limit
+     - figure
+     - run
+   * - antennas
+     - lane
+     - no net over the kit's antenna rules
+     - 0 nets
+     - lane sign-off
+   * - antennas
+     - top
+     - no net over the rules, and the kit's stricter deck clean with ratios up to 220
+     - 0 nets, stricter deck 0 markers
+     - top sign-off, and "Top: extraction with the LEF's resistances" for the stricter deck
+   * - fill density
+     - lane
+     - kit's global minimum and maximum per layer (TopMetal2 at least 25%)
+     - not checked in the lane sign-off. The lane density run reads TopMetal2 at 0.00%, which fails TM2.c, with Activ 36.30%, Metal1 to Metal5 37.48, 36.92, 35.77, 46.47 and 42.82%, and TopMetal1 42.52%. No density run has finished on the lane GDS with its TopMetal2 fill
+     - lane sign-off, lane density run
+   * - fill density
+     - top
+     - kit's global minimum and maximum per layer, whole die
+     - Activ 36.14%, Metal1 to Metal5 37.53, 37.73, 36.14, 46.18 and 44.50%, TopMetal1 39.72%, TopMetal2 55.64% (maximum 70%)
+     - top sign-off
+   * - decap share
+     - lane
+     - at least 50% of the row space left free by cells
+     - 60.0%
+     - Lane from placement to filled GDS
+   * - decap share
+     - top
+     - at least 50% of the row space left free by cells
+     - 54.6%
+     - Top: extraction with the LEF's resistances
+   * - spare groups
+     - lane
+     - at least 1.5% of cell area, no flip-flop over 150 um from a group
+     - 53 groups, 2.16%, farthest flip-flop 116 um
+     - Lane from placement to filled GDS
+   * - spare groups
+     - top
+     - at least 1.5% of cell area, no flip-flop over 150 um from a group
+     - 53 groups, 1.64%, farthest flip-flop 141 um
+     - Top: extraction with the LEF's resistances (group count from the top floorplan note, Results section)
+   * - DRC, main rules
+     - lane
+     - no marker
+     - 0 markers, 590 rules, memories checked as the kit's black boxes
+     - lane sign-off
+   * - DRC, main rules
+     - top
+     - no marker
+     - 0 markers, 590 rules with density, lanes checked at their own level
+     - top sign-off
+   * - DRC, kit's extra rules
+     - lane
+     - no marker
+     - not run, because they run on one core and had not ended after 30 minutes on the filled lane
+     - \-
+   * - DRC, kit's extra rules
+     - top
+     - no marker
+     - not run, because they take hours on the 10 mm2 die
+     - \-
+   * - LVS
+     - lane
+     - clean
+     - clean, 146,380 instances, 26,774 nets, 558 ports
+     - lane sign-off
+   * - LVS
+     - top
+     - clean
+     - clean, 143,726 instances, 14,163 nets, 660 ports, lanes as black boxes
+     - top sign-off
+   * - static IR, final database
+     - lane
+     - at most 0.6% a rail
+     - VDD 0.101% (1.21 mV), VSS 0.041%, at the workload's 40.2 mW
+     - lane sign-off
+   * - static IR, final database
+     - top
+     - at most 1.0% a rail
+     - VDD 0.250% (3.00 mV), VSS 0.179%, at the workload's 169.8 mW. At 1.25 times the estimated peak, VDD 0.508%, VSS 0.507%
+     - top sign-off, and "Top: extraction with the LEF's resistances" for the estimate
+   * - setup, func
+     - lane
+     - at least 0 ns at 8.47 ns
+     - slow +0.712, typical +2.346, fast +2.477 ns
+     - lane sign-off
+   * - hold, func
+     - lane
+     - at least 0 ns
+     - slow +0.194, typical +0.123, fast +0.058 ns
+     - lane sign-off
+   * - setup, shift
+     - lane
+     - at least 0 ns at 40 ns
+     - slow +18.526, typical +19.442, fast +19.963 ns
+     - lane sign-off
+   * - hold, shift
+     - lane
+     - at least 0 ns
+     - slow +0.194, typical +0.123, fast +0.058 ns
+     - lane sign-off
+   * - setup, func
+     - top
+     - at least 0 ns at 8.47 ns (``hclk`` 10.0 ns)
+     - slow +0.190, typical +1.730, fast +2.391 ns
+     - top sign-off
+   * - hold, func
+     - top
+     - at least 0 ns
+     - slow +0.332, typical +0.188, fast +0.106 ns
+     - top sign-off
+   * - setup, shift
+     - top
+     - at least 0 ns at 40 ns
+     - slow +15.801, typical +18.480, fast +19.983 ns
+     - top sign-off
+   * - hold, shift
+     - top
+     - at least 0 ns
+     - slow +0.332, typical +0.188, fast +0.106 ns
+     - top sign-off
+   * - throughput
+     - lane
+     - at least 8 pixels a clock
+     - 8
+     - lane sign-off
+   * - throughput
+     - top
+     - at least 32 pixels a clock
+     - 32
+     - top sign-off
+   * - latency
+     - lane
+     - no limit at this level
+     - 14 clocks west to east, since the testbench runs the lane inside the top
+     - lane sign-off
+   * - latency
+     - top
+     - at most 20 clocks, fixed
+     - 14 clocks
+     - top sign-off
+   * - outline
+     - lane
+     - at most 2,060,100 um2
+     - 3,302.88 x 623.70 um, 2,060,006 um2
+     - lane sign-off
+   * - outline
+     - top
+     - at most 10,470,000 um2
+     - 3,610 x 2,900 um, 10,469,000 um2
+     - top sign-off

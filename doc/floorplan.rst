@@ -88,7 +88,7 @@ The current of each lane therefore reaches it from TopMetal2 directly above, and
    * - lane supply pins (TopMetal1)
      - 4 um wide, VDD and VSS 14 um apart in pairs at a 75.6 um pitch
    * - top straps (TopMetal2)
-     - 20 um wide, one over each of the 94 columns
+     - 14 um wide, one over each of the 94 columns
    * - collector bars (TopMetal2)
      - 40 um wide, two on each of the north and south edges, 5 um apart
    * - strip grid
@@ -99,7 +99,7 @@ The current of each lane therefore reaches it from TopMetal2 directly above, and
      - five a rail, 40 um square, on the bars
 
 The two straps of a pair cannot both be centred on their pins, because their centres are only 14 um apart.
-Each strap therefore covers its pin and reaches away from the other rail's pin, which leaves 5 um between the two straps of a pair and 35.6 um between pairs.
+Each strap therefore covers its pin and reaches away from the other rail's pin, which leaves 5 um between the two straps of a pair and 42.6 um between pairs.
 
 On the north edge the VDD bar is outer and the VSS bar inner, and on the south edge the reverse.
 A strap of the outer rail stops 5 um short of the inner bar, drops to TopMetal1 under it and joins its own bar from below.
@@ -111,7 +111,11 @@ The channel rows are fed by their own Metal5 straps.
 Without the bridges these reach TopMetal1 only in the strips, and the rows in the middle of the middle channel dropped 19 mV.
 The Metal4 straps and their via stacks are taken out over the halo crossings, where the halo wires need every Metal4 track.
 
-The straps take 53% of TopMetal2 over the lanes, which keeps the whole die under the kit's global TopMetal2 density limit of 70% with the bars and fill.
+The straps take 37% of TopMetal2 over the lanes.
+Each lane's own GDS carries TopMetal2 fill between the pairs, 3 um clear of where the straps lie, because the kit's global minimum of 25% applies to the lane's layout on its own too.
+The fill is three columns of 10 um squares between two pairs, about 30% of the lane.
+With it the straps were narrowed from 20 to 14 um, which keeps the whole die under the global maximum of 70%.
+The strap width is one setting (``TM2_STRAP_WIDTH``) that the top's grid and the lane's fill both read.
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +188,7 @@ Placement and scan
 ------------------
 
 The top's own flops (2,354) are swapped for their scan twins after the floorplan, with the test enable on ``scan_en``.
-After global placement they are stitched by location into three chains, each within one clock domain.
+After global placement they are stitched by location into four chains, each within one clock domain.
 
 .. list-table::
    :header-rows: 1
@@ -194,11 +198,14 @@ After global placement they are stitched by location into three chains, each wit
      - flops
    * - 20
      - ``pix_clk``
-     - 1,123
+     - 749
    * - 21
      - ``pix_clk``
-     - 1,124
+     - 749
    * - 22
+     - ``pix_clk``
+     - 749
+   * - 23
      - ``hclk``
      - 107
 
@@ -208,8 +215,7 @@ No chain ends on the first stage of a synchronizer: where the ring order would e
 The chains are written to ``build/mekong_arc/scan_chains.txt`` in the lane's format.
 The lanes' chains 0 to 19 pass through the lanes from ``scan_in[5L+c]`` to ``scan_out[5L+c]``.
 
-The ``pix_clk`` chains hold about 1,120 flops each, over the plan's 1,000, because the top has only three chains of its own and ``hclk`` needs one of them.
-A fourth top chain would need a port in the RTL.
+The ``pix_clk`` chains hold 749 flops each, under the plan's 1,000.
 
 The flow reads the constraints without a mode, which times the functional clocks with ``scan_en`` left free, so that the shift paths get hold repair.
 

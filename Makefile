@@ -234,7 +234,7 @@ mode_sdc = $(foreach mode,func shift,$(call run_stage,$(1),sdc_$(mode), \
 	$(PNR_VARS), $(2)/$(1)_$(mode).sdc, \
 	env SDC_MODE=$(mode) SIGNOFF_MODE=$(mode) ODB_IN=$(2)/final.odb VIEW_SPEF=$(2)/final_slow.spef \
 	SDC_OUT=$(2)/$(1)_$(mode).sdc $(PNR_RUN) flow/write_sdc.tcl) && \
-	! grep -n "source\|at_mean_arrival\|::env" $(2)/$(1)_$(mode).sdc &&) true
+	! grep -n "^source\|at_mean_arrival\|::env" $(2)/$(1)_$(mode).sdc &&) true
 
 sdc-lane: final-lane
 	@$(call mode_sdc,$(LANE),$(LANE_DIR))

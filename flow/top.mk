@@ -135,7 +135,10 @@ route-top: finish-place-top ir-top
 # ECO
 # The last timing and limit misses are repaired on the routed database.
 $(TOP_TARGETS): export ECO_CLOCK_SLEW := 0.17
-$(TOP_TARGETS): export ECO_SETUP_MARGIN := 0.05
+# The sign-off times the slow corner with the extraction's capacitance raised by 12%, the flow with it as
+# extracted, and the long top-level wires read up to 0.41 ns slower there (the register port's read path
+# at -0.093 ns against the flow's +0.315 ns). Routed repair therefore keeps 0.45 ns of setup in hand.
+$(TOP_TARGETS): export ECO_SETUP_MARGIN := 0.45
 $(TOP_TARGETS): export ECO_HOLD_MARGIN := 0.05
 
 eco-top: route-top

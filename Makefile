@@ -317,8 +317,25 @@ include flow/handoff.mk
 # Every level rebuilt to GDS, the sign-off run on the lane and then on the top, and the project's own
 # checks of what the sign-off does not measure.
 .PHONY: signoff
+RELEASE ?= 0
+RECORD ?= 0
 signoff:
-	@THREADS=$(THREADS) PYTHON=$(PYTHON) scripts/run_signoff.sh
+	@THREADS=$(THREADS) PYTHON=$(PYTHON) RELEASE=$(RELEASE) RECORD=$(RECORD) scripts/run_signoff.sh
+
+# RUN EXCERPTS
+# The sign-off's printed verdicts of the last make signoff, copied into runs/ with the build folder's
+# absolute path written as build/.
+.PHONY: excerpts
+excerpts:
+	@for level in arc_lane mekong_arc; do \
+		log=$(BUILD)/signoff_logs/signoff_$$level.log; \
+		test -s $$log || { echo "excerpts: $$log is missing"; exit 1; }; \
+		grep -q "^SIGNOFF " $$log || { echo "excerpts: $$log has no verdict"; exit 1; }; \
+		{ echo "Written by make excerpts from the sign-off's output in the last make signoff."; \
+		  sed -e "s|$$(readlink -f $(BUILD))|build|g" -e "s|$(abspath $(BUILD))|build|g" $$log; } \
+			> runs/signoff_$$level.txt; \
+	done
+	@! grep -n "/var/\|/work/\|/home/\|/tmp/" runs/signoff_arc_lane.txt runs/signoff_mekong_arc.txt
 
 # LANDING CHECKS
 .PHONY: test
@@ -351,6 +368,7 @@ help:
 	@echo "make check-lane            floorplan, spare, decap, utilization and clock checks"
 	@echo "make handoff               GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in build/handoff"
 	@echo "make signoff               every level to GDS, the sign-off at both levels and the project checks"
+	@echo "                           (RECORD=1 renews runs/signoff.csv, RELEASE=1 applies the release bars)"
 	@echo "make test                  landing checks: model, testbench, mutants, flow, early sign-off, equivalence"
 	@echo "make versions              tool versions"
 	@echo "make clean-lane            remove $(LANE_DIR)"

@@ -1,7 +1,8 @@
 #!/bin/bash
 # Rebuilds both levels to filled GDS and the hand-off views, runs the sign-off on the lane and then on
 # the top, and the project's own checks of what the sign-off does not measure. The checks read only
-# the built layouts, so they run beside the sign-off. RELEASE=1 runs the sign-off with its release bars.
+# the built layouts, so they run beside the sign-off. RELEASE=1 runs the sign-off with its release bars,
+# RECORD=1 writes its figures to runs/signoff.csv.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -12,9 +13,12 @@ LOGS=build/signoff_logs
 mkdir -p "$LOGS"
 passed=0
 failed=0
+RECORD=${RECORD:-0}
 release_flag=()
 if [ "$RELEASE" = 1 ]; then
     release_flag=(--release)
+elif [ "$RECORD" = 1 ]; then
+    release_flag=(--record)
 fi
 
 record() {

@@ -155,6 +155,9 @@ filled = pya.Region(top.begin_shapes_rec(fill_layer))
 lines.append(f"{'TopMetal2':10s} {0.0:9.1f}  {100 * filled.area() / area:10.1f}"
              f"  ({len(middles)} strap corridors of {strap_width} um straps kept clear)")
 
-layout.write(out)
+# The GDS is written without timestamps, so that a rebuild gives the same file.
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(out, save)
 with open(report, "w") as handle:
     handle.write("\n".join(lines) + "\n")

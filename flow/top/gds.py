@@ -137,7 +137,10 @@ for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         cell.delete()
 
-layout.write(out_file)
+# The GDS is written without timestamps, so that a rebuild gives the same file.
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(out_file, save)
 with open(os.environ["GDS_REPORT"], "w") as handle:
     handle.write("\n".join(report) + "\n")
 print(f"gds: wrote {out_file}")

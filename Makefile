@@ -292,17 +292,23 @@ check-lane: check-floorplan-lane check-spares-lane check-decap-lane check-utiliz
 
 # KIT'S EXTRA DRC RULES
 # The sign-off leaves the kit's extra rules out over 10,000 cells, and they run on one core for hours,
-# so they are run on the lane's filled GDS on their own, from a copy of its configuration with them on
+# so they are run on a level's filled GDS on their own, from a copy of its configuration with them on
 # and every time-out raised.
 EXTRA_RULES_PATIENCE := 20
 EXTRA_RULES_DIR := $(BUILD)/extra_rules
-.PHONY: extra-rules-lane
+# $(call extra_rules,design)
+extra_rules = mkdir -p $(EXTRA_RULES_DIR) && \
+	sed -e '/^patience/d' -e 's/^extra_rules = false/extra_rules = true/' -e '1i patience = $(EXTRA_RULES_PATIENCE)' \
+		signoff/$(1).toml > $(EXTRA_RULES_DIR)/$(1).toml && \
+	grep -q '^extra_rules = true' $(EXTRA_RULES_DIR)/$(1).toml && \
+	signoff run $(EXTRA_RULES_DIR)/$(1).toml --only drc -j 2 --out $(BUILD)/signoff/$(1)_extra_rules
+
+.PHONY: extra-rules-lane extra-rules-top
 extra-rules-lane:
-	@mkdir -p $(EXTRA_RULES_DIR)
-	@sed -e 's/^extra_rules = false/extra_rules = true/' -e '1i patience = $(EXTRA_RULES_PATIENCE)' \
-		signoff/$(LANE).toml > $(EXTRA_RULES_DIR)/$(LANE).toml
-	@grep -q '^extra_rules = true' $(EXTRA_RULES_DIR)/$(LANE).toml
-	signoff run $(EXTRA_RULES_DIR)/$(LANE).toml --only drc -j 2 --out $(BUILD)/signoff/$(LANE)_extra_rules
+	$(call extra_rules,$(LANE))
+
+extra-rules-top:
+	$(call extra_rules,mekong_arc)
 
 # TOP
 -include flow/top.mk
@@ -364,7 +370,7 @@ help:
 	@echo "make gds-lane              lane GDS with the kit's cells, memories and metal fill"
 	@echo "make views-final-lane      lane abstract and timing views from the final database"
 	@echo "make picture-lane          pictures of the placed and final lane in runs/"
-	@echo "make extra-rules-lane      the kit's extra DRC rules on the lane's filled GDS (hours)"
+	@echo "make extra-rules-lane      the kit's extra DRC rules on the lane's filled GDS (hours); extra-rules-top likewise"
 	@echo "make check-lane            floorplan, spare, decap, utilization and clock checks"
 	@echo "make handoff               GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in build/handoff"
 	@echo "make signoff               every level to GDS, the sign-off at both levels and the project checks"

@@ -158,7 +158,7 @@ Routing over the block
 Nothing of the die may be routed over the block, on TopMetal2 or below.
 
 - The top's LEF obstructs every layer from Metal1 to TopMetal2 over the whole outline, and the kit has no routing layer above TopMetal2.
-- TopMetal2 over the die carries the top's straps, one over each of the lanes' 94 supply columns, and its four bars. The top's sign-off measured TopMetal2 at 55.64% of the die, against the kit's maximum of 70%.
+- TopMetal2 over the die carries the top's straps, one over each of the lanes' 94 supply columns, its four bars, and fill. Each lane's GDS holds TopMetal2 fill between the straps' corridors, which the lane's LEF does not show, so a lane is only placed by the top's flow. The top's sign-off measured TopMetal2 at 65.85% of the die, against the kit's maximum of 70%.
 - Metal1 to TopMetal1 are filled in the free area to the kit's global minimum, and the block's DRC and density were signed off on the block alone (figures under Sign-off checklist).
 
 Metal and Activ fill stop 2 um inside the outline, and the signal pins sit on it.
@@ -172,11 +172,11 @@ The top runs a TopMetal2 strap north to south over each of these 94 columns and 
 The straps end on two 40 um TopMetal2 bars along each of the north and south edges, 5 um apart, from x = 11.08 to 3,599.00 um.
 At the north the VDD bar is the outer one, at the south the VSS bar.
 The top floorplan note derives the grid in its Power grid section.
-Note that the straps are 14 um wide at this commit (``TM2_STRAP_WIDTH``), while the signed-off layout has 20 um straps.
+The straps are 14 um wide, and each lane carries TopMetal2 fill between their corridors.
 
 The taps are the pins of the ``VDD`` and ``VSS`` ports, five a rail, each a 40 um square on its bar.
-Currents are those of the top's whole sign-off run (record "Top: extraction with the LEF's resistances", section "Whole sign-off, SIGNOFF PASS"), summed over the grid segments that leave each tap in the run's current files.
-That run draws the workload testbench's power, 169.8 mW with each lane at 40.2 mW, so each rail carries 141.4 mA in all.
+Currents are those of the top's sign-off in the second rebuild (run record "Rebuild and sign-off from a clean checkout"), summed over the grid segments that leave each tap in the run's current files.
+That run draws the workload testbench's power, 169.5 mW with each lane at 40.2 mW, so each rail carries 141.2 mA in all.
 
 .. list-table::
    :header-rows: 1
@@ -193,71 +193,71 @@ That run draws the workload testbench's power, 169.8 mW with each lane at 40.2 m
      - 361.00
      - 2,866.92
      - 40
-     - 32.8
-     - 41.0
+     - 21.2
+     - 26.5
    * - VDD
      - south, inner
      - 1,083.00
      - 77.34
      - 40
-     - 17.7
-     - 22.1
+     - 36.7
+     - 45.9
    * - VDD
      - north, outer
      - 1,805.00
      - 2,866.92
      - 40
-     - 39.7
-     - 49.7
+     - 26.1
+     - 32.6
    * - VDD
      - south, inner
      - 2,527.00
      - 77.34
      - 40
-     - 18.0
-     - 22.5
+     - 35.6
+     - 44.6
    * - VDD
      - north, outer
      - 3,249.00
      - 2,866.92
      - 40
-     - 33.1
-     - 41.4
+     - 21.6
+     - 27.0
    * - VSS
      - south, outer
      - 361.00
      - 32.34
      - 40
-     - 19.8
+     - 19.9
      - 24.8
    * - VSS
      - north, inner
      - 1,083.00
      - 2,821.92
      - 40
-     - 38.8
-     - 48.4
+     - 38.1
+     - 47.6
    * - VSS
      - south, outer
      - 1,805.00
      - 32.34
      - 40
-     - 24.2
-     - 30.3
+     - 24.7
+     - 30.9
    * - VSS
      - north, inner
      - 2,527.00
      - 2,821.92
      - 40
-     - 38.9
-     - 48.7
+     - 38.8
+     - 48.5
    * - VSS
      - south, outer
      - 3,249.00
      - 32.34
      - 40
      - 19.7
-     - 24.6
+     - 24.7
 
 The top floorplan note estimates the peak at about 0.27 A (0.338 A at 1.25 times), about twice what the workload draws.
 If the die is sized on that estimate, the tap currents scale in proportion.
@@ -265,10 +265,11 @@ If the die is sized on that estimate, the tap currents scale in proportion.
 Reaching the taps
 ^^^^^^^^^^^^^^^^^
 
-Only the taps on the outer bars face the outline, the north VDD taps ending 13.08 um inside it and the south VSS taps 12.34 um inside it.
-The signed-off GDS has TopMetal2 fill in the band between the north bar and the outline, and none in the south band.
-The four taps on the inner bars (VSS at the north, VDD at the south) lie behind the other rail's outer bar, which runs the whole core width.
-We have no path on the kit's metal from outside the outline to these four taps, so the way every tap is fed must be agreed with the die's supply plan before the block is placed.
+The taps are meant to be reached from above, by the die's supply bumps or pads landing on TopMetal2 through the passivation, and the sign-off's IR analysis takes each tap as an ideal source.
+No TopMetal2 route from outside the outline reaches all ten.
+The four taps on the inner bars (VSS at the north, VDD at the south) lie behind the other rail's outer bar, which runs the whole core width, and the band between the north bar and the outline holds TopMetal2 fill.
+The south VSS taps on the outer bar end 12.34 um inside the outline with no fill in that band, so only they could be joined from the side.
+How the die feeds every tap must therefore be settled in the die's supply plan before the block is placed.
 
 Drop budget
 ^^^^^^^^^^^
@@ -286,28 +287,31 @@ A static drop scales with the current, so we scale the sum by 1.25.
      - ``ir_drop_pct`` (%)
      - ``ir_drop_mv`` (mV)
    * - lane
-     - lane's whole sign-off
+     - lane sign-off
      - 0.101
      - 1.211
    * - top
-     - top's whole sign-off
-     - 0.250
-     - 3.000
+     - top sign-off
+     - 0.205
+     - 2.454
    * - sum
      -
-     - 0.351
-     - 4.211
+     - 0.306
+     - 3.665
    * - sum at 1.25 times
      -
-     - 0.439
-     - 5.264
+     - 0.382
+     - 4.581
    * - left for the die's grid
      -
-     - 1.561
-     - 18.74
+     - 1.618
+     - 19.42
 
-VDD is the worse rail at both levels, and VSS reads 0.041% in the lane and 0.179% in the top.
-On the floorplan note's estimate at 1.25 times, the project's own check gives the top 0.508% on VDD and 0.507% on VSS (run record "Top: extraction with the LEF's resistances"), and the lane has no figure at that load.
+The runs are the second rebuild's sign-offs (run record "Rebuild and sign-off from a clean checkout").
+VDD is the worse rail at both levels, and VSS reads 0.041% in the lane and 0.183% in the top, 0.280% summed at 1.25 times.
+The floorplan note's estimate of the peak is about twice the workload's power.
+At 1.25 times that estimate (405 mW) the project's own check reads the top at 0.557% on VDD and 0.578% on VSS from the ten taps, and the lane's sign-off drop scaled to its share (92.8 mW) is about 0.23% and 0.10%.
+If the die's supply is sized on that estimate, the block takes about 0.79% of VDD and 0.68% of VSS, which leaves the die's grid about 1.2%.
 
 Clocks and resets
 -----------------
@@ -661,15 +665,7 @@ The die balances its own tree to these arrivals, or moves the budgets by the dif
 Sign-off checklist
 ------------------
 
-Figures come from the last whole sign-off run at each level and from the run records.
-The run column names these runs:
-
-- *lane sign-off* is the lane's whole run of the sign-off (SIGNOFF PASS, 29 checks), whose excerpt and recorded figures are kept with the run records.
-- *top sign-off* is the top's whole run (SIGNOFF PASS, 30 checks), described in the run record "Top: extraction with the LEF's resistances", section "Whole sign-off, SIGNOFF PASS".
-- *lane density run* is a run of the sign-off's DRC check alone, with the density deck, on the lane GDS that the lane sign-off read. It has no run record.
-
-Both whole runs read the lane GDS from before the lane's TopMetal2 fill, and a top with 20 um straps.
-The lane GDS now carries that fill and the straps are 14 um, so the views that ``make handoff`` writes at this commit have not been through a whole sign-off.
+Figures come from the second rebuild of the run record "Rebuild and sign-off from a clean checkout" (commit c014bb1): *lane sign-off* and *top sign-off* are its whole sign-off runs, and the make targets are the project's own checks on the same build.
 Corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
 
 .. list-table::
@@ -690,66 +686,66 @@ Corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C
      - top
      - no net over the rules, and the kit's stricter deck clean with ratios up to 220
      - 0 nets, stricter deck 0 markers
-     - top sign-off, and "Top: extraction with the LEF's resistances" for the stricter deck
+     - top sign-off; ``make check-antenna-top``
    * - fill density
      - lane
-     - kit's global minimum and maximum per layer (TopMetal2 at least 25%)
-     - not checked in the lane sign-off. The lane density run reads TopMetal2 at 0.00%, which fails TM2.c, with Activ 36.30%, Metal1 to Metal5 37.48, 36.92, 35.77, 46.47 and 42.82%, and TopMetal1 42.52%. No density run has finished on the lane GDS with its TopMetal2 fill
-     - lane sign-off, lane density run
+     - kit's global minimum and maximum per layer, and its window rules
+     - clean: Activ 36.30%, TopMetal2 30.12% (lane fill), every layer within its bounds
+     - lane sign-off (DRC with the density rules)
    * - fill density
      - top
      - kit's global minimum and maximum per layer, whole die
-     - Activ 36.14%, Metal1 to Metal5 37.53, 37.73, 36.14, 46.18 and 44.50%, TopMetal1 39.72%, TopMetal2 55.64% (maximum 70%)
+     - clean: Activ 36.13%, GatPoly 25.15%, Metal1 to Metal5 37.54, 37.67, 36.11, 46.08 and 44.53%, TopMetal1 39.69%, TopMetal2 65.85% (maximum 70%)
      - top sign-off
    * - decap share
      - lane
      - at least 50% of the row space left free by cells
      - 60.0%
-     - Lane from placement to filled GDS
+     - ``make check-decap-lane``
    * - decap share
      - top
      - at least 50% of the row space left free by cells
-     - 54.6%
-     - Top: extraction with the LEF's resistances
+     - 54.7%
+     - ``make check-decap-top``
    * - spare groups
      - lane
      - at least 1.5% of cell area, no flip-flop over 150 um from a group
      - 53 groups, 2.16%, farthest flip-flop 116 um
-     - Lane from placement to filled GDS
+     - ``make check-spares-lane``
    * - spare groups
      - top
      - at least 1.5% of cell area, no flip-flop over 150 um from a group
-     - 53 groups, 1.64%, farthest flip-flop 141 um
-     - Top: extraction with the LEF's resistances (group count from the top floorplan note, Results section)
+     - 53 groups, 1.64%, farthest flip-flop 140 um
+     - ``make check-spares-top``
    * - DRC, main rules
      - lane
      - no marker
-     - 0 markers, 590 rules, memories checked as the kit's black boxes
+     - 0 markers, memories checked as the kit's black boxes
      - lane sign-off
    * - DRC, main rules
      - top
      - no marker
-     - 0 markers, 590 rules with density, lanes checked at their own level
+     - 0 markers, lanes checked at their own level
      - top sign-off
    * - DRC, kit's extra rules
      - lane
      - no marker
-     - not run, because they run on one core and had not ended after 30 minutes on the filled lane
-     - \-
+     - 0 markers, 5,638 s on one core, on the first rebuild's lane GDS (the same shapes, which differ from the second rebuild's file only in GDS dates)
+     - ``make extra-rules-lane``
    * - DRC, kit's extra rules
      - top
      - no marker
-     - not run, because they take hours on the 10 mm2 die
-     - \-
+     - started on the second rebuild's GDS, outcome in the run record "Rebuild and sign-off from a clean checkout"
+     - ``make extra-rules-top``
    * - LVS
      - lane
      - clean
-     - clean, 146,380 instances, 26,774 nets, 558 ports
+     - clean
      - lane sign-off
    * - LVS
      - top
      - clean
-     - clean, 143,726 instances, 14,163 nets, 660 ports, lanes as black boxes
+     - clean, lanes compared at their pins
      - top sign-off
    * - static IR, final database
      - lane
@@ -759,8 +755,13 @@ Corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C
    * - static IR, final database
      - top
      - at most 1.0% a rail
-     - VDD 0.250% (3.00 mV), VSS 0.179%, at the workload's 169.8 mW. At 1.25 times the estimated peak, VDD 0.508%, VSS 0.507%
-     - top sign-off, and "Top: extraction with the LEF's resistances" for the estimate
+     - VDD 0.205% (2.45 mV), VSS 0.183%, at the workload's 169.5 mW; from the ten taps at 1.25 times the floorplan's estimate of the peak (405 mW), VDD 0.557%, VSS 0.578%
+     - top sign-off; ``make check-ir-top``
+   * - static IR, both levels
+     - die
+     - at most 2% a rail at 1.25 times the peak
+     - at the workload: VDD 0.382%, VSS 0.280% (sum of both levels times 1.25)
+     - sign-off of each level
    * - setup, func
      - lane
      - at least 0 ns at 8.47 ns
@@ -774,7 +775,7 @@ Corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C
    * - setup, shift
      - lane
      - at least 0 ns at 40 ns
-     - slow +18.526, typical +19.442, fast +19.963 ns
+     - slow +18.526, typical +19.443, fast +19.963 ns
      - lane sign-off
    * - hold, shift
      - lane
@@ -784,23 +785,28 @@ Corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C
    * - setup, func
      - top
      - at least 0 ns at 8.47 ns (``hclk`` 10.0 ns)
-     - slow +0.190, typical +1.730, fast +2.391 ns
+     - slow +0.337, typical +1.856, fast +2.462 ns
      - top sign-off
    * - hold, func
      - top
      - at least 0 ns
-     - slow +0.332, typical +0.188, fast +0.106 ns
+     - slow +0.302, typical +0.198, fast +0.114 ns
      - top sign-off
    * - setup, shift
      - top
      - at least 0 ns at 40 ns
-     - slow +15.801, typical +18.480, fast +19.983 ns
+     - slow +14.697, typical +17.821, fast +19.588 ns
      - top sign-off
    * - hold, shift
      - top
      - at least 0 ns
-     - slow +0.332, typical +0.188, fast +0.106 ns
+     - slow +0.302, typical +0.198, fast +0.114 ns
      - top sign-off
+   * - flat timing, both netlists
+     - die
+     - at least 0 ns
+     - func: setup +0.442 ns at slow, hold +0.058 ns at fast, on the flow's nominal parasitics
+     - ``make check-timing-top``
    * - throughput
      - lane
      - at least 8 pixels a clock

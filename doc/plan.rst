@@ -32,10 +32,19 @@ Sizes
      - 14 clocks
    * - summary FIFO
      - 16 entries
+   * - cells, one lane (synthesized)
+     - about 20,000 (estimated 18,000)
+   * - cells, top without the lanes (synthesized)
+     - about 6,900 (estimated 12,000)
 
 ``SHIFTS`` is set once in the RTL package and in the model.
 The plan was 9, and 7 to 11 were allowed after trial synthesis.
 At 9 the lane synthesized to 22,600 cells and at 7 to 20,000, the nearer to the 18,000 estimated, so we use 7 (run record "Search range from the first synthesis").
+
+The top was estimated at 12,000 cells and synthesizes to 6,863, of which 2,354 are flip-flops (synthesis of the rebuild from an empty build folder, run record "Rebuild and sign-off from a clean checkout").
+It holds the band split, the sector sequencer, the result merge, the per-sector summaries, the 16-entry summary FIFO between the clocks, and the AHB-Lite register port with its pixel-clock side.
+Most of its flip-flops are the FIFO's entries (about 840), the register port's two sides (about 500), the summaries (about 360), the result merge (about 320) and the band split (about 290).
+The estimate was high, and nothing was added to the top or taken out of it to meet it.
 
 Normal operation
 ----------------

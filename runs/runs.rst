@@ -117,3 +117,63 @@ Each run with a record has its own note in this folder.
      - 0 (router), DRC and LVS clean
      - 258,694 (sign-off: no decap or fill)
      - Top: extraction with the LEF's resistances
+   * - lane, density rules on
+     - lane
+     - DRC with the density rules
+     - \-
+     - \-
+     - \-
+     - \-
+     - TM2.c: TopMetal2 0.00% of 25%
+     - 508,175 (sign-off: no decap or fill)
+     - Rebuild and sign-off from a clean checkout
+   * - lane, TopMetal2 fill
+     - lane
+     - DRC with the density rules
+     - \-
+     - \-
+     - \-
+     - \-
+     - clean, TopMetal2 30.1%
+     - 508,175 (sign-off: no decap or fill)
+     - Rebuild and sign-off from a clean checkout
+   * - rebuild 1
+     - both
+     - whole sign-off from an empty build folder: lane PASS, top FAIL
+     - -0.093 (top)
+     - -0.09
+     - +0.114 (top)
+     - 0
+     - 0 (router), DRC with density and LVS clean at both levels
+     - 258,311 (top)
+     - Rebuild and sign-off from a clean checkout
+   * - top, read registers fenced
+     - top
+     - detailed placement, ideal
+     - -37.58
+     - -10,790
+     - +0.262
+     - \-
+     - \-
+     - 314,417
+     - Rebuild and sign-off from a clean checkout
+   * - rebuild 2, ECO setup margin 0.45 ns
+     - both
+     - whole sign-off from an empty build folder: PASS, PASS
+     - +0.337 (top)
+     - 0.00
+     - +0.114 (top)
+     - 0
+     - 0 (router), DRC with density and LVS clean at both levels
+     - 258,345 (top)
+     - Rebuild and sign-off from a clean checkout
+   * - lane, kit's extra rules
+     - lane
+     - DRC with the kit's maximal rule set
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 markers (5,638 s)
+     - \-
+     - Rebuild and sign-off from a clean checkout

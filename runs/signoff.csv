@@ -17,16 +17,16 @@ arc_lane,wire_length_um,2.14432e+06
 mekong_arc,bench_lane_pixels_per_clock,8
 mekong_arc,bench_latency_cycles,14
 mekong_arc,bench_pixels_per_clock,32
-mekong_arc,cell_area_um2,258694
+mekong_arc,cell_area_um2,258345
 mekong_arc,core_area_um2,1.03267e+07
 mekong_arc,die_area_um2,1.0469e+07
 mekong_arc,excepted_endpoints,2244
 mekong_arc,exceptions,10
-mekong_arc,hold_slack_ns,0.105711
+mekong_arc,hold_slack_ns,0.114246
 mekong_arc,max_delays_ns,48.47
 mekong_arc,period_ns,8.47
-mekong_arc,power_mw,169.753
-mekong_arc,setup_slack_ns,0.190203
+mekong_arc,power_mw,169.518
+mekong_arc,setup_slack_ns,0.336565
 mekong_arc,synth_cells,6859
 mekong_arc,timed_endpoints,16650
-mekong_arc,wire_length_um,1.73856e+06
+mekong_arc,wire_length_um,1.73612e+06

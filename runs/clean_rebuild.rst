@@ -42,7 +42,7 @@ The narrower straps and the pinned thread count gave another placement, in which
 We first tried to shorten the path in the floorplan.
 The register port's pixel-side registers (418 instances) were held by a region in the west strip between the configuration pins of lanes 1 and 2, where the threshold words arrive.
 Global placement then reached -37.6 ns: the reset net of the fenced registers was built as a chain of about 100 buffers (``u_pix_regs.cfg_read[33]`` at -18.2 ns on its reset pin), and the run was stopped there.
-We did not take the region further in this session.
+The region was not taken further, and it is listed below as open.
 
 The ECO's routed repair now keeps 0.45 ns of setup in hand instead of 0.05 ns, which covers the 0.41 ns seen here.
 It resized the crossing net's driver to ``sg13g2_buf_8`` (0.23 ns of slew at the far end) and changed 4 cells in all.
@@ -180,3 +180,10 @@ The sign-off leaves the kit's extra rules out at both levels (``decks.extra_rule
    Number of DRC errors for maximum rule set: 0
 
 ``make extra-rules-top`` was started on the second rebuild's top GDS, in which the lanes are black boxes.
+
+Open
+----
+
+- The register port's read path is still the top's worst setup path (+0.337 ns), and its net still crosses the die. Shortening it in the floorplan, with the read registers held near the lanes' configuration pins, needs the reset tree of those registers built inside the region first.
+- The flow extracts at nominal capacitance while the sign-off raises it by 12% at the slow corner. The ECO's setup margin covers the difference, and the project's flat timing check reads the nominal parasitics.
+

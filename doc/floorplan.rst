@@ -258,7 +258,7 @@ The die's Activ comes to about 35.2% from the lanes (36.3% each) and the top's c
 Results
 -------
 
-The figures below are of the layout that ``make gds-top`` builds at the commit that adds the Activ filler, against the lanes' final views, at the slow (1.08 V, 125 C) and the fast corner, with 5% derates.
+The figures below are of the layout that ``make signoff`` builds from an empty folder at the release commit (run record "Release 1.0"), against the lanes' final views, at the slow (1.08 V, 125 C) and the fast corner, with 5% derates.
 
 .. list-table::
    :header-rows: 1
@@ -272,32 +272,33 @@ The figures below are of the layout that ``make gds-top`` builds at the commit t
      - 0.288
      - \-
    * - clock tree
-     - 0.375
-     - 0.369
-     - 0.146
+     - 0.736
+     - 0.274
+     - 0.148
    * - global route, repaired
-     - -0.061
-     - 0.259
+     - 0.239
+     - 0.184
      - 0.150
    * - ECO on the routed database
-     - 0.242
-     - 0.332
-     - 0.107
+     - 0.442
+     - 0.306
+     - 0.115
    * - final, extracted
-     - 0.237
-     - 0.332
-     - 0.039
+     - 0.442
+     - 0.306
+     - 0.115
    * - flat, both levels (func, all endpoints)
-     - 0.383
+     - 0.442
      - 0.187
-     - 0.046
-   * - sign-off (``--only slack,electrical,clocks``)
-     - 0.190
-     - \-
-     - 0.106 (worst of all corners)
+     - 0.058
+   * - sign-off
+     - 0.337
+     - 0.302
+     - 0.114
 
 Setup TNS is 0 from the clock tree on.
 The placed figure times the lanes' outputs with ideal clocks, while their views give clock-to-output from a clock pin that the tree reaches well ahead of the top's flops.
+The flow's figures rest on the nominal extraction, and the sign-off's slow corner on 12% more wire capacitance, which is why the ECO keeps 0.45 ns of setup in hand (run record "Rebuild and sign-off from a clean checkout").
 
 .. list-table::
    :header-rows: 1
@@ -305,21 +306,21 @@ The placed figure times the lanes' outputs with ideal clocks, while their views 
    * - figure
      - value
    * - ``pix_clk`` tree
-     - latency 2.73 ns at the top's flops and 1.05 to 1.09 ns at the lanes' clock pins (slow), so the lanes' sinks at 2.60 to 2.64 ns
+     - latency 2.38 ns at the top's flops and 0.61 ns at the lanes' clock pins (slow), so the lanes' sinks at 2.16 ns
    * - detailed route
      - 0 violations, 0 antenna nets, also after the ECO's second routing
    * - diodes
      - 1,104 at lane inputs, 549 at gates that the lanes drive
    * - spares
-     - 53 groups, 1.64% of the final cell area, farthest flop 141 um from a group
+     - 53 groups, 1.64% of the final cell area, farthest flop 140 um from a group
    * - decap
-     - 54.6% of the free row space after the ECO (71,048 of 71,864 cells back in place)
+     - 54.7% of the free row space after the ECO (71,161 of 71,641 cells back in place)
    * - static IR, final database
-     - VDD 6.09 mV (0.508%), VSS 6.08 mV (0.507%)
+     - VDD 6.69 mV (0.557%), VSS 6.94 mV (0.578%) at 1.25 times the floorplan's estimate of the peak
    * - TopMetal2
      - closest wide pair running over 50 um: 5.0 um
    * - Activ
-     - 36.14% of the die with the filler
+     - 36.13% of the die with the filler
 
 Top-level checks
 ----------------

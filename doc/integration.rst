@@ -666,6 +666,7 @@ Sign-off checklist
 ------------------
 
 Figures come from the second rebuild of the run record "Rebuild and sign-off from a clean checkout" (commit c014bb1): *lane sign-off* and *top sign-off* are its whole sign-off runs, and the make targets are the project's own checks on the same build.
+The Release 1.0 build (commit 5b7af36, run record "Release 1.0") repeated the same layout and the same figures under the release bars.
 Corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
 
 .. list-table::
@@ -735,7 +736,7 @@ Corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C
    * - DRC, kit's extra rules
      - top
      - no marker
-     - started on the second rebuild's GDS, outcome in the run record "Rebuild and sign-off from a clean checkout"
+     - started on the second rebuild's GDS, outcome in the run table
      - ``make extra-rules-top``
    * - LVS
      - lane

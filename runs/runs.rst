@@ -177,3 +177,13 @@ Each run with a record has its own note in this folder.
      - 0 markers (5,638 s)
      - \-
      - Rebuild and sign-off from a clean checkout
+   * - Release 1.0
+     - both
+     - whole sign-off with the release bars, from an empty build folder: PASS, PASS
+     - +0.337 (top)
+     - 0.00
+     - +0.114 (top)
+     - 0
+     - 0 (router), DRC with density and LVS clean at both levels
+     - 258,345 (top)
+     - Release 1.0

@@ -179,11 +179,34 @@ The sign-off leaves the kit's extra rules out at both levels (``decks.extra_rule
    PASS  drc          3 of 3 items passed, 5638 s
    Number of DRC errors for maximum rule set: 0
 
-``make extra-rules-top`` was started on the second rebuild's top GDS, in which the lanes are black boxes.
+``make extra-rules-top`` ran them on the second rebuild's top GDS, whose shapes are the release's, with the lanes as black boxes.
+It failed after 3,523 s with 439,949 markers of the maximal rule set, in eight rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - markers
+     - cause
+   * - M1Fil.a1 to M5Fil.a1 (filler at least 1.0 um wide)
+     - 185,049, 56,346, 73,287, 67,237 and 45,034
+     - the top's metal fill adds tiles of a half and a quarter of the platform's 2 x 5 um tile, and the quarter tiles are 0.5 um wide
+   * - TM1Fil.a and TM2Fil.a (filler at least 5.0 um wide)
+     - 7,368 and 848
+     - the same halving of the 5 x 10 um tile on TopMetal1 and TopMetal2
+   * - Slt.c.TM2 (TopMetal2 over 30 um wide needs a slit)
+     - 4
+     - the four 40 um collector bars
+
+The main rules, which the sign-off runs, hold none of these: the filler width rules and the slit rules are in the extra set only.
+The lane's own fill uses squares of 5.0, 2.5 and 1.2 um on Metal1 to Metal5 and 10 and 5 um on TopMetal1, which is why it passed.
+The fixes are to drop the tiles under the kit's minimum widths from the top's fill and make up the Metal2 and Metal3 density another way, and to slit the bars or narrow them to 30 um, which moves the taps and the IR figures.
+Neither was made before the release, so the top is open against the kit's extra rules.
 
 Open
 ----
 
 - The register port's read path is still the top's worst setup path (+0.337 ns), and its net still crosses the die. Shortening it in the floorplan, with the read registers held near the lanes' configuration pins, needs the reset tree of those registers built inside the region first.
+- The top fails the kit's extra rules (filler widths and the collector bars' slits, above). The sign-off's release bars leave these rules out at this size.
 - The flow extracts at nominal capacitance while the sign-off raises it by 12% at the slow corner. The ECO's setup margin covers the difference, and the project's flat timing check reads the nominal parasitics.
 

@@ -100,7 +100,7 @@ Wall time
 Not run or open
 ---------------
 
-- The kit's extra DRC rules are left out of a release over 10,000 cells, at both levels. They passed on the lane's GDS on their own (0 markers, run record "Rebuild and sign-off from a clean checkout"). At the top they were started on the second rebuild's GDS, whose shapes are the release's; see the run table for their outcome.
+- The kit's extra DRC rules are left out of a release over 10,000 cells, at both levels. They passed on the lane's GDS on their own (0 markers, run record "Rebuild and sign-off from a clean checkout"). On the top's GDS, whose shapes are the release's, they fail with 439,949 markers in 8 rules: fill tiles under the kit's minimum filler widths and the 40 um collector bars without slits (run record "Rebuild and sign-off from a clean checkout"). These stay open.
 - No constraint file covers scan capture (``scan_en`` at 0 with ``test_mode`` at 1).
 - One control mutant survives at each level; the testbench note gives why neither can be caught.
 - The register port's read path is the top's worst setup path and still crosses the die (run record "Rebuild and sign-off from a clean checkout", Open).

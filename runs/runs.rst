@@ -187,3 +187,13 @@ Each run with a record has its own note in this folder.
      - 0 (router), DRC with density and LVS clean at both levels
      - 258,345 (top)
      - Release 1.0
+   * - top, kit's extra rules
+     - top
+     - DRC with the kit's maximal rule set
+     - \-
+     - \-
+     - \-
+     - \-
+     - 439,949 markers in 8 rules (filler widths, bar slits), 3,523 s
+     - \-
+     - Rebuild and sign-off from a clean checkout

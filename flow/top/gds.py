@@ -56,9 +56,9 @@ for cell in list(layout.top_cells()):
         cell.prune_cell()
 
 # METAL FILL
-# Fill goes where the layer leaves room, outside the lanes, which carry their own. The platform's tiles
-# come first, then tiles of a half and a quarter of their size in what is left, since the top's area must
-# bring the die's Metal2 and Metal3 up to the kit's global minimum of 35%.
+# Fill goes where the layer leaves room, outside the lanes, which carry their own. Large squares come
+# first, then smaller ones in what is left, since the top's area must bring the die's Metal2 and Metal3
+# up to the kit's global minimum of 35%.
 die = top.bbox()
 lanes = pya.Region()
 lane_cells = []
@@ -89,9 +89,11 @@ for name, rule in fill_rules["layers"].items():
     clearance = int((shape["space_to_non_fill"] if thick else 0.5) / layout.dbu)
     space = int((shape["space_to_fill"] if thick else 0.6) / layout.dbu)
     room = (outline.sized(-int(2.0 / layout.dbu)) - existing.sized(clearance) - lanes.sized(clearance)).merged()
-    for scale in (1, 2, 4):
-        width = int(shape["width"][0] / layout.dbu) // scale
-        height = int(shape["height"][0] / layout.dbu) // scale
+    # Squares keep to the kit's filler sizes (1.0 um at least on Metal1 to Metal5, 5 to 10 um on the
+    # top metals), as in the lanes.
+    sizes = (10.0, 5.0) if thick else (5.0, 2.5, 1.2)
+    for scale, size in enumerate(sizes, 1):
+        width = height = int(round(size / layout.dbu / 5)) * 5
         tile = layout.create_cell(f"{design}_fill_{name}_{scale}")
         tile.shapes(fill_layer).insert(pya.Box(0, 0, width, height))
         pitch = pya.Box(-space // 2, -space // 2, width + space - space // 2, height + space - space // 2)

@@ -736,7 +736,7 @@ Corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C
    * - DRC, kit's extra rules
      - top
      - no marker
-     - 439,949 markers in 8 rules: the top's fill tiles under the minimum filler widths (M1Fil.a1 to M5Fil.a1, TM1Fil.a, TM2Fil.a) and the 40 um collector bars without slits (Slt.c.TM2); open
+     - Release 1.0: 439,949 markers in 8 rules, from fill tiles under the minimum filler widths (M1Fil.a1 to M5Fil.a1, TM1Fil.a, TM2Fil.a) and the 40 um collector bars without slits (Slt.c.TM2). With the fill in squares since (run record "Top: fill at the kit's filler sizes"), 4 markers, Slt.c.TM2 only; open
      - ``make extra-rules-top``
    * - LVS
      - lane

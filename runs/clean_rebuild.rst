@@ -201,7 +201,7 @@ It failed after 3,523 s with 439,949 markers of the maximal rule set, in eight r
 The main rules, which the sign-off runs, hold none of these: the filler width rules and the slit rules are in the extra set only.
 The lane's own fill uses squares of 5.0, 2.5 and 1.2 um on Metal1 to Metal5 and 10 and 5 um on TopMetal1, which is why it passed.
 The fixes are to drop the tiles under the kit's minimum widths from the top's fill and make up the Metal2 and Metal3 density another way, and to slit the bars or narrow them to 30 um, which moves the taps and the IR figures.
-Neither was made before the release, so the top is open against the kit's extra rules.
+Neither was made before the release. The fill was changed after it (run record "Top: fill at the kit's filler sizes"), and the bars stay open.
 
 Open
 ----

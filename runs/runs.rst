@@ -197,3 +197,13 @@ Each run with a record has its own note in this folder.
      - 439,949 markers in 8 rules (filler widths, bar slits), 3,523 s
      - \-
      - Rebuild and sign-off from a clean checkout
+   * - top, fill squares
+     - top
+     - whole sign-off, SIGNOFF PASS; kit's extra rules
+     - +0.337
+     - 0.00
+     - +0.114
+     - 0
+     - DRC with density and LVS clean; extra rules 4 markers (Slt.c.TM2)
+     - 258,345
+     - Top: fill at the kit's filler sizes

@@ -341,7 +341,8 @@ excerpts:
 		  sed -e "s|$$(readlink -f $(BUILD))|build|g" -e "s|$(abspath $(BUILD))|build|g" $$log; } \
 			> runs/signoff_$$level.txt; \
 	done
-	@! grep -n "/var/\|/work/\|/home/\|/tmp/" runs/signoff_arc_lane.txt runs/signoff_mekong_arc.txt
+	@# No absolute path may be left in an excerpt.
+	@! grep -nE "(^|[ (=])/[[:alnum:]]" runs/signoff_arc_lane.txt runs/signoff_mekong_arc.txt
 
 # LANDING CHECKS
 .PHONY: test

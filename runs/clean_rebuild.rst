@@ -44,6 +44,7 @@ The register port's pixel-side registers (418 instances) were held by a region i
 Global placement then reached -37.6 ns: the reset net of the fenced registers was built as a chain of about 100 buffers (``u_pix_regs.cfg_read[33]`` at -18.2 ns on its reset pin), and the run was stopped there.
 The region was not taken further, and it is listed below as open.
 
+We then tried to let the ECO's own extraction raise the late capacitance, as the sign-off does at the slow corner; the routed repair stopped with RCX-0612 (no extraction had judged the nets), so that was dropped.
 The ECO's routed repair now keeps 0.45 ns of setup in hand instead of 0.05 ns, which covers the 0.41 ns seen here.
 It resized the crossing net's driver to ``sg13g2_buf_8`` (0.23 ns of slew at the far end) and changed 4 cells in all.
 The path now reads +0.337 ns at the sign-off and is still the top's worst setup path.

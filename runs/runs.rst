@@ -127,6 +127,16 @@ Each run with a record has its own note in this folder.
      - TM2.c: TopMetal2 0.00% of 25%
      - 508,175 (sign-off: no decap or fill)
      - Rebuild and sign-off from a clean checkout
+   * - lane, TopMetal2 fill in 7.5 um strips
+     - lane
+     - DRC with the density rules
+     - \-
+     - \-
+     - \-
+     - \-
+     - TM2Fil.a1: 268 markers (strips over 10 um long)
+     - 508,175 (sign-off: no decap or fill)
+     - Rebuild and sign-off from a clean checkout
    * - lane, TopMetal2 fill
      - lane
      - DRC with the density rules
@@ -156,6 +166,16 @@ Each run with a record has its own note in this folder.
      - \-
      - \-
      - 314,417
+     - Rebuild and sign-off from a clean checkout
+   * - top ECO, late capacitance raised in its extraction
+     - top
+     - ECO, stopped (RCX-0612 inside the routed repair)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
      - Rebuild and sign-off from a clean checkout
    * - rebuild 2, ECO setup margin 0.45 ns
      - both

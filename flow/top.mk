@@ -152,14 +152,15 @@ final-top: eco-top
 
 # GDS
 # KLayout streams the DEF, fills the cells from the kit's GDS, the lanes' final GDS and the memory GDS, and
-# adds metal fill around the lanes, which carry their own.
+# adds metal fill around the lanes, which carry their own, and slits in the TopMetal2 collector bars. The slits
+# are drawn in the GDS alone and listed in slits.txt, which the IR check cuts out of the bars.
 TOP_LANE_GDS ?= $(BUILD)/arc_lane/final.gds
 TOP_GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(TOP_LANE_GDS) $(PLATFORM_DIR)/gds/$(SRAM).gds
 
 gds-top: final-top
 	@$(call run_stage,$(TOP),gds,$(TOP_DIR)/final.def flow/top/gds.py $(TOP_GDS_FILES) $(TECH_LEF) $(SC_LEF) \
-		$(TOP_LANE_LEF) $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/fill.json,DESIGN_NAME,$(TOP_DIR)/final.gds, \
-		env GDS_DEF=$(abspath $(TOP_DIR)/final.def) GDS_OUT=$(abspath $(TOP_DIR)/final.gds) \
+		$(TOP_LANE_LEF) $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/fill.json,DESIGN_NAME,$(TOP_DIR)/final.gds $(TOP_DIR)/slits.txt, \
+		env GDS_DEF=$(abspath $(TOP_DIR)/final.def) GDS_OUT=$(abspath $(TOP_DIR)/final.gds) GDS_SLITS=$(abspath $(TOP_DIR)/slits.txt) \
 		GDS_FILES="$(abspath $(TOP_GDS_FILES))" GDS_REPORT=$(abspath $(TOP_DIR)/reports/gds.txt) \
 		ADDITIONAL_LEFS=$(abspath $(TOP_LANE_LEF)) $(KLAYOUT) -zz -r flow/top/gds.py)
 	@cat $(TOP_DIR)/reports/gds.txt
@@ -204,7 +205,7 @@ check-timing-top:
 
 check-ir-top:
 	@mkdir -p $(TOP_CHECKS)
-	env CHECK_ODB=$(TOP_DIR)/final.odb CHECK_DIR=$(TOP_CHECKS)/ir LIMIT_PCT=$(TOP_IR_LIMIT_PCT) \
+	env CHECK_ODB=$(TOP_DIR)/final.odb CHECK_SLITS=$(TOP_DIR)/slits.txt CHECK_DIR=$(TOP_CHECKS)/ir LIMIT_PCT=$(TOP_IR_LIMIT_PCT) \
 		$(PNR_RUN) scripts/check_top_ir.tcl > $(TOP_CHECKS)/ir.log 2>&1; \
 		status=$$?; grep '^check_top_ir\|static drop' $(TOP_CHECKS)/ir.log; exit $$status
 

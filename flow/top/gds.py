@@ -103,6 +103,79 @@ for name, rule in fill_rules["layers"].items():
     filled = top_shapes(fill_layer).area()
     report.append(f"{name:10s} {100 * drawn / top_area:9.1f} {100 * (drawn + filled) / top_area:11.1f}")
 
+# TOPMETAL2 SLITS
+# The kit allows TopMetal2 wider than 30 um only with slits (Slt.c), and a plate over 35 um square needs at
+# least 6% of slits (Slt.i). The collector bars are 40 um wide, so each gets two rows of slits along its
+# length, at a third and two thirds of its width, which keeps the middle of the bar, with the taps' centres
+# and labels, unbroken. Slits are 3 um wide (at least 2.8, Slt.a) and at most 18 um long (20 at most, Slt.b),
+# with 6 um bridges between them, and keep 2 um from the bar's ends (Slt.f asks 1 um) and from the TopVia2
+# arrays (Slt.h4 asks 1 um). The longest unslit run is then well under the 30 um that Slt.c allows.
+grid = 10
+slit_width = 3000
+slit_length = 18000
+bridge = 6000
+clearance = 2000
+slit_layer = layout.layer(134, 24)
+top_metal = top_shapes(layout.layer(134, 0)).merged()
+via_keepout = top_shapes(layout.layer(133, 0)).merged().sized(clearance)
+plates = top_metal.sized(-14500).sized(14500).merged()
+
+
+def snap(value):
+    return int(round(value / grid)) * grid
+
+
+def free_runs(start, end, blocked):
+    runs = []
+    for low, high in sorted(blocked):
+        if high <= start or low >= end:
+            continue
+        if low > start:
+            runs.append((start, low))
+        start = max(start, high)
+    if start < end:
+        runs.append((start, end))
+    return runs
+
+
+slits = []
+report.append("TopMetal2 slits in each plate wider than 29 um:")
+for plate in plates.each():
+    box = plate.bbox()
+    if box.height() > 60000 or box.width() < 4 * box.height():
+        fail(f"TopMetal2 plate at {box} is not an east-west bar, and the slits are drawn for bars alone")
+    plate_slits = []
+    longest = 0
+    for fraction in (1 / 3, 2 / 3):
+        centre = box.bottom + snap(box.height() * fraction)
+        band = pya.Box(box.left, centre - slit_width // 2, box.right, centre + slit_width // 2)
+        blocked = [(shape.bbox().left, shape.bbox().right) for shape in via_keepout.interacting(pya.Region(band)).each()]
+        cuts = []
+        for low, high in free_runs(box.left + clearance, box.right - clearance, blocked):
+            length = high - low
+            if length < 2800:
+                continue
+            count = max(1, -(-(length + bridge) // (slit_length + bridge)))
+            piece = snap((length - (count - 1) * bridge) / count - grid / 2)
+            for index in range(count):
+                left = low + index * (piece + bridge)
+                cuts.append(pya.Box(left, band.bottom, left + piece, band.top))
+        edges = [box.left] + [edge for cut in cuts for edge in (cut.left, cut.right)] + [box.right]
+        longest = max(longest, max(edges[index + 1] - edges[index] for index in range(0, len(edges), 2)))
+        plate_slits += cuts
+    area = sum(cut.area() for cut in plate_slits)
+    for cut in plate_slits:
+        top.shapes(slit_layer).insert(cut)
+    slits += plate_slits
+    report.append(f"  bar {box.left / 1000:.2f} to {box.right / 1000:.2f} by {box.bottom / 1000:.2f} to "
+                  f"{box.top / 1000:.2f} um: {len(plate_slits)} slits, {100 * area / box.area():.2f}% of the bar, "
+                  f"longest unslit run along a row {longest / 1000:.2f} um")
+if not slits:
+    fail("no TopMetal2 plate wider than 29 um was found")
+with open(os.environ["GDS_SLITS"], "w") as handle:
+    for cut in slits:
+        handle.write(f"{cut.left / 1000:.3f} {cut.bottom / 1000:.3f} {cut.right / 1000:.3f} {cut.top / 1000:.3f}\n")
+
 # ACTIV FILL
 # The lanes' rows and the top's rows bring the die's Activ to about 34%, under the kit's global minimum of
 # 35% (layout rules 5.6, AFil.g). Activ filler goes where no cell or lane lies: the ring between core and

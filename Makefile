@@ -55,7 +55,7 @@ LANE_RTL ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('de
 LANE_NETLIST := $(LANE_DIR)/synth/$(LANE).v
 LANE_TARGETS := synth-lane lane-floorplan lane-scan-swap lane-pdn lane-place-global \
 	lane-scan-stitch place-lane views-lane early-lane equiv-lane check-floorplan-lane \
-	lane-spares cts-lane route-lane final-lane gds-lane views-final-lane sdc-lane picture-lane \
+	lane-spares cts-lane route-lane final-lane gds-lane views-final-lane rc-lane views-rc-lane sdc-lane picture-lane \
 	check-spares-lane check-decap-lane check-utilization-lane check-clock-lane check-lane
 
 $(LANE_TARGETS): export DESIGN_NAME := $(LANE)
@@ -227,16 +227,47 @@ views-lane: place-lane
 views-final-lane: final-lane
 	@$(call lane_views,final)
 
+# CORNER PARASITICS
+# The sign-off extracts once with the kit's rules and times its slow corner with that capacitance raised
+# by 12% and its fast corner with it lowered by 12%, resistance unchanged (its run folder's parasitics
+# script, log and SPEF headers). The flow's stages keep the one nominal extraction that both levels' layouts
+# were built against; the hand-off, the flat timing and the lane's views for the top's sign-off take
+# each corner's own file.
+RC_SCALE_slow := 1.12
+RC_SCALE_typ := 1
+RC_SCALE_fast := 0.88
+# $(call corner_spef,design,folder)
+corner_spef = $(call run_stage,$(1),corner_spef,$(2)/final_slow.spef scripts/corner_spef.py,, \
+	$(foreach corner,slow typ fast,$(2)/corners/final_$(corner).spef), \
+	$(PYTHON) scripts/corner_spef.py --nominal $(2)/final_slow.spef \
+	$(foreach corner,slow typ fast,--corner $(corner)=$(RC_SCALE_$(corner))=$(2)/corners/final_$(corner).spef))
+
+rc-lane: final-lane
+	@$(call corner_spef,$(LANE),$(LANE_DIR))
+
+# The lane's timing views for the top's sign-off and the hand-off, one a corner from its own parasitics,
+# each in a session of its own. The top's flow reads the views above, from the nominal extraction.
+LANE_CORNER_VIEWS := $(LANE_DIR)/corner_views
+views-rc-lane: rc-lane
+	@$(foreach corner,slow typ fast,$(call run_stage,$(LANE),corner_views_$(corner), \
+		$(LANE_DIR)/final.odb flow/abstract.tcl flow/common.tcl $(PNR_HOOKS) $(SDC_FILE) $(call lane_libs,$(corner)) \
+		$(LANE_DIR)/corners/final_$(corner).spef, \
+		$(PNR_VARS) VIEW_CORNER VIEW_LIB VIEW_LEF VIEW_SPEF SDC_NO_DRIVERS, $(LANE_CORNER_VIEWS)/$(LANE)_$(corner).lib, \
+		env LIB_FILES="$(call lane_libs,$(corner))" VIEW_CORNER=$(corner) SDC_NO_DRIVERS=1 \
+		VIEW_LIB=$(LANE_CORNER_VIEWS)/$(LANE)_$(corner).lib VIEW_LEF= \
+		VIEW_SPEF=$(LANE_DIR)/corners/final_$(corner).spef \
+		ODB_IN=$(LANE_DIR)/final.odb $(PNR_RUN) flow/abstract.tcl) &&) true
+
 # HAND-OFF CONSTRAINTS
-# $(call mode_sdc,design,folder): one plain SDC a mode from the final database and its slow parasitics
+# $(call mode_sdc,design,folder): one plain SDC a mode from the final database and the slow corner's parasitics
 mode_sdc = $(foreach mode,func shift,$(call run_stage,$(1),sdc_$(mode), \
-	$(2)/final.odb $(2)/final_slow.spef flow/write_sdc.tcl flow/common.tcl $(PNR_HOOKS) $(SDC_FILE) $(LIB_FILES), \
+	$(2)/final.odb $(2)/corners/final_slow.spef flow/write_sdc.tcl flow/common.tcl $(PNR_HOOKS) $(SDC_FILE) $(LIB_FILES), \
 	$(PNR_VARS), $(2)/$(1)_$(mode).sdc, \
-	env SDC_MODE=$(mode) SIGNOFF_MODE=$(mode) ODB_IN=$(2)/final.odb VIEW_SPEF=$(2)/final_slow.spef \
+	env SDC_MODE=$(mode) SIGNOFF_MODE=$(mode) ODB_IN=$(2)/final.odb VIEW_SPEF=$(2)/corners/final_slow.spef \
 	SDC_OUT=$(2)/$(1)_$(mode).sdc $(PNR_RUN) flow/write_sdc.tcl) && \
 	! grep -n "^source\|at_mean_arrival\|::env" $(2)/$(1)_$(mode).sdc &&) true
 
-sdc-lane: final-lane
+sdc-lane: rc-lane
 	@$(call mode_sdc,$(LANE),$(LANE_DIR))
 
 # EQUIVALENCE
@@ -370,6 +401,7 @@ help:
 	@echo "make final-lane            lane filled, final DEF, netlist and parasitics"
 	@echo "make gds-lane              lane GDS with the kit's cells, memories and metal fill"
 	@echo "make views-final-lane      lane abstract and timing views from the final database"
+	@echo "make views-rc-lane         each corner's parasitics and the lane's timing view from them (top sign-off, hand-off)"
 	@echo "make picture-lane          pictures of the placed and final lane in runs/"
 	@echo "make extra-rules-lane      the kit's extra DRC rules on the lane's filled GDS (hours); extra-rules-top likewise"
 	@echo "make check-lane            floorplan, spare, decap, utilization and clock checks"

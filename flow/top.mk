@@ -8,7 +8,7 @@ TOP_RTL ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('des
 TOP_TARGETS := synth-top floorplan-top scan-swap-top pdn-top place-global-top scan-stitch-top place-top ir-top \
 	cts-top finish-place-top route-top eco-top final-top gds-top picture-placed-top picture-top \
 	check-top check-tm2-top check-timing-top check-ir-top check-spares-top check-decap-top check-antenna-top \
-	views-top sdc-top top-help
+	views-top rc-top sdc-top correlate top-help
 
 $(TOP_TARGETS): export DESIGN_NAME := $(TOP)
 $(TOP_TARGETS): export RESULTS_DIR := $(TOP_DIR)
@@ -136,8 +136,9 @@ route-top: finish-place-top ir-top
 # The last timing and limit misses are repaired on the routed database.
 $(TOP_TARGETS): export ECO_CLOCK_SLEW := 0.17
 # The sign-off times the slow corner with the extraction's capacitance raised by 12%, the flow with it as
-# extracted, and the long top-level wires read up to 0.41 ns slower there (the register port's read path
-# at -0.093 ns against the flow's +0.315 ns). Routed repair therefore keeps 0.45 ns of setup in hand.
+# extracted, and the long top-level wires read slower there: the register port's read path, the top's
+# worst at sign-off, reads +0.675 ns in the flow's final stage and +0.337 ns at sign-off, 0.338 ns apart.
+# Routed repair therefore keeps 0.45 ns of setup in hand.
 $(TOP_TARGETS): export ECO_SETUP_MARGIN := 0.45
 $(TOP_TARGETS): export ECO_HOLD_MARGIN := 0.05
 
@@ -195,8 +196,8 @@ check-timing-top:
 	@for mode in func shift; do \
 		env CHECK_MODE=$$mode TOP_NETLIST=$(TOP_DIR)/final.v LANE_NETLIST=$(LANE_FINAL)/final.v \
 			SLOW_LIBS="$(FLAT_SLOW_LIBS)" FAST_LIBS="$(FLAT_FAST_LIBS)" \
-			TOP_SPEF_SLOW=$(TOP_DIR)/final_slow.spef TOP_SPEF_FAST=$(TOP_DIR)/final_fast.spef \
-			LANE_SPEF_SLOW=$(LANE_FINAL)/final_slow.spef LANE_SPEF_FAST=$(LANE_FINAL)/final_fast.spef \
+			TOP_SPEF_SLOW=$(TOP_DIR)/corners/final_slow.spef TOP_SPEF_FAST=$(TOP_DIR)/corners/final_fast.spef \
+			LANE_SPEF_SLOW=$(LANE_FINAL)/corners/final_slow.spef LANE_SPEF_FAST=$(LANE_FINAL)/corners/final_fast.spef \
 			CHECK_REPORT=$(TOP_CHECKS)/timing_$$mode.txt \
 			$(PNR_RUN) scripts/check_top_timing.tcl > $(TOP_CHECKS)/timing_$$mode.log 2>&1; \
 		status=$$?; grep '^check_top_timing\|_wns_ns' $(TOP_CHECKS)/timing_$$mode.log; \
@@ -229,24 +230,28 @@ ir-top: place-top
 		$(TOP_DIR)/VDD.vsrc $(TOP_DIR)/VSS.vsrc $(TOP_DIR)/reports/ir.txt, \
 		env ODB_IN=$(TOP_DIR)/place_detail.odb $(PNR_RUN) flow/top/ir.tcl)
 
-sdc-top: final-top
+rc-top: final-top
+	@$(call corner_spef,$(TOP),$(TOP_DIR))
+
+sdc-top: rc-top
 	@$(call mode_sdc,$(TOP),$(TOP_DIR))
 
 # VIEWS
-# The top's abstract and one timing view a corner, from the final database and its extracted
-# wires, with each corner's lane view.
+# The top's abstract and one timing view a corner, from the final database and each corner's parasitics,
+# with the lane's view of that corner.
 TOP_VIEWS := $(TOP_DIR)/views
-top_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CORNER_$(1)).lib $(BUILD)/arc_lane/views/arc_lane_$(1).lib
+top_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CORNER_$(1)).lib $(BUILD)/arc_lane/corner_views/arc_lane_$(1).lib
 
-views-top: final-top
+views-top: rc-top
+	@env -u SYNTH_BLACKBOXES $(MAKE) --no-print-directory views-rc-lane
 	@$(foreach corner,slow typ fast,$(call run_stage,$(TOP),views_$(corner), \
 		$(TOP_DIR)/final.odb flow/abstract.tcl flow/common.tcl $(PNR_HOOKS) $(SDC_FILE) $(call top_libs,$(corner)) \
-		$(TOP_DIR)/final_$(VIEW_SPEF_$(corner):final_%=%).spef, \
+		$(TOP_DIR)/corners/final_$(corner).spef, \
 		$(PNR_VARS) VIEW_CORNER VIEW_LIB VIEW_LEF VIEW_SPEF SDC_NO_DRIVERS, \
 		$(TOP_VIEWS)/$(TOP)_$(corner).lib $(if $(filter slow,$(corner)),$(TOP_VIEWS)/$(TOP).lef), \
 		env LIB_FILES="$(call top_libs,$(corner))" VIEW_CORNER=$(corner) SDC_NO_DRIVERS=1 \
 		VIEW_LIB=$(TOP_VIEWS)/$(TOP)_$(corner).lib VIEW_LEF=$(if $(filter slow,$(corner)),$(TOP_VIEWS)/$(TOP).lef) \
-		VIEW_SPEF=$(TOP_DIR)/$(VIEW_SPEF_$(corner)).spef \
+		VIEW_SPEF=$(TOP_DIR)/corners/final_$(corner).spef \
 		ODB_IN=$(TOP_DIR)/final.odb $(PNR_RUN) flow/abstract.tcl) &&) true
 
 top-help:
@@ -265,3 +270,33 @@ top-help:
 	@echo "make ir-top                static IR drop of the placed top from the ten taps"
 	@echo "make check-top             TopMetal2 spacing, flat timing, IR and the strict antenna deck"
 	@echo "Top variables: TOP_NETLIST TOP_LANE_LEF TOP_LANE_LIB TOP_LANE_FAST_LIB TOP_LANE_GDS"
+
+# TIMING CORRELATION
+# The worst setup path at slow and hold path at fast of each level's last sign-off, read again as the
+# flow's final stages read them (the level's database, the nominal extraction, both corners in one
+# session) and as the flat timing check reads them (each corner's parasitics).
+CORRELATION := $(BUILD)/correlation
+.PHONY: correlate
+correlate:
+	@mkdir -p $(CORRELATION)
+	$(PYTHON) scripts/correlate_timing.py --stage paths --signoff $(BUILD)/signoff --out $(CORRELATION)
+	env CORR_READING=flow CORR_ODB=$(LANE_FINAL)/final.odb SDC_FILE=flow/arc_lane.sdc \
+		SLOW_LIBS="$(call lane_libs,slow)" FAST_LIBS="$(call lane_libs,fast)" \
+		SPEF_SLOW=$(LANE_FINAL)/final_slow.spef SPEF_FAST=$(LANE_FINAL)/final_fast.spef \
+		CORR_PATHS=$(CORRELATION)/paths_arc_lane.txt CORR_OUT=$(CORRELATION)/flow_arc_lane.txt \
+		$(PNR_RUN) scripts/correlate_timing.tcl > $(CORRELATION)/flow_arc_lane.log 2>&1 || \
+		{ tail -5 $(CORRELATION)/flow_arc_lane.log; exit 1; }
+	env CORR_READING=flow CORR_ODB=$(TOP_DIR)/final.odb SDC_FILE=flow/$(TOP).sdc \
+		SLOW_LIBS="$(SLOW_LIB_FILES)" FAST_LIBS="$(FAST_LIB_FILES)" \
+		SPEF_SLOW=$(TOP_DIR)/final_slow.spef SPEF_FAST=$(TOP_DIR)/final_fast.spef \
+		CORR_PATHS=$(CORRELATION)/paths_mekong_arc.txt CORR_OUT=$(CORRELATION)/flow_mekong_arc.txt \
+		$(PNR_RUN) scripts/correlate_timing.tcl > $(CORRELATION)/flow_mekong_arc.log 2>&1 || \
+		{ tail -5 $(CORRELATION)/flow_mekong_arc.log; exit 1; }
+	env CORR_READING=flat TOP_NETLIST=$(TOP_DIR)/final.v LANE_NETLIST=$(LANE_FINAL)/final.v SDC_FILE=flow/$(TOP).sdc \
+		SLOW_LIBS="$(FLAT_SLOW_LIBS)" FAST_LIBS="$(FLAT_FAST_LIBS)" \
+		SPEF_SLOW=$(TOP_DIR)/corners/final_slow.spef SPEF_FAST=$(TOP_DIR)/corners/final_fast.spef \
+		LANE_SPEF_SLOW=$(LANE_FINAL)/corners/final_slow.spef LANE_SPEF_FAST=$(LANE_FINAL)/corners/final_fast.spef \
+		CORR_PATHS=$(CORRELATION)/paths_flat.txt CORR_OUT=$(CORRELATION)/flat.txt \
+		$(PNR_RUN) scripts/correlate_timing.tcl > $(CORRELATION)/flat.log 2>&1 || \
+		{ tail -5 $(CORRELATION)/flat.log; exit 1; }
+	$(PYTHON) scripts/correlate_timing.py --stage table --signoff $(BUILD)/signoff --out $(CORRELATION)

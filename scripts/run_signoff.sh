@@ -91,5 +91,10 @@ for target in check-lane check-top scan-sim reset-sim; do
     report $target
 done
 
+# TIMING CORRELATION
+# The sign-off's worst paths read again as the flow and the flat timing read them.
+timed correlate make --no-print-directory correlate PYTHON="$PYTHON"
+report correlate
+
 echo "signoff: $passed passed, $failed failed, $((SECONDS - begin)) s"
 [ "$failed" -eq 0 ]

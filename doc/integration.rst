@@ -41,8 +41,10 @@ Hand-off views
 ``build/handoff/manifest.txt`` lists every file of both folders with its SHA-256 sum and its size in bytes.
 
 - Each GDS is copied unchanged from the file that the sign-off reads, and ``make handoff`` fails if the copy differs. The sign-off report of each level lists the sums of the GDS it read, so the manifest shows whether a hand-off is the signed-off layout.
-- The Liberty corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). The views are written without input drivers, because a view would count the driver into every arc. The top's views are timed with each corner's lane view.
-- The kit's extraction rules hold one nominal model, so the three SPEF files of a level have the same content, and ``final_typ.spef`` is a copy of ``final_slow.spef``. The sign-off makes its maximum and minimum from them by scaling capacitance by 1.12 and 0.88, and the chip's timing should do the same.
+- The Liberty corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). The views are written without input drivers, because a view would count the driver into every arc. Each view is timed with its own corner's parasitics, and the top's views with each corner's lane view.
+- The kit's extraction rules hold one nominal model. As in the sign-off, each level is extracted once and the corners scale its capacitance: 1.12 times in ``final_slow.spef``, 1.0 in ``final_typ.spef`` and 0.88 in ``final_fast.spef`` (the ``*C_UNIT`` line), with resistance unchanged. The files are ready to read as they are, one a corner.
+- The layout extraction gives about 2.2% more capacitance than the sign-off's own extraction from the same rules (median 2.8% a net at the top, 3.7% in the lane), so timing on these files reads a little slower than the sign-off. On the worst paths that is 123 ps (lane) and 165 ps (top) of setup at slow, and 6 ps of hold at fast on the optimistic side (see Sign-off checklist and the run record "Release 1.1").
+- The top's own layout flow was built against the lane's earlier views from the nominal extraction (``build/arc_lane/views/``), which it still reads so that the layout rebuilds exactly. The top's sign-off and the hand-off read the corner views (``build/arc_lane/corner_views/``).
 - The SDC files are plain SDC written from the final database, one a mode, with the port delays resolved to reference pins (see Boundary timing). They call no procedure and read no environment variable.
 - Both netlists carry the scan flip-flops and chains, which are swapped in and stitched during layout, so test generation starts from the netlists and not from the RTL.
 
@@ -173,6 +175,12 @@ The straps end on two 40 um TopMetal2 bars along each of the north and south edg
 At the north the VDD bar is the outer one, at the south the VSS bar.
 The top floorplan note derives the grid in its Power grid section.
 The straps are 14 um wide, and each lane carries TopMetal2 fill between their corridors.
+
+The kit allows TopMetal2 wider than 30 um only with slits, so each 40 um bar carries two rows of slits along its length (TopMetal2 slit layer, 134/24), centred at 13.33 and 26.67 um from the bar's south edge.
+A slit is 3 um wide and at most 18 um long, with 6 um of metal between slits, and keeps 2 um from the bar's ends and from the TopVia2 arrays.
+The slits take 10.07% of each bar, 1,520 slits in all, and the middle 10.3 um of every bar, with the taps' centres and labels, has none.
+They are drawn in the GDS alone, so the DEF and the abstract show the bars whole.
+A pad or bump opened over a tap must leave no slit under its opening and carry the kit's pad layer, which takes it out of the slit rule.
 
 The taps are the pins of the ``VDD`` and ``VSS`` ports, five a rail, each a 40 um square on its bar.
 Currents are those of the top's sign-off in the second rebuild (run record "Rebuild and sign-off from a clean checkout"), summed over the grid segments that leave each tap in the run's current files.

@@ -138,7 +138,8 @@ $(TOP_TARGETS): export ECO_CLOCK_SLEW := 0.17
 # The sign-off times the slow corner with the extraction's capacitance raised by 12%, the flow with it as
 # extracted, and the long top-level wires read slower there: the register port's read path, the top's
 # worst at sign-off, reads +0.675 ns in the flow's final stage and +0.337 ns at sign-off, 0.338 ns apart.
-# Routed repair therefore keeps 0.45 ns of setup in hand.
+# The raised capacitance alone costs that path 0.503 ns, and the sign-off's own extraction, 2% lighter than
+# the flow's, gives 0.165 ns of it back. Routed repair therefore keeps 0.45 ns of setup in hand.
 $(TOP_TARGETS): export ECO_SETUP_MARGIN := 0.45
 $(TOP_TARGETS): export ECO_HOLD_MARGIN := 0.05
 

@@ -318,8 +318,8 @@ A static drop scales with the current, so we scale the sum by 1.25.
 The runs are the second rebuild's sign-offs (run record "Rebuild and sign-off from a clean checkout").
 VDD is the worse rail at both levels, and VSS reads 0.041% in the lane and 0.183% in the top, 0.280% summed at 1.25 times.
 The floorplan note's estimate of the peak is about twice the workload's power.
-At 1.25 times that estimate (405 mW) the project's own check reads the top at 0.557% on VDD and 0.578% on VSS from the ten taps, and the lane's sign-off drop scaled to its share (92.8 mW) is about 0.23% and 0.10%.
-If the die's supply is sized on that estimate, the block takes about 0.79% of VDD and 0.68% of VSS, which leaves the die's grid about 1.2%.
+At 1.25 times that estimate (405 mW) the project's own check reads the top at 0.598% on VDD and 0.614% on VSS from the ten taps, with the collector bars' slits cut out (run record "Release 1.1"), and the lane's sign-off drop scaled to its share (92.8 mW) is about 0.23% and 0.10%.
+If the die's supply is sized on that estimate, the block takes about 0.83% of VDD and 0.71% of VSS, which leaves the die's grid about 1.2%.
 
 Clocks and resets
 -----------------
@@ -674,7 +674,7 @@ Sign-off checklist
 ------------------
 
 Figures come from the second rebuild of the run record "Rebuild and sign-off from a clean checkout" (commit c014bb1): *lane sign-off* and *top sign-off* are its whole sign-off runs, and the make targets are the project's own checks on the same build.
-The Release 1.0 build (commit 5b7af36, run record "Release 1.0") repeated the same layout and the same figures under the release bars.
+The Release 1.0 build (commit 5b7af36) and the Release 1.1 build (commit 5e39783) repeated the same layout and the same sign-off figures under the release bars. Rows marked 1.1 are from the Release 1.1 build (run record "Release 1.1"), where the top's GDS has its fill squares and the bars' slits.
 Corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
 
 .. list-table::
@@ -739,12 +739,12 @@ Corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C
    * - DRC, kit's extra rules
      - lane
      - no marker
-     - 0 markers, 5,638 s on one core, on the first rebuild's lane GDS (the same shapes, which differ from the second rebuild's file only in GDS dates)
+     - 1.1: 0 markers, 5,317 s at two threads, on the release's lane GDS (``9fabfd78...``, the same file as Release 1.0's)
      - ``make extra-rules-lane``
    * - DRC, kit's extra rules
      - top
      - no marker
-     - Release 1.0: 439,949 markers in 8 rules, from fill tiles under the minimum filler widths (M1Fil.a1 to M5Fil.a1, TM1Fil.a, TM2Fil.a) and the 40 um collector bars without slits (Slt.c.TM2). With the fill in squares since (run record "Top: fill at the kit's filler sizes"), 4 markers, Slt.c.TM2 only; open
+     - 1.1: 0 markers, 3,029 s at two threads, lanes checked at their own level. Release 1.0 had 439,949 markers (filler widths and the bars without slits)
      - ``make extra-rules-top``
    * - LVS
      - lane
@@ -764,7 +764,7 @@ Corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C
    * - static IR, final database
      - top
      - at most 1.0% a rail
-     - VDD 0.205% (2.45 mV), VSS 0.183%, at the workload's 169.5 mW; from the ten taps at 1.25 times the floorplan's estimate of the peak (405 mW), VDD 0.557%, VSS 0.578%
+     - VDD 0.205% (2.45 mV), VSS 0.183%, at the workload's 169.5 mW; from the ten taps at 1.25 times the floorplan's estimate of the peak (405 mW), 1.1 with the bars' slits cut out: VDD 0.598%, VSS 0.614%
      - top sign-off; ``make check-ir-top``
    * - static IR, both levels
      - die
@@ -814,7 +814,7 @@ Corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C
    * - flat timing, both netlists
      - die
      - at least 0 ns
-     - func: setup +0.442 ns at slow, hold +0.058 ns at fast, on the flow's nominal parasitics
+     - 1.1, on each corner's parasitics: func setup +0.172 ns at slow (the register port's read path), hold +0.060 ns at fast, between registers and memories; shift met. Release 1.0 read +0.442 and +0.058 ns on the nominal parasitics
      - ``make check-timing-top``
    * - throughput
      - lane

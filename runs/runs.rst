@@ -227,3 +227,23 @@ Each run with a record has its own note in this folder.
      - DRC with density and LVS clean; extra rules 4 markers (Slt.c.TM2)
      - 258,345
      - Top: fill at the kit's filler sizes
+   * - Release 1.1
+     - both
+     - whole sign-off with the release bars, from an empty build folder: PASS, PASS
+     - +0.337 (top)
+     - 0.00
+     - +0.114 (top)
+     - 0
+     - 0 (router), DRC with density and LVS clean at both levels, collector bars slitted
+     - 258,345 (top)
+     - Release 1.1
+   * - kit's extra rules, Release 1.1
+     - both
+     - DRC with the kit's maximal rule set on the release's GDS files
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 markers at both levels (lane 5,317 s, top 3,029 s)
+     - \-
+     - Release 1.1

@@ -316,7 +316,7 @@ The flow's figures rest on the nominal extraction, and the sign-off's slow corne
    * - decap
      - 54.7% of the free row space after the ECO (71,161 of 71,641 cells back in place)
    * - static IR, final database
-     - VDD 6.69 mV (0.557%), VSS 6.94 mV (0.578%) at 1.25 times the floorplan's estimate of the peak
+     - VDD 7.17 mV (0.598%), VSS 7.37 mV (0.614%) at 1.25 times the floorplan's estimate of the peak, with the collector bars' slits cut out (Release 1.1; 0.557% and 0.578% without them)
    * - TopMetal2
      - closest wide pair running over 50 um: 5.0 um
    * - Activ

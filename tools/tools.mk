@@ -7,6 +7,9 @@ SYNTH_RUN = $(SYNTH) --run-record $(1) $(SYNTH_SCRIPT)
 # The reference is written from the RTL with the scan outputs removed, as the placed netlist's copy is.
 SYNTH_REF = $(SYNTH) ref --top $(1) $(addprefix --lib ,$(LIB_FILES)) --threads $(THREADS) \
 	$(addprefix --remove-port ,$(2)) --findings $(3).findings -o $(3) $(4)
+# $(call SYNTH_REF_BOXED,top,ports,reference,sources,boxes): the same with hardened blocks kept as boxes
+SYNTH_REF_BOXED = $(SYNTH) ref --top $(1) $(addprefix --lib ,$(LIB_FILES)) --threads $(THREADS) \
+	$(addprefix --blackbox ,$(5)) $(addprefix --remove-port ,$(2)) --findings $(3).findings -o $(3) $(4)
 
 # PLACE AND ROUTE
 PNR := laypnr
@@ -25,6 +28,9 @@ SIM_ZERO_DELAY := -nospecify
 # EQUIVALENCE
 EQUIV := eqcheck
 EQUIV_JOB_TEMPLATE := tools/eqcheck/job.yaml.in
+# Several clocks: the checker's guard against new pulses on clocks and clears is off, so glitches and
+# crossings are left to the sign-off.
+EQUIV_CLOCKS_JOB_TEMPLATE := tools/eqcheck/clocks_job.yaml.in
 EQUIV_RUN = $(EQUIV) --config $(1)
 
 # VERSIONS

@@ -347,6 +347,9 @@ extra-rules-top:
 # VERIFICATION
 -include flow/verif.mk
 
+# ECO 1 ON THE ROUTED TOP
+-include flow/eco1.mk
+
 # HAND-OFF
 include flow/handoff.mk
 
@@ -414,3 +417,4 @@ help:
 	@echo "Single stages: lane-floorplan lane-scan-swap lane-pdn lane-place-global lane-scan-stitch lane-spares"
 	@echo "Variables: THREADS=$(THREADS) BUILD=$(BUILD) LANE_RTL=<files>"
 	@test ! -f flow/top.mk || $(MAKE) --no-print-directory top-help 2>/dev/null || true
+	@test ! -f flow/eco1.mk || $(MAKE) --no-print-directory eco1-help 2>/dev/null || true

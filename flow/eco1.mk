@@ -8,7 +8,7 @@ ECO1_PATCH := flow/eco1/arc_pix_regs.patch
 ECO1_DESIGN := designs/mekong_arc_eco1.json
 ECO1_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO1_DESIGN)'))['files']))")
 ECO1_NETLIST := $(ECO1_DIR)/synth/$(TOP).v
-ECO1_TARGETS := eco1-src eco1-synth eco1-layout eco1-equiv eco1-logic eco1-help
+ECO1_TARGETS := eco1-src eco1-synth eco1-layout eco1-equiv eco1-logic eco1-gds eco1-help
 
 # Other work shares the machine, so the ECO's own runs take four threads.
 ECO1_THREADS := 4
@@ -79,6 +79,16 @@ eco1-equiv:
 		-e 's|@WALL@|$(ECO1_EQUIV_WALL)|' $(EQUIV_CLOCKS_JOB_TEMPLATE) > $(ECO1_EQUIV)/job.yaml
 	cd "$$(readlink -f $(ECO1_EQUIV))" && $(call EQUIV_RUN,job.yaml)
 
+# GDS
+# Streamed and filled as the released top is, from the ECO's DEF.
+eco1-gds:
+	@$(call run_stage,$(ECO1),gds,$(ECO1_DIR)/final.def flow/top/gds.py $(TOP_GDS_FILES) $(TECH_LEF) $(SC_LEF) \
+		$(TOP_LANE_LEF) $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/fill.json,DESIGN_NAME,$(ECO1_DIR)/final.gds, \
+		env GDS_DEF=$(abspath $(ECO1_DIR)/final.def) GDS_OUT=$(abspath $(ECO1_DIR)/final.gds) \
+		GDS_FILES="$(abspath $(TOP_GDS_FILES))" GDS_REPORT=$(abspath $(ECO1_DIR)/reports/gds.txt) \
+		ADDITIONAL_LEFS=$(abspath $(TOP_LANE_LEF)) $(KLAYOUT) -zz -r flow/top/gds.py)
+	@cat $(ECO1_DIR)/reports/gds.txt
+
 # SIGN-OFF OF THE LOGIC
 # Synthesis, structure, crossings, equivalence with the patched synthesis and RTL, and the frozen layout.
 eco1-logic:
@@ -89,4 +99,5 @@ eco1-help:
 	@echo "make eco1-synth            the patched top synthesized into $(ECO1_DIR)/synth"
 	@echo "make eco1-layout           the change in metal on the released routed top, from its spares"
 	@echo "make eco1-equiv            ECO netlist against the patched RTL (ECO1_EQUIV_NETLIST=<netlist>)"
+	@echo "make eco1-gds              $(ECO1_DIR)/final.gds with the lanes, memories and metal fill"
 	@echo "make eco1-logic            sign-off of the ECO's logic and frozen layout"

@@ -16,6 +16,8 @@ PNR := laypnr
 PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(FLOW_THREADS)
 # Procedures around the commands that OpenROAD lacks; flow/common.tcl sources them.
 export PNR_HOOKS := tools/pnr.tcl
+# Procedures for the ECO stages alone
+export PNR_ECO_HOOKS := tools/pnr_eco.tcl
 
 # SIMULATION
 SIM := poppy

@@ -55,7 +55,8 @@ ECO1_OUTPUTS := $(addprefix $(ECO1_DIR)/,final.odb final.def final.v final.sdc f
 
 eco1-layout:
 	@$(call run_stage,$(ECO1),eco,$(ECO1_START) $(ECO1_START_SPEF) flow/eco1/eco.tcl flow/top/corners.tcl $(TOP_INPUTS) \
-		$(FAST_LIB_FILES),$(TOP_VARS) SLOW_LIB_FILES FAST_LIB_FILES ROUTE_THREADS,$(ECO1_OUTPUTS), \
+		$(PNR_ECO_HOOKS) $(FAST_LIB_FILES),$(TOP_VARS) PNR_ECO_HOOKS SLOW_LIB_FILES FAST_LIB_FILES ROUTE_THREADS, \
+		$(ECO1_OUTPUTS), \
 		env LIB_FILES= ODB_IN=$(ECO1_START) ODB_OUT=$(ECO1_DIR)/final.odb $(PNR_RUN) flow/eco1/eco.tcl)
 	@cat $(ECO1_DIR)/reports/eco1.txt
 

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/top/corners.tcl
+source $::env(PNR_ECO_HOOKS)
 load_design
 estimates_follow_extraction
 use_lef_resistance
@@ -175,9 +176,9 @@ foreach name $touched {
 }
 global_route -end_incremental
 
-# Antennas are cured with metal bridges alone, since a diode or repeater would add a cell.
+# A diode or repeater against antennas would add a cell, so the router mends them in metal only.
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $reports/eco1_drc.rpt -bridge_antennas -verbose 1
+route_in_metal -output_drc $reports/eco1_drc.rpt -verbose 1
 set drc_file [open $reports/eco1_drc.rpt]
 set router_drc [regexp -all {violation type} [read $drc_file]]
 close $drc_file

@@ -160,9 +160,9 @@ foreach row $rewires {
 set touched [lsort -unique $touched]
 
 # ROUTING
-# The crossing is driven by the spares' small inverters, so its wires keep three times the usual spacing,
+# The crossing is driven by the spares' small inverters, so its wires keep five times the usual spacing,
 # which takes most of the coupling off them.
-create_ndr -name eco1_crossing -spacing *3
+create_ndr -name eco1_crossing -spacing *5
 foreach name {eco1_clear_all eco1_clear_all_n1 eco1_clear_all_2 eco1_clear_all_n3} {
     assign_ndr -ndr eco1_crossing -net $name
 }

@@ -52,10 +52,10 @@
   "bench": {
     "top": "arc_tb",
     "files": [
-      "tb/arc_tb.sv"
+      "build/eco1/src/tb/arc_tb.sv"
     ],
     "inc": [
-      "tb"
+      "build/eco1/src/tb"
     ],
     "data": [
       "tests/cases"
@@ -72,11 +72,12 @@
       "+test=broken",
       "+test=resets",
       "+test=registers",
-      "+test=edges"
+      "+test=edges",
+      "+test=counter_clear"
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "model/arc_model.py",
+  "model": "build/eco1/src/model/arc_model.py",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "arc_lane"

@@ -4,11 +4,10 @@
 ECO1 := eco1
 ECO1_DIR := $(BUILD)/$(ECO1)
 ECO1_SRC := $(ECO1_DIR)/src
-ECO1_PATCH := flow/eco1/arc_pix_regs.patch
 ECO1_DESIGN := designs/mekong_arc_eco1.json
 ECO1_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO1_DESIGN)'))['files']))")
 ECO1_NETLIST := $(ECO1_DIR)/synth/$(TOP).v
-ECO1_TARGETS := eco1-src eco1-synth eco1-layout eco1-equiv eco1-logic eco1-gds eco1-help
+ECO1_TARGETS := eco1-src eco1-cases eco1-synth eco1-layout eco1-equiv eco1-logic eco1-gds eco1-rc eco1-checks eco1-help
 
 # Other work shares the machine, so the ECO's own runs take four threads.
 ECO1_THREADS := 4
@@ -30,10 +29,27 @@ $(ECO1_TARGETS): export MAX_ROUTING_LAYER := TopMetal1
 .PHONY: $(ECO1_TARGETS)
 
 # PATCHED SOURCES
+# The RTL, the testbench and the model of the release are copied into the build folder, and the change's
+# patches applied there, so that rtl/, tb/ and model/ stay as released.
+ECO1_PATCHES := eco/rtl.patch eco/tb.patch eco/model.patch
+ECO1_COPIED := $(TOP_RTL) $(wildcard tb/*.sv tb/*.rst tb/*/*.sv model/*.py)
+
 eco1-src:
-	@$(call run_stage,$(ECO1),src,$(TOP_RTL) $(ECO1_PATCH),,$(ECO1_RTL), \
-		sh -c 'rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC) && cp --parents $(TOP_RTL) $(ECO1_SRC) && \
-		patch -p1 -d $(ECO1_SRC) < $(ECO1_PATCH)')
+	@$(call run_stage,$(ECO1),src,$(ECO1_COPIED) $(ECO1_PATCHES),, \
+		$(ECO1_RTL) $(ECO1_SRC)/tb/arc_tb.sv $(ECO1_SRC)/model/arc_model.py $(ECO1_SRC)/model/make_cases.py, \
+		sh -c 'rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC) && cp --parents $(ECO1_COPIED) $(ECO1_SRC) && \
+		for patch in $(ECO1_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO1_SRC) < $$patch || exit 1; done')
+
+# The case files of the new run are committed in tests/cases. The patched model must write them, and
+# every other case, exactly as they stand, and pass its own tests.
+eco1-cases: eco1-src
+	rm -rf $(ECO1_SRC)/tests && mkdir -p $(ECO1_SRC)/tests/cases
+	$(PYTHON) $(ECO1_SRC)/model/make_cases.py > $(ECO1_DIR)/cases.log
+	@for file in $(ECO1_SRC)/tests/cases/*; do \
+		cmp -s $$file tests/cases/$$(basename $$file) || { echo "eco1-cases: $$(basename $$file) differs"; exit 1; }; \
+	done
+	@echo "eco1-cases: $$(ls $(ECO1_SRC)/tests/cases | wc -l) case files as committed"
+	$(PYTHON) -m pytest -q -p no:cacheprovider $(ECO1_SRC)/model
 
 # SYNTHESIS
 # The same script and settings as the top's own synthesis, on the patched copy.
@@ -51,7 +67,7 @@ eco1-synth: eco1-src
 ECO1_START := $(TOP_DIR)/final.odb
 ECO1_START_SPEF := $(TOP_DIR)/final_slow.spef $(TOP_DIR)/final_fast.spef
 ECO1_OUTPUTS := $(addprefix $(ECO1_DIR)/,final.odb final.def final.v final.sdc final_slow.spef final_fast.spef \
-	reports/eco1.txt)
+	spares_used.txt reports/eco1.txt)
 
 eco1-layout:
 	@$(call run_stage,$(ECO1),eco,$(ECO1_START) $(ECO1_START_SPEF) flow/eco1/eco.tcl flow/top/corners.tcl $(TOP_INPUTS) \
@@ -81,14 +97,31 @@ eco1-equiv:
 	cd "$$(readlink -f $(ECO1_EQUIV))" && $(call EQUIV_RUN,job.yaml)
 
 # GDS
-# Streamed and filled as the released top is, from the ECO's DEF.
+# Streamed, filled and slitted as the released top is, from the ECO's DEF.
 eco1-gds:
 	@$(call run_stage,$(ECO1),gds,$(ECO1_DIR)/final.def flow/top/gds.py $(TOP_GDS_FILES) $(TECH_LEF) $(SC_LEF) \
-		$(TOP_LANE_LEF) $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/fill.json,DESIGN_NAME,$(ECO1_DIR)/final.gds, \
-		env GDS_DEF=$(abspath $(ECO1_DIR)/final.def) GDS_OUT=$(abspath $(ECO1_DIR)/final.gds) \
+		$(TOP_LANE_LEF) $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/fill.json,DESIGN_NAME,$(ECO1_DIR)/final.gds $(ECO1_DIR)/slits.txt, \
+		env GDS_DEF=$(abspath $(ECO1_DIR)/final.def) GDS_OUT=$(abspath $(ECO1_DIR)/final.gds) GDS_SLITS=$(abspath $(ECO1_DIR)/slits.txt) \
 		GDS_FILES="$(abspath $(TOP_GDS_FILES))" GDS_REPORT=$(abspath $(ECO1_DIR)/reports/gds.txt) \
 		ADDITIONAL_LEFS=$(abspath $(TOP_LANE_LEF)) $(KLAYOUT) -zz -r flow/top/gds.py)
 	@cat $(ECO1_DIR)/reports/gds.txt
+
+# CORNER PARASITICS
+# Each corner's SPEF from the ECO's extraction, as for the released levels.
+eco1-rc:
+	@$(call corner_spef,$(ECO1),$(ECO1_DIR))
+
+# PROJECT CHECKS ON THE ECO'S LAYOUT
+# The top's own checks, read from the ECO's folder. The spares that the ECO took count as logic, scan shift
+# runs through every chain of the ECO's netlist, and the four-state reset simulation runs on the patched RTL.
+eco1-checks:
+	$(MAKE) --no-print-directory check-tm2-top check-timing-top check-ir-top check-decap-top check-antenna-top \
+		TOP_DIR=$(ECO1_DIR) TOP_CHECKS=$(ECO1_DIR)/checks
+	$(PYTHON) scripts/check_lane_final.py spares --def $(ECO1_DIR)/final.def $(TOP_LEFS) \
+		--min-pct $(SPARE_FINAL_PCT) --reach $(SPARE_REACH) --used $(ECO1_DIR)/spares_used.txt
+	$(PYTHON) scripts/scan_shift_sim --build $(BUILD) --out $(ECO1_DIR)/scan_sim --simulator '$(SIM_COMMAND)' \
+		--top-netlist $(ECO1_DIR)/final.v
+	$(PYTHON) scripts/reset_sim --out $(ECO1_DIR)/reset_sim --simulator '$(SIM_COMMAND)' --rtl $(ECO1_SRC)/rtl
 
 # SIGN-OFF OF THE LOGIC
 # Synthesis, structure, crossings, equivalence with the patched synthesis and RTL, and the frozen layout.
@@ -96,9 +129,12 @@ eco1-logic:
 	signoff run signoff/mekong_arc_eco1.toml --only logic -j $(THREADS) --out $(BUILD)/signoff/eco1_logic
 
 eco1-help:
-	@echo "make eco1-src              patched copy of the RTL in $(ECO1_SRC)"
+	@echo "make eco1-src              patched copy of the RTL, testbench and model in $(ECO1_SRC)"
+	@echo "make eco1-cases            the patched model's cases against tests/cases, and its tests"
 	@echo "make eco1-synth            the patched top synthesized into $(ECO1_DIR)/synth"
 	@echo "make eco1-layout           the change in metal on the released routed top, from its spares"
 	@echo "make eco1-equiv            ECO netlist against the patched RTL (ECO1_EQUIV_NETLIST=<netlist>)"
-	@echo "make eco1-gds              $(ECO1_DIR)/final.gds with the lanes, memories and metal fill"
+	@echo "make eco1-gds              $(ECO1_DIR)/final.gds with the lanes, memories, metal fill and slits"
+	@echo "make eco1-rc               each corner's parasitics of the ECO's layout"
+	@echo "make eco1-checks           the project's checks on the ECO's layout (IR, TopMetal2, antenna, spares, scan, reset)"
 	@echo "make eco1-logic            sign-off of the ECO's logic and frozen layout"

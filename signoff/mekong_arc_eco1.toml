@@ -14,7 +14,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 name = "arc_lane"
 lef = "build/arc_lane/views/arc_lane.lef"
 gds = "build/arc_lane/final.gds"
-lib = { slow = "build/arc_lane/views/arc_lane_slow.lib", typical = "build/arc_lane/views/arc_lane_typ.lib", fast = "build/arc_lane/views/arc_lane_fast.lib" }
+lib = { slow = "build/arc_lane/corner_views/arc_lane_slow.lib", typical = "build/arc_lane/corner_views/arc_lane_typ.lib", fast = "build/arc_lane/corner_views/arc_lane_fast.lib" }
 
 # ECO
 # CONTROL bit 1 clears the error counters, made in metal on the released routed top from its spare cells.

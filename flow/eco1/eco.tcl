@@ -210,6 +210,13 @@ foreach inst [$block getInsts] {
 }
 set new_nets [get_nets eco1_*]
 
+# The spares in use are no longer spare capacity.
+set file [open $results/spares_used.txt w]
+foreach entry $placed {
+    puts $file [lindex $entry 1]
+}
+close $file
+
 set file [open $reports/eco1.txt a]
 puts $file "router_drc      $router_drc"
 puts $file "antenna_nets    $antenna_nets"

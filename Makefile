@@ -367,7 +367,7 @@ signoff:
 # absolute path written as build/.
 .PHONY: excerpts
 excerpts:
-	@for level in arc_lane mekong_arc; do \
+	@for level in arc_lane mekong_arc mekong_arc_eco1; do \
 		log=$(BUILD)/signoff_logs/signoff_$$level.log; \
 		test -s $$log || { echo "excerpts: $$log is missing"; exit 1; }; \
 		grep -q "^SIGNOFF " $$log || { echo "excerpts: $$log has no verdict"; exit 1; }; \
@@ -376,7 +376,7 @@ excerpts:
 			> runs/signoff_$$level.txt; \
 	done
 	@# No absolute path may be left in an excerpt.
-	@! grep -nE "(^|[ (=])/[[:alnum:]]" runs/signoff_arc_lane.txt runs/signoff_mekong_arc.txt
+	@! grep -nE "(^|[ (=])/[[:alnum:]]" runs/signoff_arc_lane.txt runs/signoff_mekong_arc.txt runs/signoff_mekong_arc_eco1.txt
 
 # LANDING CHECKS
 .PHONY: test

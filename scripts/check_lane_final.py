@@ -13,7 +13,7 @@ SPARE = re.compile(r"spare_(\d+)_")
 
 
 # AREAS
-def cell_areas(layout, sizes, classes):
+def cell_areas(layout, sizes, classes, used=()):
     areas = {"cells": 0.0, "spare": 0.0, "decap": 0.0, "fill": 0.0, "macro": 0.0}
     for name, item in layout["components"].items():
         width, height = sizes[item["master"]]
@@ -25,7 +25,7 @@ def cell_areas(layout, sizes, classes):
             kind = "fill"
         else:
             kind = "cells"
-            if SPARE.match(name):
+            if SPARE.match(name) and name not in used:
                 areas["spare"] += width * height
         areas[kind] += width * height
     return areas
@@ -44,14 +44,22 @@ def core_area(layout, row_height):
 
 # CHECKS
 def check_spares(check, args, layout, sizes, classes):
-    areas = cell_areas(layout, sizes, classes)
+    # Spares that an ECO has taken into use count as logic.
+    used = set()
+    if args.used:
+        with open(args.used) as handle:
+            used = {line.strip() for line in handle if line.strip()}
+        missing = sorted(name for name in used if name not in layout["components"] or not SPARE.match(name))
+        check.expect(not missing, f"used spares not in the layout: {' '.join(missing[:5])}")
+        check.expect(used, f"{args.used} names no spare")
+    areas = cell_areas(layout, sizes, classes, used)
     share = 100.0 * areas["spare"] / areas["cells"]
     check.expect(share >= args.min_pct, f"spare cells are {share:.2f}% of cell area, expected >= {args.min_pct}")
 
     groups = {}
     for name, item in layout["components"].items():
         match = SPARE.match(name)
-        if match:
+        if match and name not in used:
             width, height = sizes[item["master"]]
             groups.setdefault(match.group(1), []).append((item["x"] + width / 2, item["y"] + height / 2))
     centres = [(sum(x for x, _ in cells) / len(cells), sum(y for _, y in cells) / len(cells))
@@ -67,6 +75,8 @@ def check_spares(check, args, layout, sizes, classes):
         worst = max(worst, (distance, name))
     check.expect(worst[0] <= args.reach,
                  f"flip-flop {worst[1]} is {worst[0]:.1f} um from the nearest spare group, expected <= {args.reach}")
+    if used:
+        print(f"{len(used)} spares in use are counted as logic")
     print(f"{len(centres)} spare groups, {areas['spare']:.1f} um2 = {share:.2f}% of {areas['cells']:.1f} um2 cell area, "
           f"farthest flip-flop {worst[0]:.1f} um ({worst[1]})")
 
@@ -130,6 +140,7 @@ def main():
     parser.add_argument("--row-height", type=float, default=3.78)
     parser.add_argument("--min-pct", type=float)
     parser.add_argument("--reach", type=float)
+    parser.add_argument("--used", help="spares that an ECO has taken into use, one a line")
     parser.add_argument("--utilization", type=float)
     parser.add_argument("--max-growth", type=float)
     parser.add_argument("--period", type=float)

@@ -1,6 +1,6 @@
 #!/bin/bash
-# Rebuilds both levels to filled GDS and the hand-off views, runs the sign-off on the lane and then on
-# the top, and the project's own checks of what the sign-off does not measure. The checks read only
+# Rebuilds both levels to filled GDS and the hand-off views, applies the ECO to the routed top, runs the
+# sign-off on the lane, the top and the ECO, and the project's own checks of what the sign-off does not measure. The checks read only
 # the built layouts, so they run beside the sign-off. RELEASE=1 runs the sign-off with its release bars,
 # RECORD=1 writes its figures to runs/signoff.csv.
 set -u
@@ -65,12 +65,15 @@ rm -f "$LOGS"/*.status
 begin=$SECONDS
 
 # BUILD
+# The release's layout first, then the ECO on its routed top.
 timed build make --no-print-directory handoff picture-lane picture-top PYTHON="$PYTHON" THREADS="$THREADS"
 report build
+timed eco1_build make --no-print-directory eco1-synth eco1-layout eco1-gds eco1-rc PYTHON="$PYTHON" THREADS="$THREADS"
+report eco1_build
 
 # PROJECT CHECKS, BESIDE THE SIGN-OFF
 project_checks() {
-    for target in check-lane check-top scan-sim reset-sim; do
+    for target in check-lane check-top scan-sim reset-sim eco1-checks; do
         timed $target make --no-print-directory $target PYTHON="$PYTHON" THREADS=2
     done
 }
@@ -78,16 +81,26 @@ project_checks &
 checks=$!
 
 # SIGN-OFF, LANE FIRST
-for level in arc_lane mekong_arc; do
+# The top and the ECO read the lane's views and GDS but not each other's results, so they run side by side.
+signoff_verdict() {
+    local level=$1
     timed signoff_$level signoff_level $level
     if [ -f "$LOGS/signoff_$level.status" ] && ! grep -q "^SIGNOFF PASS" "$LOGS/signoff_$level.log"; then
         echo "1 $(cut -d' ' -f2 "$LOGS/signoff_$level.status")" > "$LOGS/signoff_$level.status"
     fi
-    report signoff_$level
-done
+}
+signoff_verdict arc_lane
+report signoff_arc_lane
+signoff_verdict mekong_arc &
+top_signoff=$!
+signoff_verdict mekong_arc_eco1 &
+eco1_signoff=$!
+wait $top_signoff $eco1_signoff
+report signoff_mekong_arc
+report signoff_mekong_arc_eco1
 
 wait $checks
-for target in check-lane check-top scan-sim reset-sim; do
+for target in check-lane check-top scan-sim reset-sim eco1-checks; do
     report $target
 done
 

@@ -73,12 +73,14 @@ report eco1_build
 
 # PROJECT CHECKS, BESIDE THE SIGN-OFF
 project_checks() {
-    for target in check-lane check-top scan-sim reset-sim eco1-checks; do
+    for target in check-lane check-top scan-sim reset-sim; do
         timed $target make --no-print-directory $target PYTHON="$PYTHON" THREADS=2
     done
 }
 project_checks &
 checks=$!
+timed eco1-checks make --no-print-directory eco1-checks PYTHON="$PYTHON" THREADS=2 &
+eco1_checks=$!
 
 # SIGN-OFF, LANE FIRST
 # The top and the ECO read the lane's views and GDS but not each other's results, so they run side by side.
@@ -99,7 +101,7 @@ wait $top_signoff $eco1_signoff
 report signoff_mekong_arc
 report signoff_mekong_arc_eco1
 
-wait $checks
+wait $checks $eco1_checks
 for target in check-lane check-top scan-sim reset-sim eco1-checks; do
     report $target
 done

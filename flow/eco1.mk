@@ -7,7 +7,7 @@ ECO1_SRC := $(ECO1_DIR)/src
 ECO1_DESIGN := designs/mekong_arc_eco1.json
 ECO1_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO1_DESIGN)'))['files']))")
 ECO1_NETLIST := $(ECO1_DIR)/synth/$(TOP).v
-ECO1_TARGETS := eco1-src eco1-cases eco1-synth eco1-layout eco1-equiv eco1-logic eco1-gds eco1-rc eco1-checks eco1-help
+ECO1_TARGETS := eco1-src eco1-cases eco1-synth eco1-layout eco1-equiv eco1-logic eco1-gds eco1-rc eco1-checks extra-rules-eco1 eco1-help
 
 # Other work shares the machine, so the ECO's own runs take four threads.
 ECO1_THREADS := 4
@@ -128,6 +128,10 @@ eco1-checks:
 eco1-logic:
 	signoff run signoff/mekong_arc_eco1.toml --only logic -j $(THREADS) --out $(BUILD)/signoff/eco1_logic
 
+# The kit's extra DRC rules on the ECO's GDS, as for the released levels (hours).
+extra-rules-eco1:
+	$(call extra_rules,mekong_arc_eco1)
+
 eco1-help:
 	@echo "make eco1-src              patched copy of the RTL, testbench and model in $(ECO1_SRC)"
 	@echo "make eco1-cases            the patched model's cases against tests/cases, and its tests"
@@ -136,5 +140,6 @@ eco1-help:
 	@echo "make eco1-equiv            ECO netlist against the patched RTL (ECO1_EQUIV_NETLIST=<netlist>)"
 	@echo "make eco1-gds              $(ECO1_DIR)/final.gds with the lanes, memories, metal fill and slits"
 	@echo "make eco1-rc               each corner's parasitics of the ECO's layout"
+	@echo "make extra-rules-eco1      the kit's extra DRC rules on the ECO's GDS (about an hour)"
 	@echo "make eco1-checks           the project's checks on the ECO's layout (IR, TopMetal2, antenna, spares, scan, reset)"
 	@echo "make eco1-logic            sign-off of the ECO's logic and frozen layout"

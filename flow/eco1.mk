@@ -7,7 +7,7 @@ ECO1_SRC := $(ECO1_DIR)/src
 ECO1_DESIGN := designs/mekong_arc_eco1.json
 ECO1_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO1_DESIGN)'))['files']))")
 ECO1_NETLIST := $(ECO1_DIR)/synth/$(TOP).v
-ECO1_TARGETS := eco1-src eco1-cases eco1-synth eco1-layout eco1-equiv eco1-logic eco1-gds eco1-rc eco1-checks extra-rules-eco1 eco1-help
+ECO1_TARGETS := eco1-src eco1-cases eco1-synth eco1-layout eco1-equiv eco1-logic eco1-gds eco1-rc eco1-views eco1-sdc eco1-checks extra-rules-eco1 eco1-help
 
 # Other work shares the machine, so the ECO's own runs take four threads.
 ECO1_THREADS := 4
@@ -111,6 +111,23 @@ eco1-gds:
 eco1-rc:
 	@$(call corner_spef,$(ECO1),$(ECO1_DIR))
 
+# VIEWS AND CONSTRAINTS
+# The top's abstract, timing views and plain SDC, written from the ECO's database as for the released top.
+ECO1_VIEWS := $(ECO1_DIR)/views
+eco1-views: eco1-rc
+	@$(foreach corner,slow typ fast,$(call run_stage,$(ECO1),views_$(corner), \
+		$(ECO1_DIR)/final.odb flow/abstract.tcl flow/common.tcl $(PNR_HOOKS) $(SDC_FILE) $(call top_libs,$(corner)) \
+		$(ECO1_DIR)/corners/final_$(corner).spef, \
+		$(PNR_VARS) VIEW_CORNER VIEW_LIB VIEW_LEF VIEW_SPEF SDC_NO_DRIVERS, \
+		$(ECO1_VIEWS)/$(TOP)_$(corner).lib $(if $(filter slow,$(corner)),$(ECO1_VIEWS)/$(TOP).lef), \
+		env LIB_FILES="$(call top_libs,$(corner))" VIEW_CORNER=$(corner) SDC_NO_DRIVERS=1 \
+		VIEW_LIB=$(ECO1_VIEWS)/$(TOP)_$(corner).lib VIEW_LEF=$(if $(filter slow,$(corner)),$(ECO1_VIEWS)/$(TOP).lef) \
+		VIEW_SPEF=$(ECO1_DIR)/corners/final_$(corner).spef \
+		ODB_IN=$(ECO1_DIR)/final.odb $(PNR_RUN) flow/abstract.tcl) &&) true
+
+eco1-sdc: eco1-rc
+	@$(call mode_sdc,$(ECO1),$(ECO1_DIR))
+
 # PROJECT CHECKS ON THE ECO'S LAYOUT
 # The top's own checks, read from the ECO's folder. The spares that the ECO took count as logic, scan shift
 # runs through every chain of the ECO's netlist, and the four-state reset simulation runs on the patched RTL.
@@ -140,6 +157,7 @@ eco1-help:
 	@echo "make eco1-equiv            ECO netlist against the patched RTL (ECO1_EQUIV_NETLIST=<netlist>)"
 	@echo "make eco1-gds              $(ECO1_DIR)/final.gds with the lanes, memories, metal fill and slits"
 	@echo "make eco1-rc               each corner's parasitics of the ECO's layout"
+	@echo "make eco1-views            the top's abstract and timing views from the ECO's database; eco1-sdc its plain SDC"
 	@echo "make extra-rules-eco1      the kit's extra DRC rules on the ECO's GDS (about an hour)"
 	@echo "make eco1-checks           the project's checks on the ECO's layout (IR, TopMetal2, antenna, spares, scan, reset)"
 	@echo "make eco1-logic            sign-off of the ECO's logic and frozen layout"

@@ -65,11 +65,9 @@ rm -f "$LOGS"/*.status
 begin=$SECONDS
 
 # BUILD
-# The release's layout first, then the ECO on its routed top.
+# The hand-off builds both levels and then the ECO on the routed top.
 timed build make --no-print-directory handoff picture-lane picture-top PYTHON="$PYTHON" THREADS="$THREADS"
 report build
-timed eco1_build make --no-print-directory eco1-synth eco1-layout eco1-gds eco1-rc PYTHON="$PYTHON" THREADS="$THREADS"
-report eco1_build
 
 # PROJECT CHECKS, BESIDE THE SIGN-OFF
 project_checks() {

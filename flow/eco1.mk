@@ -132,10 +132,8 @@ eco1-sdc: eco1-rc
 # The top's own checks, read from the ECO's folder. The spares that the ECO took count as logic, scan shift
 # runs through every chain of the ECO's netlist, and the four-state reset simulation runs on the patched RTL.
 eco1-checks:
-	$(MAKE) --no-print-directory check-tm2-top check-timing-top check-ir-top check-decap-top check-antenna-top \
-		TOP_DIR=$(ECO1_DIR) TOP_CHECKS=$(ECO1_DIR)/checks
-	$(PYTHON) scripts/check_lane_final.py spares --def $(ECO1_DIR)/final.def $(TOP_LEFS) \
-		--min-pct $(SPARE_FINAL_PCT) --reach $(SPARE_REACH) --used $(ECO1_DIR)/spares_used.txt
+	$(MAKE) --no-print-directory check-tm2-top check-timing-top check-ir-top check-spares-top check-decap-top \
+		check-antenna-top TOP_DIR=$(ECO1_DIR) TOP_CHECKS=$(ECO1_DIR)/checks SPARES_USED=$(ECO1_DIR)/spares_used.txt
 	$(PYTHON) scripts/scan_shift_sim --build $(BUILD) --out $(ECO1_DIR)/scan_sim --simulator '$(SIM_COMMAND)' \
 		--top-netlist $(ECO1_DIR)/final.v
 	$(PYTHON) scripts/reset_sim --out $(ECO1_DIR)/reset_sim --simulator '$(SIM_COMMAND)' --rtl $(ECO1_SRC)/rtl

@@ -219,7 +219,7 @@ check-antenna-top:
 TOP_LEFS := --lef $(TECH_LEF) --lef $(SC_LEF) --lef $(TOP_LANE_LEF)
 check-spares-top:
 	$(PYTHON) scripts/check_lane_final.py spares --def $(TOP_DIR)/final.def $(TOP_LEFS) \
-		--min-pct $(SPARE_FINAL_PCT) --reach $(SPARE_REACH)
+		--min-pct $(SPARE_FINAL_PCT) --reach $(SPARE_REACH) $(if $(SPARES_USED),--used $(SPARES_USED))
 
 check-decap-top:
 	$(PYTHON) scripts/check_lane_final.py decap --def $(TOP_DIR)/final.def $(TOP_LEFS) --min-pct 50

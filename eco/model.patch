@@ -1,5 +1,5 @@
 diff --git a/model/arc_model.py b/model/arc_model.py
-index 5c02d15..9a4b39c 100644
+index 5c02d15..85a3e3f 100644
 --- a/model/arc_model.py
 +++ b/model/arc_model.py
 @@ -17,6 +17,20 @@ DEFECT_MAX = 0x1FFF
@@ -35,9 +35,9 @@ index 5c02d15..9a4b39c 100644
              data = np.zeros((LANES, WORDS), dtype=np.uint8)
          self.data.append(np.asarray(data, dtype=np.uint8).reshape(LANES, WORDS))
  
-+    def write(self, address, value):
-+        """A register write that the bench starts at the next clock."""
-+        self.writes.append((len(self.valid), address, value))
++    def write(self, address, value, at=None):
++        """A register write that the bench starts at clock at, by default the next clock."""
++        self.writes.append((len(self.valid) if at is None else at, address, value))
 +
  
  # MODEL
@@ -191,7 +191,7 @@ index 5c02d15..9a4b39c 100644
 +def write_lines(writes):
 +    return ["%08x%08x%08x%08x" % write for write in writes]
 diff --git a/model/make_cases.py b/model/make_cases.py
-index b2f5c1b..7b4b896 100644
+index b2f5c1b..fce3ec6 100644
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
 @@ -14,6 +14,11 @@ LINE_WIDTH = arc.LANES * arc.BAND
@@ -214,21 +214,26 @@ index b2f5c1b..7b4b896 100644
  
      @property
      def now(self):
-@@ -134,6 +140,13 @@ class Traffic:
+@@ -134,6 +140,18 @@ class Traffic:
              if line in gaps:
                  self.idle(gaps[line], junk=True)
  
-+    def write(self, *accesses):
-+        """Register writes that the bench starts back to back from the next clock, all ended by the deadline."""
-+        deadline = self.now + ACCESS_CLOCKS * len(accesses)
++    def write(self, *accesses, at=None):
++        """Register writes that the bench starts back to back from clock at (by default the next clock),
++        all ended by the deadline."""
++        start = self.now if at is None else at
++        # The bench issues the writes in file order, so a start may never go back in time.
++        if self.writes and start < self.writes[-1][0]:
++            raise SystemExit("a write at %d comes after one at %d" % (start, self.writes[-1][0]))
++        deadline = start + ACCESS_CLOCKS * len(accesses)
 +        for address, value in accesses:
-+            self.writes.append((self.now, deadline, address, value))
-+            self.stimulus.write(address, value)
++            self.writes.append((start, deadline, address, value))
++            self.stimulus.write(address, value, at=start)
 +
      def reset_at(self, t, clocks=5):
          for moment in range(t, t + clocks):
              self.stimulus.reset[moment] = True
-@@ -480,6 +493,84 @@ def case_edges():
+@@ -480,6 +498,105 @@ def case_edges():
      return traffic, levels
  
  
@@ -275,6 +280,11 @@ index b2f5c1b..7b4b896 100644
 +            if index == period + 1 and during_misses:
 +                during_misses()
 +            lines(index, index + 1)
++        framing_mark = traffic.now
++        broken_sector()
++        return framing_mark
++
++    def broken_sector():
 +        lines(0, 1, sector_first=True)
 +        traffic.words(traffic.render(texture, 1, 0.0), count=5)
 +        lines(2, 4)
@@ -298,6 +308,22 @@ index b2f5c1b..7b4b896 100644
 +        sector_with_write(phase, (arc.CONTROL, arc.CLEAR_COUNTERS))
 +        lines(0, period, sector_first=True)
 +
++    # Bit 1 at phases one clock apart, from 18 clocks before the framing mark of a cycle to 11 after it,
++    # so that some zeroing falls on the clock of the last history miss, the framing error or the broken
++    # line. A one-line sector and a broken line ahead of each cycle leave a count in the framing and
++    # line counters that a zeroing skipped by a coinciding count would keep.
++    # A bus access starts at a bus clock edge, so with a single visit of each phase the zeroing can step
++    # by two pixel clocks and miss a count. Every phase is visited twice, in cycles of 356 clocks, so the
++    # bus edges drift by 5.3 ns from one visit to the next and no pixel clock of the sweep is skipped.
++    for phase in range(-18, 12):
++        for _ in range(2):
++            lines(0, 1, sector_first=True)
++            broken_sector()
++            framing_mark = cycle()
++            traffic.write((arc.CONTROL, arc.CLEAR_COUNTERS), at=framing_mark + phase)
++            traffic.idle(18)
++    traffic.idle(64)
++
 +    # Bit 1, then SUM_DROPS alone, between the drops of two marks.
 +    sector_with_write(3 * arc.WORDS, (arc.CONTROL, arc.CLEAR_COUNTERS), (arc.SUM_DROPS, 0))
 +    lines(0, period, sector_first=True)
@@ -313,7 +339,7 @@ index b2f5c1b..7b4b896 100644
  CASE_LIST = [
      ("workload", case_workload),
      ("back_to_back", case_back_to_back),
-@@ -492,6 +583,7 @@ CASE_LIST = [
+@@ -492,6 +609,7 @@ CASE_LIST = [
      ("resets", case_resets),
      ("registers", case_registers),
      ("edges", case_edges),
@@ -321,7 +347,7 @@ index b2f5c1b..7b4b896 100644
  ]
  
  
-@@ -510,6 +602,31 @@ def check_drain(name, stimulus, result):
+@@ -510,6 +628,31 @@ def check_drain(name, stimulus, result):
                                   % (name, reset, mark))
  
  
@@ -353,7 +379,7 @@ index b2f5c1b..7b4b896 100644
  def write(path, lines):
      with open(path, "w") as handle:
          handle.write("".join(line + "\n" for line in lines))
-@@ -520,6 +637,7 @@ def build(name, maker, directory=CASES):
+@@ -520,6 +663,7 @@ def build(name, maker, directory=CASES):
      stimulus = traffic.stimulus
      result = arc.simulate(stimulus, levels)
      check_drain(name, stimulus, result)
@@ -361,7 +387,7 @@ index b2f5c1b..7b4b896 100644
      expected, masks = arc.expected_lines(result)
      base = os.path.join(directory, name)
      write(base + ".stim.hex", arc.stimulus_lines(stimulus))
-@@ -529,6 +647,9 @@ def build(name, maker, directory=CASES):
+@@ -529,6 +673,9 @@ def build(name, maker, directory=CASES):
      write(base + ".sum.hex", arc.summary_lines(result))
      write(base + ".off.hex", arc.offset_lines(result))
      write(base + ".cnt.hex", arc.counter_lines(result))

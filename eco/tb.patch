@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index be36319..ccb2146 100644
+index be36319..1d9a0f8 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -49,6 +49,8 @@ Runs
@@ -11,7 +11,7 @@ index be36319..ccb2146 100644
  
  In ``resets``, summaries only need to appear in order among the expected ones, because both resets empty the FIFO.
  Its own checks are:
-@@ -71,6 +73,24 @@ In ``registers``, after the common checks, we check that:
+@@ -71,6 +73,25 @@ In ``registers``, after the common checks, we check that:
  - IDLE, BUSY (inside an INCR burst) and unselected transfers get a zero-wait OKAY.
  - A back-to-back mix of both domains, with an ERROR in the middle, returns the right data.
  
@@ -24,11 +24,12 @@ index be36319..ccb2146 100644
 +- ``CONTROL`` is written with bit 1 alone during the history misses of an armed sector that runs past the period. The results that follow must show the history as it was.
 +- ``CONTROL`` is written with bits 0 and 1 in a gap inside an armed sector. ``STATUS`` must then show the period, the armed bit and the sector count at 0, ``CONTROL`` must read 0, and the results must follow the history clear.
 +- ``CONTROL`` is written with bit 1 alone at ten phases one clock apart against the drops of a sector mark, in every other sector, so that some zeroing falls on a drop.
++- ``CONTROL`` is written with bit 1 alone at 30 phases one clock apart, from 18 clocks before to 11 clocks after a framing error that follows four history misses and comes 13 clocks ahead of a broken line. Each phase is run twice, in cycles of 356 clocks, so that the bus clock meets the pixel clock at a different point on the second run and some zeroing falls on the counting clock of each of the three. Every cycle begins with a one-line sector and a broken line, so the framing and line counters hold a count from before the zeroing, which a zeroing skipped by a coinciding count would keep.
 +- ``CONTROL`` is written with bit 1 and then ``SUM_DROPS`` alone, back to back, between the drops of two marks.
 +- ``HISTORY_MISSES`` is written with every bit set, and the other counters must keep their counts.
 +- After each of these and after the stimulus, the five counters are read back to back, ``SUM_DROPS`` first, and must lie within their bounds. Every write must have ended by its line in ``NAME.reg.hex``. The case keeps counts and words away from the last zeroing of each counter and from each history clear, so the counters after the stimulus and the results do not depend on the timing of the bus.
 +
-+A count that falls inside the zeroing's window is allowed either way, so the bench cannot tell a counter that keeps a count from the zeroing clock from one that loses it. A zeroing that is skipped when a count meets it fails the sweep.
++A count that falls inside the zeroing's window is allowed either way, so the bench cannot tell a counter that keeps a count from the zeroing clock from one that loses it. A zeroing that is skipped when a count meets it fails the sweeps, because the count from before the zeroing is then kept as well.
 +
 +``ALIGN_ERRORS`` is checked to be 0 after each clear, but no legal stimulus can make it count.
 +All four lanes take their marks from the same west registers under the same reset and have the same fixed latency, so their marks can only differ through a fault.
@@ -37,14 +38,14 @@ index be36319..ccb2146 100644
  -----------------
  
 diff --git a/tb/arc_tb.sv b/tb/arc_tb.sv
-index 3f267d2..3c13b1c 100644
+index 3f267d2..c6974c5 100644
 --- a/tb/arc_tb.sv
 +++ b/tb/arc_tb.sv
 @@ -7,9 +7,12 @@ module arc_tb;
    localparam int MAX_LINES   = 131072;
    localparam int MAX_SUMS    = 16384;
    localparam int MAX_MARKS   = 4096;
-+  localparam int MAX_WRITES  = 64;
++  localparam int MAX_WRITES  = 128;
 +  localparam int MAX_EVENTS  = 8192;
    localparam int LATENCY     = 14;
    localparam int ERROR_LIMIT = 40;

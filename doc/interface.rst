@@ -291,7 +291,7 @@ An access to a pixel-domain register while the pixel domain is in reset, or that
      - ``CONTROL``
      - pixel
      - WO
-     - writing 1 to bit 0 clears the history (as a framing error does, but not counted); reads as 0
+     - writing 1 to bit 0 clears the history (as a framing error does, but not counted). Writing 1 to bit 1 zeroes the five RC counters in one pixel clock, as a write to each would (release 1.2). Both bits may be written together. Reads as 0
    * - 0x024
      - ``STATUS``
      - pixel
@@ -376,6 +376,9 @@ Outcomes where requests meet
 - A threshold written while its lane reads it: the write takes effect at a line boundary. Lines whose word 0 is sampled at the west ports after the write's data phase ends use the new value. Lines whose word 0 was sampled before the write's address phase use the old value. For a line that starts during the access either is allowed.
 - A configuration write at a line start: as above; no line ever uses two values of one threshold.
 - ``CONTROL`` clear during traffic: the clear acts between two words at the west ports, like a framing error found there, during the access.
+- A count in the pixel clock in which its counter is zeroed, by a write to the counter or by bit 1 of ``CONTROL``: the zeroing wins and the count is lost. A count in the next clock is kept.
+- Bit 1 of ``CONTROL`` and a write to one of the counters: they are separate accesses, one after the other, and each zeroes at its own clock. The counter written last also loses the counts that came between the two.
+- A ``CONTROL`` write that ``pix_rst_n`` interrupts gets ERROR, as any pixel-domain access that the reset interrupts does, and the reset zeroes every counter asynchronously whichever bits were written.
 - A summary read while one is written: the FIFO has independent pointers. A summary whose last word was written before the ``SUM_HEAD`` read's address phase by at least 3 ``hclk`` cycles is seen; a later one may or may not be. A read never returns a partly written summary.
 - ``SUM_POP`` on an empty FIFO returns 0 and removes nothing.
 - An access in the first cycle after ``hresetn`` rises is accepted and answered normally, because ``hresetn`` is released synchronously to ``hclk`` and the register port is reset by it directly.

@@ -81,8 +81,8 @@ A framing error is counted (``FRAMING_ERRORS``) and clears the history, and the 
 Otherwise ``L`` becomes the period (``STATUS``) and the count of complete sectors goes up by one (saturating at 7).
 
 A *history clear* sets every stored count, the complete sector count and the period to 0, disarms the flags, and makes every lane's offsets zero and invalid from the next line.
-It is caused by a framing error, by a broken line (below), and by writing ``CONTROL``.
-A broken line or a ``CONTROL`` write leaves the sequencer idle until the next sector mark; a framing error starts the new epoch at once.
+It is caused by a framing error, by a broken line (below), and by writing 1 to bit 0 of ``CONTROL``.
+A broken line or a ``CONTROL`` clear leaves the sequencer idle until the next sector mark; a framing error starts the new epoch at once.
 
 Defect flags are *armed* from line 1 of the sector that starts with four complete sectors behind it, that is, line 1 of the fifth sector of an epoch.
 By then every reference holds stored data and every offset in use was measured against stored data.
@@ -139,6 +139,14 @@ At a 2-line period four summaries arrive every 16 pixel clocks (135 ns), and a r
 
 Each summary carries its lane and sector number, so a reader can tell which ones a drop removed.
 
+Error counters
+^^^^^^^^^^^^^^
+
+Framing errors, broken lines, history misses, dropped summaries and result words whose marks differ between the lanes are counted in five saturating 16-bit counters in the pixel domain.
+A write to a counter zeroes it.
+Since release 1.2, writing 1 to bit 1 of ``CONTROL`` zeroes all five at once, together with the history clear of bit 0 if that is written too.
+The lanes take their marks from the same west registers and have the same latency, so only a fault can make ``ALIGN_ERRORS`` count.
+
 RTL freeze
 ----------
 
@@ -155,7 +163,7 @@ Framing:
 - After a pixel reset, words before the first ``pix_line`` are ignored and not counted.
 - The current memory number increments at every sector mark, also while the sequencer is idle and at a mark that finds a framing error. A history clear leaves it as it is, and a pixel reset sets it to 0.
 - The line index keeps counting past 63 in a long sector. Memory addresses use its low six bits, lines from 64 on are not written, and a reference holds a line only if the full index is below its count. ``HISTORY_MISSES`` counts once a line, at its start.
-- A ``CONTROL`` clear takes effect at the first clock edge at which the west register does not hold word 0 to 6 of a line. The word registered at that edge is the first one after the clear.
+- A history clear written to ``CONTROL`` takes effect at the first clock edge at which the west register does not hold word 0 to 6 of a line. The word registered at that edge is the first one after the clear.
 
 Sums and offsets:
 

@@ -8,10 +8,34 @@ The block takes its supply from ten taps on TopMetal2.
 This note gives what chip integration needs to place the block and close the die around it.
 Behaviour, ports and registers are in the Mekong-ARC specification and the interface note.
 
+Release 1.2
+-----------
+
+Release 1.2 adds one register function: writing 1 to bit 1 of ``CONTROL`` (0x020) sets the five error counters (0x028 to 0x038) to zero in one pixel clock, as a write to each of them would (interface note, Registers and Outcomes where requests meet).
+Bit 0 keeps its meaning, and ``CONTROL`` still reads as 0.
+The change was made in metal alone on Release 1.1's routed top, from 11 of its spare cells (run record "ECO 1"), so the top's outline, pins, pin order, placement, clock tree and every layer below Metal1 are those of Release 1.1, and so are the lane's views.
+The die's own software and verification take the new bit from the interface note; nothing else at the block's boundary changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - lane
+     - top
+   * - GDS, netlist, parasitics
+     - as Release 1.1 (same sums)
+     - new: the ECO's routing, fill and slits; 11 spares in use
+   * - abstract
+     - as Release 1.1
+     - as Release 1.1 (same sum)
+   * - Liberty, plain SDC
+     - as Release 1.1
+     - new: timed on the ECO's layout
+
 Hand-off views
 --------------
 
-``make handoff`` gathers the views of both levels from their final databases into ``build/handoff/arc_lane`` and ``build/handoff/mekong_arc``.
+``make handoff`` gathers the views of the current release into ``build/handoff/arc_lane`` and ``build/handoff/mekong_arc``: the lane's from its final database, and the top's from the ECO's database (``build/eco1``), which holds Release 1.2's top.
 
 .. list-table::
    :header-rows: 1

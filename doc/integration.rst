@@ -748,8 +748,8 @@ Corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C
    * - spare groups
      - top
      - at least 1.5% of cell area, no flip-flop over 150 um from a group
-     - 53 groups, 1.64%, farthest flip-flop 140 um
-     - ``make check-spares-top``
+     - 53 groups, 1.64%, farthest flip-flop 140 um; after ECO 1, 1.59% with its 11 spares counted as logic, every group still holding free cells
+     - ``make check-spares-top``; ``make eco1-checks``
    * - DRC, main rules
      - lane
      - no marker

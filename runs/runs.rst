@@ -247,3 +247,23 @@ Each run with a record has its own note in this folder.
      - 0 markers at both levels (lane 5,317 s, top 3,029 s)
      - \-
      - Release 1.1
+   * - ECO 1
+     - top
+     - metal-only ECO from 11 spares on Release 1.1's routed top; whole sign-off PASS
+     - +0.290
+     - 0.00
+     - +0.114
+     - 0
+     - 0 (router), DRC with density and LVS clean, kit's extra rules 0 markers; 0 cells added, removed or moved
+     - 258,345
+     - ECO 1
+   * - Release 1.2
+     - all three
+     - whole sign-off with the release bars, from an empty build folder: PASS, PASS, PASS
+     - +0.290 (ECO top)
+     - 0.00
+     - +0.114 (ECO top)
+     - 0
+     - DRC with density and LVS clean in all three
+     - 258,345 (ECO top)
+     - Release 1.2

@@ -7,7 +7,7 @@ ECO1_SRC := $(ECO1_DIR)/src
 ECO1_DESIGN := designs/mekong_arc_eco1.json
 ECO1_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO1_DESIGN)'))['files']))")
 ECO1_NETLIST := $(ECO1_DIR)/synth/$(TOP).v
-ECO1_TARGETS := eco1-src eco1-cases eco1-synth eco1-layout eco1-equiv eco1-logic eco1-gds eco1-rc eco1-views eco1-sdc eco1-checks extra-rules-eco1 eco1-help
+ECO1_TARGETS := eco1-src eco1-cases eco1-synth eco1-layout eco1-equiv eco1-logic eco1-gds eco1-rc eco1-views eco1-sdc eco1-checks picture-eco1 extra-rules-eco1 eco1-help
 
 # Other work shares the machine, so the ECO's own runs take four threads.
 ECO1_THREADS := 4
@@ -143,6 +143,10 @@ eco1-checks:
 eco1-logic:
 	signoff run signoff/mekong_arc_eco1.toml --only logic -j $(THREADS) --out $(BUILD)/signoff/eco1_logic
 
+# PICTURE
+picture-eco1:
+	@$(call top_picture,$(ECO1_DIR)/final.def,runs/$(TOP)_eco1_final.png)
+
 # The kit's extra DRC rules on the ECO's GDS, as for the released levels (hours).
 extra-rules-eco1:
 	$(call extra_rules,mekong_arc_eco1)
@@ -156,6 +160,7 @@ eco1-help:
 	@echo "make eco1-gds              $(ECO1_DIR)/final.gds with the lanes, memories, metal fill and slits"
 	@echo "make eco1-rc               each corner's parasitics of the ECO's layout"
 	@echo "make eco1-views            the top's abstract and timing views from the ECO's database; eco1-sdc its plain SDC"
+	@echo "make picture-eco1          runs/mekong_arc_eco1_final.png, the ECO's final layout"
 	@echo "make extra-rules-eco1      the kit's extra DRC rules on the ECO's GDS (about an hour)"
 	@echo "make eco1-checks           the project's checks on the ECO's layout (IR, TopMetal2, antenna, spares, scan, reset)"
 	@echo "make eco1-logic            sign-off of the ECO's logic and frozen layout"

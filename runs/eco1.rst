@@ -200,7 +200,8 @@ Sign-off
 ``signoff/mekong_arc_eco1.toml`` includes the locked ``signoff/mekong_arc_eco1.limits.toml``, reads the patched copy through ``designs/mekong_arc_eco1.json`` (twelve runs), takes the patched synthesis as ``files.synth`` and the ECO's DEF and GDS, and freezes Release 1.1's routed top (placement, base layers, pins, pin order, outline and clock tree), with goals of 0 cells added, removed and moved.
 
 The configuration's whole run in the working build passed every check but ``record``, which had no row for the new configuration yet: 31 passed, rebuilt and faults not applicable.
-A second whole run with ``--record`` wrote its figures to ``runs/signoff.csv``.
+A second whole run with ``--record`` wrote its figures to ``runs/signoff.csv``, and the Release 1.2 run from a fresh clone then gave ``SIGNOFF PASS mekong_arc_eco1: 32 passed; not applicable: rebuilt, faults`` (run record "Release 1.2").
+``runs/mekong_arc_eco1_final.png`` shows the ECO's final layout (``make picture-eco1``); at that scale it cannot be told from Release 1.1's.
 
 .. list-table::
    :header-rows: 1

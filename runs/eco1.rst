@@ -160,6 +160,28 @@ Timing
 
 The first layouts missed setup into ``align_count`` by up to 1.3 ns: the crossing's segments carried 0.15 to 0.29 pF, mostly coupling to the channel's other wires, through the spares' x2 inverters.
 Its four nets are now routed with five times the usual spacing, which took them to 0.09 to 0.17 pF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - change
+     - setup into ``align_count``, slow, flow (ns)
+   * - 1
+     - ``clear_all`` from a spare mux fed by the late copy of ``cfg_wdata[1]``, four inverters across, NOR2 into the east roots
+     - -1.302 (failed)
+   * - 2
+     - ``cfg_wdata[1]`` from the lanes' earlier copy through a spare inverter, ``clear_all`` from a NOR2
+     - -0.886 (failed)
+   * - 3
+     - the east roots on the inverted crossing, three inverters, muxes at drop and align
+     - -0.802 (failed)
+   * - 4
+     - the crossing's four nets at three times the usual spacing
+     - +0.463 (sign-off +0.170), superseded
+   * - 5
+     - the same at five times the usual spacing (the stage as committed)
+     - +0.650 (sign-off +0.385)
 That spacing is the ECO's own choice; the sign-off holds these nets to the LEF's spacing.
 
 .. list-table::

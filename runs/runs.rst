@@ -247,6 +247,36 @@ Each run with a record has its own note in this folder.
      - 0 markers at both levels (lane 5,317 s, top 3,029 s)
      - \-
      - Release 1.1
+   * - ECO 1, layouts 1 to 3
+     - top
+     - metal-only ECO, detailed route; sign-off not run
+     - -1.302 to -0.802 (into align_count, flow)
+     - \-
+     - +0.115
+     - 0
+     - 0 (router)
+     - 258,345
+     - ECO 1
+   * - ECO 1, layout 4
+     - top
+     - crossing at three times the spacing; sign-off slack and routing checks
+     - +0.463 (flow), +0.170 (sign-off)
+     - 0.00
+     - +0.114
+     - 0
+     - 0 (router), routing check passed
+     - 258,345
+     - ECO 1
+   * - ECO 1, first whole sign-off
+     - top
+     - whole sign-off: FAIL on record alone (no row for the new configuration yet), 31 other checks passed
+     - +0.290
+     - 0.00
+     - +0.114
+     - 0
+     - DRC with density and LVS clean
+     - 258,345
+     - ECO 1
    * - ECO 1
      - top
      - metal-only ECO from 11 spares on Release 1.1's routed top; whole sign-off PASS

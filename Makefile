@@ -347,9 +347,6 @@ extra-rules-top:
 # VERIFICATION
 -include flow/verif.mk
 
-# ECO 1 ON THE ROUTED TOP
--include flow/eco1.mk
-
 # HAND-OFF
 include flow/handoff.mk
 
@@ -363,11 +360,12 @@ signoff:
 	@THREADS=$(THREADS) PYTHON=$(PYTHON) RELEASE=$(RELEASE) RECORD=$(RECORD) scripts/run_signoff.sh
 
 # RUN EXCERPTS
+SIGNOFF_LEVELS := arc_lane mekong_arc
 # The sign-off's printed verdicts of the last make signoff, copied into runs/ with the build folder's
 # absolute path written as build/.
 .PHONY: excerpts
 excerpts:
-	@for level in arc_lane mekong_arc mekong_arc_eco1; do \
+	@for level in $(SIGNOFF_LEVELS); do \
 		log=$(BUILD)/signoff_logs/signoff_$$level.log; \
 		test -s $$log || { echo "excerpts: $$log is missing"; exit 1; }; \
 		grep -q "^SIGNOFF " $$log || { echo "excerpts: $$log has no verdict"; exit 1; }; \
@@ -376,7 +374,22 @@ excerpts:
 			> runs/signoff_$$level.txt; \
 	done
 	@# No absolute path may be left in an excerpt.
-	@! grep -nE "(^|[ (=])/[[:alnum:]]" runs/signoff_arc_lane.txt runs/signoff_mekong_arc.txt runs/signoff_mekong_arc_eco1.txt
+	@! grep -nE "(^|[ (=])/[[:alnum:]]" $(foreach level,$(SIGNOFF_LEVELS),runs/signoff_$(level).txt)
+
+# CASE FILES
+# The model writes every case file into a copy of its folder, which must match tests/cases as committed.
+CASES_CHECK := $(BUILD)/cases
+.PHONY: cases-check
+cases-check:
+	rm -rf $(CASES_CHECK) && mkdir -p $(CASES_CHECK)/model $(CASES_CHECK)/tests/cases
+	cp model/*.py $(CASES_CHECK)/model/
+	$(PYTHON) $(CASES_CHECK)/model/make_cases.py > $(CASES_CHECK)/cases.log
+	@test "$$(ls $(CASES_CHECK)/tests/cases | grep -v README | wc -l)" -eq "$$(ls tests/cases | grep -v README | wc -l)" || \
+		{ echo "cases-check: the model writes another set of files than tests/cases holds"; exit 1; }
+	@for file in $(CASES_CHECK)/tests/cases/*; do \
+		cmp -s $$file tests/cases/$$(basename $$file) || { echo "cases-check: $$(basename $$file) differs"; exit 1; }; \
+	done
+	@echo "cases-check: $$(ls $(CASES_CHECK)/tests/cases | wc -l) case files as committed"
 
 # LANDING CHECKS
 .PHONY: test
@@ -417,4 +430,3 @@ help:
 	@echo "Single stages: lane-floorplan lane-scan-swap lane-pdn lane-place-global lane-scan-stitch lane-spares"
 	@echo "Variables: THREADS=$(THREADS) BUILD=$(BUILD) LANE_RTL=<files>"
 	@test ! -f flow/top.mk || $(MAKE) --no-print-directory top-help 2>/dev/null || true
-	@test ! -f flow/eco1.mk || $(MAKE) --no-print-directory eco1-help 2>/dev/null || true

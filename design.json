@@ -72,7 +72,8 @@
       "+test=broken",
       "+test=resets",
       "+test=registers",
-      "+test=edges"
+      "+test=edges",
+      "+test=counter_clear"
     ]
   },
   "spec": "doc/plan.rst",

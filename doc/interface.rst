@@ -291,7 +291,7 @@ An access to a pixel-domain register while the pixel domain is in reset, or that
      - ``CONTROL``
      - pixel
      - WO
-     - writing 1 to bit 0 clears the history (as a framing error does, but not counted). Writing 1 to bit 1 zeroes the five RC counters in one pixel clock, as a write to each would (release 1.2). Both bits may be written together. Reads as 0
+     - writing 1 to bit 0 clears the history (as a framing error does, but not counted). Writing 1 to bit 1 zeroes the five RC counters in one pixel clock, as a write to each would (added in release 1.2, in the RTL from release 2.0). Both bits may be written together. Reads as 0
    * - 0x024
      - ``STATUS``
      - pixel

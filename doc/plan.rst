@@ -144,7 +144,8 @@ Error counters
 
 Framing errors, broken lines, history misses, dropped summaries and result words whose marks differ between the lanes are counted in five saturating 16-bit counters in the pixel domain.
 A write to a counter zeroes it.
-Since release 1.2, writing 1 to bit 1 of ``CONTROL`` zeroes all five at once, together with the history clear of bit 0 if that is written too.
+Writing 1 to bit 1 of ``CONTROL`` zeroes all five at once, together with the history clear of bit 0 if that is written too.
+Release 1.2 added this bit as a metal-only change of the routed top, with its RTL kept as a patch; from release 2.0 the bit is part of the RTL, the testbench and the model.
 The lanes take their marks from the same west registers and have the same latency, so only a fault can make ``ALIGN_ERRORS`` count.
 
 RTL freeze
@@ -152,6 +153,8 @@ RTL freeze
 
 The RTL is frozen at commit 3ca15a5 (the fourth top scan chain), after the lane signed off on it and the testbench's coverage passed the bars of 90% of lines and branches with no exclusion.
 From then on an RTL change needs a reason from a report, a review or a failing test, written in its commit.
+Release 1.2's change to ``CONTROL`` was made on the routed top in metal, and its RTL, testbench and model changes stood as patches beside the frozen sources.
+For release 2.0 those patches were applied to the sources, so the RTL, the testbench and the model hold the bit, and the testbench has twelve runs.
 
 Details that verification relies on
 -----------------------------------

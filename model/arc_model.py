@@ -17,6 +17,20 @@ DEFECT_MAX = 0x1FFF
 SECTOR_MODULUS = 1 << 15
 OFFSET_EARLY = 12
 OFFSET_LATE = 60
+FIFO_DEPTH = 16
+
+# REGISTERS
+CONTROL = 0x020
+FRAMING_ERRORS = 0x028
+LINE_ERRORS = 0x02C
+HISTORY_MISSES = 0x030
+SUM_DROPS = 0x034
+ALIGN_ERRORS = 0x038
+CLEAR_HISTORY = 1 << 0
+CLEAR_COUNTERS = 1 << 1
+# SUM_DROPS depends on the reader and ALIGN_ERRORS only counts a fault between the lanes, so the
+# model keeps the other three.
+COUNTERS = {FRAMING_ERRORS: "framing_errors", LINE_ERRORS: "line_errors", HISTORY_MISSES: "history_misses"}
 
 # The reference window reaches 8 pixels past the band because the interpolation
 # reads R[p + n + 1] with zero weight at the +HALO end.
@@ -124,6 +138,7 @@ class Stimulus:
         self.line = []
         self.sector = []
         self.data = []
+        self.writes = []
 
     def __len__(self):
         return len(self.valid)
@@ -136,6 +151,10 @@ class Stimulus:
         if data is None:
             data = np.zeros((LANES, WORDS), dtype=np.uint8)
         self.data.append(np.asarray(data, dtype=np.uint8).reshape(LANES, WORDS))
+
+    def write(self, address, value, at=None):
+        """A register write that the bench starts at clock at, by default the next clock."""
+        self.writes.append((len(self.valid) if at is None else at, address, value))
 
 
 # MODEL
@@ -155,6 +174,8 @@ class Result:
         self.history_misses = 0
         self.status = 0
         self.resets = []
+        self.events = []
+        self.summary_edges = []
 
 
 class Model:
@@ -181,6 +202,7 @@ class Model:
         self.framing_errors = 0
         self.line_errors = 0
         self.history_misses = 0
+        self.clear_pending = False
         self.offsets = np.zeros((LANES, 3), dtype=np.int32)
         self.offset_valid = np.zeros((LANES, 3), dtype=bool)
         self.saturated = np.zeros((LANES, 3), dtype=np.int8)
@@ -207,17 +229,25 @@ class Model:
         self.length = len(stimulus)
         self.reset_lines = np.array(stimulus.reset, dtype=bool)
         self.result.resets = [t for t in range(self.length) if self.reset_lines[t]]
+        writes = {}
+        for t, address, value in stimulus.writes:
+            writes.setdefault(t, []).append((address, value))
         for t in range(self.length):
             if self.reset_lines[t]:
                 self.pixel_reset(t)
                 continue
             if not self.accepted(t):
                 continue
+            if self.clear_pending and not self.inside_line():
+                self.clear_pending = False
+                self.history_clear(t)
             if stimulus.valid[t]:
                 self.word(t, stimulus.line[t], stimulus.sector[t] and stimulus.line[t],
                           stimulus.data[t])
             else:
                 self.gap(t)
+            for address, value in writes.get(t, ()):
+                self.register_write(address, value)
         self.finish()
         return self.result
 
@@ -233,6 +263,27 @@ class Model:
 
     def seen(self, t):
         return not self.in_reset(t + 1, t + LATENCY)
+
+    # REGISTER WRITES AND COUNTERS
+
+    def register_write(self, address, value):
+        """Applied after the counts of its edge, so that a count at the zeroing edge is lost."""
+        if address == CONTROL:
+            if value & CLEAR_COUNTERS:
+                for name in COUNTERS.values():
+                    setattr(self, name, 0)
+            if value & CLEAR_HISTORY:
+                self.clear_pending = True
+        elif address in COUNTERS:
+            setattr(self, COUNTERS[address], 0)
+
+    def count(self, t, address):
+        name = COUNTERS[address]
+        setattr(self, name, min(getattr(self, name) + 1, COUNTER_MAX))
+        self.result.events.append((t, address))
+
+    def inside_line(self):
+        return self.line_open and self.words < WORDS
 
     # RESET AND CLEAR
 
@@ -277,7 +328,7 @@ class Model:
     # LINE FRAMING
 
     def broken(self, t):
-        self.line_errors = min(self.line_errors + 1, COUNTER_MAX)
+        self.count(t, LINE_ERRORS)
         self.flush(intact=False)
         self.line_open = False
         self.history_clear(t)
@@ -296,7 +347,7 @@ class Model:
             self.words = 0
         elif not (self.line_open and self.words < WORDS):
             if not self.orphan:
-                self.line_errors = min(self.line_errors + 1, COUNTER_MAX)
+                self.count(t, LINE_ERRORS)
                 self.line_open = False
                 self.history_clear(t)
                 self.orphan = True
@@ -339,7 +390,7 @@ class Model:
             held = [False, False, False]
         all_held = all(held)
         if self.armed and not all_held:
-            self.history_misses = min(self.history_misses + 1, COUNTER_MAX)
+            self.count(t, HISTORY_MISSES)
         self.line_context = self.prepare_line(store, held, all_held and self.armed)
 
     def sector_mark(self, t):
@@ -349,7 +400,7 @@ class Model:
             if (length < 2 or length > MAX_PERIOD
                     or (self.previous_length is not None and length != self.previous_length)):
                 framing = True
-                self.framing_errors = min(self.framing_errors + 1, COUNTER_MAX)
+                self.count(t, FRAMING_ERRORS)
                 self.history_clear(t, framing=True)
             else:
                 self.period = length
@@ -539,6 +590,7 @@ class Model:
                 if sector is not None and self.push_allowed(record.t):
                     for lane in range(LANES):
                         pushed.append(summary_words(sector, lane, *tally[lane]))
+                        self.result.summary_edges.append(record.t + LATENCY + lane)
                 sector = 0 if sector is None else (sector + 1) % SECTOR_MODULUS
                 tally = [[0, 0, 0, 0] for _ in range(LANES)]
             if tally is None or not record.flags.any():
@@ -616,3 +668,32 @@ def offset_lines(result):
 def counter_lines(result):
     return ["%08x" % value for value in (result.framing_errors, result.line_errors,
                                          result.history_misses, result.status)]
+
+
+def stalled_drops(result):
+    """Edges of the summaries that SUM_DROPS counts when nothing is read from the FIFO."""
+    drops = []
+    resets = list(result.resets)
+    level = 0
+    for t in result.summary_edges:
+        while resets and resets[0] <= t:
+            resets.pop(0)
+            level = 0
+        if level < FIFO_DEPTH:
+            level += 1
+        else:
+            drops.append(t)
+    return drops
+
+
+def counter_events(result):
+    """Every count as (edge of the word that causes it, counter), with SUM_DROPS for an unread FIFO."""
+    return sorted(list(result.events) + [(t, SUM_DROPS) for t in stalled_drops(result)])
+
+
+def event_lines(result):
+    return ["%08x%08x" % event for event in counter_events(result)]
+
+
+def write_lines(writes):
+    return ["%08x%08x%08x%08x" % write for write in writes]

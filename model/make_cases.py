@@ -14,6 +14,11 @@ LINE_WIDTH = arc.LANES * arc.BAND
 # A reader at full rate needs this long after a push before a reset empties the FIFO.
 DRAIN_CLOCKS = 50
 
+# A pixel-domain write takes about 10 pixel clocks through the handshake, and a count reaches its
+# register up to COUNT_LAG clocks after the edge that the model gives it. The testbench uses the same lag.
+ACCESS_CLOCKS = 16
+COUNT_LAG = 4
+
 
 # TEXTURES
 
@@ -95,6 +100,7 @@ class Traffic:
         self.stimulus = arc.Stimulus()
         self.noise = noise
         self.marks = []
+        self.writes = []
 
     @property
     def now(self):
@@ -133,6 +139,18 @@ class Traffic:
             self.line(pixels, sector=mark and line == 0)
             if line in gaps:
                 self.idle(gaps[line], junk=True)
+
+    def write(self, *accesses, at=None):
+        """Register writes that the bench starts back to back from clock at (by default the next clock),
+        all ended by the deadline."""
+        start = self.now if at is None else at
+        # The bench issues the writes in file order, so a start may never go back in time.
+        if self.writes and start < self.writes[-1][0]:
+            raise SystemExit("a write at %d comes after one at %d" % (start, self.writes[-1][0]))
+        deadline = start + ACCESS_CLOCKS * len(accesses)
+        for address, value in accesses:
+            self.writes.append((start, deadline, address, value))
+            self.stimulus.write(address, value, at=start)
 
     def reset_at(self, t, clocks=5):
         for moment in range(t, t + clocks):
@@ -480,6 +498,105 @@ def case_edges():
     return traffic, levels
 
 
+def case_counter_clear():
+    traffic = Traffic(1212)
+    rng = traffic.rng
+    period = 6
+    texture = Texture(rng, period, sigma=2.5, amplitude=45.0)
+    traffic.idle(2)
+
+    def lines(first, last, sector_first=False, defects=None):
+        defects = defects or {}
+        for index in range(first, last):
+            pixels = traffic.render(texture, index, 0.0, defects.get(index, ()))
+            traffic.line(pixels, sector=sector_first and index == first)
+
+    def epoch(sectors=4):
+        for _ in range(sectors):
+            lines(0, period, sector_first=True)
+
+    def sector_with_write(clock, *accesses):
+        """A sector whose writes go out at the given clock after its mark."""
+        for index in range(period):
+            pixels = traffic.render(texture, index, 0.0)
+            split = clock - arc.WORDS * index
+            if 0 < split < arc.WORDS:
+                traffic.words(pixels, count=split, sector=index == 0)
+                traffic.write(*accesses)
+                traffic.words(pixels, first=split, count=arc.WORDS - split, line=False)
+            else:
+                if split == 0:
+                    traffic.write(*accesses)
+                traffic.line(pixels, sector=index == 0)
+
+    # Four lines past the period in the armed sector are history misses, and the mark after them is
+    # a framing error. The sector that it starts breaks at its line 1, which leaves the sequencer
+    # idle until the next mark.
+    def cycle(during_misses=None):
+        epoch()
+        defects = traffic.random_defects(period, 3, low=50, high=90)
+        defects.pop(0, None)
+        lines(0, period, sector_first=True, defects=defects)
+        for index in range(period, period + 4):
+            if index == period + 1 and during_misses:
+                during_misses()
+            lines(index, index + 1)
+        framing_mark = traffic.now
+        broken_sector()
+        return framing_mark
+
+    def broken_sector():
+        lines(0, 1, sector_first=True)
+        traffic.words(traffic.render(texture, 1, 0.0), count=5)
+        lines(2, 4)
+
+    # SUM_DROPS counts from the fifth mark on, since nothing is read.
+    cycle()
+    cycle(during_misses=lambda: traffic.write((arc.CONTROL, arc.CLEAR_COUNTERS)))
+
+    # Both bits in a gap of the armed sector.
+    epoch()
+    lines(0, 3, sector_first=True)
+    traffic.idle(4)
+    traffic.write((arc.CONTROL, arc.CLEAR_HISTORY | arc.CLEAR_COUNTERS))
+    traffic.idle(44)
+    lines(3, period)
+    cycle()
+
+    # Bit 1 at ten phases one clock apart against the drops of a mark, so that some zeroing falls on
+    # a drop. Every other sector goes without a write, which leaves time for the reads.
+    for phase in range(8, 18):
+        sector_with_write(phase, (arc.CONTROL, arc.CLEAR_COUNTERS))
+        lines(0, period, sector_first=True)
+
+    # Bit 1 at phases one clock apart, from 18 clocks before the framing mark of a cycle to 11 after it,
+    # so that some zeroing falls on the clock of the last history miss, the framing error or the broken
+    # line. A one-line sector and a broken line ahead of each cycle leave a count in the framing and
+    # line counters that a zeroing skipped by a coinciding count would keep.
+    # A bus access starts at a bus clock edge, so with a single visit of each phase the zeroing can step
+    # by two pixel clocks and miss a count. Every phase is visited twice, in cycles of 356 clocks, so the
+    # bus edges drift by 5.3 ns from one visit to the next and no pixel clock of the sweep is skipped.
+    for phase in range(-18, 12):
+        for _ in range(2):
+            lines(0, 1, sector_first=True)
+            broken_sector()
+            framing_mark = cycle()
+            traffic.write((arc.CONTROL, arc.CLEAR_COUNTERS), at=framing_mark + phase)
+            traffic.idle(18)
+    traffic.idle(64)
+
+    # Bit 1, then SUM_DROPS alone, between the drops of two marks.
+    sector_with_write(3 * arc.WORDS, (arc.CONTROL, arc.CLEAR_COUNTERS), (arc.SUM_DROPS, 0))
+    lines(0, period, sector_first=True)
+    cycle()
+
+    # A counter written with every bit set zeroes alone.
+    traffic.write((arc.HISTORY_MISSES, 0xFFFFFFFF))
+    traffic.close(texture, 0.0)
+    levels = thresholds(rng, 22, 28)
+    return traffic, levels
+
+
 CASE_LIST = [
     ("workload", case_workload),
     ("back_to_back", case_back_to_back),
@@ -492,6 +609,7 @@ CASE_LIST = [
     ("resets", case_resets),
     ("registers", case_registers),
     ("edges", case_edges),
+    ("counter_clear", case_counter_clear),
 ]
 
 
@@ -510,6 +628,31 @@ def check_drain(name, stimulus, result):
                                  % (name, reset, mark))
 
 
+def check_writes(name, traffic, result):
+    """The last zeroing of each counter, and every history clear, must not depend on the bench's timing.
+
+    No count of the counter may fall near the write, and no word may reach the west ports between a
+    history clear's write and its deadline.
+    """
+    counters = list(arc.COUNTERS) + [arc.SUM_DROPS]
+    events = arc.counter_events(result)
+    last = {}
+    for start, deadline, address, value in traffic.writes:
+        if address == arc.CONTROL and value & arc.CLEAR_COUNTERS:
+            for counter in counters:
+                last[counter] = (start, deadline)
+        elif address in counters:
+            last[address] = (start, deadline)
+        if address == arc.CONTROL and value & arc.CLEAR_HISTORY:
+            if any(traffic.stimulus.valid[start:deadline + 1]):
+                raise SystemExit("%s: words arrive during the history clear written at %d" % (name, start))
+    for counter, (start, deadline) in last.items():
+        for t, address in events:
+            if address == counter and start - COUNT_LAG <= t <= deadline:
+                raise SystemExit("%s: a count of 0x%03x at %d falls in the write at %d"
+                                 % (name, counter, t, start))
+
+
 def write(path, lines):
     with open(path, "w") as handle:
         handle.write("".join(line + "\n" for line in lines))
@@ -520,6 +663,7 @@ def build(name, maker, directory=CASES):
     stimulus = traffic.stimulus
     result = arc.simulate(stimulus, levels)
     check_drain(name, stimulus, result)
+    check_writes(name, traffic, result)
     expected, masks = arc.expected_lines(result)
     base = os.path.join(directory, name)
     write(base + ".stim.hex", arc.stimulus_lines(stimulus))
@@ -529,6 +673,9 @@ def build(name, maker, directory=CASES):
     write(base + ".sum.hex", arc.summary_lines(result))
     write(base + ".off.hex", arc.offset_lines(result))
     write(base + ".cnt.hex", arc.counter_lines(result))
+    if traffic.writes:
+        write(base + ".reg.hex", arc.write_lines(traffic.writes))
+        write(base + ".evt.hex", arc.event_lines(result))
     return stimulus, result
 
 

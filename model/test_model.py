@@ -186,3 +186,76 @@ def test_history_clear_opens_a_window_of_zero_offsets():
     assert cleared["value"] == [0] * arc.LANES
     assert cleared["start"] == 3 * 32 + arc.WORDS + 7 + arc.OFFSET_EARLY
     assert cleared["end"] > cleared["start"]
+
+
+# COUNTER CLEAR
+
+def sectors_with_writes(lengths, writes):
+    """Sectors of 8-word lines, with writes given as {(sector, line): [(address, value), ...]}."""
+    stimulus = arc.Stimulus()
+    for sector, length in enumerate(lengths):
+        pixels = np.full((arc.LANES, arc.WORDS), 100 + sector, dtype=np.uint8)
+        for line in range(length):
+            for address, value in writes.get((sector, line), ()):
+                stimulus.write(address, value)
+            for k in range(arc.WORDS):
+                stimulus.clock(valid=True, line=k == 0, sector=line == 0 and k == 0, data=pixels)
+    for _ in range(20):
+        stimulus.clock()
+    return arc.simulate(stimulus, np.full((arc.LANES, arc.BAND), 255))
+
+
+def test_bit_1_zeroes_every_counter_and_keeps_the_history():
+    # one-line sectors are framing errors, and the sector of 5 gives a history miss
+    lengths = [1, 1, 1, 4, 4, 4, 4, 4, 5, 4, 4]
+    kept = sectors_with_writes(lengths, {})
+    assert kept.framing_errors == 4
+    assert kept.history_misses == 1
+    cleared = sectors_with_writes(lengths, {(8, 2): [(arc.CONTROL, arc.CLEAR_COUNTERS)]})
+    assert cleared.framing_errors == 1
+    assert cleared.history_misses == 1
+    assert cleared.status == kept.status
+    cleared = sectors_with_writes(lengths, {(9, 1): [(arc.CONTROL, arc.CLEAR_COUNTERS)]})
+    assert cleared.framing_errors == 0
+    assert cleared.history_misses == 0
+    assert cleared.status == kept.status
+
+
+def test_count_at_the_clearing_edge_is_lost():
+    # three sectors of one line each, so the marks at 8 and 16 are framing errors
+    pixels = np.full((arc.LANES, arc.WORDS), 100, dtype=np.uint8)
+
+    def run(edge):
+        stimulus = arc.Stimulus()
+        for t in range(3 * arc.WORDS):
+            if t == edge:
+                stimulus.write(arc.CONTROL, arc.CLEAR_COUNTERS)
+            first = t % arc.WORDS == 0
+            stimulus.clock(valid=True, line=first, sector=first, data=pixels)
+        return arc.simulate(stimulus, np.full((arc.LANES, arc.BAND), 255))
+
+    assert run(None).events == [(8, arc.FRAMING_ERRORS), (16, arc.FRAMING_ERRORS)]
+    for edge, expected in ((7, 2), (8, 1), (9, 1), (16, 0), (17, 0)):
+        assert run(edge).framing_errors == expected, edge
+
+
+def test_both_bits_clear_history_and_counters_without_a_count():
+    lengths = [1, 1, 4, 4, 4, 4, 4, 4]
+    result = sectors_with_writes(lengths, {(7, 2): [(arc.CONTROL, arc.CLEAR_HISTORY | arc.CLEAR_COUNTERS)]})
+    assert result.framing_errors == 0
+    assert result.status & 0x7FF == 0
+    only_history = sectors_with_writes(lengths, {(7, 2): [(arc.CONTROL, arc.CLEAR_HISTORY)]})
+    assert only_history.framing_errors == 2
+    assert only_history.status & 0x7FF == 0
+
+
+def test_counter_write_zeroes_only_its_own():
+    lengths = [1, 1, 1, 4, 4, 4, 4, 4, 5, 4]
+    result = sectors_with_writes(lengths, {(9, 1): [(arc.HISTORY_MISSES, 0)]})
+    assert result.framing_errors == 4
+    assert result.history_misses == 0
+    # a counter written after bit 1 zeroes again at its own edge
+    result = sectors_with_writes(lengths, {(8, 3): [(arc.CONTROL, arc.CLEAR_COUNTERS)],
+                                           (9, 1): [(arc.FRAMING_ERRORS, 0)]})
+    assert result.framing_errors == 0
+    assert result.history_misses == 1

@@ -1,7 +1,7 @@
 #!/bin/bash
-# Rebuilds both levels to filled GDS and the hand-off views, applies the ECO to the routed top, runs the
-# sign-off on the lane, the top and the ECO, and the project's own checks of what the sign-off does not measure. The checks read only
-# the built layouts, so they run beside the sign-off. RELEASE=1 runs the sign-off with its release bars,
+# Rebuilds both levels to filled GDS and the hand-off views, runs the sign-off on the lane and then on the
+# top, and the project's own checks of what the sign-off does not measure. The checks read only the built
+# layouts, so they run beside the sign-off. RELEASE=1 runs the sign-off with its release bars,
 # RECORD=1 writes its figures to runs/signoff.csv.
 set -u
 cd "$(dirname "$0")/.."
@@ -65,7 +65,6 @@ rm -f "$LOGS"/*.status
 begin=$SECONDS
 
 # BUILD
-# The hand-off builds both levels and then the ECO on the routed top.
 timed build make --no-print-directory handoff picture-lane picture-top PYTHON="$PYTHON" THREADS="$THREADS"
 report build
 
@@ -77,11 +76,8 @@ project_checks() {
 }
 project_checks &
 checks=$!
-timed eco1-checks make --no-print-directory eco1-checks PYTHON="$PYTHON" THREADS=2 &
-eco1_checks=$!
 
 # SIGN-OFF, LANE FIRST
-# The top and the ECO read the lane's views and GDS but not each other's results, so they run side by side.
 signoff_verdict() {
     local level=$1
     timed signoff_$level signoff_level $level
@@ -91,16 +87,11 @@ signoff_verdict() {
 }
 signoff_verdict arc_lane
 report signoff_arc_lane
-signoff_verdict mekong_arc &
-top_signoff=$!
-signoff_verdict mekong_arc_eco1 &
-eco1_signoff=$!
-wait $top_signoff $eco1_signoff
+signoff_verdict mekong_arc
 report signoff_mekong_arc
-report signoff_mekong_arc_eco1
 
-wait $checks $eco1_checks
-for target in check-lane check-top scan-sim reset-sim eco1-checks; do
+wait $checks
+for target in check-lane check-top scan-sim reset-sim; do
     report $target
 done
 

@@ -38,10 +38,9 @@ run_function() {
 run_function arc_lane & lane_function=$!
 run_function mekong_arc & top_function=$!
 
-# The ECO's function checks run on the patched copy of the RTL, testbench and model.
-make --no-print-directory eco1-cases PYTHON="$PYTHON" > "$LOGS/eco1_cases.log" 2>&1
-record eco1_cases $?
-run_function mekong_arc_eco1 & eco1_function=$!
+# The model must write the committed case files.
+make --no-print-directory cases-check PYTHON="$PYTHON" > "$LOGS/cases.log" 2>&1
+record cases $?
 
 # MODEL
 $PYTHON -m pytest -q model > "$LOGS/model.log" 2>&1
@@ -76,8 +75,6 @@ wait $lane_function
 record function_arc_lane $?
 wait $top_function
 record function_mekong_arc $?
-wait $eco1_function
-record function_mekong_arc_eco1 $?
 
 echo "tests: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

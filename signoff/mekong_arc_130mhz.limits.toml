@@ -13,11 +13,13 @@ top_supply_layer = "TopMetal2"
 density = true
 
 # CLOCKS
+# 130 MHz speed grade: the pixel clock at 7.69 ns with 3% setup uncertainty. Everything else,
+# the bus and shift clocks, port delays, supply, outline and goals, is as in the 118 MHz grade.
 [[timing.clock]]
 name = ["pix_clk"]
 modes = ["func"]
-period_ns = 8.47
-uncertainty_ns = [0.05, 0.255]
+period_ns = 7.69
+uncertainty_ns = [0.05, 0.231]
 
 [[timing.clock]]
 name = ["hclk"]

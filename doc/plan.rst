@@ -293,6 +293,80 @@ No chain ends on a synchronizer's first stage.
 Clock gates are ``arc_clock_gate`` around ``sg13g2_slgcp_1``, with ``scan_en`` on the test enable.
 In shift mode (``scan_en`` = 1, ``test_mode`` = 1) both clocks run at 40 ns.
 
+Speed grades
+------------
+
+From release 2.0 the block is sold in two grades, which share one layout at each level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``pix_clk``
+     - setup uncertainty
+     - sign-off configurations
+   * - 118 MHz
+     - 8.47 ns
+     - 0.255 ns
+     - ``arc_lane``, ``mekong_arc``
+   * - 130 MHz
+     - 7.69 ns
+     - 0.231 ns
+     - ``arc_lane_130mhz``, ``mekong_arc_130mhz``
+
+Only the pixel clock moves.
+The function, the ports and pins, the outlines, the memories and channels, ``hclk`` at 10.0 ns, scan shift at 40 ns, the corners and the 5% derates stay as they are.
+The port delays stay in nanoseconds (west 3.4 ns in, east 3.8 ns out, AHB 5.0 ns in and out at ``hclk``), and the latency stays at exactly 14 pixel clocks, because the classifier's delay count does not change with the grade.
+The layout is built and repaired against the 130 MHz constraints, and both grades are signed off on it.
+The testbench runs at each configuration's pixel period.
+
+Budgets at 7.69 ns
+^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 118 MHz
+     - 130 MHz
+   * - register to register, after uncertainty
+     - 8.215 ns
+     - 7.459 ns
+   * - crossing bound of one pixel period
+     - 8.47 ns
+     - 7.69 ns
+   * - west ports, port to first register
+     - 4.8 ns
+     - 4.06 ns
+   * - east ports, last register to port
+     - 4.4 ns
+     - 3.66 ns
+   * - AHB ports from and to ``hclk`` flops
+     - 4.7 ns
+     - 4.7 ns
+   * - memory read (6.42 to 6.67 ns at slow), left after derate and uncertainty
+     - about 1.1 ns
+     - about 0.46 ns
+
+Every register path loses 0.756 ns.
+A path from a pixel-clock flop to an ``h*`` output under the one-period crossing bound would keep only 7.69 - 5.0 = 2.69 ns, so ``hrdata`` leaves ``hclk`` flops only.
+The memories' read data registers stay at their pins, since only 0.1 to 0.15 ns is left after the capture flop's setup.
+The lane's port budgets are derived once at 7.69 ns and used by both lane configurations (lane port budgets note).
+Reset lengths are unchanged: 40 ns is 5.2 pixel clocks at 7.69 ns, which still covers the two-stage synchronizers and the handshake.
+
+Changes for the faster clock
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every endpoint with less than 0.756 ns of setup slack at 118 MHz, at the worse of the sign-off and the flat reading on release 1.2's layouts, gets a fix at its cause (run record "Release 2.0").
+The families and their fixes are:
+
+- Register read. The lane's threshold read now leaves a flop inside the lane (``cfg_rdata`` is registered, one pixel clock after ``cfg_address``), so the read no longer makes a combinational round trip through half the lane. In the top the read is pipelined inside the handshake: the offset groups are taken at the lanes' east edges on the execute edge as before, one pre-select register stands by each group of data (thresholds, offsets, status and counters), and the final select into the read data register is made on the edge on which the acknowledge rises. No single-cycle path runs from the held address to the read data across the die, and no wait state is added, because the bus side takes the read data only after the acknowledge has crossed its two-stage synchronizer (interface note, register port timing).
+- Counter clears. Each counter's clear strobe, ``clear_all`` from ``CONTROL`` bit 1 included, is registered beside its counter. A counter is then zeroed one pixel clock after the write's execute edge, which is still before the write is acknowledged.
+- Bus read data. ``SUM_HEAD``, ``SUM_POP`` and ``SUM_LEVEL`` are read from ``hclk`` registers that are loaded from the FIFO once its synchronized write pointer shows an entry, with the next entry fetched on a pop, so that a pop followed at once by a head read costs no wait state. An entry becomes readable one ``hclk`` cycle later than before.
+- Pixel reset release. The first synchronizer stage sits at the ``pix_rst_n`` pin, and a second stage in each strip (west, north, east) and beside each lane's ``rst_n`` pin takes its output, so every release path is local to its strip. Each stage is asserted asynchronously by the pin. The FIFO's write side is released by the east strip's stage ANDed with ``hresetn`` synchronized into the pixel clock at the ``hresetn`` pin. Each reset path is bounded by the clock of the synchronizer that it reaches, and the lanes' ``rst_n`` has a budget of its own.
+- Offset estimator. It keeps its four stages, because reference 3's result must be ready on the edge before line 1's word 0 takes it. Its long path, from the rises below the minimum to the final count, is shortened inside the stages.
+- Correlation. The flow's last repair rounds at each level time each corner against the capacitance that the sign-off uses there (1.12 times the extraction at slow, 0.88 times at fast), extracted again after each round, so that the flow, the flat timing and the sign-off agree on the worst paths.
+
 Floorplan
 ---------
 

@@ -360,7 +360,7 @@ signoff:
 	@THREADS=$(THREADS) PYTHON=$(PYTHON) RELEASE=$(RELEASE) RECORD=$(RECORD) scripts/run_signoff.sh
 
 # RUN EXCERPTS
-SIGNOFF_LEVELS := arc_lane mekong_arc
+SIGNOFF_LEVELS := arc_lane arc_lane_130mhz mekong_arc mekong_arc_130mhz
 # The sign-off's printed verdicts of the last make signoff, copied into runs/ with the build folder's
 # absolute path written as build/.
 .PHONY: excerpts

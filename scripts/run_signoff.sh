@@ -1,6 +1,6 @@
 #!/bin/bash
-# Rebuilds both levels to filled GDS and the hand-off views, runs the sign-off on the lane and then on the
-# top, and the project's own checks of what the sign-off does not measure. The checks read only the built
+# Rebuilds both levels to filled GDS and the hand-off views, runs the sign-off at both grades on the lane and
+# then on the top, and the project's own checks of what the sign-off does not measure. The checks read only the built
 # layouts, so they run beside the sign-off. RELEASE=1 runs the sign-off with its release bars,
 # RECORD=1 writes its figures to runs/signoff.csv.
 set -u
@@ -58,7 +58,7 @@ report() {
 signoff_level() {
     # Only SIGNOFF PASS counts; OPEN, with every miss listed as pending, is reported as a miss here.
     local level=$1
-    signoff run signoff/$level.toml "${release_flag[@]}" -j "$THREADS"
+    signoff run signoff/$level.toml "${release_flag[@]}" -j "$(( (THREADS + 1) / 2 ))"
 }
 
 rm -f "$LOGS"/*.status
@@ -78,6 +78,8 @@ project_checks &
 checks=$!
 
 # SIGN-OFF, LANE FIRST
+# Each level is signed off at both grades on the same layout, the two grades side by side with half the
+# threads each. The tops read the lane's views and GDS, so they start once both lane runs have passed.
 signoff_verdict() {
     local level=$1
     timed signoff_$level signoff_level $level
@@ -85,10 +87,22 @@ signoff_verdict() {
         echo "1 $(cut -d' ' -f2 "$LOGS/signoff_$level.status")" > "$LOGS/signoff_$level.status"
     fi
 }
-signoff_verdict arc_lane
+runs=()
+for level in arc_lane arc_lane_130mhz; do
+    signoff_verdict $level &
+    runs+=($!)
+done
+wait "${runs[@]}"
 report signoff_arc_lane
-signoff_verdict mekong_arc
+report signoff_arc_lane_130mhz
+runs=()
+for level in mekong_arc mekong_arc_130mhz; do
+    signoff_verdict $level &
+    runs+=($!)
+done
+wait "${runs[@]}"
 report signoff_mekong_arc
+report signoff_mekong_arc_130mhz
 
 wait $checks
 for target in check-lane check-top scan-sim reset-sim; do

@@ -341,6 +341,25 @@ extra-rules-lane:
 extra-rules-top:
 	$(call extra_rules,mekong_arc)
 
+# EXTRA RULES ON CLIPS
+# The top's run takes the lanes as black boxes, so its markers inside a lane outline are checked again
+# on flattened clips of the top's GDS with the lanes' shapes in, under the deck's options of that run.
+EXTRA_RULES_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc
+CLIPS_GDS ?= $(BUILD)/mekong_arc/final.gds
+CLIPS_MARKERS ?= $(BUILD)/signoff/mekong_arc_extra_rules/drc/extra.lyrdb
+CLIPS_DIR ?= $(BUILD)/extra_rules_clips
+# $(call extra_rules_clips,gds,top cell,markers,folder)
+extra_rules_clips = $(PYTHON) scripts/extra_rules_clips.py --gds $(1) --top $(2) --markers $(3) --out $(4) \
+	--deck $(EXTRA_RULES_DECK) --klayout $(KLAYOUT) --margin 20 --edge 2 \
+	--deck-option thr=1 --deck-option threads=1 --deck-option run_mode=flat --deck-option no_recommended=false
+
+.PHONY: extra-rules-clips
+extra-rules-clips:
+	@test -f $(CLIPS_GDS) || { echo "extra-rules-clips: $(CLIPS_GDS) is missing"; exit 1; }
+	@test -f $(CLIPS_MARKERS) || { echo "extra-rules-clips: $(CLIPS_MARKERS) is missing, run make extra-rules-top"; exit 1; }
+	rm -rf $(CLIPS_DIR)
+	$(call extra_rules_clips,$(CLIPS_GDS),mekong_arc,$(CLIPS_MARKERS),$(CLIPS_DIR))
+
 # TOP
 -include flow/top.mk
 
@@ -420,6 +439,7 @@ help:
 	@echo "make views-rc-lane         each corner's parasitics and the lane's timing view from them (top sign-off, hand-off)"
 	@echo "make picture-lane          pictures of the placed and final lane in runs/"
 	@echo "make extra-rules-lane      the kit's extra DRC rules on the lane's filled GDS (hours); extra-rules-top likewise"
+	@echo "make extra-rules-clips     the extra rules again on flattened clips around the top run's markers, lanes included"
 	@echo "make check-lane            floorplan, spare, decap, utilization and clock checks"
 	@echo "make handoff               GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in build/handoff"
 	@echo "make signoff               every level to GDS, the sign-off at both levels and the project checks"

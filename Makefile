@@ -348,17 +348,32 @@ EXTRA_RULES_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 CLIPS_GDS ?= $(BUILD)/mekong_arc/final.gds
 CLIPS_MARKERS ?= $(BUILD)/signoff/mekong_arc_extra_rules/drc/extra.lyrdb
 CLIPS_DIR ?= $(BUILD)/extra_rules_clips
+CLIPS_CASE_DIR := $(BUILD)/extra_rules_clips_case
 # $(call extra_rules_clips,gds,top cell,markers,folder)
 extra_rules_clips = $(PYTHON) scripts/extra_rules_clips.py --gds $(1) --top $(2) --markers $(3) --out $(4) \
 	--deck $(EXTRA_RULES_DECK) --klayout $(KLAYOUT) --margin 20 --edge 2 \
 	--deck-option thr=1 --deck-option threads=1 --deck-option run_mode=flat --deck-option no_recommended=false
 
-.PHONY: extra-rules-clips
+.PHONY: extra-rules-clips extra-rules-clips-case
 extra-rules-clips:
 	@test -f $(CLIPS_GDS) || { echo "extra-rules-clips: $(CLIPS_GDS) is missing"; exit 1; }
 	@test -f $(CLIPS_MARKERS) || { echo "extra-rules-clips: $(CLIPS_MARKERS) is missing, run make extra-rules-top"; exit 1; }
 	rm -rf $(CLIPS_DIR)
 	$(call extra_rules_clips,$(CLIPS_GDS),mekong_arc,$(CLIPS_MARKERS),$(CLIPS_DIR))
+
+# The case holds a Metal2 island under the minimum area, so the clip script must fail on it, and on a
+# missing GDS.
+extra-rules-clips-case:
+	rm -rf $(CLIPS_CASE_DIR)
+	$(PYTHON) tests/cases/metal2_min_area.py --out $(CLIPS_CASE_DIR)
+	! $(call extra_rules_clips,$(CLIPS_CASE_DIR)/metal2_min_area.gds,metal2_min_area,$(CLIPS_CASE_DIR)/metal2_min_area.lyrdb,$(CLIPS_CASE_DIR)/clips) \
+		> $(CLIPS_CASE_DIR)/clips.log 2>&1
+	cat $(CLIPS_CASE_DIR)/clips.log
+	grep -q "^extra_rules_clips: FAIL, markers of M2.d on the merged layout in clip_1" $(CLIPS_CASE_DIR)/clips.log
+	! $(call extra_rules_clips,$(CLIPS_CASE_DIR)/missing.gds,metal2_min_area,$(CLIPS_CASE_DIR)/metal2_min_area.lyrdb,$(CLIPS_CASE_DIR)/missing) \
+		> $(CLIPS_CASE_DIR)/missing.log 2>&1
+	cat $(CLIPS_CASE_DIR)/missing.log
+	@echo "extra-rules-clips-case: the clip script failed on the Metal2 island and on the missing GDS"
 
 # TOP
 -include flow/top.mk
@@ -403,7 +418,7 @@ cases-check:
 	rm -rf $(CASES_CHECK) && mkdir -p $(CASES_CHECK)/model $(CASES_CHECK)/tests/cases
 	cp model/*.py $(CASES_CHECK)/model/
 	$(PYTHON) $(CASES_CHECK)/model/make_cases.py > $(CASES_CHECK)/cases.log
-	@test "$$(ls $(CASES_CHECK)/tests/cases | grep -v README | wc -l)" -eq "$$(ls tests/cases | grep -v README | wc -l)" || \
+	@test "$$(ls $(CASES_CHECK)/tests/cases | grep -v README | wc -l)" -eq "$$(ls tests/cases | grep '\.hex$$' | wc -l)" || \
 		{ echo "cases-check: the model writes another set of files than tests/cases holds"; exit 1; }
 	@for file in $(CASES_CHECK)/tests/cases/*; do \
 		cmp -s $$file tests/cases/$$(basename $$file) || { echo "cases-check: $$(basename $$file) differs"; exit 1; }; \
@@ -440,6 +455,7 @@ help:
 	@echo "make picture-lane          pictures of the placed and final lane in runs/"
 	@echo "make extra-rules-lane      the kit's extra DRC rules on the lane's filled GDS (hours); extra-rules-top likewise"
 	@echo "make extra-rules-clips     the extra rules again on flattened clips around the top run's markers, lanes included"
+	@echo "make extra-rules-clips-case  the clip script on a drawn Metal2 island under the minimum area, which must fail"
 	@echo "make check-lane            floorplan, spare, decap, utilization and clock checks"
 	@echo "make handoff               GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in build/handoff"
 	@echo "make signoff               every level to GDS, the sign-off at both levels and the project checks"

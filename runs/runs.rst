@@ -297,3 +297,13 @@ Each run with a record has its own note in this folder.
      - DRC with density and LVS clean in all three
      - 258,345 (ECO top)
      - Release 1.2
+   * - kit's extra rules on lane-edge clips, Release 1.2
+     - top
+     - maximal rule set on three flattened 40 um clips of each top's GDS, lanes in
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 markers away from the clips' edges, where the black-boxed runs gave M2.d twice and M3.d once
+     - \-
+     - Lane-edge markers of the extra rules

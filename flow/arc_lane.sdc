@@ -9,10 +9,24 @@ if {$sdc_mode ni {func shift}} {
     error "arc_lane.sdc: SDC_MODE must be func or shift, not $sdc_mode"
 }
 
+# PIXEL CLOCK GRADE
+# Each sign-off configuration names its grade's period and setup uncertainty. The layout flow reads the
+# file without them and builds the one layout for the 130 MHz grade, on which both grades are signed off.
+# The port budgets below stay in ns at that grade's figures in both configurations.
+set pixel_period 7.69
+set pixel_setup_uncertainty 0.231
+if {[info exists ::env(PIXEL_PERIOD)] || [info exists ::env(PIXEL_SETUP_UNCERTAINTY)]} {
+    if {![info exists ::env(PIXEL_PERIOD)] || ![info exists ::env(PIXEL_SETUP_UNCERTAINTY)]} {
+        error "arc_lane.sdc: PIXEL_PERIOD and PIXEL_SETUP_UNCERTAINTY must be given together"
+    }
+    set pixel_period $::env(PIXEL_PERIOD)
+    set pixel_setup_uncertainty $::env(PIXEL_SETUP_UNCERTAINTY)
+}
+
 # CLOCK
 if {$sdc_mode eq "func"} {
-    set period 8.47
-    set setup_uncertainty 0.255
+    set period $pixel_period
+    set setup_uncertainty $pixel_setup_uncertainty
 } else {
     set period 40.0
     set setup_uncertainty 1.2
@@ -48,35 +62,41 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival pix_clk]
 
 # WEST PORTS
-# Words, marks and position from the top's west registers, and the tied edge straps.
-set west_inputs [get_ports {in_* edge_north edge_south rst_n}]
-set_input_delay {*}$outside -max 3.0 $west_inputs
+set west_inputs [get_ports {in_* edge_north edge_south cfg_write}]
+set_input_delay {*}$outside -max 3.7 $west_inputs
 set_input_delay {*}$outside -min 0.0 $west_inputs
 
+# PIXEL RESET
+# rst_n comes from the lane's own reset stage in the top's west strip and clears every flop of the
+# lane directly, so the lane keeps most of the period for its reset tree and the recovery check.
+set_input_delay {*}$outside -max 2.5 [get_ports rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+
 # CONFIGURATION
-# cfg_address to cfg_rdata is combinational inside the lane, so the two delays together leave
-# 8.47 - 2.5 - 1.5 - 0.255 = 4.2 ns for the threshold read.
-set cfg_inputs [get_ports {cfg_write cfg_address* cfg_wdata*}]
-set_input_delay {*}$outside -max 2.5 $cfg_inputs
+# cfg_rdata leaves the lane's read register, one clock after cfg_address. cfg_busy is combinational
+# from cfg_write, so its delay and cfg_write's leave 7.459 - 3.7 - 3.0 = 0.76 ns for that path.
+set cfg_inputs [get_ports {cfg_address* cfg_wdata*}]
+set_input_delay {*}$outside -max 4.2 $cfg_inputs
 set_input_delay {*}$outside -min 0.0 $cfg_inputs
-set_output_delay {*}$outside -max 1.5 [get_ports cfg_rdata*]
+set_output_delay {*}$outside -max 4.5 [get_ports cfg_rdata*]
 set_output_delay {*}$outside -min 0.0 [get_ports cfg_rdata*]
 set_output_delay {*}$outside -max 3.0 [get_ports cfg_busy]
 set_output_delay {*}$outside -min 0.0 [get_ports cfg_busy]
 
 # EAST PORTS
-set east_outputs [get_ports {out_* stat_*}]
-set_output_delay {*}$outside -max 3.0 $east_outputs
-set_output_delay {*}$outside -min 0.0 $east_outputs
+set_output_delay {*}$outside -max 4.0 [get_ports out_*]
+set_output_delay {*}$outside -min 0.0 [get_ports out_*]
+set_output_delay {*}$outside -max 2.5 [get_ports stat_*]
+set_output_delay {*}$outside -min 0.0 [get_ports stat_*]
 
 # HALO PORTS
-# Register to register between neighbouring lanes. The two delays add up to more than the period
-# less uncertainty and the channel, so each lane keeps 4.0 ns of its own.
+# Register to register between neighbouring lanes. The two delays together cover the period less
+# uncertainty and the channel, so each lane keeps 3.659 ns of its own.
 set halo_inputs [get_ports {halo_n_in* halo_s_in*}]
 set halo_outputs [get_ports {halo_n_out* halo_s_out*}]
-set_input_delay {*}$outside -max 4.2 $halo_inputs
+set_input_delay {*}$outside -max 3.8 $halo_inputs
 set_input_delay {*}$outside -min 0.0 $halo_inputs
-set_output_delay {*}$outside -max 4.2 $halo_outputs
+set_output_delay {*}$outside -max 3.8 $halo_outputs
 set_output_delay {*}$outside -min 0.0 $halo_outputs
 
 # SCAN PORTS

@@ -9,11 +9,24 @@ if {$mode ni {flow func shift}} {
 }
 set functional [expr {$mode ne "shift"}]
 
+# PIXEL CLOCK GRADE
+# Each sign-off configuration names its grade's period and setup uncertainty. The layout flow reads the
+# file without them and builds the one layout for the 130 MHz grade, on which both grades are signed off.
+set grade_period 7.69
+set grade_setup_margin 0.231
+if {[info exists ::env(PIXEL_PERIOD)] || [info exists ::env(PIXEL_SETUP_UNCERTAINTY)]} {
+    if {![info exists ::env(PIXEL_PERIOD)] || ![info exists ::env(PIXEL_SETUP_UNCERTAINTY)]} {
+        error "mekong_arc.sdc: PIXEL_PERIOD and PIXEL_SETUP_UNCERTAINTY must be given together"
+    }
+    set grade_period $::env(PIXEL_PERIOD)
+    set grade_setup_margin $::env(PIXEL_SETUP_UNCERTAINTY)
+}
+
 # CLOCKS
 if {$functional} {
-    set pixel_period 8.47
+    set pixel_period $grade_period
     set host_period 10.0
-    set pixel_setup_margin 0.255
+    set pixel_setup_margin $grade_setup_margin
     set host_setup_margin 0.30
 } else {
     set pixel_period 40.0
@@ -120,21 +133,30 @@ if {$mode eq "shift"} {
     set_output_delay {*}$host_side -min 0.0 $host_outputs
 }
 
-# PIXEL RESET
-# pix_rst_n is asserted at any time and released with no relation to pix_clk. With test_mode at 0 its only
-# loads are the clear pins of the reset synchronizers, so its paths are bounded to one pixel period and take
-# no removal check. The input delay only gives the port a clock, which the bound below replaces.
+# RESETS
+# Both resets are asserted at any time and released with no relation to either clock. With test_mode at 0
+# they reach only the clear pins of reset synchronizers, so each path is bounded by the period of the clock
+# of the synchronizer it reaches and takes no removal check. The port's input delay counts inside the bound.
+# The releases from the synchronizers to the flops they clear are ordinary recovery and removal paths.
 if {$functional} {
     set_input_delay {*}$pixel_side -max 3.4 [get_ports pix_rst_n]
     set_input_delay {*}$pixel_side -min 0.0 [get_ports pix_rst_n]
-    set_max_delay -ignore_clock_latency $pixel_period -from [get_ports pix_rst_n]
+    # One pixel period, the clock of the pixel reset stages that it clears: u_pix_reset_pin at the pin and the strip and lane stages
+    set_max_delay -ignore_clock_latency $pixel_period -from [get_ports pix_rst_n] -to [get_clocks pix_clk]
+    # One hclk period, the clock of u_pix_ready and, through the combined reset, of u_summary_fifo.u_read_reset
+    set_max_delay -ignore_clock_latency $host_period -from [get_ports pix_rst_n] -to [get_clocks hclk]
+    # No hold check, because the assertion is asynchronous and every release passes a synchronizer
     set_false_path -hold -from [get_ports pix_rst_n]
+    # One pixel period, the clock of u_host_reset_pix, whose flops sit at the hresetn pin since the 5.0 ns input delay counts inside
+    set_max_delay -ignore_clock_latency $pixel_period -from [get_ports hresetn] -to [get_clocks pix_clk]
+    # No hold check into pix_clk, because hresetn asserts u_host_reset_pix asynchronously and is released through it
+    set_false_path -hold -from [get_ports hresetn] -to [get_clocks pix_clk]
 }
 
 # CLOCK CROSSINGS
 # pix_clk and hclk are asynchronous. Every crossing goes through a two-flop synchronizer, a Gray-coded FIFO
 # pointer or data held stable by the handshake, so the wires need only arrive within one pixel period and
-# take no hold check.
+# take no hold check. No crossing ends at an h* port, because hrdata, hreadyout and hresp leave hclk flops.
 set_max_delay -ignore_clock_latency $pixel_period -from [get_clocks pix_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks hclk]
 set_max_delay -ignore_clock_latency $pixel_period -from [get_clocks hclk] -to [get_clocks pix_clk]

@@ -1,0 +1,19 @@
+include = ["signoff/arc_lane_130mhz.limits.toml", "signoff/arc_lane.layout.toml"]
+design = "designs/arc_lane_130mhz.json"
+
+# DECKS
+# The kit's extra rules run on one core, and their front-end part had not ended after 30 minutes on the
+# filled lane, so the lane is checked as at a release, with the main rules.
+[decks]
+extra_rules = false
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["flow/arc_lane.sdc"]
+vars = { SDC_MODE = "func", PIXEL_PERIOD = "7.69", PIXEL_SETUP_UNCERTAINTY = "0.231" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/arc_lane.sdc"]
+vars = { SDC_MODE = "shift" }

@@ -38,6 +38,11 @@ run_function() {
 run_function arc_lane & lane_function=$!
 run_function mekong_arc & top_function=$!
 
+# The 130 MHz design files must equal the 118 MHz ones but for the pixel clock.
+$PYTHON scripts/check_design_files.py --period 7.69 --pair design.json designs/mekong_arc_130mhz.json \
+    --pair designs/arc_lane.json designs/arc_lane_130mhz.json > "$LOGS/design_files.log" 2>&1
+record design_files $?
+
 # The model must write the committed case files.
 make --no-print-directory cases-check PYTHON="$PYTHON" > "$LOGS/cases.log" 2>&1
 record cases $?
@@ -66,6 +71,12 @@ record early_lane $?
 signoff run signoff/mekong_arc.toml --early build/mekong_arc/place_detail.def -j "$THREADS" \
     --out build/signoff/ci_top_early > "$LOGS/early_top.log" 2>&1 && signoff_ok "$LOGS/early_top.log"
 record early_top $?
+signoff run signoff/arc_lane_130mhz.toml --early build/arc_lane/early.def -j "$THREADS" \
+    --out build/signoff/ci_lane_130mhz_early > "$LOGS/early_lane_130mhz.log" 2>&1 && signoff_ok "$LOGS/early_lane_130mhz.log"
+record early_lane_130mhz $?
+signoff run signoff/mekong_arc_130mhz.toml --early build/mekong_arc/place_detail.def -j "$THREADS" \
+    --out build/signoff/ci_top_130mhz_early > "$LOGS/early_top_130mhz.log" 2>&1 && signoff_ok "$LOGS/early_top_130mhz.log"
+record early_top_130mhz $?
 
 # EQUIVALENCE OF THE PLACED LANE
 make --no-print-directory equiv-lane PYTHON="$PYTHON" THREADS="$THREADS" > "$LOGS/equiv_lane.log" 2>&1
@@ -75,6 +86,13 @@ wait $lane_function
 record function_arc_lane $?
 wait $top_function
 record function_mekong_arc $?
+
+# BENCH AT THE 130 MHZ PERIOD
+for level in arc_lane_130mhz mekong_arc_130mhz; do
+    signoff run signoff/$level.toml --only lock,design,bench -j "$THREADS" \
+        --out build/signoff/ci_$level > "$LOGS/bench_$level.log" 2>&1 && signoff_ok "$LOGS/bench_$level.log"
+    record bench_$level $?
+done
 
 echo "tests: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -9,6 +9,81 @@ buffer_ports -inputs -outputs
 set test_net [get_full_name [get_nets -of_objects [get_ports test_mode]]]
 insert_buffer -buffer_cell sg13g2_buf_2 -net $test_net -buffer_name test_mode_buffer -net_name test_mode_buffered
 
+# RESET STAGES AT THEIR PORTS
+# The first pixel reset stage and both flops of hresetn's pixel-clock synchronizer are placed at their
+# ports and locked there through legalization, because each port's input delay counts inside its bound
+# (7.69 - 5.0 = 2.69 ns from hresetn). The second stages are left to the placer, which pulls each to its loads.
+proc instances_named {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc place_at_port {port insts} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+        error "place_global: port $port is missing"
+    }
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set width 0
+    foreach inst $insts {
+        incr width [[$inst getMaster] getWidth]
+    }
+
+    # Nearest row segment with room for the flops side by side
+    set best ""
+    set best_distance ""
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box dx] < $width} continue
+        set site [[$row getSite] getWidth]
+        set x [expr {min(max($pin_x - $width / 2, [$box xMin]), [$box xMax] - $width)}]
+        set x [expr {[$box xMin] + ($x - [$box xMin]) / $site * $site}]
+        set distance [expr {abs($x + $width / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best [list $row $x [$box yMin]]
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "place_global: no row near port $port"
+    }
+
+    lassign $best row x y
+    set dbu [$block getDefUnits]
+    foreach inst $insts {
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x $y
+        $inst setPlacementStatus LOCKED
+        puts [format "place_global: %s locked at %.2f %.2f, %.1f um from port %s" [$inst getName] \
+            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double($best_distance) / $dbu}] $port]
+        incr x [[$inst getMaster] getWidth]
+    }
+}
+
+set pin_stage [instances_named {^u_pix_reset_pin\.stage(\$|$)}]
+set host_stages [concat [instances_named {^u_host_reset_pix\.first_stage(\$|$)}] \
+    [instances_named {^u_host_reset_pix\.second_stage(\$|$)}]]
+if {[llength [instances_named {^u_pix_reset_pin\.}]] == 0 && [llength [instances_named {^u_pix_reset\.}]] > 0} {
+    puts "place_global: the netlist still has the single pixel reset synchronizer u_pix_reset, so no reset stage is placed at a port"
+} else {
+    if {[llength $pin_stage] != 1} {
+        error "place_global: expected one flop u_pix_reset_pin.stage, found [llength $pin_stage]"
+    }
+    if {[llength $host_stages] != 2} {
+        error "place_global: expected the two flops of u_host_reset_pix, found [llength $host_stages]"
+    }
+    place_at_port pix_rst_n $pin_stage
+    place_at_port hresetn $host_stages
+}
+
 # GLOBAL PLACEMENT
 # The cells fill a small part of the strips, so a moderate density keeps each group near its ports and lanes.
 global_placement -timing_driven -density 0.55 -pad_left 1 -pad_right 1

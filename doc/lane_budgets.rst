@@ -2,8 +2,10 @@ Lane port budgets
 =================
 
 Every port of ``arc_lane`` is timed against the mean clock arrival at the lane's registers, at the slow corner (1.08 V, 125 C) with 5% derates.
-The pixel clock is 8.47 ns with 0.255 ns of setup uncertainty, so a path that crosses the lane's edge has 8.215 ns in all.
-The budget of a port is the part of that time spent outside the lane, and is the delay that ``flow/arc_lane.sdc`` sets on it.
+One lane layout serves both speed grades, so the budgets are derived once, at the harder grade.
+At 7.69 ns with 0.231 ns of setup uncertainty a path that crosses the lane's edge has 7.459 ns in all.
+The budget of a port is the part of that time spent outside the lane, and is the delay that the lane's constraints set on it.
+Both lane configurations read the same delays, so at 118 MHz every lane port path has 0.756 ns more than it was built for.
 
 Budgets
 -------
@@ -14,87 +16,136 @@ Budgets
    * - ports
      - direction
      - outside (max)
-     - outside (min)
      - left to the lane
-   * - ``in_*``, ``edge_north``, ``edge_south``, ``rst_n``
+   * - ``in_*``, ``edge_north``, ``edge_south``, ``cfg_write``
      - in
-     - 3.0 ns
-     - 0.0 ns
-     - 5.2 ns, port to first register
-   * - ``cfg_write``, ``cfg_address``, ``cfg_wdata``
+     - 3.7 ns
+     - 3.759 ns, port to first register
+   * - ``rst_n``
      - in
      - 2.5 ns
-     - 0.0 ns
-     - see ``cfg_rdata``
-   * - ``cfg_rdata``
-     - out
-     - 1.5 ns
-     - 0.0 ns
-     - 4.2 ns, ``cfg_address`` to ``cfg_rdata`` through the lane
-   * - ``cfg_busy``, ``out_*``, ``stat_*``
-     - out
-     - 3.0 ns
-     - 0.0 ns
-     - 5.2 ns, last register to port
-   * - ``halo_n_in``, ``halo_s_in``
+     - 4.959 ns, port to every flop's clear, recovery included
+   * - ``cfg_address``, ``cfg_wdata``
      - in
      - 4.2 ns
-     - 0.0 ns
+     - 3.259 ns, port to the threshold and read registers
+   * - ``cfg_rdata``
+     - out
+     - 4.5 ns
+     - 2.959 ns, read register to port
+   * - ``cfg_busy``
+     - out
+     - 3.0 ns
+     - 4.459 ns from a register, 0.759 ns from ``cfg_write``
+   * - ``out_*``
+     - out
      - 4.0 ns
+     - 3.459 ns, last register to port
+   * - ``stat_*``
+     - out
+     - 2.5 ns
+     - 4.959 ns, register to port
+   * - ``halo_n_in``, ``halo_s_in``
+     - in
+     - 3.8 ns
+     - 3.659 ns
    * - ``halo_n_out``, ``halo_s_out``
      - out
-     - 4.2 ns
-     - 0.0 ns
-     - 4.0 ns
+     - 3.8 ns
+     - 3.659 ns
    * - ``scan_in``, ``scan_out``
      - in, out
      - 45% of the period
-     - 0.0 ns
      - 55% of the period less uncertainty
 
+Minimum delays are 0 on every port, so hold at the lane's edge is checked as if the outside added nothing.
 Every input is driven by ``sg13g2_buf_4`` and every port is loaded with 20 fF, as at the top.
 
 Derivation
 ----------
 
-The ``in_`` group comes from the top's west port registers in the 120 um west strip, and the pins sit in the middle of the lane's west edge.
-The top's share is the clock-to-output of its register (about 0.35 ns at slow) and at most about 400 um of buffered wire across the strip and along the lane's edge (about 0.6 ns), which 3.0 ns covers with margin.
-The lane keeps 5.2 ns, far more than its input registers at the west end need, so most of the margin can be given to the top if its strip gets crowded.
-The ``out_`` and ``stat_`` groups are the same case at the east edge, where the top's share is the wire to its east registers and their setup.
+Each budget splits the 7.459 ns so that the lane and the top keep about the same margin over what their side of the path took in release 1.2.
+We read the lane's side from its own sign-off, where every port had 3.0 ns outside (2.5 and 1.5 ns on the configuration port), and the top's side from the top's sign-off, as the total less the lane's side.
 
-``cfg_rdata`` is a combinational read of the thresholds, so one top register drives ``cfg_address`` and another captures ``cfg_rdata`` in the same cycle.
-The thresholds are spread along the band, so the read may cross half the lane and back (about 3.3 mm of wire).
-We give the lane 4.2 ns of the 8.215 ns for it, 2.5 ns to the top's launch side and 1.5 ns to its capture side, and the three add up to the period less uncertainty.
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - lane's side in release 1.2
+     - top's side in release 1.2
+     - budget
+   * - ``in_``
+     - 3.08 ns (``in_word`` to the memory address registers)
+     - 3.05 ns (``in_index`` from the sequencer to lane 3)
+     - 3.7 ns
+   * - ``rst_n``
+     - 3.52 ns (recovery at ``current_q``)
+     - about 1.0 ns from the lane's own reset stage (clock to output, test bypass mux, 300 um of wire)
+     - 2.5 ns
+   * - ``cfg_address``, ``cfg_wdata``
+     - about 2.8 ns
+     - about 4.4 ns (the register port's write data to lane 3)
+     - 4.2 ns
+   * - ``out_``
+     - 2.56 ns (``out_data``)
+     - 3.61 ns (``out_valid`` of lane 0 to the alignment check)
+     - 4.0 ns
+   * - ``stat_``
+     - 3.28 ns (``stat_offset``)
+     - 0.54 ns
+     - 2.5 ns
+
+The ``in_`` group leaves the top's west port registers and its sequencer in the west strip, and the pins sit in the middle of the lane's west edge.
+The top's longest share is the run from the sequencer down the strip to lane 3.
+
+``rst_n`` is driven by the lane's own reset stage (``u_lane0_reset`` to ``u_lane3_reset``) in the west strip, which the placer pulls to the lane's pin.
+Inside the lane it clears every flop directly, so the lane keeps most of the period for its reset tree across the 3.3 mm lane and the recovery check at the far end.
+In release 1.2 one synchronizer in the middle of the west strip drove all four lanes, and its share was about 4.2 ns.
+
+The threshold read leaves a register inside the lane, valid one clock after ``cfg_address`` changes.
+``cfg_address`` and ``cfg_wdata`` come from the register port's shared registers, whose longest run is to lane 3, so they get the largest input budget.
+``cfg_rdata`` is budgeted as a register output, and the read register must sit near the west edge, because the top's share covers the run back to the register port.
+``cfg_busy`` is combinational from ``cfg_write``, so the two delays together leave 7.459 - 3.7 - 3.0 = 0.759 ns inside the lane for that path (0.61 ns in release 1.2).
 
 The halo ports go from a register in one lane to a register in its neighbour, across the 40 um channel.
-The two lanes' shares and the channel (about 0.1 ns) have to fit into 8.215 ns, so the output and input delays together must be at least 8.32 ns.
-With 4.2 ns on each, each lane keeps 4.0 ns for the run between its halo registers in the centre of the logic band and its north or south edge (about 500 um).
+The two lanes' shares and the channel (about 0.1 ns) have to fit into 7.459 ns, so the output and input delays together must be at least 7.56 ns.
+With 3.8 ns on each (7.6 ns together), each lane keeps 3.659 ns for the run between its halo registers in the centre of the logic band and its north or south edge, against about 1.3 ns taken in release 1.2.
 
 The scan ports are connected straight to the top's scan ports, whose budget is 40% of the clock.
 We add 5% of the period for the top's wire from its west and east edges to the lane's pins.
 In shift mode the period is 40 ns, so this leaves the lane 22 ns less 1.2 ns of uncertainty for one link.
 
-Minimum delays are 0 on every port, so hold at the lane's edge is checked as if the outside added nothing.
+The top's figures rest on the lanes' timing views of release 1.2 and are estimates.
+The top's sign-off times each path from end to end through those views, so a top share over its budget shows there and not at the lane.
 
 Sign-off entries
 ----------------
 
-The lane's sign-off configuration holds these budgets in ``[[timing.port]]`` entries, with the specific entries ahead of ``"*"``, as the first entry that matches a port binds:
+Both lane configurations include one file of layout settings, which holds these budgets in ``[[timing.port]]`` entries with the specific entries ahead of ``"*"``, as the first entry that matches a port binds:
 
 .. code-block:: toml
 
    [[timing.port]]
-   name = ["cfg_write", "cfg_address*", "cfg_wdata*"]
+   name = ["rst_n"]
    input_ns = [0.0, 2.5]
    [[timing.port]]
-   name = ["cfg_rdata*"]
-   output_ns = [0.0, 1.5]
-   [[timing.port]]
-   name = ["halo_n_in*", "halo_s_in*"]
+   name = ["cfg_address*", "cfg_wdata*"]
    input_ns = [0.0, 4.2]
    [[timing.port]]
+   name = ["cfg_rdata*"]
+   output_ns = [0.0, 4.5]
+   [[timing.port]]
+   name = ["out_*"]
+   output_ns = [0.0, 4.0]
+   [[timing.port]]
+   name = ["stat_*"]
+   output_ns = [0.0, 2.5]
+   [[timing.port]]
+   name = ["halo_n_in*", "halo_s_in*"]
+   input_ns = [0.0, 3.8]
+   [[timing.port]]
    name = ["halo_n_out*", "halo_s_out*"]
-   output_ns = [0.0, 4.2]
+   output_ns = [0.0, 3.8]
    [[timing.port]]
    name = ["scan_in*"]
    input_pct = [0.0, 45.0]
@@ -103,9 +154,11 @@ The lane's sign-off configuration holds these budgets in ``[[timing.port]]`` ent
    output_pct = [0.0, 45.0]
    [[timing.port]]
    name = ["*"]
-   input_ns = [0.0, 3.0]
+   input_ns = [0.0, 3.7]
    output_ns = [0.0, 3.0]
    driver = "sg13g2_buf_4"
    load_ff = 20
 
-The two modes read the same SDC, with ``SDC_MODE`` set to ``func`` or ``shift`` in each ``[[mode]]`` entry's ``vars``.
+The two modes read the same constraints, with ``SDC_MODE`` set to ``func`` or ``shift`` in each ``[[mode]]`` entry's ``vars``.
+The functional mode also sets ``PIXEL_PERIOD`` and ``PIXEL_SETUP_UNCERTAINTY`` to its grade's figures (8.47 and 0.255 ns, or 7.69 and 0.231 ns).
+The layout flow reads the constraints without them and builds for 7.69 ns.

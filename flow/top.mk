@@ -301,3 +301,23 @@ correlate:
 		$(PNR_RUN) scripts/correlate_timing.tcl > $(CORRELATION)/flat.log 2>&1 || \
 		{ tail -5 $(CORRELATION)/flat.log; exit 1; }
 	$(PYTHON) scripts/correlate_timing.py --stage table --signoff $(BUILD)/signoff --out $(CORRELATION)
+
+# ENDPOINT LIST
+# Every endpoint under a setup slack at the slow corner, the worse of the two levels' sign-off runs and the
+# flat reading of their final netlists. Another build's folders and constraints can be named.
+ENDPOINT_SLACK ?= 0.756
+ENDPOINT_TOP_DIR ?= $(TOP_DIR)
+ENDPOINT_LANE_DIR ?= $(LANE_FINAL)
+ENDPOINT_LANE_SIGNOFF ?= $(BUILD)/signoff/arc_lane
+ENDPOINT_TOP_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+ENDPOINT_SDC ?= flow/$(TOP).sdc
+ENDPOINT_OUT ?= $(TOP_CHECKS)/endpoints.txt
+.PHONY: endpoints
+endpoints:
+	@mkdir -p $(dir $(ENDPOINT_OUT))
+	env SLACK_LIMIT=$(ENDPOINT_SLACK) SDC_FILE=$(ENDPOINT_SDC) SLOW_LIBS="$(FLAT_SLOW_LIBS)" \
+		LANE_FACTS=$(ENDPOINT_LANE_SIGNOFF)/timing/func/$(CORNER_slow)/sta.tsv \
+		TOP_FACTS=$(ENDPOINT_TOP_SIGNOFF)/timing/func/$(CORNER_slow)/sta.tsv \
+		TOP_NETLIST=$(ENDPOINT_TOP_DIR)/final.v LANE_NETLIST=$(ENDPOINT_LANE_DIR)/final.v \
+		TOP_SPEF_SLOW=$(ENDPOINT_TOP_DIR)/corners/final_slow.spef LANE_SPEF_SLOW=$(ENDPOINT_LANE_DIR)/corners/final_slow.spef \
+		ENDPOINT_REPORT=$(ENDPOINT_OUT) $(PNR_RUN) scripts/list_endpoints.tcl

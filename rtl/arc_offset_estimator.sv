@@ -156,77 +156,113 @@ module arc_offset_estimator
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      best_sum <= '0;
-      best_shift <= '0;
-    end else begin
-      best_sum <= best_sum_next;
-      best_shift <= best_shift_next;
-    end
-  end
+  // Stage 3 selects the neighbours by a one-hot pick of reference and best shift. A shift at
+  // the end of the range has no neighbour on that side, and the best sum stands in for it.
+  logic [2:0][SHIFTS-1:0] pick_next;
+  logic [2:0][SHIFTS-1:0] best_pick;
+  logic                   below_at_best;
+  logic                   above_at_best;
 
-  // STAGE 3: RISE TO EACH SIDE
-  logic [SHIFTS-1:0][SUM_BITS-1:0] neighbour_sums;
-  sum_t   below;
-  sum_t   above;
-  sum_t   rise_below;
-  sum_t   rise_above;
-  shift_t rise_shift;
-
-  // An index of 3 never reaches this stage; it reads reference 1 so that no read passes the array's end.
+  // Reference index 3 never reaches stage 3, and it picks reference 1 so that no read passes the array's end.
   always_comb begin
-    case (stage_reference[2])
-      2'd1: neighbour_sums = snapshot[1];
-      2'd2: neighbour_sums = snapshot[2];
-      default: neighbour_sums = snapshot[0];
-    endcase
-  end
-
-  always_comb begin
-    below = best_sum;
-    above = best_sum;
-    for (int s = -HALO; s <= HALO; s++) begin
-      if (best_shift == shift_t'(s)) begin
-        if (s > -HALO) below = neighbour_sums[s + HALO - 1];
-        if (s < HALO) above = neighbour_sums[s + HALO + 1];
+    for (int r = 0; r < 3; r++) begin
+      for (int s = -HALO; s <= HALO; s++) begin
+        pick_next[r][s + HALO] = best_shift_next == shift_t'(s)
+            && (r == 0 ? stage_reference[1] inside {2'd0, 2'd3} : stage_reference[1] == 2'(r));
       end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rise_below <= '0;
-      rise_above <= '0;
+      best_sum <= '0;
+      best_shift <= '0;
+      best_pick <= '0;
+      below_at_best <= 1'b1;
+      above_at_best <= 1'b1;
+    end else begin
+      best_sum <= best_sum_next;
+      best_shift <= best_shift_next;
+      best_pick <= pick_next;
+      below_at_best <= ~|{pick_next[2][SHIFTS-1:1], pick_next[1][SHIFTS-1:1], pick_next[0][SHIFTS-1:1]};
+      above_at_best <= ~|{pick_next[2][SHIFTS-2:0], pick_next[1][SHIFTS-2:0], pick_next[0][SHIFTS-2:0]};
+    end
+  end
+
+  // STAGE 3: RISE TO EACH SIDE
+  // The larger rise is passed on as rise_high and the smaller as rise_low, so stage 4 needs
+  // only one set of compares. The rises are 17-bit differences and wrap where a neighbour is
+  // below the best sum (a snapshot taken while the reference is in flight), so their order is
+  // taken from the borrows of the two subtractions as well, to match the wrapped values.
+  sum_t   below;
+  sum_t   above;
+  sum_t   below_rise;
+  sum_t   above_rise;
+  logic   below_wraps;
+  logic   above_wraps;
+  logic   greater;
+  logic   less;
+  sum_t   rise_high;
+  sum_t   rise_low;
+  logic   rise_greater;
+  logic   rise_less;
+  shift_t rise_shift;
+
+  always_comb begin
+    below = below_at_best ? best_sum : '0;
+    above = above_at_best ? best_sum : '0;
+    for (int r = 0; r < 3; r++) begin
+      for (int i = 1; i < SHIFTS; i++) begin
+        if (best_pick[r][i]) below = below | snapshot[r][i - 1];
+      end
+      for (int i = 0; i < SHIFTS - 1; i++) begin
+        if (best_pick[r][i]) above = above | snapshot[r][i + 1];
+      end
+    end
+  end
+
+  assign below_rise = below - best_sum;
+  assign above_rise = above - best_sum;
+  assign below_wraps = below < best_sum;
+  assign above_wraps = above < best_sum;
+  assign greater = (below_wraps == above_wraps) ? below > above : below_wraps;
+  assign less = (below_wraps == above_wraps) ? below < above : above_wraps;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rise_high <= '0;
+      rise_low <= '0;
+      rise_greater <= 1'b0;
+      rise_less <= 1'b0;
       rise_shift <= '0;
     end else begin
-      rise_below <= below - best_sum;
-      rise_above <= above - best_sum;
+      rise_high <= greater ? below_rise : above_rise;
+      rise_low <= greater ? above_rise : below_rise;
+      rise_greater <= greater;
+      rise_less <= less;
       rise_shift <= best_shift;
     end
   end
 
   // STAGE 4: FRACTION
   // With num = below - above and den = below + above (both rises), the
-  // fraction counts the k in 1..4 with 8 |num| >= (2k - 1) den. For
-  // below >= above that is (9 - 2k) below >= (7 + 2k) above, so no
-  // subtraction or division is needed.
-  logic [WIDE-1:0] below_wide;
-  logic [WIDE-1:0] above_wide;
-  logic [2:0]      count_positive;
-  logic [2:0]      count_negative;
+  // fraction counts the k in 1..4 with 8 |num| >= (2k - 1) den. For the
+  // larger rise high and the smaller low that is (9 - 2k) high >= (7 + 2k) low,
+  // so no subtraction or division is needed. A test that passes for k passes
+  // for every smaller k, so the count is read from them as a thermometer.
+  logic [WIDE-1:0] high_wide;
+  logic [WIDE-1:0] low_wide;
+  logic [4:1]      pass;
+  logic [2:0]      count;
 
-  assign below_wide = WIDE'(rise_below);
-  assign above_wide = WIDE'(rise_above);
+  assign high_wide = WIDE'(rise_high);
+  assign low_wide = WIDE'(rise_low);
 
   always_comb begin
-    count_positive = '0;
-    count_negative = '0;
-    for (int k = 1; k <= 4; k++) begin
-      if (below_wide * WIDE'(9 - 2 * k) >= above_wide * WIDE'(7 + 2 * k)) count_positive = count_positive + 3'd1;
-      if (above_wide * WIDE'(9 - 2 * k) >= below_wide * WIDE'(7 + 2 * k)) count_negative = count_negative + 3'd1;
-    end
+    for (int k = 1; k <= 4; k++) pass[k] = high_wide * WIDE'(9 - 2 * k) >= low_wide * WIDE'(7 + 2 * k);
   end
+
+  assign count = {pass[4], pass[2] & ~pass[4], (pass[1] & ~pass[2]) | (pass[3] & ~pass[4])};
 
   // RESULTS
   logic [2:0]             final_ok;
@@ -251,9 +287,9 @@ module arc_offset_estimator
         end else if (stage_valid[3] && stage_reference[3] == 2'(r)) begin
           ready[r] <= 1'b1;
           final_ok[r] <= stage_ok[3];
-          final_positive[r] <= rise_below > rise_above;
-          final_negative[r] <= rise_below < rise_above;
-          final_count[r] <= (rise_below > rise_above) ? count_positive : count_negative;
+          final_positive[r] <= rise_greater;
+          final_negative[r] <= rise_less;
+          final_count[r] <= count;
           final_shift[r] <= rise_shift;
         end else if (take[r]) begin
           ready[r] <= 1'b0;

@@ -136,9 +136,16 @@ early-lane: place-lane
 export SLOW_LIB_FILES = $(call lane_libs,slow)
 export FAST_LIB_FILES = $(call lane_libs,fast)
 
-# $(call corner_stage,stage,previous stage,extra variables,extra outputs)
+# Routed repair rounds at both levels, each against the sign-off's extraction of the routed DEF. The
+# lane keeps 50 ps of hold in hand, as the top's ECO does, and no setup, since the flow's routed reading
+# and the sign-off's agree to the picosecond on the same layout.
+$(LANE_TARGETS): export REPAIR_ROUNDS := 3
+$(LANE_TARGETS): export REPAIR_SETUP_MARGIN := 0
+$(LANE_TARGETS): export REPAIR_HOLD_MARGIN := 0.05
+
+# $(call corner_stage,stage,previous stage,extra variables,extra outputs,extra inputs)
 corner_stage = $(call run_stage,$(LANE),$(1),$(LANE_DIR)/$(2).odb flow/lane/$(1).tcl flow/lane/corners.tcl \
-	flow/common.tcl $(PNR_HOOKS) $(SDC_FILE) $(KIT_FILES) $(SLOW_LIB_FILES) $(FAST_LIB_FILES),$(PNR_VARS) \
+	flow/common.tcl $(PNR_HOOKS) $(SDC_FILE) $(KIT_FILES) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(5),$(PNR_VARS) \
 	SLOW_LIB_FILES FAST_LIB_FILES $(3),$(LANE_DIR)/$(1).odb $(4), \
 	env LIB_FILES= ODB_IN=$(LANE_DIR)/$(2).odb ODB_OUT=$(LANE_DIR)/$(1).odb $(PNR_RUN) flow/lane/$(1).tcl)
 
@@ -150,14 +157,15 @@ cts-lane: lane-spares
 	@cat $(LANE_DIR)/reports/cts.txt
 
 route-lane: cts-lane
-	@$(call corner_stage,route,cts,HOLD_MARGIN DECAP_SHARE_PCT DECAP_CELLS ROUTE_THREADS, \
-		$(LANE_DIR)/route.def)
-	@cat $(LANE_DIR)/reports/route.txt
+	@$(call corner_stage,route,cts,HOLD_MARGIN DECAP_SHARE_PCT DECAP_CELLS ROUTE_THREADS \
+		REPAIR_ROUNDS REPAIR_SETUP_MARGIN REPAIR_HOLD_MARGIN $(SIGNOFF_RC_VARS), \
+		$(LANE_DIR)/route.def $(LANE_DIR)/reports/route_rounds.txt,$(SIGNOFF_RC_FILES))
+	@cat $(LANE_DIR)/reports/route.txt $(LANE_DIR)/reports/route_rounds.txt
 
 final-lane: route-lane
-	@$(call corner_stage,final,route,FILL_CELLS, \
-		$(LANE_DIR)/final.def $(LANE_DIR)/final.v $(LANE_DIR)/final_slow.spef $(LANE_DIR)/final_fast.spef \
-		$(LANE_DIR)/final.sdc $(LANE_DIR)/reports/final_clock.txt)
+	@$(call corner_stage,final,route,FILL_CELLS $(SIGNOFF_RC_VARS), \
+		$(LANE_DIR)/final.def $(LANE_DIR)/final.v $(foreach corner,slow typ fast,$(LANE_DIR)/final_$(corner).spef) \
+		$(LANE_DIR)/final.spef $(LANE_DIR)/final.sdc $(LANE_DIR)/reports/final_clock.txt,$(SIGNOFF_RC_FILES))
 	@cat $(LANE_DIR)/reports/final.txt
 
 # GDS
@@ -202,11 +210,10 @@ lane_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CORNER_$(1)).lib \
 	$(PLATFORM_DIR)/lib/$(SRAM)_$(or $(SRAM_CORNER_$(1)),$(CORNER_$(1))).lib
 
 # The views come from the final database once it exists, else from the placed one. Routed views
-# read the extracted parasitics; the typical view takes the slow file, as the platform's rules
-# hold one model.
+# read their corner's scaled parasitics, as the sign-off times the lane.
 LANE_VIEW_SOURCE = $(if $(wildcard $(LANE_DIR)/final.odb),final,place_detail)
 VIEW_SPEF_slow := final_slow
-VIEW_SPEF_typ := final_slow
+VIEW_SPEF_typ := final_typ
 VIEW_SPEF_fast := final_fast
 view_spef = $(if $(filter final,$(1)),$(LANE_DIR)/$(VIEW_SPEF_$(2)).spef)
 
@@ -228,25 +235,29 @@ views-final-lane: final-lane
 	@$(call lane_views,final)
 
 # CORNER PARASITICS
-# The sign-off extracts once with the kit's rules and times its slow corner with that capacitance raised
-# by 12% and its fast corner with it lowered by 12%, resistance unchanged (its run folder's parasitics
-# script, log and SPEF headers). The flow's stages keep the one nominal extraction that both levels' layouts
-# were built against; the hand-off, the flat timing and the lane's views for the top's sign-off take
-# each corner's own file.
+# The sign-off extracts once with the kit's rules and OpenROAD's extractor, and times its slow corner with
+# that capacitance raised by 12% and its fast corner with it lowered by 12%, resistance unchanged (its run
+# folder's parasitics script, log and SPEF headers). The routed stages of both levels extract the same way,
+# and time and repair each corner on its own scaled file. final.spef is the nominal extraction.
 RC_SCALE_slow := 1.12
 RC_SCALE_typ := 1
 RC_SCALE_fast := 0.88
+export RC_SCALES := $(foreach corner,slow typ fast,$(corner)=$(RC_SCALE_$(corner)))
+export EXTRACT_RUN := openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) flow/extract.tcl
+export CORNER_SPEF_RUN := $(PYTHON) scripts/corner_spef.py
+SIGNOFF_RC_VARS := RC_SCALES EXTRACT_RUN CORNER_SPEF_RUN
+SIGNOFF_RC_FILES := flow/extract.tcl scripts/corner_spef.py $(PLATFORM_DIR)/rcx_patterns.rules
 # $(call corner_spef,design,folder)
-corner_spef = $(call run_stage,$(1),corner_spef,$(2)/final_slow.spef scripts/corner_spef.py,, \
+corner_spef = $(call run_stage,$(1),corner_spef,$(2)/final.spef scripts/corner_spef.py,, \
 	$(foreach corner,slow typ fast,$(2)/corners/final_$(corner).spef), \
-	$(PYTHON) scripts/corner_spef.py --nominal $(2)/final_slow.spef \
+	$(PYTHON) scripts/corner_spef.py --nominal $(2)/final.spef \
 	$(foreach corner,slow typ fast,--corner $(corner)=$(RC_SCALE_$(corner))=$(2)/corners/final_$(corner).spef))
 
 rc-lane: final-lane
 	@$(call corner_spef,$(LANE),$(LANE_DIR))
 
 # The lane's timing views for the top's sign-off and the hand-off, one a corner from its own parasitics,
-# each in a session of its own. The top's flow reads the views above, from the nominal extraction.
+# each in a session of its own. The top's flow reads the views above, from the same files.
 LANE_CORNER_VIEWS := $(LANE_DIR)/corner_views
 views-rc-lane: rc-lane
 	@$(foreach corner,slow typ fast,$(call run_stage,$(LANE),corner_views_$(corner), \

@@ -86,3 +86,85 @@ proc stage_report {stage} {
     puts $file [format "hold_tns_ns     %.3f" [total_negative_slack -min]]
     close $file
 }
+
+# SIGN-OFF PARASITICS
+# Routed timing reads the sign-off's own extractor on the DEF, and each corner the nominal file with its
+# capacitance scaled as the sign-off scales it. The router's extraction reads about 2% more capacitance
+# from the same rules, more on short nets, which put the flow's routed slack up to 0.17 ns off.
+proc read_signoff_parasitics {def spef} {
+    set ::env(EXTRACT_DEF) $def
+    set ::env(EXTRACT_SPEF) $spef
+    set ::env(EXTRACT_LEFS) [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+    set ::env(EXTRACT_RULES) $::env(PLATFORM_DIR)/rcx_patterns.rules
+    set root [file rootname $spef]
+    if {[catch {exec {*}$::env(EXTRACT_RUN) >& $root.log} message]} {
+        error "extraction of $def failed, see $root.log: $message"
+    }
+    set corners {}
+    foreach entry $::env(RC_SCALES) {
+        lassign [split $entry =] corner scale
+        lappend corners --corner $corner=$scale=${root}_$corner.spef
+    }
+    exec {*}$::env(CORNER_SPEF_RUN) --nominal $spef {*}$corners
+    foreach corner {slow fast} {
+        read_spef -corner $corner ${root}_$corner.spef
+    }
+}
+
+# Limits that repair can mend. The memories' Liberty writes their outputs' capacitance limit in farads
+# (6.4e-14), which the timer reads as picofarads, so pins of blocks are left out of the count.
+proc limit_violations {} {
+    set block [ord::get_db_block]
+    set count [expr {[sta::max_slew_violation_count] + [sta::max_fanout_violation_count]}]
+    with_output_to_variable text {report_check_types -max_capacitance -violators}
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)/[^/\s]+\s.*VIOLATED} $line -> name]} {
+            continue
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# ROUTED REPAIR ROUNDS
+# Each round reads the sign-off's parasitics, repairs setup at slow, hold at fast and any broken limit
+# without moving placed cells, and routes the touched nets again. The last extraction stays loaded.
+proc repair_signoff_rounds {stage rounds setup_margin hold_margin} {
+    set folder $::results/rounds
+    file mkdir $folder
+    set log [open $::reports/${stage}_rounds.txt w]
+    puts $log "round setup_slow_ns hold_fast_ns limit_violations cells"
+    for {set round 0} {1} {incr round} {
+        write_def $folder/${stage}_$round.def
+        read_signoff_parasitics $folder/${stage}_$round.def $folder/${stage}_$round.spef
+        set setup [worst_slack -max -corner slow]
+        set hold [worst_slack -min -corner fast]
+        set limits [limit_violations]
+        puts $log [format "%-5d %13.3f %12.3f %16d %d" $round $setup $hold $limits \
+            [llength [[ord::get_db_block] getInsts]]]
+        flush $log
+        if {$round >= $rounds || ($setup >= $setup_margin && $hold >= $hold_margin && $limits == 0)} {
+            break
+        }
+
+        global_route -start_incremental
+        if {$limits > 0} {
+            repair_design
+        }
+        if {$setup < $setup_margin} {
+            repair_timing_in_place -setup -setup_margin $setup_margin -skip_pin_swap
+        }
+        if {[worst_slack -min -corner fast] < $hold_margin} {
+            repair_timing_in_place -hold -hold_margin $hold_margin
+        }
+        detailed_placement
+        global_route -end_incremental
+        set_thread_count $::env(ROUTE_THREADS)
+        detailed_route -output_drc $::reports/${stage}_round_drc.rpt
+        set_thread_count $::env(NUM_CORES)
+    }
+    close $log
+}

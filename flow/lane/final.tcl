@@ -10,20 +10,14 @@ global_connect
 check_placement
 
 # OUTPUTS
-# The database and the DEF are written ahead of extraction, which drops the router's patches.
 write_db $::env(ODB_OUT)
 write_def $results/final.def
 write_verilog $results/final.v
 write_sdc $results/final.sdc
 
 # PARASITICS
-# The platform's rules hold one model, so both corners get the same extraction.
-use_lef_resistance
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/final_slow.spef
-file copy -force $results/final_slow.spef $results/final_fast.spef
-read_spef -corner slow $results/final_slow.spef
-read_spef -corner fast $results/final_fast.spef
+# The final DEF's extraction, final.spef, and its copies a corner (final_slow.spef and so on)
+read_signoff_parasitics $results/final.def $results/final.spef
 
 # REPORTS
 set block [ord::get_db_block]

@@ -79,11 +79,11 @@ check_placement
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $reports/route_drc.rpt
 set_thread_count $::env(NUM_CORES)
-set antenna_count [check_antennas -report_file $reports/route_antennas.txt]
 
-# TIMING ON EXTRACTED WIRES
+# ROUTED REPAIR
 use_lef_resistance
-extract_routed_for_timing
+repair_signoff_rounds route $::env(REPAIR_ROUNDS) $::env(REPAIR_SETUP_MARGIN) $::env(REPAIR_HOLD_MARGIN)
+set antenna_count [check_antennas -report_file $reports/route_antennas.txt]
 detailed_route -check_only -output_drc $reports/route_drc_check.rpt
 
 # REPORTS

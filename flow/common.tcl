@@ -109,6 +109,10 @@ proc read_signoff_parasitics {def spef} {
     foreach corner {slow fast} {
         read_spef -corner $corner ${root}_$corner.spef
     }
+
+    # The port delays count from the mean clock arrival, which the helper takes when the constraints are
+    # read, so they are read again on the new wires, as the sign-off reads them after its parasitics.
+    read_sdc $::env(SDC_FILE)
 }
 
 # Limits that repair can mend. The memories' Liberty writes their outputs' capacitance limit in farads
@@ -137,6 +141,7 @@ proc repair_signoff_rounds {stage rounds setup_margin hold_margin} {
     file mkdir $folder
     set log [open $::reports/${stage}_rounds.txt w]
     puts $log "round setup_slow_ns hold_fast_ns limit_violations cells"
+    set last {}
     for {set round 0} {1} {incr round} {
         write_def $folder/${stage}_$round.def
         read_signoff_parasitics $folder/${stage}_$round.def $folder/${stage}_$round.spef
@@ -149,6 +154,11 @@ proc repair_signoff_rounds {stage rounds setup_margin hold_margin} {
         if {$round >= $rounds || ($setup >= $setup_margin && $hold >= $hold_margin && $limits == 0)} {
             break
         }
+        if {$last ne "" && $setup < [lindex $last 0] + 0.001 && $hold < [lindex $last 1] + 0.001 \
+                && $limits >= [lindex $last 2]} {
+            break
+        }
+        set last [list $setup $hold $limits]
 
         global_route -start_incremental
         if {$limits > 0} {

@@ -133,23 +133,23 @@ route-top: finish-place-top ir-top
 	@cat $(TOP_DIR)/reports/detailed_route.txt
 
 # ECO
-# The last timing and limit misses are repaired on the routed database.
+# The last timing and limit misses are repaired on the routed database, in rounds against the sign-off's
+# extraction with each corner's capacitance scale.
 $(TOP_TARGETS): export ECO_CLOCK_SLEW := 0.17
-# The sign-off times the slow corner with the extraction's capacitance raised by 12%, the flow with it as
-# extracted, and the long top-level wires read slower there: the register port's read path, the top's
-# worst at sign-off, reads +0.675 ns in the flow's final stage and +0.337 ns at sign-off, 0.338 ns apart.
-# The raised capacitance alone costs that path 0.503 ns, and the sign-off's own extraction, 2% lighter than
-# the flow's, gives 0.165 ns of it back. Routed repair therefore keeps 0.45 ns of setup in hand.
-$(TOP_TARGETS): export ECO_SETUP_MARGIN := 0.45
+$(TOP_TARGETS): export REPAIR_ROUNDS := 3
+# The rounds time the slow corner as the sign-off does, so no setup is kept in hand for the extraction.
+$(TOP_TARGETS): export ECO_SETUP_MARGIN := 0
 $(TOP_TARGETS): export ECO_HOLD_MARGIN := 0.05
 
 eco-top: route-top
-	@$(call top_stage,eco,detailed_route,ECO_CLOCK_SLEW ECO_SETUP_MARGIN ECO_HOLD_MARGIN)
-	@cat $(TOP_DIR)/reports/eco.txt
+	@$(call top_stage,eco,detailed_route,ECO_CLOCK_SLEW REPAIR_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ROUTE_THREADS \
+		$(SIGNOFF_RC_VARS),$(TOP_DIR)/reports/eco_rounds.txt,$(SIGNOFF_RC_FILES))
+	@cat $(TOP_DIR)/reports/eco.txt $(TOP_DIR)/reports/eco_rounds.txt
 
 final-top: eco-top
-	@$(call top_stage,final,eco,, \
-		$(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.sdc $(TOP_DIR)/final_slow.spef $(TOP_DIR)/final_fast.spef)
+	@$(call top_stage,final,eco,$(SIGNOFF_RC_VARS), \
+		$(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.sdc $(TOP_DIR)/final.spef \
+		$(foreach corner,slow typ fast,$(TOP_DIR)/final_$(corner).spef),$(SIGNOFF_RC_FILES))
 	@cat $(TOP_DIR)/reports/final.txt
 
 # GDS
@@ -274,8 +274,8 @@ top-help:
 
 # TIMING CORRELATION
 # The worst setup path at slow and hold path at fast of each level's last sign-off, read again as the
-# flow's final stages read them (the level's database, the nominal extraction, both corners in one
-# session) and as the flat timing check reads them (each corner's parasitics).
+# flow's final stages read them (the level's database with its corner files, both corners in one
+# session) and as the flat timing check reads them (both netlists, each level's corner files).
 CORRELATION := $(BUILD)/correlation
 .PHONY: correlate
 correlate:

@@ -36,9 +36,7 @@ detailed_placement
 repair_routed_clock_tree $::env(ECO_CLOCK_SLEW) $rules
 
 # ROUTED REPAIR
-# Slew on the long read nets of the register port and the last setup misses of its read mux, repaired
-# on extracted wires and routed again.
-repair_routed_design $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $rules
+repair_signoff_rounds eco $::env(REPAIR_ROUNDS) $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
 
 # DECAP BACK
 # Each decap cell returns to its place unless a cell of the repair now overlaps it. Cells are swept row
@@ -93,7 +91,8 @@ set router_drc [regexp -all {violation type} [read $drc_file]]
 close $drc_file
 
 # REPORTS
-extract_parasitics -ext_model_file $rules
+write_def $results/rounds/eco_final.def
+read_signoff_parasitics $results/rounds/eco_final.def $results/rounds/eco_final.spef
 stage_report eco
 corner_report eco
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt

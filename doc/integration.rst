@@ -67,8 +67,8 @@ Hand-off views
 - Each GDS is copied unchanged from the file that the sign-off reads, and ``make handoff`` fails if the copy differs. The sign-off report of each level lists the sums of the GDS it read, so the manifest shows whether a hand-off is the signed-off layout.
 - The Liberty corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). The views are written without input drivers, because a view would count the driver into every arc. Each view is timed with its own corner's parasitics, and the top's views with each corner's lane view.
 - The kit's extraction rules hold one nominal model. As in the sign-off, each level is extracted once and the corners scale its capacitance: 1.12 times in ``final_slow.spef``, 1.0 in ``final_typ.spef`` and 0.88 in ``final_fast.spef`` (the ``*C_UNIT`` line), with resistance unchanged. The files are ready to read as they are, one a corner.
-- The layout extraction gives about 2.2% more capacitance than the sign-off's own extraction from the same rules (median 2.8% a net at the top, 3.7% in the lane), so timing on these files reads a little slower than the sign-off. On the worst paths that is 123 ps (lane) and 165 ps (top) of setup at slow, and 6 ps of hold at fast on the optimistic side (see Sign-off checklist and the run record "Release 1.1").
-- The top's own layout flow was built against the lane's earlier views from the nominal extraction (``build/arc_lane/views/``), which it still reads so that the layout rebuilds exactly. The top's sign-off and the hand-off read the corner views (``build/arc_lane/corner_views/``).
+- The files come from the same extractor, rules and resistances as the sign-off's own, so timing on them reads as the sign-off does (see the run record "Extraction correlation").
+- The lane's views that the top's layout flow reads (``build/arc_lane/views/``) and the corner views that the top's sign-off and the hand-off read (``build/arc_lane/corner_views/``) are both timed on these corner files.
 - The SDC files are plain SDC written from the final database, one a mode, with the port delays resolved to reference pins (see Boundary timing). They call no procedure and read no environment variable.
 - Both netlists carry the scan flip-flops and chains, which are swapped in and stitched during layout, so test generation starts from the netlists and not from the RTL.
 

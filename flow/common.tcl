@@ -89,8 +89,8 @@ proc stage_report {stage} {
 
 # SIGN-OFF PARASITICS
 # Routed timing reads the sign-off's own extractor on the DEF, and each corner the nominal file with its
-# capacitance scaled as the sign-off scales it. The router's extraction reads about 2% more capacitance
-# from the same rules, more on short nets, which put the flow's routed slack up to 0.17 ns off.
+# capacitance scaled as the sign-off scales it. The router's extraction reads more capacitance from the
+# same rules, most on short nets.
 proc read_signoff_parasitics {def spef} {
     set ::env(EXTRACT_DEF) $def
     set ::env(EXTRACT_SPEF) $spef

@@ -16,18 +16,7 @@ proc repair_timing_in_place {args} {
     repair_timing {*}$args -skip_cell_moves
 }
 
-# Parasitics of the routed wires for timing reports, from the rules named before.
-proc extract_routed_for_timing {} {
-    extract_parasitics -for_timing
-}
-
 # Clock tree evened out on the routed design, with rerouting and extraction.
 proc repair_routed_clock_tree {max_slew rules} {
     repair_clock_tree -max_slew $max_slew -extract_args "-ext_model_file $rules"
-}
-
-# Timing and limits repaired on extracted wires, routed and extracted again.
-proc repair_routed_design {setup_margin hold_margin rules} {
-    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-        -extract_args "-ext_model_file $rules"
 }

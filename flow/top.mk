@@ -137,7 +137,9 @@ route-top: finish-place-top ir-top
 # extraction with each corner's capacitance scale.
 $(TOP_TARGETS): export ECO_CLOCK_SLEW := 0.17
 $(TOP_TARGETS): export REPAIR_ROUNDS := 3
-# The rounds time the slow corner as the sign-off does, so no setup is kept in hand for the extraction.
+# The rounds time each corner on the sign-off's own parasitics, and the flow's final report then reads
+# each level's worst setup and hold path within 1 ps of the sign-off (run record "Extraction correlation"),
+# so no setup is kept in hand.
 $(TOP_TARGETS): export ECO_SETUP_MARGIN := 0
 $(TOP_TARGETS): export ECO_HOLD_MARGIN := 0.05
 

@@ -297,3 +297,13 @@ Each run with a record has its own note in this folder.
      - DRC with density and LVS clean in all three
      - 258,345 (ECO top)
      - Release 1.2
+   * - Extraction correlation
+     - lane and top
+     - rebuilt with routed repair on the sign-off's extraction; sign-off slack checks alone
+     - +0.712 (lane), +0.079 (top)
+     - 0.00
+     - +0.058 (lane), +0.089 (top)
+     - 0
+     - 0 (router); DRC and LVS not run
+     - \-
+     - Extraction correlation

@@ -277,10 +277,13 @@ top-help:
 # TIMING CORRELATION
 # The worst setup path at slow and hold path at fast of each level's last sign-off, read again as the
 # flow's final stages read them (the level's database with its corner files, both corners in one
-# session) and as the flat timing check reads them (both netlists, each level's corner files).
+# session) and as the flat timing check reads them (both netlists, each level's corner files). The flat
+# reading takes the top's plain functional SDC, whose port delays count from the top's own registers as
+# at sign-off. The source SDC, read flat, would count them from a register among the lanes' too, which
+# put the pixel reset's recovery 465 ps off.
 CORRELATION := $(BUILD)/correlation
 .PHONY: correlate
-correlate:
+correlate: sdc-top
 	@mkdir -p $(CORRELATION)
 	$(PYTHON) scripts/correlate_timing.py --stage paths --signoff $(BUILD)/signoff --out $(CORRELATION)
 	env CORR_READING=flow CORR_ODB=$(LANE_FINAL)/final.odb SDC_FILE=flow/arc_lane.sdc \
@@ -295,7 +298,7 @@ correlate:
 		CORR_PATHS=$(CORRELATION)/paths_mekong_arc.txt CORR_OUT=$(CORRELATION)/flow_mekong_arc.txt \
 		$(PNR_RUN) scripts/correlate_timing.tcl > $(CORRELATION)/flow_mekong_arc.log 2>&1 || \
 		{ tail -5 $(CORRELATION)/flow_mekong_arc.log; exit 1; }
-	env CORR_READING=flat TOP_NETLIST=$(TOP_DIR)/final.v LANE_NETLIST=$(LANE_FINAL)/final.v SDC_FILE=flow/$(TOP).sdc \
+	env CORR_READING=flat TOP_NETLIST=$(TOP_DIR)/final.v LANE_NETLIST=$(LANE_FINAL)/final.v SDC_FILE=$(TOP_DIR)/$(TOP)_func.sdc \
 		SLOW_LIBS="$(FLAT_SLOW_LIBS)" FAST_LIBS="$(FLAT_FAST_LIBS)" \
 		SPEF_SLOW=$(TOP_DIR)/corners/final_slow.spef SPEF_FAST=$(TOP_DIR)/corners/final_fast.spef \
 		LANE_SPEF_SLOW=$(LANE_FINAL)/corners/final_slow.spef LANE_SPEF_FAST=$(LANE_FINAL)/corners/final_fast.spef \

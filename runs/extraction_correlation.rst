@@ -90,7 +90,7 @@ Before is the Release 1.1 build (run record "Release 1.1"); the top's worst setu
      - setup, slow
      - before ``u_pix_regs.address[4]`` to ``u_pix_regs.rdata[4]``, after ``pix_rst_n`` to ``u_summary_fifo.u_read_reset.second_stage`` (recovery)
      - +0.675 / +0.079
-     - +0.172 / +0.545
+     - +0.172 / +0.079
      - +0.337 / +0.080
    * - top
      - hold, fast
@@ -99,17 +99,18 @@ Before is the Release 1.1 build (run record "Release 1.1"); the top's worst setu
      - +0.115 / +0.089
      - +0.114 / +0.089
 
-The flow's final report now agrees with the sign-off within 1 ps on all four paths, and so does the flat timing on three of them.
+The flow's final report and the flat timing now agree with the sign-off within 1 ps on all four paths.
 
-The fourth flat figure is not a difference of extraction.
-The top's worst path at sign-off now starts at a port, and in the flat reading the port delays count from a register picked among all of the die's registers, the lanes' own included.
-The flat check leaves port paths out for this reason.
+The top's worst path at sign-off now starts at a port.
+Read flat with the source SDC, its input delay counted from a register picked among all of the die's registers, the lanes' own included, and it read +0.545 ns.
+The flat reading of ``make correlate`` therefore takes the top's plain functional SDC, whose port delays count from the top's own registers, and reads +0.079 ns.
+The flat timing check still reads the source SDC and leaves port paths out.
 On the top's worst register path at sign-off (``u_result_merge.res_data[0]`` to ``u_summary.stage_place[0][0]``) the flow, the flat timing and the sign-off all read +0.229 ns.
 
 Open points
 -----------
 
-- The flow's own worst setup at the top, +0.055 ns from ``u_summary_fifo.read_binary[2]`` to ``hrdata[27]``, reads +0.117 ns at sign-off. Both flow readings time both corners in one session, and the sign-off one corner at a time, which can pick another reference register for the port delays. We did not confirm this.
+- The flow's own worst setup at the top, +0.055 ns from ``u_summary_fifo.read_binary[2]`` to ``hrdata[27]``, reads +0.117 ns at sign-off, with the same reference register (``u_ahb_slave.request_wdata[15]``). The flow's timer takes that register's clock at its early arrival (0.891 ns, against the late 0.985 ns at sign-off) and credits 33 ps of reconvergence, also with one corner loaded, so outputs timed against a reference pin read about 60 ps worse in the flow and in the flat timing than at sign-off. This is on the safe side and was left as it is.
 - The flow's report also counts ``scan_en`` paths in the functional mode, which the sign-off holds at 0 there (+0.003 ns to ``u_ahb_slave.pixel_rdata_held[18]``).
 - Only the sign-off's slack check was run. The whole sign-off, the flat timing check in both modes and the 7.69 ns constraints were not run here.
 

@@ -112,6 +112,6 @@ Open points
 
 - The flow's own worst setup at the top, +0.055 ns from ``u_summary_fifo.read_binary[2]`` to ``hrdata[27]``, reads +0.117 ns at sign-off, with the same reference register (``u_ahb_slave.request_wdata[15]``). The flow's timer takes that register's clock at its early arrival (0.891 ns, against the late 0.985 ns at sign-off) and credits 33 ps of reconvergence, also with one corner loaded, so outputs timed against a reference pin read about 60 ps worse in the flow and in the flat timing than at sign-off. This is on the safe side and was left as it is.
 - The flow's report also counts ``scan_en`` paths in the functional mode, which the sign-off holds at 0 there (+0.003 ns to ``u_ahb_slave.pixel_rdata_held[18]``).
-- Only the sign-off's slack check was run. The whole sign-off, the flat timing check in both modes and the 7.69 ns constraints were not run here.
+- Only the sign-off's slack check was run, and the flat timing check (``make check-timing-top``, which passes in both modes). The whole sign-off, the landing checks and the 7.69 ns constraints were not run here, so the repair rounds have mended setup only in the top's one round.
 
 Wall times with 8 threads: the lane's route stage 24 s and final stage 15 s, the top's ECO stage 29 s and final stage 8 s. One extraction takes about 12 s at the lane.

@@ -307,3 +307,13 @@ Each run with a record has its own note in this folder.
      - 0 markers away from the clips' edges, where the black-boxed runs gave M2.d twice and M3.d once
      - \-
      - Lane-edge markers of the extra rules
+   * - Extraction correlation
+     - lane and top
+     - rebuilt with routed repair on the sign-off's extraction; sign-off slack checks alone
+     - +0.712 (lane), +0.079 (top)
+     - 0.00
+     - +0.058 (lane), +0.089 (top)
+     - 0
+     - 0 (router); DRC and LVS not run
+     - \-
+     - Extraction correlation

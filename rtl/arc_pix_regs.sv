@@ -1,7 +1,9 @@
 // Pixel side of the register handshake: control, status, counters, offsets and thresholds.
 module arc_pix_regs (
   input  logic              clk,
-  input  logic              rst_n,
+  input  logic              rst_n,            // west strip
+  input  logic              east_rst_n,       // east strip: offsets, drop and align counters
+  input  logic              north_rst_n,      // north strip: read data
   input  logic              scan_en,
 
   input  logic              request,          // from the hclk side
@@ -55,11 +57,14 @@ module arc_pix_regs (
   logic        read_clk;
   logic [1:0]  lane;
   logic        threshold;
-  logic [31:0] read_value;
   logic        group_clk;
-  logic [3:0][31:0] cfg_read;
   logic [3:0][30:0] offset_read;
-  logic [4:0]  counter_clear;
+  logic        west_clk;
+  logic        east_clk;
+  logic [31:0] threshold_word;
+  logic [31:0] west_word;
+  logic [31:0] east_word;
+  logic [4:0]  clear_decode;
   logic        clear_all;
   logic [15:0] framing_count;
   logic [15:0] line_count;
@@ -108,9 +113,8 @@ module arc_pix_regs (
   assign cfg_address = address[3:0];
 
   // READ GROUPS
-  // Each lane's threshold word and offsets are taken into registers of their own first, because the
-  // lanes' cfg_ and stat_ pins lie on opposite edges of a 3 mm lane and one mux over all of them
-  // cannot settle in one pixel clock.
+  // The offsets are taken into registers by the lanes' stat_ pins on the east edge. Each lane's threshold
+  // word already leaves a flop inside the lane, one clock after cfg_address changes.
   arc_clock_gate u_group_gate (
     .clk         (clk),
     .enable      (state == EXECUTE && !write),
@@ -118,12 +122,10 @@ module arc_pix_regs (
     .gated_clk   (group_clk)
   );
 
-  always_ff @(posedge group_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cfg_read <= '0;
+  always_ff @(posedge group_clk or negedge east_rst_n) begin
+    if (!east_rst_n) begin
       offset_read <= '0;
     end else begin
-      cfg_read <= cfg_rdata;
       for (int l = 0; l < 4; l++) begin
         offset_read[l] <= {stat_saturated[l], 1'b0, stat_offset_valid[l],
                            1'b0, stat_offset[l][20:14],
@@ -133,35 +135,66 @@ module arc_pix_regs (
     end
   end
 
-  // READ SELECT
-  always_comb begin
-    read_value = 32'd0;
-    if (threshold) begin
-      read_value = cfg_read[lane];
+  // PRE-SELECT
+  // One word is chosen beside its sources: the threshold among the lanes' cfg_rdata and the status and
+  // counters of the west strip, and the offsets with the drop and align counters in the east strip.
+  arc_clock_gate u_west_gate (
+    .clk         (clk),
+    .enable      (state == READ),
+    .test_enable (scan_en),
+    .gated_clk   (west_clk)
+  );
+
+  always_ff @(posedge west_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      threshold_word <= 32'd0;
+      west_word <= 32'd0;
     end else begin
+      threshold_word <= cfg_rdata[lane];
       case (address)
-        7'h09: read_value = {18'd0, memory, 1'b0, complete, armed, period};
-        7'h0a: read_value = {16'd0, framing_count};
-        7'h0b: read_value = {16'd0, line_count};
-        7'h0c: read_value = {16'd0, miss_count};
-        7'h0d: read_value = {16'd0, drop_count};
-        7'h0e: read_value = {16'd0, align_count};
-        7'h10, 7'h11, 7'h12, 7'h13: read_value = {1'b0, offset_read[address[1:0]]};
-        default: read_value = 32'd0;
+        7'h09: west_word <= {18'd0, memory, 1'b0, complete, armed, period};
+        7'h0a: west_word <= {16'd0, framing_count};
+        7'h0b: west_word <= {16'd0, line_count};
+        7'h0c: west_word <= {16'd0, miss_count};
+        default: west_word <= 32'd0;
       endcase
     end
   end
 
-  arc_clock_gate u_read_gate (
+  arc_clock_gate u_east_gate (
     .clk         (clk),
     .enable      (state == READ),
+    .test_enable (scan_en),
+    .gated_clk   (east_clk)
+  );
+
+  always_ff @(posedge east_clk or negedge east_rst_n) begin
+    if (!east_rst_n) begin
+      east_word <= 32'd0;
+    end else begin
+      case (address)
+        7'h0d: east_word <= {16'd0, drop_count};
+        7'h0e: east_word <= {16'd0, align_count};
+        7'h10, 7'h11, 7'h12, 7'h13: east_word <= {1'b0, offset_read[address[1:0]]};
+        default: east_word <= 32'd0;
+      endcase
+    end
+  end
+
+  // FINAL SELECT
+  // rdata changes on the edge at which acknowledge rises. The hclk side takes it only after acknowledge has
+  // passed its two-flop synchronizer, at least two hclk periods later, and the crossing is bounded by one
+  // pixel period, so the word has settled by then and no wait state is added.
+  arc_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (state == DONE && !write && !acknowledge),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
 
-  always_ff @(posedge read_clk or negedge rst_n) begin
-    if (!rst_n) rdata <= 32'd0;
-    else rdata <= read_value;
+  always_ff @(posedge read_clk or negedge north_rst_n) begin
+    if (!north_rst_n) rdata <= 32'd0;
+    else rdata <= threshold ? threshold_word : west_word | east_word;
   end
 
   // ACCESS SEQUENCE
@@ -223,23 +256,29 @@ module arc_pix_regs (
   // A write zeroes the counter that it addresses; a write of 1 to bit 1 of CONTROL zeroes all five in the
   // same cycle (since release 1.2).
   assign clear_all = address == 7'h08 && cfg_wdata[1];
-  assign counter_clear = (state == EXECUTE && write) ?
-                         {address == 7'h0e, address == 7'h0d, address == 7'h0c,
-                          address == 7'h0b, address == 7'h0a} | {5{clear_all}} : 5'd0;
+  assign clear_decode = (state == EXECUTE && write) ?
+                        {address == 7'h0e, address == 7'h0d, address == 7'h0c,
+                         address == 7'h0b, address == 7'h0a} | {5{clear_all}} : 5'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       framing_count <= 16'd0;
       line_count <= 16'd0;
       miss_count <= 16'd0;
+    end else begin
+      framing_count <= clear_decode[0] ? 16'd0 : saturate(framing_count, {2'd0, framing_error});
+      line_count <= clear_decode[1] ? 16'd0 : saturate(line_count, {2'd0, line_error});
+      miss_count <= clear_decode[2] ? 16'd0 : saturate(miss_count, {2'd0, history_miss});
+    end
+  end
+
+  always_ff @(posedge clk or negedge east_rst_n) begin
+    if (!east_rst_n) begin
       drop_count <= 16'd0;
       align_count <= 16'd0;
     end else begin
-      framing_count <= counter_clear[0] ? 16'd0 : saturate(framing_count, {2'd0, framing_error});
-      line_count <= counter_clear[1] ? 16'd0 : saturate(line_count, {2'd0, line_error});
-      miss_count <= counter_clear[2] ? 16'd0 : saturate(miss_count, {2'd0, history_miss});
-      drop_count <= counter_clear[3] ? 16'd0 : saturate(drop_count, summary_drops);
-      align_count <= counter_clear[4] ? 16'd0 : saturate(align_count, {2'd0, align_error});
+      drop_count <= clear_decode[3] ? 16'd0 : saturate(drop_count, summary_drops);
+      align_count <= clear_decode[4] ? 16'd0 : saturate(align_count, {2'd0, align_error});
     end
   end
 

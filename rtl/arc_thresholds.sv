@@ -65,7 +65,13 @@ module arc_thresholds (
   end
 
   // READS
-  assign cfg_rdata = threshold[cfg_address];
+  // The register port's read leaves this flop, so the word is valid one clock after cfg_address changes
+  // and no combinational path crosses the lane between its cfg_ pins.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) cfg_rdata <= '1;
+    else cfg_rdata <= threshold[cfg_address];
+  end
+
   assign word_threshold = {threshold[2*word+1], threshold[2*word]};
 
 endmodule

@@ -419,6 +419,8 @@ module mekong_arc
   arc_pix_regs u_pix_regs (
     .clk               (pix_clk),
     .rst_n             (pix_reset_n),
+    .east_rst_n        (pix_reset_n),
+    .north_rst_n       (pix_reset_n),
     .scan_en           (scan_en),
     .request           (request),
     .request_address   (request_address),

@@ -66,6 +66,11 @@ module arc_pix_regs (
   logic [31:0] east_word;
   logic [4:0]  clear_decode;
   logic        clear_all;
+  logic        framing_clear;
+  logic        line_clear;
+  logic        miss_clear;
+  logic        drop_clear;
+  logic        align_clear;
   logic [15:0] framing_count;
   logic [15:0] line_count;
   logic [15:0] miss_count;
@@ -252,9 +257,10 @@ module arc_pix_regs (
     end
   end
 
-  // COUNTERS
-  // A write zeroes the counter that it addresses; a write of 1 to bit 1 of CONTROL zeroes all five in the
-  // same cycle (since release 1.2).
+  // COUNTER CLEARS
+  // A write zeroes the counter that it addresses, and a write of 1 to bit 1 of CONTROL zeroes all five at
+  // the same edge. Each clear is registered beside its counter, because the decode here is up to 3.4 mm
+  // from the far counters, so a counter is zero from the edge at which the write's acknowledge rises.
   assign clear_all = address == 7'h08 && cfg_wdata[1];
   assign clear_decode = (state == EXECUTE && write) ?
                         {address == 7'h0e, address == 7'h0d, address == 7'h0c,
@@ -262,13 +268,36 @@ module arc_pix_regs (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      framing_clear <= 1'b0;
+      line_clear <= 1'b0;
+      miss_clear <= 1'b0;
+    end else begin
+      framing_clear <= clear_decode[0];
+      line_clear <= clear_decode[1];
+      miss_clear <= clear_decode[2];
+    end
+  end
+
+  always_ff @(posedge clk or negedge east_rst_n) begin
+    if (!east_rst_n) begin
+      drop_clear <= 1'b0;
+      align_clear <= 1'b0;
+    end else begin
+      drop_clear <= clear_decode[3];
+      align_clear <= clear_decode[4];
+    end
+  end
+
+  // COUNTERS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       framing_count <= 16'd0;
       line_count <= 16'd0;
       miss_count <= 16'd0;
     end else begin
-      framing_count <= clear_decode[0] ? 16'd0 : saturate(framing_count, {2'd0, framing_error});
-      line_count <= clear_decode[1] ? 16'd0 : saturate(line_count, {2'd0, line_error});
-      miss_count <= clear_decode[2] ? 16'd0 : saturate(miss_count, {2'd0, history_miss});
+      framing_count <= framing_clear ? 16'd0 : saturate(framing_count, {2'd0, framing_error});
+      line_count <= line_clear ? 16'd0 : saturate(line_count, {2'd0, line_error});
+      miss_count <= miss_clear ? 16'd0 : saturate(miss_count, {2'd0, history_miss});
     end
   end
 
@@ -277,8 +306,8 @@ module arc_pix_regs (
       drop_count <= 16'd0;
       align_count <= 16'd0;
     end else begin
-      drop_count <= clear_decode[3] ? 16'd0 : saturate(drop_count, summary_drops);
-      align_count <= clear_decode[4] ? 16'd0 : saturate(align_count, {2'd0, align_error});
+      drop_count <= drop_clear ? 16'd0 : saturate(drop_count, summary_drops);
+      align_count <= align_clear ? 16'd0 : saturate(align_count, {2'd0, align_error});
     end
   end
 

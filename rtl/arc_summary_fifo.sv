@@ -27,6 +27,11 @@ module arc_summary_fifo #(
   logic [4:0]       write_gray_seen;   // in the read clock
   logic [4:0]       read_gray_seen;    // in the write clock
   logic [4:0]       write_binary_seen;
+  logic             pop;
+  logic [4:0]       next_binary;
+  logic [4:0]       next_level;
+  logic             head_load;
+  logic             head_clk;
   logic             full;
   logic             accept;
   logic [WIDTH-1:0] entry [16];
@@ -109,19 +114,40 @@ module arc_summary_fifo #(
   end
 
   // READ SIDE
-  assign read_empty = read_gray == write_gray_seen;
+  // The head and its empty flag are hclk registers, loaded once the synchronized write pointer shows the
+  // entry, so the bus reads no pixel-clock flop. The next entry is loaded on the edge that pops, so a
+  // SUM_HEAD right after SUM_POP already sees it, and the pop acts on the registered flag that the popping
+  // read returned. The level stays a function of the synchronized pointers: it counts an entry one hclk
+  // before the head register holds it, and no transfer after the SUM_LEVEL that counted it can read earlier.
   assign write_binary_seen = from_gray(write_gray_seen);
   assign read_level = write_binary_seen - read_binary;
-  assign read_data = entry[read_binary[3:0]];
+  assign pop = read_pop & ~read_empty;
+  assign next_binary = read_binary + {4'd0, pop};
+  assign next_level = write_binary_seen - next_binary;
+  assign head_load = (next_level != 5'd0) & (pop | read_empty);
 
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
       read_binary <= 5'd0;
       read_gray <= 5'd0;
-    end else if (read_pop && !read_empty) begin
-      read_binary <= read_binary + 5'd1;
-      read_gray <= to_gray(read_binary + 5'd1);
+      read_empty <= 1'b1;
+    end else begin
+      read_binary <= next_binary;
+      read_gray <= to_gray(next_binary);
+      read_empty <= next_level == 5'd0;
     end
+  end
+
+  arc_clock_gate u_head_gate (
+    .clk         (read_clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge read_rst_n) begin
+    if (!read_rst_n) read_data <= '0;
+    else read_data <= entry[next_binary[3:0]];
   end
 
 endmodule

@@ -1,7 +1,8 @@
 // East port registers, broken-line forcing and the lane alignment check.
 module arc_result_merge (
   input  logic              clk,
-  input  logic              rst_n,
+  input  logic              rst_n,         // east strip
+  input  logic              west_rst_n,    // west strip: line ID delay and broken-line select
   input  logic              scan_en,
 
   input  logic [3:0]        line_id,       // with the west word
@@ -30,8 +31,8 @@ module arc_result_merge (
 
   // LINE ID DELAY
   // The ID leaves the delay one clock before its word reaches the east register.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge west_rst_n) begin
+    if (!west_rst_n) begin
       id_delay <= '0;
       force_low <= 1'b1;
     end else begin

@@ -2,7 +2,8 @@
 module arc_summary_fifo #(
   parameter int WIDTH = 49
 ) (
-  input  logic             rst_in_n,       // both resets combined
+  input  logic             write_rst_n,    // either reset, synchronized to write_clk
+  input  logic             read_rst_in_n,  // both resets combined, asynchronous
   input  logic             test_mode,
   input  logic             scan_en,
 
@@ -18,7 +19,6 @@ module arc_summary_fifo #(
   output logic [4:0]       read_level
 );
 
-  logic             write_rst_n;
   logic             read_rst_n;
   logic [4:0]       write_binary;
   logic [4:0]       write_gray;
@@ -47,17 +47,10 @@ module arc_summary_fifo #(
     return result;
   endfunction
 
-  // RESETS
-  arc_reset_sync u_write_reset (
-    .clk       (write_clk),
-    .rst_in_n  (rst_in_n),
-    .test_mode (test_mode),
-    .rst_out_n (write_rst_n)
-  );
-
+  // READ SIDE RESET
   arc_reset_sync u_read_reset (
     .clk       (read_clk),
-    .rst_in_n  (rst_in_n),
+    .rst_in_n  (read_rst_in_n),
     .test_mode (test_mode),
     .rst_out_n (read_rst_n)
   );

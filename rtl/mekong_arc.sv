@@ -40,13 +40,88 @@ module mekong_arc
 );
 
   // PIXEL RESET
-  logic pix_reset_n;
+  // The first stage sits at the pix_rst_n pin, and each strip and each lane's rst_n pin gets a second stage of
+  // its own, so that no release path crosses the die. Every stage is cleared straight from the pin.
+  logic       pix_reset_pin_n;
+  logic       pix_reset_west_n;
+  logic       pix_reset_north_n;
+  logic       pix_reset_east_n;
+  logic [3:0] lane_reset_n;
 
-  arc_reset_sync u_pix_reset (
+  arc_reset_stage u_pix_reset_pin (
     .clk       (pix_clk),
     .rst_in_n  (pix_rst_n),
+    .stage_in  (1'b1),
     .test_mode (test_mode),
-    .rst_out_n (pix_reset_n)
+    .rst_out_n (pix_reset_pin_n)
+  );
+
+  arc_reset_stage u_pix_reset_west (
+    .clk       (pix_clk),
+    .rst_in_n  (pix_rst_n),
+    .stage_in  (pix_reset_pin_n),
+    .test_mode (test_mode),
+    .rst_out_n (pix_reset_west_n)
+  );
+
+  arc_reset_stage u_pix_reset_north (
+    .clk       (pix_clk),
+    .rst_in_n  (pix_rst_n),
+    .stage_in  (pix_reset_pin_n),
+    .test_mode (test_mode),
+    .rst_out_n (pix_reset_north_n)
+  );
+
+  arc_reset_stage u_pix_reset_east (
+    .clk       (pix_clk),
+    .rst_in_n  (pix_rst_n),
+    .stage_in  (pix_reset_pin_n),
+    .test_mode (test_mode),
+    .rst_out_n (pix_reset_east_n)
+  );
+
+  arc_reset_stage u_lane0_reset (
+    .clk       (pix_clk),
+    .rst_in_n  (pix_rst_n),
+    .stage_in  (pix_reset_pin_n),
+    .test_mode (test_mode),
+    .rst_out_n (lane_reset_n[0])
+  );
+
+  arc_reset_stage u_lane1_reset (
+    .clk       (pix_clk),
+    .rst_in_n  (pix_rst_n),
+    .stage_in  (pix_reset_pin_n),
+    .test_mode (test_mode),
+    .rst_out_n (lane_reset_n[1])
+  );
+
+  arc_reset_stage u_lane2_reset (
+    .clk       (pix_clk),
+    .rst_in_n  (pix_rst_n),
+    .stage_in  (pix_reset_pin_n),
+    .test_mode (test_mode),
+    .rst_out_n (lane_reset_n[2])
+  );
+
+  arc_reset_stage u_lane3_reset (
+    .clk       (pix_clk),
+    .rst_in_n  (pix_rst_n),
+    .stage_in  (pix_reset_pin_n),
+    .test_mode (test_mode),
+    .rst_out_n (lane_reset_n[3])
+  );
+
+  // HOST RESET IN THE PIXEL CLOCK
+  // Placed at the hresetn pin. It releases the FIFO's write side, so that no path from either reset pin
+  // releases a pixel-clock flop in one pixel period.
+  logic host_reset_pix_n;
+
+  arc_reset_sync u_host_reset_pix (
+    .clk       (pix_clk),
+    .rst_in_n  (hresetn),
+    .test_mode (test_mode),
+    .rst_out_n (host_reset_pix_n)
   );
 
   // BAND SPLIT AND SEQUENCER
@@ -79,7 +154,7 @@ module mekong_arc
 
   arc_band_split u_band_split (
     .clk           (pix_clk),
-    .rst_n         (pix_reset_n),
+    .rst_n         (pix_reset_west_n),
     .scan_en       (scan_en),
     .pix_data      ({pix_data_3, pix_data_2, pix_data_1, pix_data_0}),
     .pix_valid     (pix_valid),
@@ -102,7 +177,7 @@ module mekong_arc
 
   arc_sequencer u_sequencer (
     .clk           (pix_clk),
-    .rst_n         (pix_reset_n),
+    .rst_n         (pix_reset_west_n),
     .pix_valid     (pix_valid),
     .line_start    (line_start),
     .sector_start  (sector_start),
@@ -147,7 +222,7 @@ module mekong_arc
 
   arc_lane u_lane0 (
     .clk               (pix_clk),
-    .rst_n             (pix_reset_n),
+    .rst_n             (lane_reset_n[0]),
     .in_data           (in_data[0]),
     .in_valid          (in_valid),
     .in_line           (in_line),
@@ -186,7 +261,7 @@ module mekong_arc
 
   arc_lane u_lane1 (
     .clk               (pix_clk),
-    .rst_n             (pix_reset_n),
+    .rst_n             (lane_reset_n[1]),
     .in_data           (in_data[1]),
     .in_valid          (in_valid),
     .in_line           (in_line),
@@ -225,7 +300,7 @@ module mekong_arc
 
   arc_lane u_lane2 (
     .clk               (pix_clk),
-    .rst_n             (pix_reset_n),
+    .rst_n             (lane_reset_n[2]),
     .in_data           (in_data[2]),
     .in_valid          (in_valid),
     .in_line           (in_line),
@@ -264,7 +339,7 @@ module mekong_arc
 
   arc_lane u_lane3 (
     .clk               (pix_clk),
-    .rst_n             (pix_reset_n),
+    .rst_n             (lane_reset_n[3]),
     .in_data           (in_data[3]),
     .in_valid          (in_valid),
     .in_line           (in_line),
@@ -315,7 +390,8 @@ module mekong_arc
 
   arc_result_merge u_result_merge (
     .clk         (pix_clk),
-    .rst_n       (pix_reset_n),
+    .rst_n       (pix_reset_east_n),
+    .west_rst_n  (pix_reset_west_n),
     .scan_en     (scan_en),
     .line_id     (line_id),
     .broken      (broken),
@@ -339,7 +415,7 @@ module mekong_arc
 
   arc_summary u_summary (
     .clk         (pix_clk),
-    .rst_n       (pix_reset_n),
+    .rst_n       (pix_reset_east_n),
     .scan_en     (scan_en),
     .res_valid   (res_valid),
     .res_line    (res_line),
@@ -357,20 +433,26 @@ module mekong_arc
   logic        fifo_empty;
   logic [48:0] fifo_rdata;
   logic [4:0]  fifo_level;
+  logic        fifo_write_rst_n;
+
+  // Both inputs are flop outputs of pix_clk that rise only on its edges and fall only when a reset is
+  // asserted, so the AND releases on a clock edge with no glitch.
+  assign fifo_write_rst_n = pix_reset_north_n & host_reset_pix_n;
 
   arc_summary_fifo u_summary_fifo (
-    .rst_in_n     (pix_rst_n & hresetn),
-    .test_mode    (test_mode),
-    .scan_en      (scan_en),
-    .write_clk    (pix_clk),
-    .write_enable (fifo_write),
-    .write_data   (fifo_wdata),
-    .write_ready  (fifo_ready),
-    .read_clk     (hclk),
-    .read_pop     (fifo_pop),
-    .read_empty   (fifo_empty),
-    .read_data    (fifo_rdata),
-    .read_level   (fifo_level)
+    .write_rst_n   (fifo_write_rst_n),
+    .read_rst_in_n (pix_rst_n & hresetn),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .write_clk     (pix_clk),
+    .write_enable  (fifo_write),
+    .write_data    (fifo_wdata),
+    .write_ready   (fifo_ready),
+    .read_clk      (hclk),
+    .read_pop      (fifo_pop),
+    .read_empty    (fifo_empty),
+    .read_data     (fifo_rdata),
+    .read_level    (fifo_level)
   );
 
   // REGISTER PORT
@@ -418,9 +500,9 @@ module mekong_arc
 
   arc_pix_regs u_pix_regs (
     .clk               (pix_clk),
-    .rst_n             (pix_reset_n),
-    .east_rst_n        (pix_reset_n),
-    .north_rst_n       (pix_reset_n),
+    .rst_n             (pix_reset_west_n),
+    .east_rst_n        (pix_reset_east_n),
+    .north_rst_n       (pix_reset_north_n),
     .scan_en           (scan_en),
     .request           (request),
     .request_address   (request_address),

@@ -61,6 +61,8 @@ module arc_pix_regs (
   logic [3:0][30:0] offset_read;
   logic        west_clk;
   logic        east_clk;
+  logic [6:0]  east_address;
+  logic        east_load;
   logic [31:0] threshold_word;
   logic [31:0] west_word;
   logic [31:0] east_word;
@@ -166,9 +168,21 @@ module arc_pix_regs (
     end
   end
 
+  // The east word takes its select and its load strobe from copies one clock behind the west ones, so that
+  // the 3.4 mm run to the east strip is a plain register-to-register path and the mux stays with its data.
+  always_ff @(posedge clk or negedge east_rst_n) begin
+    if (!east_rst_n) begin
+      east_address <= 7'd0;
+      east_load <= 1'b0;
+    end else begin
+      east_address <= address;
+      east_load <= state == EXECUTE && !write;
+    end
+  end
+
   arc_clock_gate u_east_gate (
     .clk         (clk),
-    .enable      (state == READ),
+    .enable      (east_load),
     .test_enable (scan_en),
     .gated_clk   (east_clk)
   );
@@ -177,10 +191,10 @@ module arc_pix_regs (
     if (!east_rst_n) begin
       east_word <= 32'd0;
     end else begin
-      case (address)
+      case (east_address)
         7'h0d: east_word <= {16'd0, drop_count};
         7'h0e: east_word <= {16'd0, align_count};
-        7'h10, 7'h11, 7'h12, 7'h13: east_word <= {1'b0, offset_read[address[1:0]]};
+        7'h10, 7'h11, 7'h12, 7'h13: east_word <= {1'b0, offset_read[east_address[1:0]]};
         default: east_word <= 32'd0;
       endcase
     end

@@ -214,7 +214,7 @@ The ``in_`` group is driven by the top's west port registers, and the ``out_`` g
    * - ``cfg_wdata``, ``cfg_rdata``
      - in, out
      - 32
-     - write data; read data of word ``cfg_address`` as in effect (combinational)
+     - write data; read data of word ``cfg_address`` as in effect, from a register, valid one clock after ``cfg_address`` changes
    * - ``cfg_busy``
      - out
      - 1
@@ -255,7 +255,7 @@ The register port is a 32-bit AHB-Lite slave.
 Only word accesses (``hsize`` = 2, ``haddr[1:0]`` = 0) to the addresses below are accepted; any other access gets the two-cycle ERROR response and has no effect.
 ``htrans`` NONSEQ and SEQ start a transfer, IDLE and BUSY get a zero-wait OKAY.
 Registers in the ``hclk`` domain answer with no wait state.
-Registers in the pixel domain are reached through a held-data handshake and answer after wait states (about 8 ``hclk`` cycles, more during a threshold write on a busy line).
+Registers in the pixel domain are reached through a held-data handshake and answer after the wait states given under access timing below.
 An access to a pixel-domain register while the pixel domain is in reset, or that such a reset interrupts, gets the ERROR response.
 
 .. list-table::
@@ -370,6 +370,41 @@ Summary words
      - [6:0]
      - largest magnitude of a flagged residual (0 to 64)
 
+Access timing
+^^^^^^^^^^^^^
+
+``SUM_HEAD`` and ``SUM_POP`` keep their zero wait states when read back to back, and a ``SUM_HEAD`` right after a ``SUM_POP`` returns the next summary.
+For a pixel-domain register the port raises a request, which reaches the pixel clock through a two-flop synchronizer.
+The pixel side takes the request on the second pixel clock edge after the first edge that samples it high, and raises its acknowledge a fixed number of edges after the take.
+The acknowledge returns through a two-flop synchronizer in ``hclk``, and the port ends the data phase once it has passed.
+Where the table gives two counts, the access takes either, depending on the phase between the clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - access
+     - take to acknowledge (pixel clock edges)
+     - wait states at 8.47 ns
+     - wait states at 7.69 ns
+   * - read of any pixel-domain register
+     - 3
+     - 9 or 10
+     - 8 or 9
+   * - write of a counter, of a read-only register, or of ``CONTROL`` with bit 0 at 0
+     - 2
+     - 8 or 9
+     - 8
+   * - write of a threshold while no line is in progress
+     - 15
+     - 19 or 20
+     - 18
+
+A read returns the thresholds and offsets as they are at the first edge after the take, and the status and counters as they are at the second.
+A write to a counter zeroes it, and a write of 1 to bit 1 of ``CONTROL`` zeroes all five, at the second edge after the take, which for a counter write is the edge on which acknowledge rises.
+A write of 1 to bit 0 of ``CONTROL`` is acknowledged once the history clear has taken effect, and a threshold write waits for a line boundary as described under lane ports, so both take longer while lines are in progress.
+The wait states were measured in the simulator with both clocks running and no pixel input.
+
 Outcomes where requests meet
 ----------------------------
 
@@ -379,9 +414,9 @@ Outcomes where requests meet
 - A count in the pixel clock in which its counter is zeroed, by a write to the counter or by bit 1 of ``CONTROL``: the zeroing wins and the count is lost. A count in the next clock is kept.
 - Bit 1 of ``CONTROL`` and a write to one of the counters: they are separate accesses, one after the other, and each zeroes at its own clock. The counter written last also loses the counts that came between the two.
 - A ``CONTROL`` write that ``pix_rst_n`` interrupts gets ERROR, as any pixel-domain access that the reset interrupts does, and the reset zeroes every counter asynchronously whichever bits were written.
-- A summary read while one is written: the FIFO has independent pointers. A summary whose last word was written before the ``SUM_HEAD`` read's address phase by at least 3 ``hclk`` cycles is seen; a later one may or may not be. A read never returns a partly written summary.
+- A summary read while one is written: the FIFO has independent pointers. A summary whose last word was written at least 3 ``hclk`` cycles before the address phase of a ``SUM_LEVEL`` read is counted by it, and one written at least 4 cycles before the address phase of a ``SUM_HEAD`` read is seen by it. A later one may or may not be. Every summary that ``SUM_LEVEL`` counts is seen by the ``SUM_HEAD`` and ``SUM_POP`` reads that follow it. A read never returns a partly written summary.
 - ``SUM_POP`` on an empty FIFO returns 0 and removes nothing.
 - An access in the first cycle after ``hresetn`` rises is accepted and answered normally, because ``hresetn`` is released synchronously to ``hclk`` and the register port is reset by it directly.
 - An access to a pixel-domain register in the first ``hclk`` cycles after ``pix_rst_n`` rises gets ERROR until the release has passed the synchronizer (at most 3 ``hclk`` cycles), and is then answered normally.
 - An access that ``hresetn`` interrupts is lost; a write to a pixel-domain register that it interrupts may or may not take effect.
-- Words at the west ports in the first pixel clocks after ``pix_rst_n`` rises are ignored until the release has passed the reset synchronizer (2 clocks). The first word that counts is the first word 0 of a sector after that.
+- Words at the west ports in the first pixel clocks after ``pix_rst_n`` rises are ignored until the release has passed the two reset stages (2 clocks). Every pixel-domain register, the lanes included, leaves reset on that same edge. The first word that counts is the first word 0 of a sector after that.

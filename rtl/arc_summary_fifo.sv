@@ -107,11 +107,9 @@ module arc_summary_fifo #(
   end
 
   // READ SIDE
-  // The head and its empty flag are hclk registers, loaded once the synchronized write pointer shows the
-  // entry, so the bus reads no pixel-clock flop. The next entry is loaded on the edge that pops, so a
-  // SUM_HEAD right after SUM_POP already sees it, and the pop acts on the registered flag that the popping
-  // read returned. The level stays a function of the synchronized pointers: it counts an entry one hclk
-  // before the head register holds it, and no transfer after the SUM_LEVEL that counted it can read earlier.
+  // The bus reads the head from hclk registers, loaded once the synchronized write pointer shows the entry
+  // and again on the popping edge, and a pop acts on the registered empty flag that its read returned.
+  // The level runs one hclk ahead, but every read after the SUM_LEVEL that counted an entry finds it there.
   assign write_binary_seen = from_gray(write_gray_seen);
   assign read_level = write_binary_seen - read_binary;
   assign pop = read_pop & ~read_empty;

@@ -2,7 +2,8 @@
 module arc_summary_fifo #(
   parameter int WIDTH = 49
 ) (
-  input  logic             rst_in_n,       // both resets combined
+  input  logic             write_rst_n,    // either reset, synchronized to write_clk
+  input  logic             read_rst_in_n,  // both resets combined, asynchronous
   input  logic             test_mode,
   input  logic             scan_en,
 
@@ -18,7 +19,6 @@ module arc_summary_fifo #(
   output logic [4:0]       read_level
 );
 
-  logic             write_rst_n;
   logic             read_rst_n;
   logic [4:0]       write_binary;
   logic [4:0]       write_gray;
@@ -27,6 +27,11 @@ module arc_summary_fifo #(
   logic [4:0]       write_gray_seen;   // in the read clock
   logic [4:0]       read_gray_seen;    // in the write clock
   logic [4:0]       write_binary_seen;
+  logic             pop;
+  logic [4:0]       next_binary;
+  logic [4:0]       next_level;
+  logic             head_load;
+  logic             head_clk;
   logic             full;
   logic             accept;
   logic [WIDTH-1:0] entry [16];
@@ -42,17 +47,10 @@ module arc_summary_fifo #(
     return result;
   endfunction
 
-  // RESETS
-  arc_reset_sync u_write_reset (
-    .clk       (write_clk),
-    .rst_in_n  (rst_in_n),
-    .test_mode (test_mode),
-    .rst_out_n (write_rst_n)
-  );
-
+  // READ SIDE RESET
   arc_reset_sync u_read_reset (
     .clk       (read_clk),
-    .rst_in_n  (rst_in_n),
+    .rst_in_n  (read_rst_in_n),
     .test_mode (test_mode),
     .rst_out_n (read_rst_n)
   );
@@ -109,19 +107,38 @@ module arc_summary_fifo #(
   end
 
   // READ SIDE
-  assign read_empty = read_gray == write_gray_seen;
+  // The bus reads the head from hclk registers, loaded once the synchronized write pointer shows the entry
+  // and again on the popping edge, and a pop acts on the registered empty flag that its read returned.
+  // The level runs one hclk ahead, but every read after the SUM_LEVEL that counted an entry finds it there.
   assign write_binary_seen = from_gray(write_gray_seen);
   assign read_level = write_binary_seen - read_binary;
-  assign read_data = entry[read_binary[3:0]];
+  assign pop = read_pop & ~read_empty;
+  assign next_binary = read_binary + {4'd0, pop};
+  assign next_level = write_binary_seen - next_binary;
+  assign head_load = (next_level != 5'd0) & (pop | read_empty);
 
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
       read_binary <= 5'd0;
       read_gray <= 5'd0;
-    end else if (read_pop && !read_empty) begin
-      read_binary <= read_binary + 5'd1;
-      read_gray <= to_gray(read_binary + 5'd1);
+      read_empty <= 1'b1;
+    end else begin
+      read_binary <= next_binary;
+      read_gray <= to_gray(next_binary);
+      read_empty <= next_level == 5'd0;
     end
+  end
+
+  arc_clock_gate u_head_gate (
+    .clk         (read_clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge read_rst_n) begin
+    if (!read_rst_n) read_data <= '0;
+    else read_data <= entry[next_binary[3:0]];
   end
 
 endmodule

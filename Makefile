@@ -307,11 +307,12 @@ check-floorplan-lane:
 		--chain-limit $(SCAN_CHAIN_LIMIT) --min-layer $(MIN_ROUTING_LAYER) --max-layer $(MAX_ROUTING_LAYER)
 
 # FINAL CHECKS
-# The spare and decap shares are of the final layout. The insertion delay is held to a quarter of
-# the period at slow, which the top's tree is balanced against.
-LANE_PERIOD_NS := 8.47
+# The spare and decap shares are of the final layout. Port skew and insertion delay are held against the
+# 130 MHz period, the tighter of the two grades on the one layout: the insertion to a quarter of it at
+# slow, which the top's tree is balanced against.
+LANE_PERIOD_NS := 7.69
 LANE_PORT_SKEW_PCT := 2
-LANE_MAX_INSERTION_NS := 2.1
+LANE_MAX_INSERTION_NS := 1.9
 LANE_MAX_UTIL_GROWTH := 10
 LANE_CHECK := $(PYTHON) scripts/check_lane_final.py
 LANE_LEFS := --lef $(TECH_LEF) --lef $(SC_LEF) --lef $(ADDITIONAL_LEFS)

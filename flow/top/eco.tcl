@@ -22,13 +22,25 @@ foreach inst [$block getInsts] {
 remove_fillers
 
 # RESET REMOVAL IN SHIFT MODE
-# In shift mode the port reset passes the bypassed synchronizer and is timed as an input of pix_clk, so
-# its release reaches the synchronizer's flops ahead of the 2.3 ns clock tree and misses removal at the
-# fast corner. A delay cell before those two reset pins alone gives it the time; the functional mode
-# bounds this path only by its maximum delay.
-set reset_loads [get_pins {u_pix_reset.first_stage$_DFF_PN0_/RESET_B u_pix_reset.second_stage$_DFF_PN0_/RESET_B}]
-insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $reset_loads \
-    -buffer_name eco_reset_delay -net_name eco_reset_delayed
+# In shift mode the port reset passes the bypassed stages and is timed as an input of pix_clk, so its
+# release reaches the pixel reset stages' flops ahead of the 2.3 ns clock tree and misses removal at the
+# fast corner. A delay cell before each stage's reset pin gives it the time; the functional mode bounds
+# these paths only by their maximum delay.
+set reset_stages {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(u_pix_reset_(pin|west|north|east)|u_lane[0-3]_reset)\.stage} [$inst getName]]} {
+        lappend reset_stages [$inst getName]
+    }
+}
+if {[llength $reset_stages] != 8} {
+    error "eco: expected the eight pixel reset stages, found [llength $reset_stages]"
+}
+set reset_index 0
+foreach name $reset_stages {
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins "$name/RESET_B"] \
+        -buffer_name eco_reset_delay_$reset_index -net_name eco_reset_delayed_$reset_index
+    incr reset_index
+}
 detailed_placement
 
 # CLOCK PIN SLEW

@@ -60,7 +60,7 @@ proc buffers_behind {net} {
 }
 set reset_buffers {}
 foreach inst [$block getInsts] {
-    if {![string match *reset*second_stage* [$inst getName]]} continue
+    if {![regexp {reset.*\.(second_)?stage} [$inst getName]]} continue
     foreach load [[[$inst findITerm Q] getNet] getITerms] {
         set mux [$load getInst]
         if {![string match sg13g2_mux2* [[$mux getMaster] getName]]} continue

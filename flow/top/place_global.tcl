@@ -12,7 +12,8 @@ insert_buffer -buffer_cell sg13g2_buf_2 -net $test_net -buffer_name test_mode_bu
 # RESET STAGES AT THEIR PORTS
 # The first pixel reset stage and both flops of hresetn's pixel-clock synchronizer are placed at their
 # ports and locked there through legalization, because each port's input delay counts inside its bound
-# (7.69 - 5.0 = 2.69 ns from hresetn). The second stages are left to the placer, which pulls each to its loads.
+# (7.69 - 5.0 = 2.69 ns from hresetn). The strips' second stages are left to the placer, which pulls each to
+# its loads.
 proc instances_named {pattern} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -23,13 +24,8 @@ proc instances_named {pattern} {
     return $found
 }
 
-proc place_at_port {port insts} {
+proc place_near {label pin_box insts} {
     set block [ord::get_db_block]
-    set bterm [$block findBTerm $port]
-    if {$bterm eq "NULL"} {
-        error "place_global: port $port is missing"
-    }
-    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     set width 0
@@ -53,7 +49,7 @@ proc place_at_port {port insts} {
         }
     }
     if {$best eq ""} {
-        error "place_global: no row near port $port"
+        error "place_global: no row near $label"
     }
 
     lassign $best row x y
@@ -62,26 +58,48 @@ proc place_at_port {port insts} {
         $inst setOrient [$row getOrient]
         $inst setLocation $x $y
         $inst setPlacementStatus LOCKED
-        puts [format "place_global: %s locked at %.2f %.2f, %.1f um from port %s" [$inst getName] \
-            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double($best_distance) / $dbu}] $port]
+        puts [format "place_global: %s locked at %.2f %.2f, %.1f um from %s" [$inst getName] \
+            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double($best_distance) / $dbu}] $label]
         incr x [[$inst getMaster] getWidth]
     }
+}
+
+proc place_at_port {port insts} {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    if {$bterm eq "NULL"} {
+        error "place_global: port $port is missing"
+    }
+    place_near "port $port" [[lindex [$bterm getBPins] 0] getBBox] $insts
+}
+
+proc place_at_macro_pin {macro pin insts} {
+    set inst [[ord::get_db_block] findInst $macro]
+    if {$inst eq "NULL"} {
+        error "place_global: $macro is missing"
+    }
+    place_near "$macro/$pin" [[$inst findITerm $pin] getBBox] $insts
 }
 
 set pin_stage [instances_named {^u_pix_reset_pin\.stage(\$|$)}]
 set host_stages [concat [instances_named {^u_host_reset_pix\.first_stage(\$|$)}] \
     [instances_named {^u_host_reset_pix\.second_stage(\$|$)}]]
-if {[llength [instances_named {^u_pix_reset_pin\.}]] == 0 && [llength [instances_named {^u_pix_reset\.}]] > 0} {
-    puts "place_global: the netlist still has the single pixel reset synchronizer u_pix_reset, so no reset stage is placed at a port"
-} else {
-    if {[llength $pin_stage] != 1} {
-        error "place_global: expected one flop u_pix_reset_pin.stage, found [llength $pin_stage]"
+if {[llength $pin_stage] != 1} {
+    error "place_global: expected one flop u_pix_reset_pin.stage, found [llength $pin_stage]"
+}
+if {[llength $host_stages] != 2} {
+    error "place_global: expected the two flops of u_host_reset_pix, found [llength $host_stages]"
+}
+place_at_port pix_rst_n $pin_stage
+place_at_port hresetn $host_stages
+
+# Each lane's reset stage stands at the lane's rst_n pin, so that the release path to the lane's flops
+# starts at its boundary, where the lane's budget counts from.
+for {set lane 0} {$lane < 4} {incr lane} {
+    set lane_stage [instances_named "^u_lane${lane}_reset\\.stage(\\$|$)"]
+    if {[llength $lane_stage] != 1} {
+        error "place_global: expected one flop u_lane${lane}_reset.stage, found [llength $lane_stage]"
     }
-    if {[llength $host_stages] != 2} {
-        error "place_global: expected the two flops of u_host_reset_pix, found [llength $host_stages]"
-    }
-    place_at_port pix_rst_n $pin_stage
-    place_at_port hresetn $host_stages
+    place_at_macro_pin u_lane$lane rst_n $lane_stage
 }
 
 # GLOBAL PLACEMENT

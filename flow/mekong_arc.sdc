@@ -121,6 +121,13 @@ set_output_delay {*}$pixel_side -min 0.0 $pixel_scan_outputs
 set_output_delay {*}$host_side -max $host_scan $host_scan_outputs
 set_output_delay {*}$host_side -min 0.0 $host_scan_outputs
 
+# The flow leaves scan_en free at the functional period only so that shift paths get hold repair. Its setup
+# is no functional path (case analysis holds it at 0 in func) and has 24 ns in shift mode, so the flow does
+# not repair setup from it: at 7.69 ns it read -0.415 ns into the far summary FIFO flops.
+if {$mode eq "flow"} {
+    set_false_path -setup -from [get_ports scan_en]
+}
+
 # SHIFT MODE PORTS
 if {$mode eq "shift"} {
     set_input_delay {*}$pixel_side -max $pixel_scan [concat $pixel_inputs [get_ports pix_rst_n]]

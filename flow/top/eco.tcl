@@ -28,7 +28,8 @@ remove_fillers
 # these paths only by their maximum delay.
 set reset_stages {}
 foreach inst [$block getInsts] {
-    if {[regexp {^(u_pix_reset_(pin|west|north|east)|u_lane[0-3]_reset)\.stage} [$inst getName]]} {
+    if {[regexp {^(u_pix_reset_(pin|west|north|east)|u_lane[0-3]_reset)\.stage} [$inst getName]]
+        && [$inst findITerm RESET_B] ne "NULL"} {
         lappend reset_stages [$inst getName]
     }
 }

@@ -61,7 +61,9 @@ proc buffers_behind {net} {
 set reset_buffers {}
 foreach inst [$block getInsts] {
     if {![regexp {reset.*\.(second_)?stage} [$inst getName]]} continue
-    foreach load [[[$inst findITerm Q] getNet] getITerms] {
+    set output [$inst findITerm Q]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    foreach load [[$output getNet] getITerms] {
         set mux [$load getInst]
         if {![string match sg13g2_mux2* [[$mux getMaster] getName]]} continue
         lappend reset_buffers {*}[buffers_behind [[$mux findITerm X] getNet]]

@@ -79,3 +79,73 @@ Test names are the testbench runs (``+test=NAME``); run records are under ``runs
      - low
      - Each summary carries its lane and a 15-bit sector number.
      - ``fifo_stalled``
+
+Review of the 130 MHz speed grade
+---------------------------------
+
+The specification's section on the speed grades was reviewed twice before the RTL changed: once with the released design's documents, records and RTL (rows S1 to S5 below, which are not the S rows above), and once more with the requirements, the specification and the plan of the change (rows T1 to T6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The offset estimator's path from the rises to the final count read +0.712 ns at sign-off and +0.589 ns flat at 118 MHz, so about -0.04 and -0.17 ns at 7.69 ns. A fifth stage would move reference 3's offset from line 1 to line 2 on back-to-back lines.
+     - high
+     - Four stages kept. The third stage passes the larger and smaller rise with their order, the fourth makes four compares and reads the fraction as a thermometer code, and the neighbour picks are decoded one stage earlier.
+     - ``offsets``, ``workload`` and ``back_to_back`` at 8.47 and 7.69 ns; the estimator's paths in both grades' lane sign-off and in the flat timing (run record "Release 2.0")
+   * - S2
+     - The pixel reset release ran from one synchronizer at the west pin to the east strip's flops, about -0.31 ns at 7.69 ns, and the port's one-period bound left 4.29 ns to the FIFO's synchronizers in the east.
+     - high
+     - First stage at the pin, a second stage in each strip and beside each lane's ``rst_n`` pin. Each reset path bounded by the clock of the synchronizer that it reaches, with its reason in the SDC. The lanes' ``rst_n`` has a budget of 2.5 ns outside the lane.
+     - ``resets`` at both periods; the four-state reset simulation; recovery and removal in both grades' sign-off
+   * - S3
+     - The counter clears, ``clear_all`` included, were decoded at the register block and reached the east counters in the same clock: +0.385 and +0.652 ns at 118 MHz, negative at 7.69 ns.
+     - medium
+     - Each counter's clear strobe is a flop beside its counter (``framing_clear`` to ``align_clear``). Zeroing moves one pixel clock later, to the edge on which a counter write's acknowledge rises.
+     - ``counter_clear`` at both periods
+   * - S4
+     - ``hrdata`` for ``SUM_HEAD`` and ``SUM_POP`` was combinational from the FIFO's pixel-clock entries, which leaves 2.69 ns from the east of the die to the ``h*`` pins at 7.69 ns. The ``hresetn`` path to the FIFO's write-side synchronizer had the same 2.69 ns.
+     - medium
+     - The FIFO head and its empty flag are ``hclk`` registers, loaded once the synchronized write pointer shows an entry and again on the popping edge. The write side is released through ``u_host_reset_pix``, whose flops stand at the ``hresetn`` pin, under a one-pixel-period bound.
+     - ``fifo_full_rate`` and ``fifo_stalled`` at both periods; the ``hrdata`` port paths at sign-off
+   * - S5
+     - The threshold read was split 2.5 + 4.2 + 1.5 ns between the top's launch, the lane and the top's capture, 8.2 ns against 7.459 ns, and two lane configurations would read different budgets for one layout.
+     - medium
+     - ``cfg_rdata`` leaves a flop inside the lane. The lane's port budgets are derived once at 7.69 ns and read by both lane configurations (lane port budgets note).
+     - ``registers`` at both periods; both lane configurations' sign-off with one set of budgets
+   * - T1
+     - With the FIFO head in registers that load one ``hclk`` after the pointer shows an entry, a ``SUM_POP`` in that cycle returns 0 yet advances the pointer, so a summary is lost without being counted.
+     - medium
+     - A pop acts on the registered empty flag that its own read returned, the head and the flag load together from the same pointers, the next entry is fetched on a pop only when one is left, and the head registers are reset with the read side.
+     - ``fifo_full_rate``, ``fifo_stalled`` and ``resets`` at both periods. The locked testbench's readers read ``SUM_LEVEL`` before each pair, so no run issues a pop in the cycle in which an entry appears
+   * - T2
+     - In shift mode the new reset stages take the port reset, timed as a pixel-clock input with 0 ns minimum delay, ahead of the clock tree, so removal misses at the fast corner (-0.093 ns in release 1.2 on the single synchronizer, which a delay cell on two named pins cured).
+     - medium
+     - The ECO stage puts a delay cell before the clear pin of each of the eight pixel reset stages, found by name, and fails if it finds another number.
+     - Removal in shift mode at the fast corner in both grades' sign-off
+   * - T3
+     - If the threshold pre-select loaded on the execute edge, as the offsets do, it would take the lane's registered ``cfg_rdata`` before it follows the new address and return the previous access's word.
+     - low
+     - The edges are stated: the lane's register loads on the execute edge, the pre-select on the next, and the read data on the edge on which the acknowledge rises (interface note, Access timing).
+     - ``registers`` at both periods (64 threshold reads after the writes)
+   * - T4
+     - The release from ``hresetn``'s pixel-clock synchronizer at the north pin to the FIFO's write-side clear pins has no budget of its own.
+     - low
+     - The FIFO is placed in the north strip, and the path is a pixel-clock recovery path from a register, timed in full by the sign-off.
+     - Recovery on the FIFO's write-side flops in both grades' sign-off
+   * - T5
+     - The FIFO's write-side readiness falls asynchronously when either reset asserts, and the summary writer, which ``hresetn`` does not reset, counts a summary that meets that fall as dropped. Two bits of the drop count can then resolve apart, and ``SUM_DROPS`` can be off by up to 2 for the summary presented in the clock in which ``hresetn`` falls. This was so in every release.
+     - low
+     - Not changed in release 2.0, because the fix (the drop taken into a flop of its own and added one clock later) changes the count's timing, which the locked testbench's windows would need to allow. Listed as open.
+     - None: no run asserts ``hresetn`` in the clock of a summary push
+   * - T6
+     - The documents and the configuration still described the released structure: the lane's ``cfg_rdata`` as combinational, ``SUM_HEAD`` visible 3 ``hclk`` cycles after a write, the 2-line drain at 8.47 ns, and crossing entries naming the removed write-side synchronizer.
+     - low
+     - The interface note's access timing and lane port table, the specification's drain figure and reset text, the lane port budgets note and both tops' crossing entries restated.
+     - The crossings check in both top configurations

@@ -28,7 +28,7 @@ signoff_ok() {
     grep -q "^SIGNOFF PARTIAL" "$1" && ! grep -q "^FAIL " "$1"
 }
 
-# FUNCTION CHECKS, BOTH LEVELS IN PARALLEL
+# FUNCTION CHECKS, BOTH LEVELS AT BOTH GRADES IN PARALLEL
 run_function() {
     local level=$1
     signoff run signoff/$level.toml --only lock,design,bench,mutants,coverage -j "$THREADS" \
@@ -37,6 +37,8 @@ run_function() {
 }
 run_function arc_lane & lane_function=$!
 run_function mekong_arc & top_function=$!
+run_function arc_lane_130mhz & lane_130mhz_function=$!
+run_function mekong_arc_130mhz & top_130mhz_function=$!
 
 # The 130 MHz design files must equal the 118 MHz ones but for the pixel clock.
 $PYTHON scripts/check_design_files.py --period 7.69 --pair design.json designs/mekong_arc_130mhz.json \
@@ -86,13 +88,10 @@ wait $lane_function
 record function_arc_lane $?
 wait $top_function
 record function_mekong_arc $?
-
-# BENCH AT THE 130 MHZ PERIOD
-for level in arc_lane_130mhz mekong_arc_130mhz; do
-    signoff run signoff/$level.toml --only lock,design,bench -j "$THREADS" \
-        --out build/signoff/ci_$level > "$LOGS/bench_$level.log" 2>&1 && signoff_ok "$LOGS/bench_$level.log"
-    record bench_$level $?
-done
+wait $lane_130mhz_function
+record function_arc_lane_130mhz $?
+wait $top_130mhz_function
+record function_mekong_arc_130mhz $?
 
 echo "tests: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

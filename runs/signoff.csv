@@ -30,19 +30,3 @@ mekong_arc,setup_slack_ns,0.336565
 mekong_arc,synth_cells,6859
 mekong_arc,timed_endpoints,16650
 mekong_arc,wire_length_um,1.73612e+06
-mekong_arc_eco1,bench_lane_pixels_per_clock,8
-mekong_arc_eco1,bench_latency_cycles,14
-mekong_arc_eco1,bench_pixels_per_clock,32
-mekong_arc_eco1,cell_area_um2,258345
-mekong_arc_eco1,core_area_um2,1.03267e+07
-mekong_arc_eco1,die_area_um2,1.0469e+07
-mekong_arc_eco1,excepted_endpoints,2244
-mekong_arc_eco1,exceptions,10
-mekong_arc_eco1,hold_slack_ns,0.114199
-mekong_arc_eco1,max_delays_ns,48.47
-mekong_arc_eco1,period_ns,8.47
-mekong_arc_eco1,power_mw,169.522
-mekong_arc_eco1,setup_slack_ns,0.290377
-mekong_arc_eco1,synth_cells,6866
-mekong_arc_eco1,timed_endpoints,16650
-mekong_arc_eco1,wire_length_um,1.74179e+06

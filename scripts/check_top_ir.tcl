@@ -21,11 +21,12 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # POWER
-# The peak workload draws 135 mW in the memories and 189 mW of logic at 1.2 V, the logic shared by cell
-# count (18,000 in each lane, 12,000 in the top), and is checked at 1.25 times that. The top's share goes
-# to its logic cells by area; fill, decap, diodes and ties draw nothing.
+# The peak workload draws 135 mW in the memories and 189 mW of logic at 1.2 V and 118 MHz, the logic shared
+# by cell count (18,000 in each lane, 12,000 in the top), and is checked at 1.25 times that, scaled to the
+# 130 MHz grade by the ratio of the periods, since the switching power follows the clock. The top's share
+# goes to its logic cells by area; fill, decap, diodes and ties draw nothing.
 set supply 1.2
-set scale 1.25
+set scale [expr {1.25 * 8.47 / 7.69}]
 set lane_power [expr {$scale * (0.135 / 4 + 0.189 * 18.0 / 84.0)}]
 set top_power [expr {$scale * 0.189 * 12.0 / 84.0}]
 

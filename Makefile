@@ -270,13 +270,19 @@ views-rc-lane: rc-lane
 		ODB_IN=$(LANE_DIR)/final.odb $(PNR_RUN) flow/abstract.tcl) &&) true
 
 # HAND-OFF CONSTRAINTS
-# $(call mode_sdc,design,folder): one plain SDC a mode from the final database and the slow corner's parasitics
-mode_sdc = $(foreach mode,func shift,$(call run_stage,$(1),sdc_$(mode), \
+# $(call mode_sdc,design,folder): one plain SDC a mode and grade from the final database and the slow
+# corner's parasitics. Shift mode runs at 40 ns in both grades, so it has one file.
+SDC_VARIANTS := func_118mhz func_130mhz shift
+SDC_GRADE_func_118mhz := PIXEL_PERIOD=8.47 PIXEL_SETUP_UNCERTAINTY=0.255
+SDC_GRADE_func_130mhz := PIXEL_PERIOD=7.69 PIXEL_SETUP_UNCERTAINTY=0.231
+sdc_mode = $(firstword $(subst _, ,$(1)))
+mode_sdc = $(foreach variant,$(SDC_VARIANTS),$(call run_stage,$(1),sdc_$(variant), \
 	$(2)/final.odb $(2)/corners/final_slow.spef flow/write_sdc.tcl flow/common.tcl $(PNR_HOOKS) $(SDC_FILE) $(LIB_FILES), \
-	$(PNR_VARS), $(2)/$(1)_$(mode).sdc, \
-	env SDC_MODE=$(mode) SIGNOFF_MODE=$(mode) ODB_IN=$(2)/final.odb VIEW_SPEF=$(2)/corners/final_slow.spef \
-	SDC_OUT=$(2)/$(1)_$(mode).sdc $(PNR_RUN) flow/write_sdc.tcl) && \
-	! grep -n "^source\|at_mean_arrival\|::env" $(2)/$(1)_$(mode).sdc &&) true
+	$(PNR_VARS), $(2)/$(1)_$(variant).sdc, \
+	env SDC_MODE=$(call sdc_mode,$(variant)) SIGNOFF_MODE=$(call sdc_mode,$(variant)) $(SDC_GRADE_$(variant)) \
+	ODB_IN=$(2)/final.odb VIEW_SPEF=$(2)/corners/final_slow.spef \
+	SDC_OUT=$(2)/$(1)_$(variant).sdc $(PNR_RUN) flow/write_sdc.tcl) && \
+	! grep -n "^source\|at_mean_arrival\|::env" $(2)/$(1)_$(variant).sdc &&) true
 
 sdc-lane: rc-lane
 	@$(call mode_sdc,$(LANE),$(LANE_DIR))

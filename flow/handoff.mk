@@ -12,9 +12,9 @@ handoff: views-final-lane views-rc-lane gds-lane sdc-lane views-top gds-top sdc-
 		$(HANDOFF)/arc_lane/
 	@cp $(TOP_VIEWS)/mekong_arc.lef $(foreach corner,slow typ fast,$(TOP_VIEWS)/mekong_arc_$(corner).lib) $(HANDOFF)/mekong_arc/
 	@cp $(BUILD)/arc_lane/final.gds $(BUILD)/arc_lane/final.v $(foreach corner,slow typ fast,$(BUILD)/arc_lane/corners/final_$(corner).spef) \
-		$(BUILD)/arc_lane/arc_lane_func.sdc $(BUILD)/arc_lane/arc_lane_shift.sdc $(HANDOFF)/arc_lane/
+		$(foreach variant,$(SDC_VARIANTS),$(BUILD)/arc_lane/arc_lane_$(variant).sdc) $(HANDOFF)/arc_lane/
 	@cp $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(foreach corner,slow typ fast,$(TOP_DIR)/corners/final_$(corner).spef) \
-		$(TOP_DIR)/mekong_arc_func.sdc $(TOP_DIR)/mekong_arc_shift.sdc $(HANDOFF)/mekong_arc/
+		$(foreach variant,$(SDC_VARIANTS),$(TOP_DIR)/mekong_arc_$(variant).sdc) $(HANDOFF)/mekong_arc/
 	@cd $(HANDOFF) && find . -type f ! -name manifest.txt | sort | \
 		while read -r file; do printf '%s %12d %s\n' "$$(sha256sum "$$file" | cut -c1-64)" "$$(stat -c %s "$$file")" "$$file"; done \
 		> manifest.txt

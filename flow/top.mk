@@ -275,37 +275,43 @@ top-help:
 	@echo "Top variables: TOP_NETLIST TOP_LANE_LEF TOP_LANE_LIB TOP_LANE_FAST_LIB TOP_LANE_GDS"
 
 # TIMING CORRELATION
-# The worst setup path at slow and hold path at fast of each level's last sign-off, read again as the
+# For each grade, the worst setup path at slow and hold path at fast of each level's last sign-off, read again as the
 # flow's final stages read them (the level's database with its corner files, both corners in one
 # session) and as the flat timing check reads them (both netlists, each level's corner files). The flat
-# reading takes the top's plain functional SDC, whose port delays count from the top's own registers as
+# reading takes the top's plain functional SDC of the grade, whose port delays count from the top's own registers as
 # at sign-off. The source SDC, read flat, would count them from a register among the lanes' too, which
 # put the pixel reset's recovery 465 ps off.
 CORRELATION := $(BUILD)/correlation
 .PHONY: correlate
 correlate: sdc-top
-	@mkdir -p $(CORRELATION)
-	$(PYTHON) scripts/correlate_timing.py --stage paths --signoff $(BUILD)/signoff --out $(CORRELATION)
-	env CORR_READING=flow CORR_ODB=$(LANE_FINAL)/final.odb SDC_FILE=flow/arc_lane.sdc \
+	@$(foreach grade,118mhz 130mhz,$(call correlate_grade,$(grade)) &&) true
+
+CORR_GRADE_118mhz := PIXEL_PERIOD=8.47 PIXEL_SETUP_UNCERTAINTY=0.255
+CORR_GRADE_130mhz := PIXEL_PERIOD=7.69 PIXEL_SETUP_UNCERTAINTY=0.231
+# $(call correlate_grade,grade): the table of one grade in $(CORRELATION)/GRADE
+correlate_grade = mkdir -p $(CORRELATION)/$(1) && \
+	$(PYTHON) scripts/correlate_timing.py --stage paths --grade $(1) --signoff $(BUILD)/signoff --out $(CORRELATION)/$(1) && \
+	{ env $(CORR_GRADE_$(1)) CORR_READING=flow CORR_ODB=$(LANE_FINAL)/final.odb SDC_FILE=flow/arc_lane.sdc \
 		SLOW_LIBS="$(call lane_libs,slow)" FAST_LIBS="$(call lane_libs,fast)" \
 		SPEF_SLOW=$(LANE_FINAL)/final_slow.spef SPEF_FAST=$(LANE_FINAL)/final_fast.spef \
-		CORR_PATHS=$(CORRELATION)/paths_arc_lane.txt CORR_OUT=$(CORRELATION)/flow_arc_lane.txt \
-		$(PNR_RUN) scripts/correlate_timing.tcl > $(CORRELATION)/flow_arc_lane.log 2>&1 || \
-		{ tail -5 $(CORRELATION)/flow_arc_lane.log; exit 1; }
-	env CORR_READING=flow CORR_ODB=$(TOP_DIR)/final.odb SDC_FILE=flow/$(TOP).sdc \
+		CORR_PATHS=$(CORRELATION)/$(1)/paths_arc_lane.txt CORR_OUT=$(CORRELATION)/$(1)/flow_arc_lane.txt \
+		$(PNR_RUN) scripts/correlate_timing.tcl > $(CORRELATION)/$(1)/flow_arc_lane.log 2>&1 || \
+		{ tail -5 $(CORRELATION)/$(1)/flow_arc_lane.log; exit 1; }; } && \
+	{ env $(CORR_GRADE_$(1)) CORR_READING=flow CORR_ODB=$(TOP_DIR)/final.odb SDC_FILE=flow/$(TOP).sdc \
 		SLOW_LIBS="$(SLOW_LIB_FILES)" FAST_LIBS="$(FAST_LIB_FILES)" \
 		SPEF_SLOW=$(TOP_DIR)/final_slow.spef SPEF_FAST=$(TOP_DIR)/final_fast.spef \
-		CORR_PATHS=$(CORRELATION)/paths_mekong_arc.txt CORR_OUT=$(CORRELATION)/flow_mekong_arc.txt \
-		$(PNR_RUN) scripts/correlate_timing.tcl > $(CORRELATION)/flow_mekong_arc.log 2>&1 || \
-		{ tail -5 $(CORRELATION)/flow_mekong_arc.log; exit 1; }
-	env CORR_READING=flat TOP_NETLIST=$(TOP_DIR)/final.v LANE_NETLIST=$(LANE_FINAL)/final.v SDC_FILE=$(TOP_DIR)/$(TOP)_func.sdc \
+		CORR_PATHS=$(CORRELATION)/$(1)/paths_mekong_arc.txt CORR_OUT=$(CORRELATION)/$(1)/flow_mekong_arc.txt \
+		$(PNR_RUN) scripts/correlate_timing.tcl > $(CORRELATION)/$(1)/flow_mekong_arc.log 2>&1 || \
+		{ tail -5 $(CORRELATION)/$(1)/flow_mekong_arc.log; exit 1; }; } && \
+	{ env CORR_READING=flat TOP_NETLIST=$(TOP_DIR)/final.v LANE_NETLIST=$(LANE_FINAL)/final.v \
+		SDC_FILE=$(TOP_DIR)/$(TOP)_func_$(1).sdc \
 		SLOW_LIBS="$(FLAT_SLOW_LIBS)" FAST_LIBS="$(FLAT_FAST_LIBS)" \
 		SPEF_SLOW=$(TOP_DIR)/corners/final_slow.spef SPEF_FAST=$(TOP_DIR)/corners/final_fast.spef \
 		LANE_SPEF_SLOW=$(LANE_FINAL)/corners/final_slow.spef LANE_SPEF_FAST=$(LANE_FINAL)/corners/final_fast.spef \
-		CORR_PATHS=$(CORRELATION)/paths_flat.txt CORR_OUT=$(CORRELATION)/flat.txt \
-		$(PNR_RUN) scripts/correlate_timing.tcl > $(CORRELATION)/flat.log 2>&1 || \
-		{ tail -5 $(CORRELATION)/flat.log; exit 1; }
-	$(PYTHON) scripts/correlate_timing.py --stage table --signoff $(BUILD)/signoff --out $(CORRELATION)
+		CORR_PATHS=$(CORRELATION)/$(1)/paths_flat.txt CORR_OUT=$(CORRELATION)/$(1)/flat.txt \
+		$(PNR_RUN) scripts/correlate_timing.tcl > $(CORRELATION)/$(1)/flat.log 2>&1 || \
+		{ tail -5 $(CORRELATION)/$(1)/flat.log; exit 1; }; } && \
+	$(PYTHON) scripts/correlate_timing.py --stage table --grade $(1) --signoff $(BUILD)/signoff --out $(CORRELATION)/$(1)
 
 # ENDPOINT LIST
 # Every endpoint under a setup slack at the slow corner, the worse of the two levels' sign-off runs and the

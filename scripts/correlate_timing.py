@@ -32,11 +32,12 @@ def worst_path(report):
     return worst
 
 
-def signoff_paths(folder):
+def signoff_paths(folder, suffix):
     paths = {}
     for level in LEVELS:
         for check, corner, name in CHECKS:
-            paths[level, check] = worst_path(os.path.join(folder, level, "timing", "func", name, f"{check}.rpt"))
+            report = os.path.join(folder, level + suffix, "timing", "func", name, f"{check}.rpt")
+            paths[level, check] = worst_path(report)
     return paths
 
 
@@ -57,9 +58,11 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--signoff", required=True, help="folder of the sign-off's run folders")
 parser.add_argument("--out", required=True)
 parser.add_argument("--stage", choices=("paths", "table"), required=True)
+parser.add_argument("--grade", choices=("118mhz", "130mhz"), required=True,
+                    help="the grade whose sign-off runs are read (arc_lane or arc_lane_130mhz, and so on)")
 args = parser.parse_args()
 os.makedirs(args.out, exist_ok=True)
-paths = signoff_paths(args.signoff)
+paths = signoff_paths(args.signoff, "" if args.grade == "118mhz" else "_" + args.grade)
 
 # PATH LISTS
 if args.stage == "paths":

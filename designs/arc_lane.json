@@ -33,7 +33,6 @@
     "files": [
       "rtl/arc_sync.sv",
       "rtl/arc_reset_sync.sv",
-      "rtl/arc_reset_stage.sv",
       "rtl/arc_band_split.sv",
       "rtl/arc_sequencer.sv",
       "rtl/arc_result_merge.sv",

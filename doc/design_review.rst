@@ -102,7 +102,7 @@ The specification's section on the speed grades was reviewed twice before the RT
    * - S2
      - The pixel reset release ran from one synchronizer at the west pin to the east strip's flops, about -0.31 ns at 7.69 ns, and the port's one-period bound left 4.29 ns to the FIFO's synchronizers in the east.
      - high
-     - First stage at the pin, a second stage in each strip and beside each lane's ``rst_n`` pin. Each reset path bounded by the clock of the synchronizer that it reaches, with its reason in the SDC. The lanes' ``rst_n`` has a budget of 2.5 ns outside the lane.
+     - A two-stage synchronizer for each strip and each lane's ``rst_n`` pin, with the seven first stages at the pin and each second stage by the logic it releases. Each reset path bounded by the clock of the synchronizer that it reaches, with its reason in the SDC. The lanes' ``rst_n`` has a budget of 2.5 ns outside the lane.
      - ``resets`` at both periods; the four-state reset simulation; recovery and removal in both grades' sign-off
    * - S3
      - The counter clears, ``clear_all`` included, were decoded at the register block and reached the east counters in the same clock: +0.385 and +0.652 ns at 118 MHz, negative at 7.69 ns.
@@ -127,7 +127,7 @@ The specification's section on the speed grades was reviewed twice before the RT
    * - T2
      - In shift mode the new reset stages take the port reset, timed as a pixel-clock input with 0 ns minimum delay, ahead of the clock tree, so removal misses at the fast corner (-0.093 ns in release 1.2 on the single synchronizer, which a delay cell on two named pins cured).
      - medium
-     - The ECO stage puts a delay cell before the clear pin of each of the eight pixel reset stages, found by name, and fails if it finds another number.
+     - The ECO stage puts a delay cell before the clear pin of each of the fourteen flops of the pixel reset synchronizers, found by name, and fails if it finds another number.
      - Removal in shift mode at the fast corner in both grades' sign-off
    * - T3
      - If the threshold pre-select loaded on the execute edge, as the offsets do, it would take the lane's registered ``cfg_rdata`` before it follows the new address and return the previous access's word.

@@ -40,74 +40,58 @@ module mekong_arc
 );
 
   // PIXEL RESET
-  // The first stage sits at the pix_rst_n pin, and each strip and each lane's rst_n pin gets a second stage of
-  // its own, so that no release path crosses the die. Every stage is cleared straight from the pin.
-  logic       pix_reset_pin_n;
+  // Each strip and each lane's rst_n pin has a synchronizer of its own. Their first stages stand together at
+  // the pix_rst_n pin and their second stages by the logic they release, so that no release path crosses the die.
   logic       pix_reset_west_n;
   logic       pix_reset_north_n;
   logic       pix_reset_east_n;
   logic [3:0] lane_reset_n;
 
-  arc_reset_stage u_pix_reset_pin (
+  arc_reset_sync u_pix_reset_west (
     .clk       (pix_clk),
     .rst_in_n  (pix_rst_n),
-    .stage_in  (1'b1),
-    .test_mode (test_mode),
-    .rst_out_n (pix_reset_pin_n)
-  );
-
-  arc_reset_stage u_pix_reset_west (
-    .clk       (pix_clk),
-    .rst_in_n  (pix_rst_n),
-    .stage_in  (pix_reset_pin_n),
     .test_mode (test_mode),
     .rst_out_n (pix_reset_west_n)
   );
 
-  arc_reset_stage u_pix_reset_north (
+  arc_reset_sync u_pix_reset_north (
     .clk       (pix_clk),
     .rst_in_n  (pix_rst_n),
-    .stage_in  (pix_reset_pin_n),
     .test_mode (test_mode),
     .rst_out_n (pix_reset_north_n)
   );
 
-  arc_reset_stage u_pix_reset_east (
+  arc_reset_sync u_pix_reset_east (
     .clk       (pix_clk),
     .rst_in_n  (pix_rst_n),
-    .stage_in  (pix_reset_pin_n),
     .test_mode (test_mode),
     .rst_out_n (pix_reset_east_n)
   );
 
-  arc_reset_stage u_lane0_reset (
+  arc_reset_sync u_lane0_reset (
     .clk       (pix_clk),
     .rst_in_n  (pix_rst_n),
-    .stage_in  (pix_reset_pin_n),
     .test_mode (test_mode),
     .rst_out_n (lane_reset_n[0])
   );
 
-  arc_reset_stage u_lane1_reset (
+  arc_reset_sync u_lane1_reset (
     .clk       (pix_clk),
     .rst_in_n  (pix_rst_n),
-    .stage_in  (pix_reset_pin_n),
     .test_mode (test_mode),
     .rst_out_n (lane_reset_n[1])
   );
 
-  arc_reset_stage u_lane2_reset (
+  arc_reset_sync u_lane2_reset (
     .clk       (pix_clk),
     .rst_in_n  (pix_rst_n),
-    .stage_in  (pix_reset_pin_n),
     .test_mode (test_mode),
     .rst_out_n (lane_reset_n[2])
   );
 
-  arc_reset_stage u_lane3_reset (
+  arc_reset_sync u_lane3_reset (
     .clk       (pix_clk),
     .rst_in_n  (pix_rst_n),
-    .stage_in  (pix_reset_pin_n),
     .test_mode (test_mode),
     .rst_out_n (lane_reset_n[3])
   );

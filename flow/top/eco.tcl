@@ -24,17 +24,17 @@ remove_fillers
 # RESET REMOVAL IN SHIFT MODE
 # In shift mode the port reset passes the bypassed stages and is timed as an input of pix_clk, so its
 # release reaches the pixel reset stages' flops ahead of the 2.3 ns clock tree and misses removal at the
-# fast corner. A delay cell before each stage's reset pin gives it the time; the functional mode bounds
+# fast corner. A delay cell before the reset pin of each flop of the seven synchronizers gives it the time; the functional mode bounds
 # these paths only by their maximum delay.
 set reset_stages {}
 foreach inst [$block getInsts] {
-    if {[regexp {^(u_pix_reset_(pin|west|north|east)|u_lane[0-3]_reset)\.stage} [$inst getName]]
+    if {[regexp {^(u_pix_reset_(west|north|east)|u_lane[0-3]_reset)\.(first|second)_stage} [$inst getName]]
         && [$inst findITerm RESET_B] ne "NULL"} {
         lappend reset_stages [$inst getName]
     }
 }
-if {[llength $reset_stages] != 8} {
-    error "eco: expected the eight pixel reset stages, found [llength $reset_stages]"
+if {[llength $reset_stages] != 14} {
+    error "eco: expected the fourteen flops of the pixel reset synchronizers, found [llength $reset_stages]"
 }
 set reset_index 0
 foreach name $reset_stages {

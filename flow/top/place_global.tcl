@@ -10,10 +10,10 @@ set test_net [get_full_name [get_nets -of_objects [get_ports test_mode]]]
 insert_buffer -buffer_cell sg13g2_buf_2 -net $test_net -buffer_name test_mode_buffer -net_name test_mode_buffered
 
 # RESET STAGES AT THEIR PORTS
-# The first pixel reset stage and both flops of hresetn's pixel-clock synchronizer are placed at their
-# ports and locked there through legalization, because each port's input delay counts inside its bound
-# (7.69 - 5.0 = 2.69 ns from hresetn). The strips' second stages are left to the placer, which pulls each to
-# its loads.
+# The pixel reset synchronizers' first stages and both flops of hresetn's pixel-clock synchronizer are
+# placed at their ports and locked there through legalization, because each port's input delay counts
+# inside its bound (7.69 - 5.0 = 2.69 ns from hresetn). The strips' second stages are left to the placer,
+# which pulls each to its loads.
 proc instances_named {pattern} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -80,24 +80,30 @@ proc place_at_macro_pin {macro pin insts} {
     place_near "$macro/$pin" [[$inst findITerm $pin] getBBox] $insts
 }
 
-set pin_stage [instances_named {^u_pix_reset_pin\.stage(\$|$)}]
+# The seven pixel reset synchronizers' first stages stand together at the pin, and each lane's second stage
+# at the lane's rst_n pin, so that the release path to the lane's flops starts at its boundary, where the
+# lane's budget counts from.
+set pixel_resets {u_pix_reset_west u_pix_reset_north u_pix_reset_east u_lane0_reset u_lane1_reset u_lane2_reset u_lane3_reset}
+set first_stages {}
+foreach reset $pixel_resets {
+    set stage [instances_named "^${reset}\\.first_stage(\\$|$)"]
+    if {[llength $stage] != 1} {
+        error "place_global: expected one flop $reset.first_stage, found [llength $stage]"
+    }
+    lappend first_stages {*}$stage
+}
 set host_stages [concat [instances_named {^u_host_reset_pix\.first_stage(\$|$)}] \
     [instances_named {^u_host_reset_pix\.second_stage(\$|$)}]]
-if {[llength $pin_stage] != 1} {
-    error "place_global: expected one flop u_pix_reset_pin.stage, found [llength $pin_stage]"
-}
 if {[llength $host_stages] != 2} {
     error "place_global: expected the two flops of u_host_reset_pix, found [llength $host_stages]"
 }
-place_at_port pix_rst_n $pin_stage
+place_at_port pix_rst_n $first_stages
 place_at_port hresetn $host_stages
 
-# Each lane's reset stage stands at the lane's rst_n pin, so that the release path to the lane's flops
-# starts at its boundary, where the lane's budget counts from.
 for {set lane 0} {$lane < 4} {incr lane} {
-    set lane_stage [instances_named "^u_lane${lane}_reset\\.stage(\\$|$)"]
+    set lane_stage [instances_named "^u_lane${lane}_reset\\.second_stage(\\$|$)"]
     if {[llength $lane_stage] != 1} {
-        error "place_global: expected one flop u_lane${lane}_reset.stage, found [llength $lane_stage]"
+        error "place_global: expected one flop u_lane${lane}_reset.second_stage, found [llength $lane_stage]"
     }
     place_at_macro_pin u_lane$lane rst_n $lane_stage
 }

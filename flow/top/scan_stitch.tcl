@@ -131,8 +131,7 @@ foreach domain $order {
 # SYNCHRONIZERS
 # A chain must not end on the first stage of a synchronizer: the last flop that is none takes the end.
 proc first_stage {inst} {
-    set name [$inst getName]
-    return [expr {[string match *first_stage* $name] || [string match u_pix_reset_pin.stage* $name]}]
+    return [string match *first_stage* [$inst getName]]
 }
 set fixed {}
 foreach members $chain_list {

@@ -8,6 +8,22 @@ The block takes its supply from ten taps on TopMetal2.
 This note gives what chip integration needs to place the block and close the die around it.
 Behaviour, ports and registers are in the Mekong-ARC specification and the interface note.
 
+Release 2.0
+-----------
+
+Release 2.0 adds a 130 MHz grade to the 118 MHz one, on one layout at each level.
+The grades differ only in the pixel clock (8.47 ns with 0.255 ns of setup uncertainty, or 7.69 ns with 0.231 ns), and the die integrates either with the same GDS, netlists, abstracts and timing views.
+The function is release 1.2's (``CONTROL`` bit 1 is now part of the RTL), and the outline, pins, pin order, supply taps and port delays in nanoseconds are as before.
+The layout itself is new: both levels were rebuilt from RTL that was changed for the faster clock (specification, Speed grades).
+
+What changes at the block's boundary:
+
+- Constraints come in one plain SDC for each grade in functional mode and one for shift mode, which runs at 40 ns in both grades (Hand-off views).
+- The register port keeps its wait states: a pixel-domain read still takes 9 to 10 ``hclk`` wait states at 118 MHz and 8 to 9 at 130 MHz, and ``SUM_HEAD`` and ``SUM_POP`` keep zero wait states (interface note, Access timing).
+- ``SUM_HEAD`` shows a new summary 4 ``hclk`` cycles after the pixel side writes it, one more than before, while ``SUM_LEVEL`` still counts it after 3. A reader that reads ``SUM_LEVEL`` first, as the interface note describes, sees no change.
+- ``hrdata`` leaves ``hclk`` flip-flops only, so every output of the port is an ordinary ``hclk`` output.
+- The pixel reset has one synchronizer for each strip and each lane, with their first stages at the ``pix_rst_n`` pin (Clocks and resets).
+
 Release 1.2
 -----------
 
@@ -35,7 +51,7 @@ The die's own software and verification take the new bit from the interface note
 Hand-off views
 --------------
 
-``make handoff`` gathers the views of the current release into ``build/handoff/arc_lane`` and ``build/handoff/mekong_arc``: the lane's from its final database, and the top's from the ECO's database (``build/eco1``), which holds Release 1.2's top.
+``make handoff`` gathers the views of the current release into ``build/handoff/arc_lane`` and ``build/handoff/mekong_arc``, each from its level's final database. At release 1.2's commit the top's came from the ECO's database.
 
 .. list-table::
    :header-rows: 1
@@ -59,8 +75,8 @@ Hand-off views
      - ``final_slow.spef``, ``final_typ.spef``, ``final_fast.spef``
      - the same three names
    * - constraints
-     - ``arc_lane_func.sdc``, ``arc_lane_shift.sdc``
-     - ``mekong_arc_func.sdc``, ``mekong_arc_shift.sdc``
+     - ``arc_lane_func_118mhz.sdc``, ``arc_lane_func_130mhz.sdc``, ``arc_lane_shift.sdc``
+     - ``mekong_arc_func_118mhz.sdc``, ``mekong_arc_func_130mhz.sdc``, ``mekong_arc_shift.sdc``
 
 ``build/handoff/manifest.txt`` lists every file of both folders with its SHA-256 sum and its size in bytes.
 
@@ -69,7 +85,7 @@ Hand-off views
 - The kit's extraction rules hold one nominal model. As in the sign-off, each level is extracted once and the corners scale its capacitance: 1.12 times in ``final_slow.spef``, 1.0 in ``final_typ.spef`` and 0.88 in ``final_fast.spef`` (the ``*C_UNIT`` line), with resistance unchanged. The files are ready to read as they are, one a corner.
 - The files come from the same extractor, rules and resistances as the sign-off's own, so timing on them reads as the sign-off does (see the run record "Extraction correlation").
 - The lane's views that the top's layout flow reads (``build/arc_lane/views/``) and the corner views that the top's sign-off and the hand-off read (``build/arc_lane/corner_views/``) are both timed on these corner files.
-- The SDC files are plain SDC written from the final database, one a mode, with the port delays resolved to reference pins (see Boundary timing). They call no procedure and read no environment variable.
+- The SDC files are plain SDC written from the final database, one for each grade in functional mode and one for shift mode, with the port delays resolved to reference pins (see Boundary timing). They call no procedure and read no environment variable. The timing views and parasitics serve both grades, since they do not depend on the period.
 - Both netlists carry the scan flip-flops and chains, which are swapped in and stitched during layout, so test generation starts from the netlists and not from the RTL.
 
 Outline and layers
@@ -356,11 +372,16 @@ Clocks and resets
      - setup uncertainty
      - hold uncertainty
      - drives
-   * - ``pix_clk``
-     - 8.47 ns (118 MHz)
+   * - ``pix_clk``, 118 MHz grade
+     - 8.47 ns
      - 0.255 ns
      - 0.05 ns
      - lanes, band split, sequencer, result merge, summaries, FIFO write side
+   * - ``pix_clk``, 130 MHz grade
+     - 7.69 ns
+     - 0.231 ns
+     - 0.05 ns
+     - the same
    * - ``hclk``
      - 10.0 ns (100 MHz)
      - 0.30 ns
@@ -385,7 +406,7 @@ Timing carries 5% early and late derates.
      - shortest low pulse
    * - ``pix_rst_n``
      - asynchronous, at any time
-     - asynchronous at the port, synchronized inside by ``arc_reset_sync`` (2 pixel clocks)
+     - asynchronous at the port, synchronized inside by one ``arc_reset_sync`` for each strip and lane, with their first stages at the pin (2 pixel clocks)
      - 40 ns
    * - ``hresetn``
      - at any time
@@ -393,7 +414,7 @@ Timing carries 5% early and late derates.
      - 40 ns
 
 The shortest pulses come from the specification's Clocks and resets section (4 ``hclk`` cycles, 5 pixel clocks).
-``pix_rst_n`` is bounded to one pixel period from the port and takes no removal check.
+``pix_rst_n`` is bounded to one pixel period from the port to the pixel-clock synchronizers and to one ``hclk`` period to the ``hclk`` ones, and takes no removal check in functional mode. ``hresetn`` is bounded to one pixel period to the synchronizer that releases the FIFO's write side in the pixel clock, whose flops stand at the ``hresetn`` pin.
 ``hresetn`` resets the register port directly, so its release is timed as an ordinary input of ``hclk`` (Boundary timing), and it also empties both sides of the summary FIFO.
 A reset of one domain alone is allowed, with the outcome given in the specification.
 
@@ -650,7 +671,7 @@ Each delay is the time spent outside the block, and the minimum of 0 ns means th
    * - ``scan_in[22:0]``, ``scan_out[22:0]``
      - west, east
      - in, out
-     - 40% of the period (3.39)
+     - 40% of the period (3.39 at 118 MHz, 3.08 at 130 MHz)
      - 0
      - ``pix_clk``
    * - ``scan_in[23]``, ``scan_out[23]``
@@ -662,7 +683,7 @@ Each delay is the time spent outside the block, and the minimum of 0 ns means th
    * - ``pix_rst_n``
      - west
      - in
-     - 8.47 from the port to the synchronizers, no hold or removal
+     - one pixel period (8.47 or 7.69) from the port to the pixel-clock synchronizers, 10.0 to the ``hclk`` ones, no hold or removal
      - \-
      - asynchronous
 

@@ -53,13 +53,27 @@ proc objects {name} {
     set pattern [string map {[ \\[ ] \\]} $name]
     set cells [get_cells -quiet $pattern]
     if {[llength $cells]} {
-        return $cells
+        return [list end $cells]
     }
     set ports [get_ports -quiet $pattern]
     if {[llength $ports]} {
-        return $ports
+        return [list end $ports]
+    }
+    set pins [get_pins -quiet $pattern]
+    if {[llength $pins]} {
+        return [list through $pins]
     }
     return {}
+}
+
+# A lane's port is a pin of its instance in the flat design, which no path starts or ends at: the path is
+# then read through it, so the flat reading gives the whole path across the lane's edge.
+proc endpoint_option {side found} {
+    lassign $found kind objects
+    if {$kind eq "through"} {
+        return [list -through $objects]
+    }
+    return [list $side $objects]
 }
 
 proc slack_of {check corner args} {
@@ -87,7 +101,7 @@ foreach line [split [string trim [read $file]] \n] {
         if {![llength $from] || ![llength $to]} {
             fail "$prefix$start or $prefix$end is not in the design"
         }
-        set result [slack_of $check $corner -from $from -to $to]
+        set result [slack_of $check $corner {*}[endpoint_option -from $from] {*}[endpoint_option -to $to]]
         if {$result eq ""} {
             fail "no $check path from $prefix$start to $prefix$end"
         }

@@ -209,7 +209,7 @@ Project checks
      - 5.0 um; 0 markers within a ratio of 220
    * - kit's extra DRC rules
      - 0 markers
-     - top: 0 (``make extra-rules-top``, 3,617 s, the lane-edge markers of release 1.2 no longer appear, and ``make extra-rules-clips`` has none to clip); lane: see below
+     - lane: 0 markers (``make extra-rules-lane``, 6,514 s at two threads, on the lane GDS ``afd0b74e...``); top: 0 markers (``make extra-rules-top``, 3,617 s). The three lane-edge markers of release 1.2's tops no longer appear, so ``make extra-rules-clips`` had none to clip and passed
    * - lane starting utilization
      - 52%
      - 52.0% (55.0% final, without decap and fill)

@@ -718,8 +718,7 @@ The die balances its own tree to these arrivals, or moves the budgets by the dif
 Sign-off checklist
 ------------------
 
-Figures come from the second rebuild of the run record "Rebuild and sign-off from a clean checkout" (commit c014bb1): *lane sign-off* and *top sign-off* are its whole sign-off runs, and the make targets are the project's own checks on the same build.
-The Release 1.0 build (commit 5b7af36) and the Release 1.1 build (commit 5e39783) repeated the same layout and the same sign-off figures under the release bars. Rows marked 1.1 are from the Release 1.1 build (run record "Release 1.1"), where the top's GDS has its fill squares and the bars' slits.
+Figures marked 2.0 come from release 2.0's working build (run record "Release 2.0"): *lane sign-off* and *top sign-off* are the whole runs of both grades that renewed the sign-off record, on the layout that the release run rebuilt byte for byte, and the make targets are the project's own checks on it. Unmarked rows did not change in kind and still give release 1.1's figures (run record "Release 1.1"), where that build is named.
 Corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
 
 .. list-table::
@@ -754,23 +753,23 @@ Corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C
    * - decap share
      - lane
      - at least 50% of the row space left free by cells
-     - 60.0%
+     - 2.0: 60.0%
      - ``make check-decap-lane``
    * - decap share
      - top
      - at least 50% of the row space left free by cells
-     - 54.7%
+     - 2.0: 55.0%
      - ``make check-decap-top``
    * - spare groups
      - lane
      - at least 1.5% of cell area, no flip-flop over 150 um from a group
-     - 53 groups, 2.16%, farthest flip-flop 116 um
+     - 2.0: 53 groups, 2.12%, farthest flip-flop 117.4 um
      - ``make check-spares-lane``
    * - spare groups
      - top
      - at least 1.5% of cell area, no flip-flop over 150 um from a group
-     - 53 groups, 1.64%, farthest flip-flop 140 um; after ECO 1, 1.59% with its 11 spares counted as logic, every group still holding free cells
-     - ``make check-spares-top``; ``make eco1-checks``
+     - 2.0: 56 groups, 1.74%, farthest flip-flop 143.7 um
+     - ``make check-spares-top``
    * - DRC, main rules
      - lane
      - no marker
@@ -784,12 +783,12 @@ Corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C
    * - DRC, kit's extra rules
      - lane
      - no marker
-     - 1.1: 0 markers, 5,317 s at two threads, on the release's lane GDS (``9fabfd78...``, the same file as Release 1.0's)
+     - 2.0: 0 markers, 6,514 s at two threads, on the release's lane GDS (``afd0b74e...``)
      - ``make extra-rules-lane``
    * - DRC, kit's extra rules
      - top
      - no marker
-     - 1.1: 0 markers, 3,029 s at two threads, lanes checked at their own level. Release 1.0 had 439,949 markers (filler widths and the bars without slits)
+     - 2.0: 0 markers, 3,617 s at two threads, lanes checked at their own level. Release 1.0 had 439,949 markers (filler widths and the bars without slits)
      - ``make extra-rules-top``
    * - LVS
      - lane
@@ -804,62 +803,62 @@ Corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C
    * - static IR, final database
      - lane
      - at most 0.6% a rail
-     - VDD 0.101% (1.21 mV), VSS 0.041%, at the workload's 40.2 mW
+     - 2.0: VDD 0.061% (0.73 mV), VSS 0.039%, at the 130 MHz workload's 44.7 mW (0.056% and 0.036% at 118 MHz)
      - lane sign-off
    * - static IR, final database
      - top
      - at most 1.0% a rail
-     - VDD 0.205% (2.45 mV), VSS 0.183%, at the workload's 169.5 mW; from the ten taps at 1.25 times the floorplan's estimate of the peak (405 mW), 1.1 with the bars' slits cut out: VDD 0.598%, VSS 0.614%
+     - 2.0: VDD 0.358% (4.30 mV), VSS 0.203%, at the 130 MHz workload's 187.8 mW; from the ten taps at 1.25 times the floorplan's estimate of the peak scaled to 130 MHz (446 mW), with the bars' slits cut out: VDD 0.643%, VSS 0.695%
      - top sign-off; ``make check-ir-top``
    * - static IR, both levels
      - die
      - at most 2% a rail at 1.25 times the peak
-     - at the workload: VDD 0.382%, VSS 0.280% (sum of both levels times 1.25)
+     - 2.0, at the 130 MHz workload: VDD 0.524%, VSS 0.303% (sum of both levels times 1.25); 0.477% and 0.276% at 118 MHz
      - sign-off of each level
    * - setup, func
      - lane
-     - at least 0 ns at 8.47 ns
-     - slow +0.712, typical +2.346, fast +2.477 ns
+     - at least 0 ns at 8.47 and at 7.69 ns
+     - 2.0: slow +0.921, typical +1.143, fast +1.269 ns at 8.47 ns; slow +0.165, typical +0.387, fast +0.513 ns at 7.69 ns
      - lane sign-off
    * - hold, func
      - lane
      - at least 0 ns
-     - slow +0.194, typical +0.123, fast +0.058 ns
+     - 2.0: slow +0.203, typical +0.132, fast +0.058 ns at both grades
      - lane sign-off
    * - setup, shift
      - lane
      - at least 0 ns at 40 ns
-     - slow +18.526, typical +19.443, fast +19.963 ns
+     - 2.0: slow +18.866, typical +19.710, fast +20.172 ns
      - lane sign-off
    * - hold, shift
      - lane
      - at least 0 ns
-     - slow +0.194, typical +0.123, fast +0.058 ns
+     - 2.0: slow +0.203, typical +0.132, fast +0.058 ns
      - lane sign-off
    * - setup, func
      - top
-     - at least 0 ns at 8.47 ns (``hclk`` 10.0 ns)
-     - slow +0.337, typical +1.856, fast +2.462 ns
+     - at least 0 ns at 8.47 and at 7.69 ns (``hclk`` 10.0 ns)
+     - 2.0: slow +1.010, typical +2.417, fast +2.798 ns at 8.47 ns; slow +0.230, typical +1.637, fast +2.018 ns at 7.69 ns
      - top sign-off
    * - hold, func
      - top
      - at least 0 ns
-     - slow +0.302, typical +0.198, fast +0.114 ns
+     - 2.0: slow +0.225, typical +0.139, fast +0.073 ns at both grades
      - top sign-off
    * - setup, shift
      - top
      - at least 0 ns at 40 ns
-     - slow +14.697, typical +17.821, fast +19.588 ns
+     - 2.0: slow +15.031, typical +18.533, fast +20.028 ns
      - top sign-off
    * - hold, shift
      - top
      - at least 0 ns
-     - slow +0.302, typical +0.198, fast +0.114 ns
+     - 2.0: slow +0.225, typical +0.139, fast +0.073 ns
      - top sign-off
    * - flat timing, both netlists
      - die
      - at least 0 ns
-     - 1.1, on each corner's parasitics: func setup +0.172 ns at slow (the register port's read path), hold +0.060 ns at fast, between registers and memories; shift met. Release 1.0 read +0.442 and +0.058 ns on the nominal parasitics
+     - 2.0, on each corner's parasitics at 7.69 ns: func setup +0.210 ns at slow (the lane's offset estimator), hold +0.058 ns at fast, between registers and memories; shift met
      - ``make check-timing-top``
    * - throughput
      - lane

@@ -41,7 +41,7 @@ Sizes
 The plan was 9, and 7 to 11 were allowed after trial synthesis.
 At 9 the lane synthesized to 22,600 cells and at 7 to 20,000, the nearer to the 18,000 estimated, so we use 7 (run record "Search range from the first synthesis").
 
-The top was estimated at 12,000 cells and synthesizes to 6,863, of which 2,354 are flip-flops (synthesis of the rebuild from an empty build folder, run record "Rebuild and sign-off from a clean checkout").
+The top was estimated at 12,000 cells and synthesized to 6,863 in release 1.0, of which 2,354 are flip-flops (run record "Rebuild and sign-off from a clean checkout"). With the changes for the 130 MHz grade the lane synthesizes to 20,144 cells and the top to 7,009, of which 2,391 are flip-flops (run record "Release 2.0").
 It holds the band split, the sector sequencer, the result merge, the per-sector summaries, the 16-entry summary FIFO between the clocks, and the AHB-Lite register port with its pixel-clock side.
 Most of its flip-flops are the FIFO's entries (about 840), the register port's two sides (about 500), the summaries (about 360), the result merge (about 320) and the band split (about 290).
 The estimate was high, and nothing was added to the top or taken out of it to meet it.

@@ -317,3 +317,43 @@ Each run with a record has its own note in this folder.
      - 0 (router); DRC and LVS not run
      - \-
      - Extraction correlation
+   * - 130 MHz first integrated build
+     - lane and top
+     - final database at 7.69 ns, flow only
+     - +0.011 (lane), -0.415 (top, every failing path from ``scan_en``)
+     - -45.9 (top)
+     - +0.058 (lane), +0.133 (top)
+     - 0
+     - 0 (router)
+     - \-
+     - Release 2.0
+   * - 130 MHz, scan_en setup out of the flow's timing
+     - top
+     - final database at 7.69 ns, flow only
+     - +0.240
+     - 0.00
+     - +0.100
+     - 0
+     - 0 (router)
+     - \-
+     - Release 2.0
+   * - make signoff RECORD=1, four configurations
+     - lane and top
+     - sign-off; stopped after the lanes' verdicts
+     - lane +0.921 (118 MHz), +0.165 (130 MHz); top crossings failed (one first stage fed seven second stages)
+     - 0.00
+     - +0.058 (lane)
+     - 0
+     - lane DRC with density and LVS clean
+     - 516,638 (lane)
+     - Release 2.0
+   * - a reset synchronizer for each strip and lane, top --record runs
+     - top
+     - sign-off of both grades
+     - +1.010 (118 MHz), +0.230 (130 MHz)
+     - 0.00
+     - +0.073
+     - 0
+     - DRC with density and LVS clean; levels failed on lane runs older than the top's RTL
+     - 256,217
+     - Release 2.0

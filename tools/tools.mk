@@ -7,17 +7,12 @@ SYNTH_RUN = $(SYNTH) --run-record $(1) $(SYNTH_SCRIPT)
 # The reference is written from the RTL with the scan outputs removed, as the placed netlist's copy is.
 SYNTH_REF = $(SYNTH) ref --top $(1) $(addprefix --lib ,$(LIB_FILES)) --threads $(THREADS) \
 	$(addprefix --remove-port ,$(2)) --findings $(3).findings -o $(3) $(4)
-# $(call SYNTH_REF_BOXED,top,ports,reference,sources,boxes): the same with hardened blocks kept as boxes
-SYNTH_REF_BOXED = $(SYNTH) ref --top $(1) $(addprefix --lib ,$(LIB_FILES)) --threads $(THREADS) \
-	$(addprefix --blackbox ,$(5)) $(addprefix --remove-port ,$(2)) --findings $(3).findings -o $(3) $(4)
 
 # PLACE AND ROUTE
 PNR := laypnr
 PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(FLOW_THREADS)
 # Procedures around the commands that OpenROAD lacks; flow/common.tcl sources them.
 export PNR_HOOKS := tools/pnr.tcl
-# Procedures for the ECO stages alone
-export PNR_ECO_HOOKS := tools/pnr_eco.tcl
 
 # SIMULATION
 SIM := poppy
@@ -30,9 +25,6 @@ SIM_ZERO_DELAY := -nospecify
 # EQUIVALENCE
 EQUIV := eqcheck
 EQUIV_JOB_TEMPLATE := tools/eqcheck/job.yaml.in
-# Several clocks: the checker's guard against new pulses on clocks and clears is off, so glitches and
-# crossings are left to the sign-off.
-EQUIV_CLOCKS_JOB_TEMPLATE := tools/eqcheck/clocks_job.yaml.in
 EQUIV_RUN = $(EQUIV) --config $(1)
 
 # VERSIONS

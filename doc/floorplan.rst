@@ -258,7 +258,8 @@ The die's Activ comes to about 35.2% from the lanes (36.3% each) and the top's c
 Results
 -------
 
-The figures below are of the layout that ``make signoff`` builds from an empty folder at the release commit (run record "Release 1.0"), against the lanes' final views, at the slow (1.08 V, 125 C) and the fast corner, with 5% derates.
+The figures below are of release 2.0's layout, built against the 130 MHz constraints (7.69 ns) and the lanes' final views, at the slow (1.08 V, 125 C) and the fast corner, with 5% derates (run record "Release 2.0").
+Up to global route the flow estimates and extracts at nominal capacitance; the ECO and final stages time the sign-off's own extraction with 1.12 times the capacitance at slow and 0.88 at fast.
 
 .. list-table::
    :header-rows: 1
@@ -268,37 +269,41 @@ The figures below are of the layout that ``make signoff`` builds from an empty f
      - hold WNS slow (ns)
      - hold WNS fast (ns)
    * - placement (ideal clocks)
-     - -3.690
-     - 0.288
+     - 0.350
+     - 0.290
      - \-
    * - clock tree
-     - 0.736
-     - 0.274
-     - 0.148
+     - 0.942
+     - 0.323
+     - 0.147
    * - global route, repaired
-     - 0.239
-     - 0.184
-     - 0.150
+     - 0.903
+     - 0.340
+     - 0.149
    * - ECO on the routed database
-     - 0.442
-     - 0.306
-     - 0.115
+     - 0.234
+     - 0.226
+     - 0.073
    * - final, extracted
-     - 0.442
-     - 0.306
-     - 0.115
+     - 0.234
+     - 0.226
+     - 0.073
    * - flat, both levels (func, all endpoints)
-     - 0.442
-     - 0.187
+     - 0.210
+     - 0.130
      - 0.058
-   * - sign-off
-     - 0.337
-     - 0.302
-     - 0.114
+   * - sign-off at 7.69 ns
+     - 0.230
+     - 0.225
+     - 0.073
+   * - sign-off at 8.47 ns
+     - 1.010
+     - 0.225
+     - 0.073
 
 Setup TNS is 0 from the clock tree on.
 The placed figure times the lanes' outputs with ideal clocks, while their views give clock-to-output from a clock pin that the tree reaches well ahead of the top's flops.
-The flow's figures rest on the nominal extraction, and the sign-off's slow corner on 12% more wire capacitance, which is why the ECO keeps 0.45 ns of setup in hand (run record "Rebuild and sign-off from a clean checkout").
+The worst path from the ECO on is the recovery of the pixel reset synchronizers' first stages from the ``pix_rst_n`` pin, where the 3.4 ns input delay counts inside the one-period bound. The ECO keeps no setup margin, since its timing reads the sign-off's extraction (run record "Extraction correlation").
 
 .. list-table::
    :header-rows: 1
@@ -308,15 +313,15 @@ The flow's figures rest on the nominal extraction, and the sign-off's slow corne
    * - ``pix_clk`` tree
      - latency 2.38 ns at the top's flops and 0.61 ns at the lanes' clock pins (slow), so the lanes' sinks at 2.16 ns
    * - detailed route
-     - 0 violations, 0 antenna nets, also after the ECO's second routing
+     - 0 violations, 0 antenna nets, also after the ECO's routing (release 2.0)
    * - diodes
      - 1,104 at lane inputs, 549 at gates that the lanes drive
    * - spares
-     - 53 groups, 1.64% of the final cell area, farthest flop 140 um from a group
+     - 56 groups, 1.74% of the final cell area, farthest flop 143.7 um from a group (release 2.0)
    * - decap
-     - 54.7% of the free row space after the ECO (71,161 of 71,641 cells back in place)
+     - 55.0% of the free row space after the ECO (71,538 of 71,608 cells back in place, release 2.0)
    * - static IR, final database
-     - VDD 7.17 mV (0.598%), VSS 7.37 mV (0.614%) at 1.25 times the floorplan's estimate of the peak, with the collector bars' slits cut out (Release 1.1; 0.557% and 0.578% without them)
+     - VDD 7.71 mV (0.643%), VSS 8.34 mV (0.695%) at 1.25 times the floorplan's estimate of the peak scaled to 130 MHz, with the collector bars' slits cut out (release 2.0)
    * - TopMetal2
      - closest wide pair running over 50 um: 5.0 um
    * - Activ

@@ -7,8 +7,28 @@ Release 1.2's change to ``CONTROL`` is now part of the RTL, the testbench and th
 Verdicts
 --------
 
-The release run is ``make signoff RELEASE=1 THREADS=8`` on a fresh clone with an empty build folder, at the release commit given in the README.
-The figures below are those of the working build's whole runs that renewed ``runs/signoff.csv`` (``make signoff RECORD=1`` for the lanes, ``signoff run --record`` for the tops after the reset change below), on the same layouts: the release build reproduced every final DEF, netlist and GDS of that build byte for byte.
+The release run was ``make signoff RELEASE=1 THREADS=8`` on a fresh clone of commit 043346a, whose build folder started empty (its build step ran first, from the commit before, whose sources are the same; the clone was then brought to 043346a, which renews only the sign-off record).
+It printed:
+
+.. code-block:: text
+
+   PASS  build (64 s)
+   PASS  signoff_arc_lane (1203 s)
+   PASS  signoff_arc_lane_130mhz (1197 s)
+   PASS  signoff_mekong_arc (3021 s)
+   PASS  signoff_mekong_arc_130mhz (2909 s)
+   PASS  check-lane (25 s)
+   PASS  check-top (2052 s)
+   PASS  scan-sim (14 s)
+   PASS  reset-sim (11 s)
+   FAIL  correlate (37 s, log: build/signoff_logs/correlate.log)
+   signoff: 9 passed, 1 failed, 4325 s
+
+Each configuration ended on SIGNOFF PASS under the release bars, with nothing pending (``arc_lane`` and ``arc_lane_130mhz`` 30 checks each, ``mekong_arc`` and ``mekong_arc_130mhz`` 31 each; the ``record`` check passed against ``runs/signoff.csv`` in all four), and every project check passed (excerpts in ``runs/``).
+The build from the empty folder took 885 s and gave every final DEF, netlist and GDS of the working build byte for byte.
+The last step, ``make correlate``, failed: ``correlate_timing: FAIL, u_lane0/cfg_write or u_lane0/cfg_busy is not in the design``. The lane's worst setup path at sign-off is now a port-to-port path, which the correlation script looked for as a cell or port of the flat design. The script was fixed after the release commit to read such a path through the lane's pins, and its tables below were made by the fixed script from the release run's own sign-off folders. That rerun, with the build folder named by an absolute path, ran the flow's stages again in that folder (their stamps record the path), and they gave the same DEF, netlist and GDS files.
+
+The figures below are the release run's, equal to those of the working build's whole runs that renewed ``runs/signoff.csv`` (``make signoff RECORD=1`` for the lanes, ``signoff run --record`` for the tops after the reset change below).
 
 .. list-table::
    :header-rows: 1
@@ -226,3 +246,35 @@ What was not run
 - The gate-level runs of the testbench at 7.69 ns are the sign-off's own (``gatesim`` in both 130 MHz configurations); no timing-annotated simulation was run.
 - No directed run issues a ``SUM_POP`` in the ``hclk`` cycle in which an entry becomes visible (review row T1), and no run asserts ``hresetn`` in the clock of a summary push (review row T5, open).
 - One mutant survives only in the lane's 130 MHz configuration (``arc_thresholds.sv:34``), which ``resets`` catches at 8.47 ns (testbench note).
+
+Hand-off
+--------
+
+``make handoff`` in the release run wrote these files (SHA-256, first 16 digits, and size in bytes). Every file changed from release 1.2, since both levels are new layouts; the constraints are now one file for each grade in functional mode and one for shift mode.
+
+.. code-block:: text
+
+   73e33defce242221     235625 arc_lane/arc_lane.lef
+   548f5a3c0c48e3e9    1810384 arc_lane/arc_lane_fast.lib
+   0914b836e29b04a4     250233 arc_lane/arc_lane_func_118mhz.sdc
+   552ff59a8369c05c     250233 arc_lane/arc_lane_func_130mhz.sdc
+   0d2350ddc10ce501     250244 arc_lane/arc_lane_shift.sdc
+   447017dc39f01949    1793818 arc_lane/arc_lane_slow.lib
+   db9ac999550a9a0d    1804075 arc_lane/arc_lane_typ.lib
+   afd0b74ea38473bd   46741074 arc_lane/final.gds
+   426f2c5c3a8d0381    7430988 arc_lane/final.v
+   c2f256dd83526a8e   32644147 arc_lane/final_fast.spef
+   5455c930b4938ec2   32644147 arc_lane/final_slow.spef
+   363e386e71a9a592   32644144 arc_lane/final_typ.spef
+   7e9518dbd0a7b7cd   81067814 mekong_arc/final.gds
+   bf1bfacb0c0cb7cf    5978086 mekong_arc/final.v
+   9166e11bd48b4e31   16140554 mekong_arc/final_fast.spef
+   3466e6d4a4035099   16140554 mekong_arc/final_slow.spef
+   8fddd33e4bbcb013   16140551 mekong_arc/final_typ.spef
+   b251dea5836c5bdf     288535 mekong_arc/mekong_arc.lef
+   615274f467dc86d7    2192331 mekong_arc/mekong_arc_fast.lib
+   e08a8c2f71b83e74     295047 mekong_arc/mekong_arc_func_118mhz.sdc
+   ce854a2f0fa34141     295047 mekong_arc/mekong_arc_func_130mhz.sdc
+   07e9b8bd258776b5     295240 mekong_arc/mekong_arc_shift.sdc
+   6a95063321b3a013    2194538 mekong_arc/mekong_arc_slow.lib
+   e4c589f9ad584269    2199847 mekong_arc/mekong_arc_typ.lib

@@ -278,3 +278,10 @@ Hand-off
    07e9b8bd258776b5     295240 mekong_arc/mekong_arc_shift.sdc
    6a95063321b3a013    2194538 mekong_arc/mekong_arc_slow.lib
    e4c589f9ad584269    2199847 mekong_arc/mekong_arc_typ.lib
+
+Second release run at the head
+------------------------------
+
+A second ``make signoff RELEASE=1 THREADS=8`` was started on a fresh clone of commit ad60e72, which holds the fixed correlation script, with an empty build folder.
+Its build (1,029 s) gave the same lane and top GDS and the same top DEF as the release run, and both lane configurations gave SIGNOFF PASS with 30 checks (1,453 s and 1,388 s).
+It was stopped with the session before the two top sign-offs and the project checks had run, so it decides nothing beyond the lanes, and the release stays at 043346a.

@@ -357,3 +357,23 @@ Each run with a record has its own note in this folder.
      - DRC with density and LVS clean; levels failed on lane runs older than the top's RTL
      - 256,217
      - Release 2.0
+   * - Release 2.0, make signoff RELEASE=1 on a fresh clone (043346a)
+     - lane and top
+     - sign-off of all four configurations and the project checks; correlation step failed (script fault, fixed in c76cf14)
+     - lane +0.921 / +0.165, top +1.010 / +0.230 (118 / 130 MHz)
+     - 0.00
+     - +0.058 (lane), +0.073 (top)
+     - 0
+     - DRC with density and LVS clean at both levels; extra rules 0 markers
+     - 516,638 (lane), 256,217 (top)
+     - Release 2.0
+   * - second release run at the head (ad60e72)
+     - lane and top
+     - build and both lane sign-offs; stopped before the tops
+     - lane +0.921 / +0.165
+     - 0.00
+     - +0.058 (lane)
+     - 0
+     - lane DRC with density and LVS clean
+     - 516,638 (lane)
+     - Release 2.0

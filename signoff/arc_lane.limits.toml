@@ -25,6 +25,13 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
+# Scan capture: stuck-at capture pulses from the tester at the shift clock's 25 MHz.
+[[timing.clock]]
+name = ["*"]
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
 # THROUGHPUT
 [[goal]]
 figure = "bench_lane_pixels_per_clock"

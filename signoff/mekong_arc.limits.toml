@@ -31,6 +31,13 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
+# Scan capture: stuck-at capture pulses from the tester at the shift clock's 25 MHz.
+[[timing.clock]]
+name = ["*"]
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
 # PORTS
 [[timing.port]]
 name = ["pix_*"]
@@ -56,6 +63,12 @@ output_pct = [0.0, 40.0]
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["capture"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 

@@ -43,7 +43,7 @@ module arc_thresholds (
     end
   end
 
-  assign cfg_busy = pending | cfg_write;
+  assign cfg_busy = pending;
 
   // THRESHOLD REGISTERS
   logic [15:0][31:0] threshold;

@@ -1,12 +1,12 @@
 # MODE
-# SDC_MODE is func (the default) or shift.
+# SDC_MODE is func (the default), shift or capture.
 if {[info exists ::env(SDC_MODE)]} {
     set sdc_mode $::env(SDC_MODE)
 } else {
     set sdc_mode func
 }
-if {$sdc_mode ni {func shift}} {
-    error "arc_lane.sdc: SDC_MODE must be func or shift, not $sdc_mode"
+if {$sdc_mode ni {func shift capture}} {
+    error "arc_lane.sdc: SDC_MODE must be func, shift or capture, not $sdc_mode"
 }
 
 # PIXEL CLOCK GRADE
@@ -40,12 +40,15 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # TEST CONTROLS
-# Held by case analysis in both modes, at 0 in func and at 1 in shift, so the scan enable and the
-# clock gates' test enable are timed as static in each mode.
+# Held by case analysis in every mode, at 0 in func, at 1 in shift, and in capture scan_en at 0 with
+# test_mode at 1, so the scan enable and the clock gates' test enable are timed as static in each mode.
 if {$sdc_mode eq "func"} {
     set_case_analysis 0 [get_ports {scan_en test_mode}]
-} else {
+} elseif {$sdc_mode eq "shift"} {
     set_case_analysis 1 [get_ports {scan_en test_mode}]
+} else {
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 1 [get_ports test_mode]
 }
 
 # DRIVERS AND LOADS
@@ -73,8 +76,8 @@ set_input_delay {*}$outside -max 2.5 [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
 # CONFIGURATION
-# cfg_rdata leaves the lane's read register, one clock after cfg_address. cfg_busy is combinational
-# from cfg_write, so its delay and cfg_write's leave 7.459 - 3.7 - 3.0 = 0.76 ns for that path.
+# cfg_rdata leaves the lane's read register, one clock after cfg_address, and cfg_busy leaves the
+# pending flop.
 set cfg_inputs [get_ports {cfg_address* cfg_wdata*}]
 set_input_delay {*}$outside -max 4.2 $cfg_inputs
 set_input_delay {*}$outside -min 0.0 $cfg_inputs

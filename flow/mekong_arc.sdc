@@ -1,13 +1,13 @@
 # The layout flow reads this file without a mode and times the functional clocks with scan_en left free,
-# so that the shift paths get hold repair. Sign-off names func or shift.
+# so that the shift paths get hold repair. Sign-off names func, shift or capture.
 set mode flow
 if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
     set mode $::env(SIGNOFF_MODE)
 }
-if {$mode ni {flow func shift}} {
+if {$mode ni {flow func shift capture}} {
     error "mekong_arc.sdc: unknown mode $mode"
 }
-set functional [expr {$mode ne "shift"}]
+set functional [expr {$mode in {flow func}}]
 
 # PIXEL CLOCK GRADE
 # Each sign-off configuration names its grade's period and setup uncertainty. The layout flow reads the
@@ -58,6 +58,11 @@ if {$mode eq "flow"} {
 # Shift mode: every scan flop takes scan_in, and the reset synchronizers pass the port resets straight through.
 if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 1 [get_ports test_mode]
+}
+# Capture mode: every scan flop takes its functional input, with the reset synchronizers bypassed as in shift.
+if {$mode eq "capture"} {
+    set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
 }
 
@@ -128,8 +133,13 @@ if {$mode eq "flow"} {
     set_false_path -setup -from [get_ports scan_en]
 }
 
-# SHIFT MODE PORTS
-if {$mode eq "shift"} {
+# TEST MODE PORTS
+# Shift and capture time every port at 40% of the 40 ns period. In both, test_mode bypasses the reset
+# synchronizers, so pix_rst_n and hresetn reach the flops that they clear directly and are timed as inputs of
+# their own clock, with recovery and removal. Where one reaches flops of the other clock (pix_rst_n the FIFO's
+# read side and the bus slave through u_pix_ready, hresetn the FIFO's write side) the path keeps the crossing
+# bound below.
+if {!$functional} {
     set_input_delay {*}$pixel_side -max $pixel_scan [concat $pixel_inputs [get_ports pix_rst_n]]
     set_input_delay {*}$pixel_side -min 0.0 [concat $pixel_inputs [get_ports pix_rst_n]]
     set_output_delay {*}$pixel_side -max $pixel_scan $pixel_outputs
@@ -164,6 +174,8 @@ if {$functional} {
 # pix_clk and hclk are asynchronous. Every crossing goes through a two-flop synchronizer, a Gray-coded FIFO
 # pointer or data held stable by the handshake, so the wires need only arrive within one pixel period and
 # take no hold check. No crossing ends at an h* port, because hrdata, hreadyout and hresp leave hclk flops.
+# Capture keeps the bounds and drops the hold check too, because the tester pulses one clock domain per
+# capture cycle, so a crossing's launch and capture edges never fall in the same cycle.
 set_max_delay -ignore_clock_latency $pixel_period -from [get_clocks pix_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks hclk]
 set_max_delay -ignore_clock_latency $pixel_period -from [get_clocks hclk] -to [get_clocks pix_clk]

@@ -18,3 +18,8 @@ vars = { SDC_MODE = "func", PIXEL_PERIOD = "8.47", PIXEL_SETUP_UNCERTAINTY = "0.
 name = "shift"
 sdc = ["flow/arc_lane.sdc"]
 vars = { SDC_MODE = "shift" }
+
+[[mode]]
+name = "capture"
+sdc = ["flow/arc_lane.sdc"]
+vars = { SDC_MODE = "capture" }

@@ -49,3 +49,17 @@ reason = "the FIFO's Gray pointers, and the request and acknowledge levels of th
 scheme = "qualified"
 from = ["u_summary_fifo.g_entry*", "u_ahb_slave.request_address*", "u_ahb_slave.request_wdata*", "u_ahb_slave.request_write", "u_pix_regs.rdata*"]
 reason = "FIFO words behind the synchronized write pointer, and the handshake's address, data and read data, held stable while request and acknowledge cross"
+
+# In capture, test_mode bypasses every reset synchronizer, so each reset reaches the flops that it clears
+# directly, in both clocks. These entries come first in that mode alone, and the func entries above keep theirs.
+[[crossing]]
+scheme = "other"
+from = ["pix_rst_n"]
+modes = ["capture"]
+reason = "test_mode bypasses the pixel reset synchronizers, u_pix_ready and the FIFO's read-side synchronizer; the tester changes pix_rst_n only between capture pulses, with both clocks stopped, and its release is timed as an input of pix_clk and bounded into hclk"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+modes = ["capture"]
+reason = "test_mode bypasses u_host_reset_pix, so hresetn clears the FIFO's write side in the pixel clock directly; the tester changes hresetn only between capture pulses, with both clocks stopped, and its release is timed as an input of hclk and bounded into pix_clk"

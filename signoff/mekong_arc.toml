@@ -24,3 +24,7 @@ vars = { PIXEL_PERIOD = "8.47", PIXEL_SETUP_UNCERTAINTY = "0.255" }
 [[mode]]
 name = "shift"
 sdc = ["flow/mekong_arc.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/mekong_arc.sdc"]

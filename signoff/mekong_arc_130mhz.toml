@@ -25,3 +25,7 @@ vars = { PIXEL_PERIOD = "7.69", PIXEL_SETUP_UNCERTAINTY = "0.231" }
 [[mode]]
 name = "shift"
 sdc = ["flow/mekong_arc.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/mekong_arc.sdc"]

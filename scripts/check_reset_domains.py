@@ -812,8 +812,8 @@ class Check:
     def label(self, index, pin=None):
         instance = self.circuit.instances[index]
         if instance.kind == "block" or instance.kind == "memory":
-            return f"{instance.name.split('$')[0]}.{pin}" if pin else instance.name
-        return instance.name
+            return f"{instance.name}.{pin}" if pin else instance.name
+        return instance.name.split("$")[0]
 
     def run(self):
         circuit = self.circuit
@@ -954,7 +954,7 @@ class Check:
         loads = self.next_flops(index)
         flops = [load for kind, load in loads if kind == "flop"]
         if len(loads) != 1 or len(flops) != 1:
-            names = ", ".join(sorted(self.describe(load) for load in loads)) or "nothing"
+            names = ", ".join(shorten(sorted({self.describe(load) for load in loads}), 3)) or "nothing"
             return f"{register_name(instance.name)} feeds {names}, not one next flop"
         if self.clocks[flops[0]][0] != self.clocks[index][0]:
             return f"{register_name(instance.name)} and {register_name(self.label(flops[0]))} have other clocks"
@@ -965,7 +965,7 @@ class Check:
         if kind == "port":
             return f"port {index}"
         name = register_name(self.label(index))
-        return f"logic at {self.label(index)}" if kind == "logic" else name
+        return "logic" if kind == "logic" else name
 
     def sync_outputs(self):
         if not hasattr(self, "_sync_outputs"):
@@ -1031,6 +1031,30 @@ class Check:
             checked += 1
         return checked, sources, problems
 
+    def verdict(self, key, crossing, entry, listed_targets):
+        reset = key[0]
+        handling = entry["handling"]
+        if handling == "synchronizer":
+            problems = [problem for problem in (self.first_stage(index) for index in
+                                                sorted(crossing["target_indices"])) if problem]
+            return problems, "first stage of a two-flop synchronizer"
+        if handling == "sampling flop":
+            counts = {}
+            for origin in crossing["sources"]:
+                reached = self.reach[reset][origin]
+                if len(reached) != 1:
+                    names = tuple(sorted({register_name(self.label(index)) for index in reached}))
+                    counts.setdefault((register_name(self.origin_label(origin)), len(reached), names), 0)
+                    counts[(register_name(self.origin_label(origin)), len(reached), names)] += 1
+            problems = [f"{source} ({plural(bits, 'bit')}) reaches {count} flops ({', '.join(names)})"
+                        if bits > 1 else f"{source} reaches {count} flops ({', '.join(names)})"
+                        for (source, count, names), bits in sorted(counts.items())]
+            return problems, "reaches one flop"
+        checked, enables, problems = self.held(crossing, listed_targets)
+        return problems, (f"taken on its reason: {plural(checked, 'flop')} {'loads' if checked == 1 else 'load'} only through an enable "
+                          f"from {', '.join(sorted(enables))}; that the data stays stable while the enable "
+                          f"crosses is not checked")
+
     def judge(self, crossings):
         applicable = [entry for entry in self.entries if entry["reset"] in self.resets]
         results = []
@@ -1042,10 +1066,17 @@ class Check:
             if entry:
                 entry["crossings"].append(key)
             results.append((key, crossing, entry))
+        # Held data may take its enable from a listed crossing, so those are judged first.
+        verdicts = {}
         listed_targets = set()
         for key, crossing, entry in results:
-            if entry and entry["handling"] in ("synchronizer", "sampling flop"):
-                listed_targets |= crossing["target_indices"]
+            if entry and entry["handling"] != "held data":
+                verdicts[key] = self.verdict(key, crossing, entry, listed_targets)
+                if not verdicts[key][0]:
+                    listed_targets |= crossing["target_indices"]
+        for key, crossing, entry in results:
+            if entry and entry["handling"] == "held data":
+                verdicts[key] = self.verdict(key, crossing, entry, listed_targets)
         for key, crossing, entry in results:
             reset, source, target = key
             bits = len(crossing["sources"])
@@ -1057,36 +1088,26 @@ class Check:
                 self.failures["unlisted"] += 1
                 self.lines.append(f"{text}: unlisted")
                 continue
-            where = f"row at line {entry['line']}"
-            handling = entry["handling"]
-            if handling == "synchronizer":
-                problems = [problem for problem in (self.first_stage(index) for index in
-                                                    sorted(crossing["target_indices"])) if problem]
-                verdict = "first stage of a two-flop synchronizer" if not problems else "; ".join(problems)
-            elif handling == "sampling flop":
-                problems = []
-                for origin in sorted(crossing["sources"], key=str):
-                    count = len(self.reach[reset][origin])
-                    if count != 1:
-                        names = sorted({register_name(self.label(index)) for index in self.reach[reset][origin]})
-                        problems.append(f"{self.origin_label(origin)} reaches {count} flops ({', '.join(names)})")
-                verdict = "reaches one flop" if not problems else "; ".join(problems)
-            else:
-                checked, enables, problems = self.held(crossing, listed_targets)
-                verdict = (f"taken on its reason: {checked} flops load only through an enable from "
-                           f"{', '.join(sorted(enables))}; that the data is stable while the enable crosses "
-                           f"is not checked") if not problems else "; ".join(problems)
+            problems, verdict = verdicts[key]
+            where = f"{entry['handling']} (row at line {entry['line']})"
             if problems:
                 self.failures["not held"] += 1
-                self.lines.append(f"{text}: {handling} ({where}) does not hold: {verdict}")
+                self.lines.append(f"{text}: {where} does not hold: {'; '.join(shorten(problems))}")
             else:
-                self.lines.append(f"{text}: {handling} ({where}), {verdict}")
+                self.lines.append(f"{text}: {where}, {verdict}")
         for entry in applicable:
             if not entry["crossings"]:
                 self.failures["unmatched"] += 1
                 self.lines.append(f"row at line {entry['line']} ({entry['reset']}, {' '.join(entry['from'])} to "
                                   f"{' '.join(entry['to'])}, {entry['handling']}): matches no crossing")
         return results
+
+
+def shorten(items, limit=4):
+    unique = list(dict.fromkeys(items))
+    if len(unique) <= limit:
+        return unique
+    return unique[:limit] + [f"and {len(unique) - limit} more"]
 
 
 def plural(count, word):
@@ -1148,8 +1169,9 @@ def main():
         circuit = Circuit(netlist, cells, blocks, constants, args.block_reset, args.block_clock)
         if circuit.unknown:
             names = sorted({cell for cell, _ in circuit.unknown})
-            raise CheckError(f"{len(circuit.unknown)} instances of cells that no Liberty file or block describes "
-                             f"as a known kind: {', '.join(names[:8])}")
+            count = len(circuit.unknown)
+            what = "instance of a cell" if count == 1 else "instances of cells"
+            raise CheckError(f"{count} {what} that no Liberty file or block describes: {', '.join(names[:8])}")
         kinds = {}
         for instance in circuit.instances:
             kinds[instance.kind] = kinds.get(instance.kind, 0) + 1

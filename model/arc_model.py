@@ -11,6 +11,9 @@ SUM_MAX = (1 << 17) - 1
 MAX_PERIOD = 64
 LATENCY = 14
 PUSH_CLOCKS = 5
+# From release 2.1 a summary refused by a full FIFO is taken into one flop of the writer and reaches the
+# drop count one pixel clock later than the other counts of its edge.
+DROP_DELAY = 1
 RESET_SYNC = 2
 COUNTER_MAX = 0xFFFF
 DEFECT_MAX = 0x1FFF
@@ -671,7 +674,8 @@ def counter_lines(result):
 
 
 def stalled_drops(result):
-    """Edges of the summaries that SUM_DROPS counts when nothing is read from the FIFO."""
+    """Edges at which SUM_DROPS counts the summaries that find the FIFO full when nothing is read from it,
+    one clock after the edge of each such summary, since the drop decision passes one flop of the writer."""
     drops = []
     resets = list(result.resets)
     level = 0
@@ -682,7 +686,7 @@ def stalled_drops(result):
         if level < FIFO_DEPTH:
             level += 1
         else:
-            drops.append(t)
+            drops.append(t + DROP_DELAY)
     return drops
 
 

@@ -15,7 +15,7 @@ module arc_ahb_slave (
   output logic        hreadyout,
   output logic        hresp,
 
-  input  logic        pix_ready,      // pixel domain out of reset
+  input  logic        pix_ready,      // pixel domain out of reset, falls at once when pix_rst_n asserts
 
   input  logic        fifo_empty,
   input  logic [48:0] fifo_data,
@@ -23,7 +23,7 @@ module arc_ahb_slave (
   output logic        fifo_pop,
 
   output logic        request,
-  output logic [6:0]  request_address,  // haddr[8:2]
+  output logic [6:0]  request_address,  // haddr[8:2], held with the request and reset by nothing
   output logic        request_write,
   output logic [31:0] request_wdata,
   input  logic        acknowledge,      // from the pixel clock
@@ -59,7 +59,11 @@ module arc_ahb_slave (
   logic        pixel_register;
   logic [9:0]  word_address;
   logic        acknowledge_seen;
-  logic        wdata_clk;
+  logic        pix_alive;
+  logic [6:0]  access_address;
+  logic        access_write;
+  logic        hold_load;
+  logic        hold_clk;
   logic [31:0] pixel_rdata_held;
 
   // ADDRESS PHASE DECODE
@@ -91,24 +95,36 @@ module arc_ahb_slave (
     .data_out (acknowledge_seen)
   );
 
+  // PIXEL DOMAIN ALIVE
+  // pix_ready falls at once when pix_rst_n asserts, so it reaches this one flop alone, and the state, hresp,
+  // hreadyout and the held read data all read this flop. hresetn sets it, so that an access in the first cycle
+  // after hresetn rises is taken while the pixel domain runs; if that domain is in reset, the flop shows it
+  // one cycle later and the access ends with ERROR from PIX_DATA.
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) pix_alive <= 1'b1;
+    else pix_alive <= pix_ready;
+  end
+
   // TRANSFER STATE
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       state <= IDLE;
       select <= SEL_NONE;
       request <= 1'b0;
-      request_address <= 7'd0;
-      request_write <= 1'b0;
+      access_address <= 7'd0;
+      access_write <= 1'b0;
+      hold_load <= 1'b0;
       hreadyout <= 1'b1;
       hresp <= 1'b0;
     end else begin
+      hold_load <= 1'b0;
       case (state)
         ERROR_FIRST: begin
           state <= ERROR_LAST;
           hreadyout <= 1'b1;
         end
         PIX_DATA: begin
-          if (!pix_ready) begin
+          if (!pix_alive) begin
             state <= ERROR_FIRST;
             hresp <= 1'b1;
           end else begin
@@ -116,7 +132,7 @@ module arc_ahb_slave (
           end
         end
         PIX_REQUEST: begin
-          if (!pix_ready) begin
+          if (!pix_alive) begin
             state <= ERROR_FIRST;
             hresp <= 1'b1;
           end else if (!acknowledge_seen) begin
@@ -125,7 +141,7 @@ module arc_ahb_slave (
           end
         end
         PIX_WAIT: begin
-          if (!pix_ready) begin
+          if (!pix_alive) begin
             state <= ERROR_FIRST;
             request <= 1'b0;
             hresp <= 1'b1;
@@ -141,15 +157,16 @@ module arc_ahb_slave (
           select <= SEL_NONE;
           state <= IDLE;
           if (transfer) begin
-            request_write <= hwrite;
-            if (decoded == SEL_NONE || (decoded == SEL_PIXEL && !pix_ready)) begin
+            access_write <= hwrite;
+            if (decoded == SEL_NONE || (decoded == SEL_PIXEL && !pix_alive)) begin
               state <= ERROR_FIRST;
               hreadyout <= 1'b0;
               hresp <= 1'b1;
             end else if (decoded == SEL_PIXEL) begin
               state <= PIX_DATA;
               select <= SEL_PIXEL;
-              request_address <= haddr[8:2];
+              access_address <= haddr[8:2];
+              hold_load <= 1'b1;
               hreadyout <= 1'b0;
             end else begin
               select <= decoded;
@@ -160,33 +177,42 @@ module arc_ahb_slave (
     end
   end
 
-  // WRITE DATA HOLD
-  arc_clock_gate u_wdata_gate (
+  // HELD REQUEST
+  // The address, write flag and write data that the pixel side copies are loaded in PIX_DATA, one cycle before
+  // the request rises, and held until the next access's PIX_DATA. No reset reaches them: hresetn drops the
+  // request at once, and the pixel side may still copy them at its next two edges, so they must not change
+  // then. The gate's enable is one flop, which a reset can only clear, so no reset can load them; a load that
+  // hresetn cuts in PIX_DATA is never copied, because the request has not risen and the next access reloads it.
+  arc_clock_gate u_hold_gate (
     .clk         (hclk),
-    .enable      (state == PIX_DATA),
+    .enable      (hold_load),
     .test_enable (scan_en),
-    .gated_clk   (wdata_clk)
+    .gated_clk   (hold_clk)
   );
 
-  always_ff @(posedge wdata_clk or negedge hresetn) begin
-    if (!hresetn) request_wdata <= 32'd0;
-    else request_wdata <= hwdata;
+  always_ff @(posedge hold_clk) begin
+    request_address <= access_address;
+    request_write <= access_write;
+    request_wdata <= hwdata;
   end
 
   // PIXEL READ DATA HOLD
-  // The pixel side's read data is cleared at once by a pixel reset, so it is
-  // taken into hclk registers at the acknowledge while pix_ready still shows
-  // the pixel domain alive, and the data phase returns this copy.
+  // The pixel side's read data is reset by nothing and held while the request is held, so a pixel reset
+  // cannot change it while it is taken here. It is taken at the edge that ends the cycle in which the
+  // acknowledge has passed its synchronizer, and only while pix_alive still shows the pixel domain alive;
+  // pix_alive sampled the pixel domain's state one full hclk after the synchronizer's first stage caught the
+  // acknowledge, so a reset that tore the load at the acknowledge's own edge has cleared pix_alive by then and
+  // the access ends with ERROR instead.
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       pixel_rdata_held <= 32'd0;
-    end else if (state == PIX_WAIT && pix_ready && acknowledge_seen) begin
+    end else if (state == PIX_WAIT && pix_alive && acknowledge_seen) begin
       pixel_rdata_held <= pixel_rdata;
     end
   end
 
   // READ DATA
-  assign fifo_pop = (state == IDLE) && (select == SEL_POP) && !request_write;
+  assign fifo_pop = (state == IDLE) && (select == SEL_POP) && !access_write;
 
   always_comb begin
     case (select)

@@ -3,7 +3,7 @@ module arc_pix_regs (
   input  logic              clk,
   input  logic              rst_n,            // west strip
   input  logic              east_rst_n,       // east strip: offsets, drop and align counters
-  input  logic              north_rst_n,      // north strip: read data
+  input  logic              north_rst_n,      // north strip: read data load
   input  logic              scan_en,
 
   input  logic              request,          // from the hclk side
@@ -11,7 +11,7 @@ module arc_pix_regs (
   input  logic              request_write,
   input  logic [31:0]       request_wdata,
   output logic              acknowledge,
-  output logic [31:0]       rdata,
+  output logic [31:0]       rdata,            // reset by nothing
 
   input  logic [6:0]        period,
   input  logic              armed,
@@ -54,6 +54,7 @@ module arc_pix_regs (
   logic        write;
   logic        take;
   logic        copy_clk;
+  logic        read_load;
   logic        read_clk;
   logic [1:0]  lane;
   logic        threshold;
@@ -204,16 +205,24 @@ module arc_pix_regs (
   // rdata changes on the edge at which acknowledge rises. The hclk side takes it only after acknowledge has
   // passed its two-flop synchronizer, at least two hclk periods later, and the crossing is bounded by one
   // pixel period, so the word has settled by then and no wait state is added.
+  // rdata is reset by nothing, so a pixel reset cannot change it while the hclk side takes it. Its gate's
+  // enable is one flop, high in the first clock of DONE of a read (DONE of a read is entered only from READ),
+  // which a reset can only clear: a reset never loads rdata, and one that meets the load edge itself is
+  // answered with ERROR by the hclk side, which checks the pixel domain one hclk after the acknowledge crossed.
+  always_ff @(posedge clk or negedge north_rst_n) begin
+    if (!north_rst_n) read_load <= 1'b0;
+    else read_load <= state == READ;
+  end
+
   arc_clock_gate u_read_gate (
     .clk         (clk),
-    .enable      (state == DONE && !write && !acknowledge),
+    .enable      (read_load),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
 
-  always_ff @(posedge read_clk or negedge north_rst_n) begin
-    if (!north_rst_n) rdata <= 32'd0;
-    else rdata <= threshold ? threshold_word : west_word | east_word;
+  always_ff @(posedge read_clk) begin
+    rdata <= threshold ? threshold_word : west_word | east_word;
   end
 
   // ACCESS SEQUENCE

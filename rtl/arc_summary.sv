@@ -36,6 +36,8 @@ module arc_summary (
   logic        capture;
   logic        pushing;
   logic [1:0]  push_lane;
+  logic        drop_taken;
+  logic [1:0]  abandoned;
   logic        running_clk;
   logic        capture_clk;
 
@@ -186,6 +188,9 @@ module arc_summary (
 
   // PUSH, ONE LANE A CLOCK
   // A mark that comes before the last push abandons the rest of the set, and those summaries count as dropped.
+  // The FIFO's readiness falls at once when either reset asserts its write side, so it reaches one flop here,
+  // drop_taken, which only this writer's reset clears. The drop and the abandoned summaries of one clock are
+  // taken together and added to drops on the next edge, so no flop of the count samples fifo_ready.
   assign fifo_write = pushing & fifo_ready;
   assign fifo_data = {captured_sector, push_lane, captured[push_lane]};
 
@@ -193,9 +198,13 @@ module arc_summary (
     if (!rst_n) begin
       pushing <= 1'b0;
       push_lane <= 2'd0;
+      drop_taken <= 1'b0;
+      abandoned <= 2'd0;
       drops <= 3'd0;
     end else begin
-      drops <= {2'b00, pushing & ~fifo_ready} + ((capture & pushing) ? {1'b0, ~push_lane} : 3'd0);
+      drop_taken <= pushing & ~fifo_ready;
+      abandoned <= (capture & pushing) ? ~push_lane : 2'd0;
+      drops <= {2'b00, drop_taken} + {1'b0, abandoned};
       if (capture) begin
         pushing <= 1'b1;
         push_lane <= 2'd0;

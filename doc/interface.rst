@@ -256,7 +256,7 @@ Only word accesses (``hsize`` = 2, ``haddr[1:0]`` = 0) to the addresses below ar
 ``htrans`` NONSEQ and SEQ start a transfer, IDLE and BUSY get a zero-wait OKAY.
 Registers in the ``hclk`` domain answer with no wait state.
 Registers in the pixel domain are reached through a held-data handshake and answer after the wait states given under access timing below.
-An access to a pixel-domain register while the pixel domain is in reset, or that such a reset interrupts, gets the ERROR response.
+An access to a pixel-domain register while the pixel domain is in reset, or that such a reset interrupts before the last wait state, gets the ERROR response (specification, reset of one domain alone).
 
 .. list-table::
    :header-rows: 1
@@ -316,7 +316,7 @@ An access to a pixel-domain register while the pixel domain is in reset, or that
      - ``SUM_DROPS``
      - pixel
      - RC
-     - [15:0] summaries dropped because the FIFO was full, saturating
+     - [15:0] summaries dropped because the FIFO was full or in reset, or abandoned by an early mark, saturating; each counts two pixel clocks after the edge of its offer (one clock later than in release 2.0)
    * - 0x038
      - ``ALIGN_ERRORS``
      - pixel
@@ -413,10 +413,16 @@ Outcomes where requests meet
 - ``CONTROL`` clear during traffic: the clear acts between two words at the west ports, like a framing error found there, during the access.
 - A count in the pixel clock in which its counter is zeroed, by a write to the counter or by bit 1 of ``CONTROL``: the zeroing wins and the count is lost. A count in the next clock is kept.
 - Bit 1 of ``CONTROL`` and a write to one of the counters: they are separate accesses, one after the other, and each zeroes at its own clock. The counter written last also loses the counts that came between the two.
-- A ``CONTROL`` write that ``pix_rst_n`` interrupts gets ERROR, as any pixel-domain access that the reset interrupts does, and the reset zeroes every counter asynchronously whichever bits were written.
+- A ``CONTROL`` write that ``pix_rst_n`` interrupts before its last wait state gets ERROR, as any pixel-domain access that the reset interrupts does, and the reset zeroes every counter asynchronously whichever bits were written.
+- ``SUM_DROPS`` timing (from release 2.1). A summary that is offered to the FIFO in the clock ending at pixel edge ``e`` and not written is counted from edge ``e+2``, and summaries abandoned by a mark in the clock ending at ``e`` are counted from ``e+2`` as well: one pixel clock later than in release 2.0, because the drop decision passes one flop of the summary writer (``u_summary.drop_taken``), so that a reset's fall of the FIFO's readiness reaches one flop alone. The number counted is unchanged. The outcome of a count meeting a zeroing is as above, taken at the clock in which the count reaches the counter. The model gives each such count the edge one after its summary's own, with the usual lag.
+- A set of four summaries meeting a FIFO left with 13, 14 or 15 entries and a stalled reader: lanes 0 to 2, 0 to 1, or lane 0 are written, and ``SUM_DROPS`` counts the other 1, 2 or 3. Readiness is not delayed, so no summary is ever lost uncounted.
 - A summary read while one is written: the FIFO has independent pointers. A summary whose last word was written at least 3 ``hclk`` cycles before the address phase of a ``SUM_LEVEL`` read is counted by it, and one written at least 4 cycles before the address phase of a ``SUM_HEAD`` read is seen by it. A later one may or may not be. Every summary that ``SUM_LEVEL`` counts is seen by the ``SUM_HEAD`` and ``SUM_POP`` reads that follow it. A read never returns a partly written summary.
-- ``SUM_POP`` on an empty FIFO returns 0 and removes nothing.
+- ``SUM_POP`` on an empty FIFO returns 0 and removes nothing. A ``SUM_POP`` whose data phase ends at the ``hclk`` edge at which an entry becomes visible returns 0 and removes nothing; one whose data phase starts at that edge returns the entry and removes it.
+- A read of ``SUM_LEVEL``, ``SUM_HEAD`` or ``SUM_POP`` in whose data phase ``pix_rst_n`` asserts is answered OKAY with an undefined word, since the reset empties the FIFO's read side during it. Later reads return 0 until summaries are written again.
 - An access in the first cycle after ``hresetn`` rises is accepted and answered normally, because ``hresetn`` is released synchronously to ``hclk`` and the register port is reset by it directly.
-- An access to a pixel-domain register in the first ``hclk`` cycles after ``pix_rst_n`` rises gets ERROR until the release has passed the synchronizer (at most 3 ``hclk`` cycles), and is then answered normally.
-- An access that ``hresetn`` interrupts is lost; a write to a pixel-domain register that it interrupts may or may not take effect.
+- An access to a pixel-domain register in the first ``hclk`` cycles after ``pix_rst_n`` rises gets ERROR until the release has passed the synchronizer and the slave's sampling flop ``pix_alive`` (at most 4 ``hclk`` cycles, 3 in release 2.0), and is then answered normally.
+- An access to a pixel-domain register whose data phase ``pix_rst_n`` asserts in gets ERROR, in its two-cycle form, if the reset comes before the last wait state (the cycle in which the acknowledge has passed its synchronizer), and OKAY with the register's word if it comes in that wait state or later; never a one-cycle ERROR or a torn word. An ERROR whose reset came in the wait state before the last one ends one cycle later than the undisturbed reply would have. The specification gives the cycles.
+- An access to a pixel-domain register in the first cycle after ``hresetn`` rises while the pixel domain is still in reset gets ERROR after one wait state more than other refused accesses, since ``pix_alive``, which ``hresetn`` sets, shows the pixel reset one cycle later.
+- An access that ``hresetn`` interrupts is lost. A write to a pixel-domain register that it interrupts either takes effect with its own address and data or does not take effect: not if ``hresetn`` asserts before the request rises (in the address phase or the first two data-phase cycles), and it has if ``hresetn`` asserts in the last wait state or later. No reset changes the held address, write flag or data.
+- ``hresetn`` alone while summaries are pushed: the FIFO is emptied, summaries offered from the assertion until the FIFO's write side leaves reset (the second or third pixel edge after ``hresetn`` rises) are dropped and counted once each, and ``SUM_DROPS`` is not reset. The specification gives the edges.
 - Words at the west ports in the first pixel clocks after ``pix_rst_n`` rises are ignored until the release has passed the two reset stages (2 clocks). Every pixel-domain register, the lanes included, leaves reset on that same edge. The first word that counts is the first word 0 of a sector after that.

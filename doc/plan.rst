@@ -267,6 +267,11 @@ Each synchronizer is cleared by the pin, so assertion stays asynchronous everywh
 The FIFO's two sides are reset by either reset, so the pointers always start equal. The read side releases through an ``arc_reset_sync`` in ``hclk``. The write side is released by the north strip's pixel reset stage ANDed with ``hresetn`` synchronized into the pixel clock at the ``hresetn`` pin (``u_host_reset_pix``). Both inputs of that AND are pixel-clock flops that rise only on a clock edge, so the combined release cannot glitch.
 In ``test_mode`` the synchronizers are bypassed.
 
+From release 2.1 a signal that a reset changes at once reaches only flops that the same reset clears, a synchronizer, one sampling flop, or data that the handshake keeps unsampled while it can change (reset-domain crossings, below).
+Three registers take no reset for that reason: the pixel side's read data (``u_pix_regs.rdata``) and the bus side's held request (``u_ahb_slave.request_address``, ``request_write`` and ``request_wdata``).
+Each is loaded through a clock gate whose enable is one flop that a reset can only clear, so no reset loads or changes them, and each holds its value from its load until the next access loads it.
+The bus slave reads ``pix_ready`` (``u_pix_ready``, which ``pix_rst_n`` clears at once) through one flop, ``u_ahb_slave.pix_alive``, which ``hresetn`` sets, and the summary writer reads the FIFO's write-side readiness for its drop count through one flop, ``u_summary.drop_taken``, which only the writer's own reset clears.
+
 Reset of one domain alone
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -276,14 +281,166 @@ Reset of one domain alone
    * - reset
      - effect
    * - ``pix_rst_n`` alone
-     - Every pixel-domain register returns to its reset value: history cleared and idle, offsets zero and invalid, sums invalid, thresholds 255, counters 0, no word in flight, ``res_valid`` low. The FIFO is emptied on both sides. A pixel-domain access in progress ends with ERROR, and later ones get ERROR until the release has crossed. The memories keep their contents, which are not used until stored again.
+     - Every pixel-domain register returns to its reset value: history cleared and idle, offsets zero and invalid, sums invalid, thresholds 255, counters 0 (``SUM_DROPS`` included), no word in flight, ``res_valid`` low. The FIFO is emptied on both sides. A pixel-domain access in progress ends with ERROR unless the reset comes in its last wait state or later (below), and later ones get ERROR until the release has crossed. The memories keep their contents, which are not used until stored again. The pixel read data register keeps its last word, which is not returned again.
    * - ``hresetn`` alone
-     - The register port returns to idle and an access in progress is lost. The FIFO is emptied on both sides, and summaries that arrive while it is in reset are dropped and counted. Pixel traffic and results continue unchanged.
+     - The register port returns to idle and an access in progress is lost. The FIFO is emptied on both sides, and summaries offered while its write side is in reset are dropped and counted. Pixel traffic, results and every pixel-domain register, ``SUM_DROPS`` included, continue unchanged. The held request keeps its last address and data, which the pixel side does not take again.
    * - both
      - Both of the above.
 
 Minimum reset lengths: ``pix_rst_n`` and ``hresetn`` are each held low for at least 40 ns (4 ``hclk`` cycles, 5 pixel clocks).
 This covers the two-stage synchronizers of the other clock, and lets the register port drop a request at least two pixel clocks before the pixel side leaves reset, so the pixel side never takes a stale request.
+
+The outcomes below are exact when the reset asserts away from the edges named, and a testbench checks them as stated.
+Where a reset asserts within a flop's setup and hold window of such an edge, either of the two outcomes on each side of the edge can occur, each in its own exact form: no count is off by more than the one summary of that edge, and no reply is torn.
+
+Edges of a summary push. Let ``m`` be the pixel edge at which a result word with ``res_sector`` leaves the east ports.
+The four summaries of the sector that it ends are offered to the FIFO one a clock, lane ``L`` in the clock that ends at edge ``m+3+L``, and a summary is written at that edge if the FIFO's write side is ready during that clock.
+A summary that is not written is counted in ``SUM_DROPS`` from edge ``m+5+L`` (``m+4+L`` in release 2.0): the drop decision is taken into ``u_summary.drop_taken`` at ``m+3+L``, added to the writer's ``drops`` at ``m+4+L``, and to the counter at ``m+5+L``.
+A mark that arrives while a set is still being offered abandons it: if the next ``res_sector`` leaves the east ports at ``m' = m+1+j``, lane ``j`` of the first set is still offered in the clock that ends at ``m+3+j``, lanes ``j+1`` to 3 are abandoned and counted (3 - ``j`` summaries, from edge ``m'+4``, ``m'+3`` in release 2.0), and the new set's lane ``L`` is offered in the clock that ends at ``m'+3+L``.
+A mark at lane 0 (``m' = m+1``) abandons three summaries and one at lane 2 (``m' = m+3``) abandons one.
+Every count reaches ``SUM_DROPS`` exactly one pixel clock later than in release 2.0; the number counted does not change.
+
+FIFO full. A write side that is ready in a clock writes that clock's summary, and readiness is the FIFO's own combinational flag (not full and out of reset), so with the reader stalled and ``n`` entries left (13, 14 or 15) before a set of four, lanes 0 to ``15-n`` are written and lanes ``16-n`` to 3 are dropped: ``SUM_DROPS`` rises by 1, 2 or 3, ``SUM_LEVEL`` reads 16, and the 16 summaries read back are the ``n`` earlier ones in order followed by lanes 0 to ``15-n`` of the set.
+
+``hresetn`` alone during a push. ``hresetn`` asserted at time ``T`` puts the FIFO's write side in reset at once (through ``u_host_reset_pix``) and empties both sides. The write side leaves reset at the pixel edge ``R`` at which ``u_host_reset_pix`` releases, the second or third pixel edge after ``hresetn`` rises.
+
+- A summary offered in a clock that ends before ``T`` is written and then erased by the reset, uncounted.
+- A summary offered in a clock that ends at an edge after ``T`` and at or before ``R`` is dropped and counted once, from two edges after its own, as above.
+- A summary offered in a clock that ends after ``R`` is written and can be read once the read side has left reset.
+- Abandoned summaries are counted as above whatever the reset does.
+
+So ``hresetn`` asserted in the clock that ends at edge ``m+3+k`` (``k`` = 0 to 3, lane ``k`` being offered) and held until all of the set's lanes have been offered (40 ns covers it) counts lanes ``k`` to 3: ``SUM_DROPS`` rises by ``4-k``. Asserted before that set's first offer (and held past its last) it rises by 4; asserted after edge ``m+6`` it does not rise. With a mark that abandons a set at lane ``j`` (0 or 2), ``SUM_DROPS`` rises by 3 - ``j`` plus the number of summaries of both sets offered in clocks that end after ``T`` and at or before ``R``. No summary is written after ``T`` that a read can return before ``R``, and none is counted twice.
+
+``pix_rst_n`` alone during a push. The summary writer, the drop count and the FIFO are all cleared: the set in progress and every summary in the FIFO are lost, none of them is counted, and ``SUM_DROPS`` reads 0. The first ``res_sector`` after the release starts sector 0 and writes nothing.
+
+A bus access to a pixel-domain register when ``pix_rst_n`` asserts. Let the access have ``W`` wait states undisturbed, and number the hclk cycles of its data phase from 1 (the cycle after its address phase) to ``W+1`` (the cycle with ``hreadyout`` high); cycle ``W`` is the one in which the acknowledge has passed its synchronizer.
+
+- Asserted in the address phase or in data-phase cycle ``c`` from 1 to ``W-1``: the reply is ERROR, in its two-cycle form. ``u_ahb_slave.pix_alive`` shows the reset in cycle ``c+1``, cycles ``c+2`` (``hresp`` high, ``hreadyout`` low) and ``c+3`` (both high) are the ERROR, and the data phase ends with cycle ``c+3``. For ``c = W-1`` that is one cycle after an undisturbed reply would have ended.
+- Asserted in cycle ``W`` or ``W+1``: the reply is OKAY, in cycle ``W+1``, with the word as the read defined it (for a read) or the write's own effect (which the reset then clears).
+- Never: an ERROR of one cycle, ``hresp`` high with ``hreadyout`` high in the first ERROR cycle, or an OKAY read with any other word.
+
+The read word is loaded into ``u_pix_regs.rdata`` at the pixel edge at which the acknowledge rises, and the slave takes it at the end of cycle ``W``, only if ``pix_alive`` shows the pixel domain alive in that cycle.
+``pix_alive`` sampled ``u_pix_ready`` at the start of cycle ``W``, one full hclk after the acknowledge synchronizer's first stage caught the acknowledge, which is itself after the load. A reset that tears the load at its own edge has therefore cleared ``u_pix_ready`` at least one hclk before ``pix_alive`` samples it, and the reply is ERROR; a reset after the load cannot change ``rdata``, which takes no reset. This holds while the assertion reaches ``u_pix_ready`` less than one hclk period (less setup) after it reaches the pixel registers.
+
+A bus access when ``hresetn`` asserts is lost, and the bus master, which ``hresetn`` also resets, takes no reply. A pixel-domain write that it interrupts either takes effect with its own address and data, or does not take effect; it does not take effect if ``hresetn`` asserts before the request rises (the end of data-phase cycle 2), and it has taken effect if ``hresetn`` asserts in cycle ``W`` or later. No reset changes the held address, write flag or data, so the pixel side takes them whole or not at all.
+
+``SUM_POP`` when an entry becomes visible. The head registers and the registered empty flag load together at the ``hclk`` edge at which the synchronized write pointer first shows the entry, and a pop acts on the flag that its own read returned. A ``SUM_POP`` whose data phase ends at that edge returns 0 and removes nothing; one whose data phase starts at that edge returns the entry and removes it. No summary is removed unread.
+
+A read of ``SUM_LEVEL``, ``SUM_HEAD`` or ``SUM_POP`` whose data phase ``pix_rst_n`` asserts in is answered OKAY with an undefined word, since ``hrdata`` is a function of the FIFO's read-side registers, which that reset clears at once during the data phase (below). Reads whose address phase follows the assertion return 0 until summaries are written again.
+
+Reset-domain crossings
+^^^^^^^^^^^^^^^^^^^^^^
+
+A reset-domain crossing is a path from a flop that a reset port's assertion clears (or sets), or from a reset net, into the data pin or the enable of a flop that the same assertion does not clear.
+The enable of an ``arc_clock_gate`` counts as the enable of every flop that the gate clocks, so a gate whose flops are all cleared by the assertion that drives its enable is not a crossing.
+The crossings are taken in the functional mode, with ``test_mode`` at 0; the paths that ``test_mode`` opens around the reset synchronizers are crossings of the capture mode and are listed with it (Test).
+Paths that end at an output port are not crossings of the block; the one that matters, ``hrdata`` from the FIFO's read side, is described below.
+Names are RTL hierarchical names under the top, with ``*`` as the only wildcard (it matches any characters, bit and generate indices included); a flop's name matches however synthesis suffixes it.
+
+Flops that ``hresetn`` clears when it asserts:
+
+- every flop of ``u_ahb_slave`` except ``request_address``, ``request_write`` and ``request_wdata``, which take no reset: ``state``, ``select``, ``request``, ``access_address``, ``access_write``, ``hold_load``, ``hreadyout``, ``hresp``, ``pixel_rdata_held``, ``pix_alive`` (set to 1) and ``u_acknowledge_sync.*``;
+- ``u_host_reset_pix.*``, and through it (``fifo_write_rst_n``) the FIFO's write side: ``u_summary_fifo.write_binary*``, ``u_summary_fifo.write_gray*``, ``u_summary_fifo.g_entry*.value*`` and ``u_summary_fifo.g_pointer_sync*.u_read_to_write.*``;
+- ``u_summary_fifo.u_read_reset.*``, and through it the FIFO's read side: ``u_summary_fifo.read_binary*``, ``u_summary_fifo.read_gray*``, ``u_summary_fifo.read_empty``, ``u_summary_fifo.read_data*`` and ``u_summary_fifo.g_pointer_sync*.u_write_to_read.*``.
+
+Flops that ``pix_rst_n`` clears when it asserts:
+
+- the reset synchronizers ``u_pix_reset_west.*``, ``u_pix_reset_north.*``, ``u_pix_reset_east.*``, ``u_lane0_reset.*`` to ``u_lane3_reset.*``, ``u_pix_ready.*`` and ``u_summary_fifo.u_read_reset.*``;
+- through them every flop of ``u_band_split``, ``u_sequencer``, ``u_lane0`` to ``u_lane3``, ``u_result_merge`` and ``u_summary`` (``drop_taken`` included), every flop of ``u_pix_regs`` except ``rdata``, which takes no reset, and both sides of the FIFO as listed for ``hresetn``.
+
+Neither reset clears the other's flops otherwise: ``pix_rst_n`` clears nothing in ``u_ahb_slave`` or ``u_host_reset_pix``, and ``hresetn`` clears nothing in the pixel domain outside the FIFO's write side and ``u_host_reset_pix``.
+
+Every crossing, with its handling (a synchronizer, one sampling flop, or held data that the handshake keeps unsampled while it can change). A path is covered by a row when its start (a flop or reset synchronizer named in ``from``) and its end flop (``to``) match the row; a crossing that no row covers, or a row that covers no crossing, is an error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 26 12 26
+
+   * - reset
+     - from
+     - to
+     - handling
+     - reason
+   * - ``hresetn``
+     - ``u_host_reset_pix.second_stage``
+     - ``u_summary.drop_taken``
+     - sampling flop
+     - Its fall takes the FIFO's write-side readiness low at once, and readiness reaches only this flop of the writer, which only the writer's reset clears; the drop count adds the flop's value a clock later.
+   * - ``hresetn``
+     - ``u_summary_fifo.write_gray*``
+     - ``u_summary.drop_taken``
+     - sampling flop
+     - The write pointer feeds the full flag in readiness and is cleared at once with the write side; readiness reaches only this flop.
+   * - ``hresetn``
+     - ``u_summary_fifo.g_pointer_sync*.u_read_to_write.data_out``
+     - ``u_summary.drop_taken``
+     - sampling flop
+     - The synchronized read pointer feeds the full flag in readiness and is cleared at once with the write side; readiness reaches only this flop.
+   * - ``hresetn``
+     - ``u_ahb_slave.request``
+     - ``u_pix_regs.u_request_sync.first_stage``
+     - synchronizer
+     - The request falls at once and crosses through the pixel side's two-flop synchronizer, as in normal operation.
+   * - ``hresetn``
+     - ``u_ahb_slave.hold_load``
+     - ``u_ahb_slave.request_*``
+     - held data
+     - The one-flop enable of the held request's clock gate is high only in PIX_DATA, before the request rises, and a reset can only clear it, so a reset never loads the held request while the pixel side may take it, and a load that it cuts is never taken.
+   * - ``hresetn``
+     - ``u_ahb_slave.access_address*``
+     - ``u_ahb_slave.request_address*``
+     - held data
+     - Copied into the held address only in PIX_DATA, when the request is low and the pixel side takes nothing.
+   * - ``hresetn``
+     - ``u_ahb_slave.access_write``
+     - ``u_ahb_slave.request_write``
+     - held data
+     - Copied into the held write flag only in PIX_DATA, when the request is low and the pixel side takes nothing.
+   * - ``pix_rst_n``
+     - ``u_pix_ready.second_stage``
+     - ``u_ahb_slave.pix_alive``
+     - sampling flop
+     - pix_ready falls at once and reaches only this flop, which the slave's state, hresp, hreadyout and held read data read instead.
+   * - ``pix_rst_n``
+     - ``u_pix_regs.acknowledge``
+     - ``u_ahb_slave.u_acknowledge_sync.first_stage``
+     - synchronizer
+     - The acknowledge falls at once and crosses through the slave's two-flop synchronizer, as in normal operation.
+   * - ``pix_rst_n``
+     - ``u_pix_regs.read_load``
+     - ``u_pix_regs.rdata*``
+     - held data
+     - The one-flop enable of the read data's clock gate is high only in the clock before the acknowledge rises and a reset can only clear it, so no reset loads rdata; a load that the reset cuts at its own edge is answered with ERROR.
+   * - ``pix_rst_n``
+     - ``u_pix_regs.threshold_word*``
+     - ``u_pix_regs.rdata*``
+     - held data
+     - Taken only at the load edge; a reset that meets that edge tears the load, and pix_alive then shows the reset before the slave takes the word, so the reply is ERROR.
+   * - ``pix_rst_n``
+     - ``u_pix_regs.west_word*``
+     - ``u_pix_regs.rdata*``
+     - held data
+     - Taken only at the load edge, as the threshold word.
+   * - ``pix_rst_n``
+     - ``u_pix_regs.east_word*``
+     - ``u_pix_regs.rdata*``
+     - held data
+     - Taken only at the load edge, as the threshold word.
+   * - ``pix_rst_n``
+     - ``u_pix_regs.address*``
+     - ``u_pix_regs.rdata*``
+     - held data
+     - The threshold bit of the copied address selects the word only at the load edge, as the threshold word.
+
+Candidates that are not crossings, and why:
+
+- The FIFO's write side into its read side (``write_gray`` into ``u_write_to_read``, the entries into the head register ``read_data``) and back (``read_gray`` into ``u_read_to_write``): each reset clears both sides, through ``u_summary_fifo.u_read_reset`` on the read side and ``fifo_write_rst_n`` on the write side, so source and end are cleared by the same assertion.
+- The FIFO's read side into the bus slave: no slave flop samples ``read_empty``, ``read_data`` or ``read_level``; they reach only ``hrdata``, an output port, through the read-data multiplexer, and ``fifo_pop`` runs from the slave into the read side, which both resets clear.
+- The summary writer into the FIFO's write side (``fifo_write``, ``fifo_data``, the entry gates' enables): ``pix_rst_n`` clears both, and under ``hresetn`` the path runs from flops that it does not clear into flops that it does.
+- The held request into the pixel side's copy (``address``, ``write``, ``cfg_wdata``) and the read data into ``pixel_rdata_held``: the sources take no reset, so no assertion changes them.
+- Every lane pin: the lanes and the top logic on both sides are cleared by ``pix_rst_n`` and untouched by ``hresetn``.
+
+``hrdata`` from the FIFO's read side. ``hrdata`` for ``SUM_LEVEL``, ``SUM_HEAD`` and ``SUM_POP`` is a function of ``hclk`` registers of the read side, which ``pix_rst_n`` clears at once through ``u_read_reset``, so a read of one of them in whose data phase ``pix_rst_n`` asserts returns an undefined word with OKAY (Reset of one domain alone). Under ``hresetn`` the bus master is in reset too and takes no reply. This is the one path from a reset-cleared flop to a reply that release 2.1 leaves unhandled, because keeping those reads at zero wait states with an emptying FIFO needs the read side to leave a register that the reset does not clear.
 
 Test
 ^^^^

@@ -55,4 +55,7 @@ check-resets-case:
 	$(call resets_case,missing,missing.v,good.rst,check_reset_domains: FAIL$(RESETS_COMMA) cannot read the netlist $(RESETS_CASES)/missing.v: No such file or directory)
 	$(call resets_case,unknown_cell,unknown_cell.v,good.rst,check_reset_domains: FAIL$(RESETS_COMMA) 1 instance of a cell that no Liberty file or block describes: sg13g2_buf_99)
 	$(call resets_case,no_table,good.v,no_table.rst,check_reset_domains: FAIL$(RESETS_COMMA) the subsection "Reset-domain crossings" of $(RESETS_CASES)/no_table.rst holds no list-table)
-	@echo "check-resets-case: the good case passed and the six bad cases failed with their messages"
+	$(call check_resets,$(RESETS_CASES)/held_closing.v,$(RESETS_CASES)/closing.rst,ra_n rb_n) > $(RESETS_CASE_DIR)/held_closing.log 2>&1 || \
+		{ cat $(RESETS_CASE_DIR)/held_closing.log; echo "check-resets-case: the closing-gate case failed"; exit 1; }
+	$(call resets_case,held_open,held_open.v,closing.rst,check_reset_domains: FAIL$(RESETS_COMMA) 2 crossings without the handling of their row)
+	@echo "check-resets-case: the two good cases passed and the seven bad cases failed with their messages"

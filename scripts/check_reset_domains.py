@@ -209,6 +209,8 @@ class Cell:
         self.functions = {}
         self.buses = {}
         self.clear = []
+        self.preset = []
+        self.true_outputs = []
         self.clocks = set()
         self.data = None
         self.gate_enable = self.gate_clock = self.gate_out = None
@@ -278,11 +280,15 @@ def read_liberty(path, cells):
             cell.kind = "flop" if state.kind == "ff" else "latch"
             state_names = set(state.args)
             cell.state_outputs = [pin for pin, expr in cell.functions.items() if set(expr.names) <= state_names]
+            cell.true_outputs = [pin for pin in cell.state_outputs
+                                 if cell.functions[pin].text.strip().strip('"') == state.args[0]]
             for pin in cell.state_outputs:
                 del cell.functions[pin]
             for attr in ("clear", "preset"):
                 if attr in state.attrs:
                     cell.clear.extend(Expr(state.attrs[attr]).names)
+            if "preset" in state.attrs:
+                cell.preset.extend(Expr(state.attrs["preset"]).names)
             clock = state.attrs.get("clocked_on") or state.attrs.get("enable")
             if clock:
                 cell.clocks.update(Expr(clock).names)
@@ -998,7 +1004,32 @@ class Check:
                 flops.add(driver[0])
         return flops
 
-    def held(self, crossing, listed_targets):
+    def closing_flop(self, gate, reset, root):
+        # A gate whose enable is the true output of one flop of the same clock, which the same assertion
+        # clears, is closed by that reset and can never be opened by it.
+        circuit = self.circuit
+        net = circuit.instances[gate].pins.get(circuit.instances[gate].cell.gate_enable)
+        while net is not None:
+            driver = circuit.driver.get(net)
+            if driver is None or driver[0] == "port":
+                return None
+            index, pin = driver
+            instance = circuit.instances[index]
+            if instance.kind == "comb":
+                inputs = [name for name in instance.cell.inputs if name in instance.pins]
+                function = instance.cell.functions.get(pin)
+                if len(inputs) != 1 or function is None or function.text.strip().strip('"') != inputs[0]:
+                    return None
+                net = instance.pins[inputs[0]]
+                continue
+            if instance.kind != "flop" or pin not in instance.cell.true_outputs or instance.cell.preset:
+                return None
+            if index not in self.cleared[reset] or self.clocks.get(index, (None,))[0] != root:
+                return None
+            return index
+        return None
+
+    def held(self, crossing, listed_targets, reset):
         circuit = self.circuit
         enables = self.sync_outputs() | listed_targets
         checked = 0
@@ -1023,9 +1054,10 @@ class Check:
                 continue
             found = {flop for cone in cones for flop in cone
                      if flop in enables and self.clocks.get(flop, (None,))[0] == root}
+            found |= {flop for flop in (self.closing_flop(gate, reset, root) for gate in gates) if flop is not None}
             if not found:
-                problems.append(f"the enable of {register_name(instance.name)} comes from no synchronizer "
-                                f"or listed crossing of its clock")
+                problems.append(f"the enable of {register_name(instance.name)} comes from no synchronizer, "
+                                f"listed crossing or flop that the reset clears to closed, of its clock")
                 continue
             sources |= {register_name(self.label(flop)) for flop in found}
             checked += 1
@@ -1050,7 +1082,7 @@ class Check:
                         if bits > 1 else f"{source} reaches {count} flops ({', '.join(names)})"
                         for (source, count, names), bits in sorted(counts.items())]
             return problems, "reaches one flop"
-        checked, enables, problems = self.held(crossing, listed_targets)
+        checked, enables, problems = self.held(crossing, listed_targets, reset)
         return problems, (f"taken on its reason: {plural(checked, 'flop')} {'loads' if checked == 1 else 'load'} only through an enable "
                           f"from {', '.join(sorted(enables))}; that the data stays stable while the enable "
                           f"crosses is not checked")

@@ -56,7 +56,7 @@ LANE_NETLIST := $(LANE_DIR)/synth/$(LANE).v
 LANE_TARGETS := synth-lane lane-floorplan lane-scan-swap lane-pdn lane-place-global \
 	lane-scan-stitch place-lane views-lane early-lane equiv-lane check-floorplan-lane \
 	lane-spares cts-lane route-lane final-lane gds-lane views-final-lane rc-lane views-rc-lane sdc-lane picture-lane \
-	check-spares-lane check-decap-lane check-utilization-lane check-clock-lane check-lane
+	check-spares-lane check-decap-lane check-utilization-lane check-clock-lane check-views-lane check-views-case check-lane
 
 $(LANE_TARGETS): export DESIGN_NAME := $(LANE)
 $(LANE_TARGETS): export RESULTS_DIR := $(LANE_DIR)
@@ -337,7 +337,32 @@ check-clock-lane:
 	$(LANE_CHECK) clock --arrivals $(LANE_DIR)/reports/final_clock.txt --period $(LANE_PERIOD_NS) \
 		--skew-pct $(LANE_PORT_SKEW_PCT) --max-insertion $(LANE_MAX_INSERTION_NS)
 
-check-lane: check-floorplan-lane check-spares-lane check-decap-lane check-utilization-lane check-clock-lane
+# LANE VIEWS
+# Every lane output leaves a flop, so no timing view may hold an arc into an output from an input other
+# than the clock.
+LANE_VIEW_FILES := $(foreach corner,slow typ fast,$(LANE_VIEWS)/$(LANE)_$(corner).lib) \
+	$(foreach corner,slow typ fast,$(LANE_CORNER_VIEWS)/$(LANE)_$(corner).lib)
+VIEWS_CHECK := $(PYTHON) scripts/check_lane_views.py --cell $(LANE)
+
+check-views-lane:
+	$(VIEWS_CHECK) $(LANE_VIEW_FILES)
+
+# The through case holds the combinational arc cfg_write -> cfg_busy, so the check must fail on it and on
+# a missing view, and pass on the flopped case.
+VIEWS_CASE_DIR := $(BUILD)/views_case
+check-views-case:
+	@mkdir -p $(VIEWS_CASE_DIR)
+	! $(VIEWS_CHECK) tests/cases/lane_view_through.lib > $(VIEWS_CASE_DIR)/through.log 2>&1
+	cat $(VIEWS_CASE_DIR)/through.log
+	grep -q "^tests/cases/lane_view_through.lib: cfg_write -> cfg_busy (combinational)$$" $(VIEWS_CASE_DIR)/through.log
+	grep -q "^check_lane_views: FAIL, 1 arc from an input to an output in 1 view$$" $(VIEWS_CASE_DIR)/through.log
+	! $(VIEWS_CHECK) tests/cases/lane_view_flopped.lib $(VIEWS_CASE_DIR)/missing.lib > $(VIEWS_CASE_DIR)/missing.log 2>&1
+	cat $(VIEWS_CASE_DIR)/missing.log
+	grep -q "^check_lane_views: FAIL, $(VIEWS_CASE_DIR)/missing.lib cannot be read" $(VIEWS_CASE_DIR)/missing.log
+	$(VIEWS_CHECK) tests/cases/lane_view_flopped.lib
+	@echo "check-views-case: the check failed on the through case and on a missing view, and passed on the flopped case"
+
+check-lane: check-floorplan-lane check-spares-lane check-decap-lane check-utilization-lane check-clock-lane check-views-lane
 
 # KIT'S EXTRA DRC RULES
 # The sign-off leaves the kit's extra rules out over 10,000 cells, and they run on one core for hours,
@@ -474,7 +499,9 @@ help:
 	@echo "make extra-rules-lane      the kit's extra DRC rules on the lane's filled GDS (hours); extra-rules-top likewise"
 	@echo "make extra-rules-clips     the extra rules again on flattened clips around the top run's markers, lanes included"
 	@echo "make extra-rules-clips-case  the clip script on a drawn Metal2 island under the minimum area, which must fail"
-	@echo "make check-lane            floorplan, spare, decap, utilization and clock checks"
+	@echo "make check-lane            floorplan, spare, decap, utilization, clock and timing view checks"
+	@echo "make check-views-lane      no lane timing view holds an arc from an input to an output"
+	@echo "make check-views-case      the view check on a tiny view with such an arc, which must fail"
 	@echo "make handoff               GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in build/handoff"
 	@echo "make signoff               every level to GDS, the sign-off at both levels and the project checks"
 	@echo "                           (RECORD=1 renews runs/signoff.csv, RELEASE=1 applies the release bars)"

@@ -271,8 +271,8 @@ views-rc-lane: rc-lane
 
 # HAND-OFF CONSTRAINTS
 # $(call mode_sdc,design,folder): one plain SDC a mode and grade from the final database and the slow
-# corner's parasitics. Shift mode runs at 40 ns in both grades, so it has one file.
-SDC_VARIANTS := func_118mhz func_130mhz shift
+# corner's parasitics. Shift and capture run at 40 ns in both grades, so each has one file.
+SDC_VARIANTS := func_118mhz func_130mhz shift capture
 SDC_GRADE_func_118mhz := PIXEL_PERIOD=8.47 PIXEL_SETUP_UNCERTAINTY=0.255
 SDC_GRADE_func_130mhz := PIXEL_PERIOD=7.69 PIXEL_SETUP_UNCERTAINTY=0.231
 sdc_mode = $(firstword $(subst _, ,$(1)))

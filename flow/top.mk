@@ -196,7 +196,7 @@ check-tm2-top:
 
 check-timing-top:
 	@mkdir -p $(TOP_CHECKS)
-	@for mode in func shift; do \
+	@for mode in func shift capture; do \
 		env CHECK_MODE=$$mode TOP_NETLIST=$(TOP_DIR)/final.v LANE_NETLIST=$(LANE_FINAL)/final.v \
 			SLOW_LIBS="$(FLAT_SLOW_LIBS)" FAST_LIBS="$(FLAT_FAST_LIBS)" \
 			TOP_SPEF_SLOW=$(TOP_DIR)/corners/final_slow.spef TOP_SPEF_FAST=$(TOP_DIR)/corners/final_fast.spef \

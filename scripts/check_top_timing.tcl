@@ -13,6 +13,9 @@ foreach name {TOP_NETLIST LANE_NETLIST TOP_SPEF_SLOW TOP_SPEF_FAST LANE_SPEF_SLO
     }
 }
 set mode $::env(CHECK_MODE)
+if {$mode ni {func shift capture}} {
+    fail "CHECK_MODE must be func, shift or capture, not $mode"
+}
 
 # LIBRARIES
 # The lanes are read as their final netlists, so only the kit's cells and the memory have Liberty views.
@@ -72,9 +75,9 @@ foreach corner {slow fast} {
     set hold_total [total_negative_slack -min -corner $corner]
     set inner_setup [path_slack -path_delay max -corner $corner -from $starts -to $ends]
     set inner_hold [path_slack -path_delay min -corner $corner -from $starts -to $ends]
-    puts $report [format "%-5s %-5s all endpoints:  setup_wns_ns %7.3f setup_tns_ns %9.3f hold_wns_ns %7.3f hold_tns_ns %9.3f" \
+    puts $report [format "%-7s %-5s all endpoints:  setup_wns_ns %7.3f setup_tns_ns %9.3f hold_wns_ns %7.3f hold_tns_ns %9.3f" \
         $mode $corner $setup $setup_total $hold $hold_total]
-    puts $report [format "%-5s %-5s register paths: setup_wns_ns %7.3f hold_wns_ns %7.3f" $mode $corner $inner_setup $inner_hold]
+    puts $report [format "%-7s %-5s register paths: setup_wns_ns %7.3f hold_wns_ns %7.3f" $mode $corner $inner_setup $inner_hold]
     if {$inner_setup eq "nan" || $inner_hold eq "nan" || $inner_setup < 0 || $inner_hold < 0} {
         incr faults
     }

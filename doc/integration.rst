@@ -75,8 +75,8 @@ Hand-off views
      - ``final_slow.spef``, ``final_typ.spef``, ``final_fast.spef``
      - the same three names
    * - constraints
-     - ``arc_lane_func_118mhz.sdc``, ``arc_lane_func_130mhz.sdc``, ``arc_lane_shift.sdc``
-     - ``mekong_arc_func_118mhz.sdc``, ``mekong_arc_func_130mhz.sdc``, ``mekong_arc_shift.sdc``
+     - ``arc_lane_func_118mhz.sdc``, ``arc_lane_func_130mhz.sdc``, ``arc_lane_shift.sdc``, ``arc_lane_capture.sdc``
+     - ``mekong_arc_func_118mhz.sdc``, ``mekong_arc_func_130mhz.sdc``, ``mekong_arc_shift.sdc``, ``mekong_arc_capture.sdc``
 
 ``build/handoff/manifest.txt`` lists every file of both folders with its SHA-256 sum and its size in bytes.
 
@@ -85,7 +85,7 @@ Hand-off views
 - The kit's extraction rules hold one nominal model. As in the sign-off, each level is extracted once and the corners scale its capacitance: 1.12 times in ``final_slow.spef``, 1.0 in ``final_typ.spef`` and 0.88 in ``final_fast.spef`` (the ``*C_UNIT`` line), with resistance unchanged. The files are ready to read as they are, one a corner.
 - The files come from the same extractor, rules and resistances as the sign-off's own, so timing on them reads as the sign-off does (see the run record "Extraction correlation").
 - The lane's views that the top's layout flow reads (``build/arc_lane/views/``) and the corner views that the top's sign-off and the hand-off read (``build/arc_lane/corner_views/``) are both timed on these corner files.
-- The SDC files are plain SDC written from the final database, one for each grade in functional mode and one for shift mode, with the port delays resolved to reference pins (see Boundary timing). They call no procedure and read no environment variable. The timing views and parasitics serve both grades, since they do not depend on the period.
+- The SDC files are plain SDC written from the final database, one for each grade in functional mode and one each for shift and capture, which run at 40 ns in both grades, with the port delays resolved to reference pins (see Boundary timing). They call no procedure and read no environment variable. The timing views and parasitics serve both grades, since they do not depend on the period.
 - Both netlists carry the scan flip-flops and chains, which are swapped in and stitched during layout, so test generation starts from the netlists and not from the RTL.
 
 Outline and layers
@@ -387,11 +387,11 @@ Clocks and resets
      - 0.30 ns
      - 0.05 ns
      - register port, FIFO read side
-   * - both, shift mode
+   * - both, shift and capture
      - 40.0 ns
      - 1.2 ns
      - 0.05 ns
-     - scan chains
+     - scan chains, and in capture one domain per cycle
 
 ``pix_clk`` and ``hclk`` are asynchronous to each other, and the block holds no generated clock.
 Every crossing is inside the block, through two-flop synchronizers, Gray-coded FIFO pointers or data held by the handshake (specification, Clocks and resets section).
@@ -424,19 +424,22 @@ A reset of one domain alone is allowed, with the outcome given in the specificat
    * - control
      - functional
      - shift
+     - capture
    * - ``test_mode``
      - 0
+     - 1
      - 1
    * - ``scan_en``
      - 0
      - 1
+     - 0
    * - ``scan_in[23:0]``
      - 0
      - chain data
+     - any
 
 ``test_mode`` bypasses the reset synchronizers, and ``scan_en`` selects the scan input of every scan flip-flop and enables every clock gate.
-In shift mode the port resets therefore reach the flip-flops directly and are timed as inputs of their clock.
-No constraint file covers capture (``scan_en`` at 0 with ``test_mode`` at 1).
+In shift and capture modes the port resets therefore reach the flip-flops directly and are timed as inputs of their clock (Scan capture).
 
 Scan
 ----
@@ -629,6 +632,24 @@ Pin positions are y in um on the west (in) and east (out) edges.
 The shift-mode SDC runs both clocks at 40 ns, with ``scan_en`` and ``test_mode`` at 1.
 The scan ports are budgeted at 40% of the period against their chain's clock, 16 ns in shift mode.
 
+Scan capture
+------------
+
+Stuck-at patterns are captured with ``scan_en`` at 0 and ``test_mode`` at 1.
+Every scan flip-flop then takes its functional input, and the reset synchronizers are bypassed, so ``pix_rst_n`` and ``hresetn`` clear the flip-flops directly in both clock domains.
+The capture SDC of each level (``arc_lane_capture.sdc``, ``mekong_arc_capture.sdc``) runs both clocks at 40 ns with 1.2 ns of setup uncertainty, as in shift, and serves both grades.
+At the top every port, the resets among them, is budgeted at 40% of the period (16 ns) against its clock with a minimum of 0, and the lane keeps the port budgets of its functional mode.
+Paths between ``pix_clk`` and ``hclk`` keep their bound of one period (40 ns) and take no hold check.
+
+The chip's test controller must meet these rules in every capture cycle:
+
+- Pulse one clock domain per capture cycle, ``pix_clk`` or ``hclk``, never both. No hold check covers a path between the domains, so their launch and capture pulses must never fall in the same cycle.
+- Drive ``scan_en`` low within 16 ns of the last shift edge and keep it low through the capture pulse, with ``test_mode`` high throughout. ``scan_en`` rises for the next shift only after the pulse, again within 16 ns of it.
+- Keep ``pix_rst_n`` and ``hresetn`` steady during a capture pulse. A pattern that tests the clear pins asserts and releases a reset between pulses, and the release must settle within 16 ns of the last edge of the reset's own clock. The release is checked for recovery and removal against that clock, and bounded to 40 ns into the other clock with no removal check.
+- Space successive pulses, of the same clock or of the other one, at least 40 ns apart.
+
+The sign-off times capture at both levels and both grades, and its crossing search takes each bypassed reset in capture mode as an entry of its own.
+
 Boundary timing
 ---------------
 
@@ -687,7 +708,7 @@ Each delay is the time spent outside the block, and the minimum of 0 ns means th
      - \-
      - asynchronous
 
-In shift mode every other port takes 40% of the 40 ns period against its clock, and ``scan_en`` and ``test_mode`` are held by case analysis in each mode.
+In shift and capture modes every other port takes 40% of the 40 ns period against its clock, and ``scan_en`` and ``test_mode`` are held by case analysis in each mode.
 
 Every input is assumed driven by a ``sg13g2_buf_4`` and every output loaded with 20 fF.
 The die must drive each input at least as hard as a ``sg13g2_buf_4`` at the pin and keep each output's load at 20 fF or less, which in practice means a register or a buffer close to the pins.
@@ -718,7 +739,7 @@ The die balances its own tree to these arrivals, or moves the budgets by the dif
 Sign-off checklist
 ------------------
 
-Figures marked 2.0 come from release 2.0's working build (run record "Release 2.0"): *lane sign-off* and *top sign-off* are the whole runs of both grades that renewed the sign-off record, on the layout that the release run rebuilt byte for byte, and the make targets are the project's own checks on it. Unmarked rows did not change in kind and still give release 1.1's figures (run record "Release 1.1"), where that build is named.
+Rows marked *2.0 layout* time the capture constraints on release 2.0's final layouts, in the timing group of the sign-off (the 130 MHz configurations, whose capture mode reads the same constraints and limits as the 118 MHz ones) and the flat check. Figures marked 2.0 come from release 2.0's working build (run record "Release 2.0"): *lane sign-off* and *top sign-off* are the whole runs of both grades that renewed the sign-off record, on the layout that the release run rebuilt byte for byte, and the make targets are the project's own checks on it. Unmarked rows did not change in kind and still give release 1.1's figures (run record "Release 1.1"), where that build is named.
 Corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
 
 .. list-table::
@@ -835,6 +856,16 @@ Corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C
      - at least 0 ns
      - 2.0: slow +0.203, typical +0.132, fast +0.058 ns
      - lane sign-off
+   * - setup, capture
+     - lane
+     - at least 0 ns at 40 ns
+     - 2.0 layout: slow +18.866, typical +19.710, fast +20.172 ns
+     - lane sign-off, timing group
+   * - hold, capture
+     - lane
+     - at least 0 ns
+     - 2.0 layout: slow +0.203, typical +0.132, fast +0.058 ns
+     - lane sign-off, timing group
    * - setup, func
      - top
      - at least 0 ns at 8.47 and at 7.69 ns (``hclk`` 10.0 ns)
@@ -855,10 +886,25 @@ Corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C
      - at least 0 ns
      - 2.0: slow +0.225, typical +0.139, fast +0.073 ns
      - top sign-off
+   * - setup, capture
+     - top
+     - at least 0 ns at 40 ns
+     - 2.0 layout: slow +15.031, typical +18.533, fast +20.028 ns
+     - top sign-off, timing group
+   * - hold, capture
+     - top
+     - at least 0 ns
+     - 2.0 layout: slow +0.225, typical +0.139, fast +0.073 ns
+     - top sign-off, timing group
    * - flat timing, both netlists
      - die
      - at least 0 ns
      - 2.0, on each corner's parasitics at 7.69 ns: func setup +0.210 ns at slow (the lane's offset estimator), hold +0.058 ns at fast, between registers and memories; shift met
+     - ``make check-timing-top``
+   * - flat timing, capture
+     - die
+     - at least 0 ns
+     - 2.0 layout: setup +30.377 ns at slow (a pixel register into the register port's held read data, bounded to 40 ns), hold +0.058 ns at fast, between registers and memories
      - ``make check-timing-top``
    * - throughput
      - lane

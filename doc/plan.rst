@@ -294,6 +294,18 @@ No chain ends on a synchronizer's first stage.
 Clock gates are ``arc_clock_gate`` around ``sg13g2_slgcp_1``, with ``scan_en`` on the test enable.
 In shift mode (``scan_en`` = 1, ``test_mode`` = 1) both clocks run at 40 ns.
 
+Scan capture
+~~~~~~~~~~~~
+
+Stuck-at patterns are captured with ``scan_en`` = 0 and ``test_mode`` = 1, so every scan flip-flop takes its functional input and the reset synchronizers pass ``pix_rst_n`` and ``hresetn`` straight to the flip-flops that they clear.
+Both clocks run at 40 ns, as in shift, and every port is budgeted at 40% of the period against its clock.
+The test controller must meet these rules:
+
+- It pulses one clock domain per capture cycle, ``pix_clk`` or ``hclk``, never both. Paths between the domains are bounded to 40 ns in capture but take no hold check, which is only safe when their launch and capture pulses never fall in the same cycle.
+- It holds ``scan_en`` low and ``test_mode`` high for the whole capture cycle.
+- It changes ``pix_rst_n`` and ``hresetn`` only between capture pulses. A release is timed as an input of the reset's own clock, with recovery and removal checked, and reaches the other clock's flip-flops as a crossing, bounded but with no removal check.
+- Successive pulses, of one clock or of both, are at least 40 ns apart.
+
 Speed grades
 ------------
 

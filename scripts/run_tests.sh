@@ -60,6 +60,16 @@ record flow $?
 make --no-print-directory check-floorplan-lane PYTHON="$PYTHON" THREADS="$THREADS" > "$LOGS/floorplan.log" 2>&1
 record floorplan $?
 
+# RESET-DOMAIN CROSSINGS OF THE PLACED NETLISTS
+make --no-print-directory check-resets-lane check-resets-top PYTHON="$PYTHON" \
+    RESETS_LANE_NETLIST=build/arc_lane/place_detail.v RESETS_TOP_NETLIST=build/mekong_arc/place_detail.v \
+    > "$LOGS/resets.log" 2>&1
+record resets $?
+
+# OWN CHECKS ON BAD INPUTS
+make --no-print-directory check-resets-case check-views-case PYTHON="$PYTHON" > "$LOGS/check_cases.log" 2>&1
+record check_cases $?
+
 # SCAN SHIFT AND FOUR-STATE RESET
 make --no-print-directory scan-sim PYTHON="$PYTHON" THREADS="$THREADS" > "$LOGS/scan_sim.log" 2>&1
 record scan_sim $?

@@ -20,6 +20,7 @@ module arc_ahb_slave (
   input  logic        fifo_empty,
   input  logic [48:0] fifo_data,
   input  logic [4:0]  fifo_level,
+  input  logic        fifo_ready,     // FIFO read side out of reset, falls at once when either reset asserts
   output logic        fifo_pop,
 
   output logic        request,
@@ -60,6 +61,8 @@ module arc_ahb_slave (
   logic [9:0]  word_address;
   logic        acknowledge_seen;
   logic        pix_alive;
+  logic        fifo_alive;
+  logic        fifo_register;
   logic [6:0]  access_address;
   logic        access_write;
   logic        hold_load;
@@ -104,6 +107,17 @@ module arc_ahb_slave (
     if (!hresetn) pix_alive <= 1'b1;
     else pix_alive <= pix_ready;
   end
+
+  // FIFO READ SIDE ALIVE
+  // The read side is cleared at once when pix_rst_n asserts, so its reset reaches this one flop alone, and
+  // SUM_LEVEL, SUM_HEAD and SUM_POP get the ERROR response while it shows the read side in reset. hresetn
+  // sets it, as it sets pix_alive, so that these registers answer in the first cycle after hresetn rises.
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) fifo_alive <= 1'b1;
+    else fifo_alive <= fifo_ready;
+  end
+
+  assign fifo_register = (decoded == SEL_LEVEL) || (decoded == SEL_HEAD) || (decoded == SEL_POP);
 
   // TRANSFER STATE
   always_ff @(posedge hclk or negedge hresetn) begin
@@ -158,7 +172,7 @@ module arc_ahb_slave (
           state <= IDLE;
           if (transfer) begin
             access_write <= hwrite;
-            if (decoded == SEL_NONE || (decoded == SEL_PIXEL && !pix_alive)) begin
+            if (decoded == SEL_NONE || (decoded == SEL_PIXEL && !pix_alive) || (fifo_register && !fifo_alive)) begin
               state <= ERROR_FIRST;
               hreadyout <= 1'b0;
               hresp <= 1'b1;

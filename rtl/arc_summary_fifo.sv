@@ -16,7 +16,8 @@ module arc_summary_fifo #(
   input  logic             read_pop,
   output logic             read_empty,
   output logic [WIDTH-1:0] read_data,
-  output logic [4:0]       read_level
+  output logic [4:0]       read_level,
+  output logic             read_ready      // read side out of reset, falls at once when either reset asserts
 );
 
   logic             read_rst_n;
@@ -54,6 +55,8 @@ module arc_summary_fifo #(
     .test_mode (test_mode),
     .rst_out_n (read_rst_n)
   );
+
+  assign read_ready = read_rst_n;
 
   // POINTER CROSSINGS
   for (genvar i = 0; i < 5; i++) begin : g_pointer_sync

@@ -417,6 +417,7 @@ module mekong_arc
   logic        fifo_empty;
   logic [48:0] fifo_rdata;
   logic [4:0]  fifo_level;
+  logic        fifo_read_ready;
   logic        fifo_write_rst_n;
 
   // Both inputs are flop outputs of pix_clk that rise only on its edges and fall only when a reset is
@@ -436,7 +437,8 @@ module mekong_arc
     .read_pop      (fifo_pop),
     .read_empty    (fifo_empty),
     .read_data     (fifo_rdata),
-    .read_level    (fifo_level)
+    .read_level    (fifo_level),
+    .read_ready    (fifo_read_ready)
   );
 
   // REGISTER PORT
@@ -473,6 +475,7 @@ module mekong_arc
     .fifo_empty      (fifo_empty),
     .fifo_data       (fifo_rdata),
     .fifo_level      (fifo_level),
+    .fifo_ready      (fifo_read_ready),
     .fifo_pop        (fifo_pop),
     .request         (request),
     .request_address (request_address),

@@ -160,7 +160,7 @@ if {$functional} {
     set_input_delay {*}$pixel_side -min 0.0 [get_ports pix_rst_n]
     # One pixel period, the clock of the pixel reset synchronizers that it clears, one for each strip and lane
     set_max_delay -ignore_clock_latency $pixel_period -from [get_ports pix_rst_n] -to [get_clocks pix_clk]
-    # One hclk period, the clock of u_pix_ready and, through the combined reset, of u_summary_fifo.u_read_reset
+    # One hclk period, the clock of u_pix_ready and of u_summary_fifo.u_read_reset
     set_max_delay -ignore_clock_latency $host_period -from [get_ports pix_rst_n] -to [get_clocks hclk]
     # No hold check, because the assertion is asynchronous and every release passes a synchronizer
     set_false_path -hold -from [get_ports pix_rst_n]

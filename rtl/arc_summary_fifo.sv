@@ -3,7 +3,8 @@ module arc_summary_fifo #(
   parameter int WIDTH = 49
 ) (
   input  logic             write_rst_n,    // either reset, synchronized to write_clk
-  input  logic             read_rst_in_n,  // both resets combined, asynchronous
+  input  logic             read_rst_in_n,  // pixel reset, asynchronous
+  input  logic             read_host_rst_n, // hresetn, released synchronously to read_clk
   input  logic             test_mode,
   input  logic             scan_en,
 
@@ -21,6 +22,7 @@ module arc_summary_fifo #(
 );
 
   logic             read_rst_n;
+  logic             read_pixel_rst_n;
   logic [4:0]       write_binary;
   logic [4:0]       write_gray;
   logic [4:0]       read_binary;
@@ -49,12 +51,16 @@ module arc_summary_fifo #(
   endfunction
 
   // READ SIDE RESET
+  // hresetn clears the read side directly, as it clears the register port, so both leave reset on the same
+  // hclk edge; only the pixel reset needs a synchronizer here.
   arc_reset_sync u_read_reset (
     .clk       (read_clk),
     .rst_in_n  (read_rst_in_n),
     .test_mode (test_mode),
-    .rst_out_n (read_rst_n)
+    .rst_out_n (read_pixel_rst_n)
   );
+
+  assign read_rst_n = read_pixel_rst_n & read_host_rst_n;
 
   assign read_ready = read_rst_n;
 

@@ -425,20 +425,21 @@ module mekong_arc
   assign fifo_write_rst_n = pix_reset_north_n & host_reset_pix_n;
 
   arc_summary_fifo u_summary_fifo (
-    .write_rst_n   (fifo_write_rst_n),
-    .read_rst_in_n (pix_rst_n & hresetn),
-    .test_mode     (test_mode),
-    .scan_en       (scan_en),
-    .write_clk     (pix_clk),
-    .write_enable  (fifo_write),
-    .write_data    (fifo_wdata),
-    .write_ready   (fifo_ready),
-    .read_clk      (hclk),
-    .read_pop      (fifo_pop),
-    .read_empty    (fifo_empty),
-    .read_data     (fifo_rdata),
-    .read_level    (fifo_level),
-    .read_ready    (fifo_read_ready)
+    .write_rst_n     (fifo_write_rst_n),
+    .read_rst_in_n   (pix_rst_n),
+    .read_host_rst_n (hresetn),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .write_clk       (pix_clk),
+    .write_enable    (fifo_write),
+    .write_data      (fifo_wdata),
+    .write_ready     (fifo_ready),
+    .read_clk        (hclk),
+    .read_pop        (fifo_pop),
+    .read_empty      (fifo_empty),
+    .read_data       (fifo_rdata),
+    .read_level      (fifo_level),
+    .read_ready      (fifo_read_ready)
   );
 
   // REGISTER PORT

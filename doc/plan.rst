@@ -264,13 +264,13 @@ Crossings are bounded in the SDC by ``set_max_delay -ignore_clock_latency`` with
 ``pix_rst_n`` is asserted asynchronously and released in the pixel domain through seven ``arc_reset_sync`` synchronizers, one for each strip (``u_pix_reset_west``, ``u_pix_reset_north``, ``u_pix_reset_east``) and one for each lane's ``rst_n`` pin (``u_lane0_reset`` to ``u_lane3_reset``). Their first stages stand together at the pin, and their second stages by the logic that they release, so every pixel-domain register leaves reset on the same edge, two pixel clocks after the pin rises.
 Each synchronizer is cleared by the pin, so assertion stays asynchronous everywhere.
 ``hresetn`` is released synchronously to ``hclk``, as AHB-Lite requires, and resets the register port directly, so that an access in the first cycle after it is captured.
-The FIFO's two sides are reset by either reset, so the pointers always start equal. The read side releases through an ``arc_reset_sync`` in ``hclk``. The write side is released by the north strip's pixel reset stage ANDed with ``hresetn`` synchronized into the pixel clock at the ``hresetn`` pin (``u_host_reset_pix``). Both inputs of that AND are pixel-clock flops that rise only on a clock edge, so the combined release cannot glitch.
+The FIFO's two sides are reset by either reset, so the pointers always start equal. ``hresetn`` clears the read side directly, as it clears the register port, and ``pix_rst_n`` reaches it through an ``arc_reset_sync`` in ``hclk`` (``u_summary_fifo.u_read_reset``). The write side is released by the north strip's pixel reset stage ANDed with ``hresetn`` synchronized into the pixel clock at the ``hresetn`` pin (``u_host_reset_pix``). Both inputs of that AND are pixel-clock flops that rise only on a clock edge, so the combined release cannot glitch.
 In ``test_mode`` the synchronizers are bypassed.
 
 From release 2.1 a signal that a reset changes at once reaches only flops that the same reset clears, a synchronizer, one sampling flop, or data that the handshake keeps unsampled while it can change (reset-domain crossings, below).
 Three registers take no reset for that reason: the pixel side's read data (``u_pix_regs.rdata``) and the bus side's held request (``u_ahb_slave.request_address``, ``request_write`` and ``request_wdata``).
 Each is loaded through a clock gate whose enable is one flop that a reset can only clear, so no reset loads or changes them, and each holds its value from its load until the next access loads it.
-The bus slave reads ``pix_ready`` (``u_pix_ready``, which ``pix_rst_n`` clears at once) through one flop, ``u_ahb_slave.pix_alive``, which ``hresetn`` sets, and the summary writer reads the FIFO's write-side readiness for its drop count through one flop, ``u_summary.drop_taken``, which only the writer's own reset clears.
+The bus slave reads ``pix_ready`` (``u_pix_ready``, which ``pix_rst_n`` clears at once) through one flop, ``u_ahb_slave.pix_alive``, and the FIFO read side's reset (``u_summary_fifo.u_read_reset``) through another, ``u_ahb_slave.fifo_alive``; ``hresetn`` sets both. The summary writer reads the FIFO's write-side readiness for its drop count through one flop, ``u_summary.drop_taken``, which only the writer's own reset clears.
 
 Reset of one domain alone
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -281,7 +281,7 @@ Reset of one domain alone
    * - reset
      - effect
    * - ``pix_rst_n`` alone
-     - Every pixel-domain register returns to its reset value: history cleared and idle, offsets zero and invalid, sums invalid, thresholds 255, counters 0 (``SUM_DROPS`` included), no word in flight, ``res_valid`` low. The FIFO is emptied on both sides. A pixel-domain access in progress ends with ERROR unless the reset comes in its last wait state or later (below), and later ones get ERROR until the release has crossed. The memories keep their contents, which are not used until stored again. The pixel read data register keeps its last word, which is not returned again.
+     - Every pixel-domain register returns to its reset value: history cleared and idle, offsets zero and invalid, sums invalid, thresholds 255, counters 0 (``SUM_DROPS`` included), no word in flight, ``res_valid`` low. The FIFO is emptied on both sides. A pixel-domain access in progress ends with ERROR unless the reset comes in its last wait state or later (below), and later ones get ERROR until the release has crossed. ``SUM_LEVEL``, ``SUM_HEAD`` and ``SUM_POP`` get ERROR while ``u_ahb_slave.fifo_alive`` shows the FIFO's read side in reset (below). The memories keep their contents, which are not used until stored again. The pixel read data register keeps its last word, which is not returned again.
    * - ``hresetn`` alone
      - The register port returns to idle and an access in progress is lost. The FIFO is emptied on both sides, and summaries offered while its write side is in reset are dropped and counted. Pixel traffic, results and every pixel-domain register, ``SUM_DROPS`` included, continue unchanged. The held request keeps its last address and data, which the pixel side does not take again.
    * - both
@@ -291,7 +291,9 @@ Minimum reset lengths: ``pix_rst_n`` and ``hresetn`` are each held low for at le
 This covers the two-stage synchronizers of the other clock, and lets the register port drop a request at least two pixel clocks before the pixel side leaves reset, so the pixel side never takes a stale request.
 
 The outcomes below are exact when the reset asserts away from the edges named, and a testbench checks them as stated.
-Where a reset asserts within a flop's setup and hold window of such an edge, either of the two outcomes on each side of the edge can occur, each in its own exact form: no count is off by more than the one summary of that edge, and no reply is torn.
+Each is stated by the edge at which the assertion reaches the flops that sample it: ``u_pix_ready`` and ``u_summary_fifo.u_read_reset`` for a bus access, the FIFO's write-side readiness for a push.
+In an RTL simulation that is the instant of the assertion at the pin. In the layout the pin's paths to those flops are bounded, not zero (``pix_rst_n`` into ``hclk`` by 10.0 - 3.4 = 6.6 ns after the pin, ``hresetn`` into the pixel clock by 7.69 - 5.0 = 2.69 ns plus the synchronizer's clear to output), so a simulation of the netlist with delays places each assertion at least that far before the edge it names.
+Where a reset asserts within a flop's setup and hold window of such an edge, either of the two outcomes on each side of the edge can occur, each in its own exact form: no count is off by more than the one summary of that edge, and no reply of a pixel-domain register is torn.
 
 Edges of a summary push. Let ``m`` be the pixel edge at which a result word with ``res_sector`` leaves the east ports.
 The four summaries of the sector that it ends are offered to the FIFO one a clock, lane ``L`` in the clock that ends at edge ``m+3+L``, and a summary is written at that edge if the FIFO's write side is ready during that clock.
@@ -324,9 +326,9 @@ The read word is loaded into ``u_pix_regs.rdata`` at the pixel edge at which the
 
 A bus access when ``hresetn`` asserts is lost, and the bus master, which ``hresetn`` also resets, takes no reply. A pixel-domain write that it interrupts either takes effect with its own address and data, or does not take effect; it does not take effect if ``hresetn`` asserts before the request rises (the end of data-phase cycle 2), and it has taken effect if ``hresetn`` asserts in cycle ``W`` or later. No reset changes the held address, write flag or data, so the pixel side takes them whole or not at all.
 
-``SUM_POP`` when an entry becomes visible. The head registers and the registered empty flag load together at the ``hclk`` edge at which the synchronized write pointer first shows the entry, and a pop acts on the flag that its own read returned. A ``SUM_POP`` whose data phase ends at that edge returns 0 and removes nothing; one whose data phase starts at that edge returns the entry and removes it. No summary is removed unread.
+``SUM_POP`` when an entry becomes visible. Let ``V`` be the ``hclk`` edge at which the synchronized write pointer (``u_summary_fifo.g_pointer_sync*.u_write_to_read.data_out``) first shows the entry; ``SUM_LEVEL`` counts it from ``V``. The head registers and the registered empty flag load together one edge later, at ``V+1``, and a pop acts on the flag that its own read returned. A ``SUM_POP`` whose data phase ends at ``V+1`` returns 0 and removes nothing; one whose data phase starts at ``V+1`` returns the entry and removes it. No summary is removed unread.
 
-A read of ``SUM_LEVEL``, ``SUM_HEAD`` or ``SUM_POP`` whose data phase ``pix_rst_n`` asserts in is answered OKAY with an undefined word, since ``hrdata`` is a function of the FIFO's read-side registers, which that reset clears at once during the data phase (below). Reads whose address phase follows the assertion return 0 until summaries are written again.
+The FIFO registers when ``pix_rst_n`` asserts. The assertion clears ``u_summary_fifo.u_read_reset`` and the read side at once, and ``u_ahb_slave.fifo_alive`` shows it from the next ``hclk`` edge. A ``SUM_LEVEL``, ``SUM_HEAD`` or ``SUM_POP`` whose address phase ends at an edge at which ``fifo_alive`` shows the read side in reset gets the two-cycle ERROR and pops nothing. ``fifo_alive`` shows the read side out of reset again one ``hclk`` edge after ``u_read_reset`` releases, which is the second ``hclk`` edge after ``pix_rst_n`` rises, and from then on these registers read an empty FIFO until summaries are written again. A read of one of them in whose data phase the assertion falls is answered OKAY with an undefined word, since ``hrdata`` is a function of read-side registers that the reset clears during that data phase (below). After ``hresetn`` alone the read side leaves reset on the same edge as the register port, so these registers answer OKAY from the first cycle.
 
 Reset-domain crossings
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -339,9 +341,9 @@ Names are RTL hierarchical names under the top, with ``*`` as the only wildcard 
 
 Flops that ``hresetn`` clears when it asserts:
 
-- every flop of ``u_ahb_slave`` except ``request_address``, ``request_write`` and ``request_wdata``, which take no reset: ``state``, ``select``, ``request``, ``access_address``, ``access_write``, ``hold_load``, ``hreadyout``, ``hresp``, ``pixel_rdata_held``, ``pix_alive`` (set to 1) and ``u_acknowledge_sync.*``;
+- every flop of ``u_ahb_slave`` except ``request_address``, ``request_write`` and ``request_wdata``, which take no reset: ``state``, ``select``, ``request``, ``access_address``, ``access_write``, ``hold_load``, ``hreadyout``, ``hresp``, ``pixel_rdata_held``, ``pix_alive`` and ``fifo_alive`` (both set to 1) and ``u_acknowledge_sync.*``;
 - ``u_host_reset_pix.*``, and through it (``fifo_write_rst_n``) the FIFO's write side: ``u_summary_fifo.write_binary*``, ``u_summary_fifo.write_gray*``, ``u_summary_fifo.g_entry*.value*`` and ``u_summary_fifo.g_pointer_sync*.u_read_to_write.*``;
-- ``u_summary_fifo.u_read_reset.*``, and through it the FIFO's read side: ``u_summary_fifo.read_binary*``, ``u_summary_fifo.read_gray*``, ``u_summary_fifo.read_empty``, ``u_summary_fifo.read_data*`` and ``u_summary_fifo.g_pointer_sync*.u_write_to_read.*``.
+- the FIFO's read side, directly: ``u_summary_fifo.read_binary*``, ``u_summary_fifo.read_gray*``, ``u_summary_fifo.read_empty``, ``u_summary_fifo.read_data*`` and ``u_summary_fifo.g_pointer_sync*.u_write_to_read.*``.
 
 Flops that ``pix_rst_n`` clears when it asserts:
 
@@ -402,6 +404,11 @@ Every crossing, with its handling (a synchronizer, one sampling flop, or held da
      - sampling flop
      - pix_ready falls at once and reaches only this flop, which the slave's state, hresp, hreadyout and held read data read instead.
    * - ``pix_rst_n``
+     - ``u_summary_fifo.u_read_reset.second_stage``
+     - ``u_ahb_slave.fifo_alive``
+     - sampling flop
+     - The read side's reset falls at once and reaches only this flop, which gives SUM_LEVEL, SUM_HEAD and SUM_POP the ERROR response while the read side is in reset.
+   * - ``pix_rst_n``
      - ``u_pix_regs.acknowledge``
      - ``u_ahb_slave.u_acknowledge_sync.first_stage``
      - synchronizer
@@ -435,12 +442,12 @@ Every crossing, with its handling (a synchronizer, one sampling flop, or held da
 Candidates that are not crossings, and why:
 
 - The FIFO's write side into its read side (``write_gray`` into ``u_write_to_read``, the entries into the head register ``read_data``) and back (``read_gray`` into ``u_read_to_write``): each reset clears both sides, through ``u_summary_fifo.u_read_reset`` on the read side and ``fifo_write_rst_n`` on the write side, so source and end are cleared by the same assertion.
-- The FIFO's read side into the bus slave: no slave flop samples ``read_empty``, ``read_data`` or ``read_level``; they reach only ``hrdata``, an output port, through the read-data multiplexer, and ``fifo_pop`` runs from the slave into the read side, which both resets clear.
+- The FIFO's read side into the bus slave: no slave flop samples ``read_empty``, ``read_data`` or ``read_level``; they reach only ``hrdata``, an output port, through the read-data multiplexer. The read side's reset reaches the slave through ``fifo_alive`` alone (above). ``fifo_pop`` runs from the slave into the read side, which both resets clear.
 - The summary writer into the FIFO's write side (``fifo_write``, ``fifo_data``, the entry gates' enables): ``pix_rst_n`` clears both, and under ``hresetn`` the path runs from flops that it does not clear into flops that it does.
 - The held request into the pixel side's copy (``address``, ``write``, ``cfg_wdata``) and the read data into ``pixel_rdata_held``: the sources take no reset, so no assertion changes them.
 - Every lane pin: the lanes and the top logic on both sides are cleared by ``pix_rst_n`` and untouched by ``hresetn``.
 
-``hrdata`` from the FIFO's read side. ``hrdata`` for ``SUM_LEVEL``, ``SUM_HEAD`` and ``SUM_POP`` is a function of ``hclk`` registers of the read side, which ``pix_rst_n`` clears at once through ``u_read_reset``, so a read of one of them in whose data phase ``pix_rst_n`` asserts returns an undefined word with OKAY (Reset of one domain alone). Under ``hresetn`` the bus master is in reset too and takes no reply. This is the one path from a reset-cleared flop to a reply that release 2.1 leaves unhandled, because keeping those reads at zero wait states with an emptying FIFO needs the read side to leave a register that the reset does not clear.
+``hrdata`` from the FIFO's read side. ``hrdata`` for ``SUM_LEVEL``, ``SUM_HEAD`` and ``SUM_POP`` is a function of ``hclk`` registers of the read side, which ``pix_rst_n`` clears at once through ``u_read_reset``. Reads that start once ``fifo_alive`` shows the reset get ERROR, but a read in whose data phase ``pix_rst_n`` asserts returns an undefined word with OKAY (Reset of one domain alone). Under ``hresetn`` the bus master is in reset too and takes no reply. This is the one path from a reset-cleared flop to a reply that release 2.1 leaves unhandled, because keeping those reads at zero wait states with an emptying FIFO needs the read side to leave a register that the reset does not clear.
 
 Test
 ^^^^
@@ -462,6 +469,15 @@ The test controller must meet these rules:
 - It holds ``scan_en`` low and ``test_mode`` high for the whole capture cycle.
 - It changes ``pix_rst_n`` and ``hresetn`` only between capture pulses. A release is timed as an input of the reset's own clock, with recovery and removal checked, and reaches the other clock's flip-flops as a crossing, bounded but with no removal check.
 - Successive pulses, of one clock or of both, are at least 40 ns apart.
+
+With ``test_mode`` at 1 the synchronizers pass the port resets through, so these reset-domain crossings open in capture mode alone.
+Each is handled by the rules above, because the reset does not change while either clock pulses:
+
+- ``pix_rst_n`` through the bypass of ``u_pix_ready`` into ``u_ahb_slave.pix_alive``, and through the bypass of ``u_summary_fifo.u_read_reset`` into the read side's clear pins and ``u_ahb_slave.fifo_alive``;
+- ``hresetn`` through the bypass of ``u_host_reset_pix`` into the FIFO write side's clear pins, and through the write-side readiness into ``u_summary.drop_taken``;
+- ``pix_rst_n`` and ``hresetn`` into the clear pins of every flop of their own domains, which shift mode shares.
+
+The sign-off's crossing entries for capture name each reset port as an asynchronous source with that reason, and the project's reset-domain check reads the functional mode only.
 
 Speed grades
 ------------

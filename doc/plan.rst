@@ -328,7 +328,7 @@ A bus access when ``hresetn`` asserts is lost, and the bus master, which ``hrese
 
 ``SUM_POP`` when an entry becomes visible. Let ``V`` be the ``hclk`` edge at which the synchronized write pointer (``u_summary_fifo.g_pointer_sync*.u_write_to_read.data_out``) first shows the entry; ``SUM_LEVEL`` counts it from ``V``. The head registers and the registered empty flag load together one edge later, at ``V+1``, and a pop acts on the flag that its own read returned. A ``SUM_POP`` whose data phase ends at ``V+1`` returns 0 and removes nothing; one whose data phase starts at ``V+1`` returns the entry and removes it. No summary is removed unread.
 
-The FIFO registers when ``pix_rst_n`` asserts. The assertion clears ``u_summary_fifo.u_read_reset`` and the read side at once, and ``u_ahb_slave.fifo_alive`` shows it from the next ``hclk`` edge. A ``SUM_LEVEL``, ``SUM_HEAD`` or ``SUM_POP`` whose address phase ends at an edge at which ``fifo_alive`` shows the read side in reset gets the two-cycle ERROR and pops nothing. ``fifo_alive`` shows the read side out of reset again one ``hclk`` edge after ``u_read_reset`` releases, which is the second ``hclk`` edge after ``pix_rst_n`` rises, and from then on these registers read an empty FIFO until summaries are written again. A read of one of them in whose data phase the assertion falls is answered OKAY with an undefined word, since ``hrdata`` is a function of read-side registers that the reset clears during that data phase (below). After ``hresetn`` alone the read side leaves reset on the same edge as the register port, so these registers answer OKAY from the first cycle.
+The FIFO registers when ``pix_rst_n`` asserts. The assertion clears ``u_summary_fifo.u_read_reset`` and the read side at once, and ``u_ahb_slave.fifo_alive`` shows it from the next ``hclk`` edge. A ``SUM_LEVEL``, ``SUM_HEAD`` or ``SUM_POP`` whose address phase ends at an edge at which ``fifo_alive`` shows the read side in reset gets the two-cycle ERROR and pops nothing. ``u_read_reset`` releases at the second ``hclk`` edge after ``pix_rst_n`` rises and ``fifo_alive`` follows at the third, so an address phase that ends at the third edge or earlier gets ERROR, and from the fourth edge on these registers read an empty FIFO until summaries are written again. A read of one of them in whose data phase the assertion falls is answered OKAY with an undefined word, since ``hrdata`` is a function of read-side registers that the reset clears during that data phase (below). After ``hresetn`` alone the read side leaves reset on the same edge as the register port, so these registers answer OKAY from the first cycle.
 
 Reset-domain crossings
 ^^^^^^^^^^^^^^^^^^^^^^

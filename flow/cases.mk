@@ -1,0 +1,139 @@
+# CHECK CASES
+# Each case runs a project check on a small bad input from tests/cases and passes only when the check
+# fails with its message. The make target of a check is run unchanged, with BUILD pointing at the case's
+# own build folder, so that the case reads exactly what the check reads in a real build.
+CASES_DIR := $(BUILD)/check_cases
+
+# The design file lists are read once here and handed down, since the shell call behind each costs the
+# nested make about ten seconds where it is expanded at every use.
+CASE_MAKE := $(MAKE) --no-print-directory LANE_RTL="$(LANE_RTL)" TOP_RTL="$(TOP_RTL)"
+CASE_LAYOUTS := $(CASES_DIR)/layouts
+CASE_TARGETS := case-spares-lane case-spares-top case-decap-lane case-decap-top case-utilization-lane \
+	case-clock-lane case-tm2-top case-antenna-top case-scan-sim case-reset-sim case-design-files case-cases-check
+
+.PHONY: check-cases case-layouts $(CASE_TARGETS) fault-stack-vdd-taps
+check-cases: $(CASE_TARGETS) extra-rules-clips-case
+	@echo "check-cases: $(words $(CASE_TARGETS) extra-rules-clips-case) cases, every check failed on its bad input"
+
+# $(call expect_failure,case,command): the command must fail and print the case's message, $(case)_SAYS
+expect_failure = mkdir -p $(CASES_DIR) && { ! $(2) > $(CASES_DIR)/$(1).log 2>&1; } && \
+	grep -qF -- "$($(1)_SAYS)" $(CASES_DIR)/$(1).log && echo "$(1): failed with: $($(1)_SAYS)" || \
+	{ tail -20 $(CASES_DIR)/$(1).log; echo "$(1): the check did not fail with: $($(1)_SAYS)"; exit 1; }
+# $(call expect_pass,case,command): the clean input of a case must pass
+expect_pass = mkdir -p $(CASES_DIR) && { $(2) > $(CASES_DIR)/$(1)_clean.log 2>&1 || \
+	{ tail -20 $(CASES_DIR)/$(1)_clean.log; echo "$(1): the check fails on the clean input"; exit 1; }; }
+
+# FINAL LAYOUTS
+# Small final layouts of twenty rows, a clean one and one for each case.
+case-layouts:
+	@rm -rf $(CASE_LAYOUTS)
+	@$(PYTHON) tests/cases/final_layouts.py --out $(CASE_LAYOUTS)
+
+CASE_TOP_LEF := TOP_LANE_LEF=$(CASE_LAYOUTS)/arc_lane.lef
+
+case-spares-lane_SAYS := is 203.6 um from the nearest spare group, expected <= 150.0
+case-spares-lane: case-layouts
+	@$(call expect_pass,$@,$(CASE_MAKE) check-spares-lane BUILD=$(CASE_LAYOUTS)/clean)
+	@$(call expect_failure,$@,$(CASE_MAKE) check-spares-lane BUILD=$(CASE_LAYOUTS)/lane_spares_moved)
+
+case-spares-top_SAYS := is 203.6 um from the nearest spare group, expected <= 150.0
+case-spares-top: case-layouts
+	@$(call expect_pass,$@,$(CASE_MAKE) check-spares-top BUILD=$(CASE_LAYOUTS)/clean $(CASE_TOP_LEF))
+	@$(call expect_failure,$@,$(CASE_MAKE) check-spares-top BUILD=$(CASE_LAYOUTS)/top_spares_removed $(CASE_TOP_LEF))
+
+case-decap-lane_SAYS := FAIL decap cells fill 40.1% of the free row space, expected >= 50.0
+case-decap-lane: case-layouts
+	@$(call expect_pass,$@,$(CASE_MAKE) check-decap-lane BUILD=$(CASE_LAYOUTS)/clean)
+	@$(call expect_failure,$@,$(CASE_MAKE) check-decap-lane BUILD=$(CASE_LAYOUTS)/lane_decap_short)
+
+case-decap-top_SAYS := FAIL decap cells fill 40.1% of the free row space, expected >= 50.0
+case-decap-top: case-layouts
+	@$(call expect_pass,$@,$(CASE_MAKE) check-decap-top BUILD=$(CASE_LAYOUTS)/clean $(CASE_TOP_LEF))
+	@$(call expect_failure,$@,$(CASE_MAKE) check-decap-top BUILD=$(CASE_LAYOUTS)/top_decap_short $(CASE_TOP_LEF))
+
+case-utilization-lane_SAYS := FAIL utilization grew from 52.1% to 64.1%, expected at most 10.0 points
+case-utilization-lane: case-layouts
+	@$(call expect_pass,$@,$(CASE_MAKE) check-utilization-lane BUILD=$(CASE_LAYOUTS)/clean)
+	@$(call expect_failure,$@,$(CASE_MAKE) check-utilization-lane BUILD=$(CASE_LAYOUTS)/lane_grown)
+
+# LANE CLOCK
+# One port register arrives 0.24 ns after the mean at slow, against 2% of 7.69 ns.
+case-clock-lane_SAYS := FAIL slow: port register out_valid_q
+case-clock-lane:
+	@rm -rf $(CASES_DIR)/clock && mkdir -p $(CASES_DIR)/clock/arc_lane/reports
+	@cp tests/cases/lane_clock_skew.txt $(CASES_DIR)/clock/arc_lane/reports/final_clock.txt
+	@$(call expect_failure,$@,$(CASE_MAKE) check-clock-lane BUILD=$(CASES_DIR)/clock)
+
+# TOPMETAL2 SPACING
+# VDD and VSS lines of 10 um side by side for 60 um, 6 um apart in the clean database and 4 um in the bad one.
+# tm2_$(1) is the case's build folder, with the database where the check reads the top's.
+case_tm2_db = mkdir -p $(CASES_DIR)/tm2_$(1)/mekong_arc && \
+	$(PYTHON) tests/cases/tm2_pair.py --space $(2) --out $(CASES_DIR)/tm2_$(1)/tm2_pair.def && \
+	env CASE_DEF=$(CASES_DIR)/tm2_$(1)/tm2_pair.def CASE_ODB=$(CASES_DIR)/tm2_$(1)/mekong_arc/final.odb \
+		$(PNR_RUN) tests/cases/def_to_odb.tcl > $(CASES_DIR)/tm2_$(1)/def_to_odb.log 2>&1
+
+case-tm2-top_SAYS := TM2.bR: VDD and VSS 4.00 um apart
+case-tm2-top:
+	@rm -rf $(CASES_DIR)/tm2_clean $(CASES_DIR)/tm2_bad
+	@$(call case_tm2_db,clean,6)
+	@$(call case_tm2_db,bad,4)
+	@$(call expect_pass,$@,$(CASE_MAKE) check-tm2-top BUILD=$(CASES_DIR)/tm2_clean)
+	@$(call expect_failure,$@,$(CASE_MAKE) check-tm2-top BUILD=$(CASES_DIR)/tm2_bad)
+
+# ANTENNA
+# A gate of 0.13 um2 and no diode, written as the top's GDS, with 5 um2 of Metal1 in the clean case and
+# 50 um2 in the bad one.
+case-antenna-top_SAYS := check_top_antenna: FAIL, 7 markers, 0 within a ratio of 220
+case-antenna-top:
+	@rm -rf $(CASES_DIR)/antenna_clean $(CASES_DIR)/antenna_bad
+	@$(PYTHON) tests/cases/gate_antenna.py --length 10 --out $(CASES_DIR)/antenna_clean/mekong_arc/final.gds
+	@$(PYTHON) tests/cases/gate_antenna.py --length 100 --out $(CASES_DIR)/antenna_bad/mekong_arc/final.gds
+	@$(call expect_pass,$@,$(CASE_MAKE) check-antenna-top BUILD=$(CASES_DIR)/antenna_clean)
+	@$(call expect_failure,$@,$(CASE_MAKE) check-antenna-top BUILD=$(CASES_DIR)/antenna_bad)
+
+# SCAN SHIFT
+# Five chains of two scan flops as the lane's placed netlist: chain 2 has lost a link, and chain 3 is
+# listed one flop longer than it is. Chains 0, 1 and 4 must still pass.
+case-scan-sim_SAYS := ERROR chain 2: 2 flops, pattern never arrives at scan_out
+case-scan-sim:
+	@rm -rf $(CASES_DIR)/scan && mkdir -p $(CASES_DIR)/scan/arc_lane
+	@cp tests/cases/scan_lane/place_detail.v tests/cases/scan_lane/scan_chains.txt $(CASES_DIR)/scan/arc_lane/
+	@$(call expect_failure,$@,$(CASE_MAKE) scan-sim BUILD=$(CASES_DIR)/scan)
+	@grep -qF "ERROR chain 3: 3 flops, pattern arrives after 2 clocks" $(CASES_DIR)/$@.log
+	@grep -qF "SCAN FAIL 2 of 5 chains" $(CASES_DIR)/$@.log
+
+# FOUR-STATE RESET
+# A copy of the RTL whose result merge has lost the reset of res_valid. The make target reads rtl/ only,
+# so the script is run as the target runs it, with the copy in place of rtl/.
+case-reset-sim_SAYS := reset asserted: res_valid x
+case-reset-sim:
+	@rm -rf $(CASES_DIR)/reset && mkdir -p $(CASES_DIR)/reset
+	@cp -r rtl $(CASES_DIR)/reset/rtl
+	@patch -s -p1 -d $(CASES_DIR)/reset < tests/cases/reset_lost_res_valid.patch
+	@$(call expect_failure,$@,$(PYTHON) scripts/reset_sim --out $(CASES_DIR)/reset/reset_sim \
+		--rtl $(CASES_DIR)/reset/rtl --simulator '$(SIM_COMMAND)')
+
+# DESIGN FILE PAIR
+# The grade's copy has a second bench run besides its pixel clock.
+case-design-files_SAYS := differs from tests/cases/design_base.json beyond the pixel clock: bench
+case-design-files:
+	@$(call expect_failure,$@,$(PYTHON) scripts/check_design_files.py --period 7.69 \
+		--pair tests/cases/design_base.json tests/cases/design_grade.json)
+
+# CASE FILES
+# A copy of the project whose tests/cases holds one case file that the model no longer writes: every
+# digit of the first line of workload.exp.hex is moved on by one.
+CASES_COPY := $(CASES_DIR)/stale_cases
+case-cases-check_SAYS := cases-check: workload.exp.hex differs
+case-cases-check:
+	@rm -rf $(CASES_COPY) && mkdir -p $(CASES_COPY)/tests
+	@for entry in $(filter-out build tests,$(wildcard *)); do ln -s $(CURDIR)/$$entry $(CASES_COPY)/$$entry; done
+	@cp -r tests/cases $(CASES_COPY)/tests/cases
+	@sed -i '1y/0123456789abcdef/123456789abcdef0/' $(CASES_COPY)/tests/cases/workload.exp.hex
+	@$(call expect_failure,$@,$(CASE_MAKE) -C $(CASES_COPY) cases-check BUILD=$(abspath $(CASES_COPY))/build)
+
+# FAULT DAMAGE
+# Build steps of the sign-off's faults that need the layout tool. They damage the build folder they are
+# given by relative path.
+fault-stack-vdd-taps:
+	env FAULT_ODB=$(TOP_DIR)/final.odb $(PNR_RUN) tests/faults/stack_vdd_taps.tcl

@@ -1,0 +1,149 @@
+Checks seen to fail
+===================
+
+Every check that the project writes was run on a bad input chosen for the rule it holds, and the table below gives the message each one printed.
+The inputs come from release 2.0's build, which this work copy links as its build folder, or from small files in ``tests/cases``.
+The sources here carry one RTL change against that build (the lane's ``cfg_busy`` is the ``pending`` flop alone), so no layout stage was run.
+Every check was run on the existing files, through its own make target where that target has no prerequisite, else through its script.
+The runs were made on 2026-12-26 between 21:12 and 21:34 UTC, with at most 3 threads (``THREADS=3 FLOW_THREADS=3``).
+
+Two ways are used:
+
+- A case target of ``flow/cases.mk``. It runs the check's own make target unchanged with ``BUILD`` pointing at a case folder under ``build/check_cases``, and passes only when the check fails with the message in the table. Where the table names a clean input, the check must pass on it first. ``make check-cases`` runs all thirteen cases in 37 s.
+- A ``[[fault]]`` of the sign-off, in ``signoff/arc_lane.faults.toml`` and ``signoff/mekong_arc.faults.toml``, for checks that need the whole build. Its build step damages one built file by relative path, and its command is the check's make target. Each was run by hand in a copy of the project whose build folder links to the real one, with the damaged file as a copy of its own, and the same command was run on an undamaged copy.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 14 26 16
+
+   * - check
+     - bad input
+     - how it is run
+     - message printed
+     - run
+   * - lane floorplan (``check-floorplan-lane``)
+     - the placed lane with one buffer (``_16069_``) moved 10 um under the first memory, into its 20 um keep-out
+     - ``[[fault]]`` ``cell_in_memory_keepout``
+     - ``FAIL 1 cells inside the 20.0 um keep-out, such as ['_16069_']`` (1166 passed, 1 failed)
+     - ``make check-floorplan-lane`` in the damaged copy, 21:29, 12.5 s; clean copy 1167 passed, 13.1 s
+   * - lane spares (``check-spares-lane``)
+     - a small final layout whose east spare group is moved to the west end
+     - ``case-spares-lane``, clean layout first
+     - ``FAIL flip-flop u_core.state_q\[342\] is 203.6 um from the nearest spare group, expected <= 150.0``
+     - ``make check-cases``, 21:33
+   * - top spares (``check-spares-top``)
+     - the same layout as the top's, with the east group removed
+     - ``case-spares-top``, clean layout first
+     - the same message as the lane's
+     - ``make check-cases``, 21:33
+   * - lane decap (``check-decap-lane``)
+     - decap in 40% of the free row space
+     - ``case-decap-lane``, clean layout first
+     - ``FAIL decap cells fill 40.1% of the free row space, expected >= 50.0``
+     - ``make check-cases``, 21:33
+   * - top decap (``check-decap-top``)
+     - the same, as the top's layout
+     - ``case-decap-top``, clean layout first
+     - the same message
+     - ``make check-cases``, 21:33
+   * - lane utilization (``check-utilization-lane``)
+     - 600 buffers added after the scan swap, 12 points of the core
+     - ``case-utilization-lane``, clean layout first
+     - ``FAIL utilization grew from 52.1% to 64.1%, expected at most 10.0 points``
+     - ``make check-cases``, 21:33
+   * - lane clock (``check-clock-lane``)
+     - an arrival list with one port register 0.24 ns after the mean at slow
+     - ``case-clock-lane``
+     - ``FAIL slow: port register out_valid_q$_DFF_PN0_/CLK is 0.240 ns off the mean, expected <= 0.154``
+     - ``make check-cases``, 21:33
+   * - TopMetal2 spacing (``check-tm2-top``)
+     - VDD and VSS lines of 10 um width 4 um apart for 60 um (6 um in the clean database)
+     - ``case-tm2-top``, clean database first
+     - ``TM2.bR: VDD and VSS 4.00 um apart at (20.00 64.00)``, then ``check_top_tm2: FAIL, 1 faults among 2 TopMetal2 shapes``
+     - ``make check-cases``, 21:33
+   * - flat timing (``check-timing-top``)
+     - the lanes' slow parasitics with 1.95 times the extracted capacitance in place of 1.12
+     - ``[[fault]]`` ``lane_slow_capacitance_raised``
+     - ``check_top_timing: FAIL, flat timing misses between registers in mode func`` (setup WNS -0.798 ns against +0.210 ns)
+     - ``make check-timing-top`` in the damaged copy, 21:32, 19.4 s; clean copy PASS in both modes, 29.3 s
+   * - IR from the ten taps (``check-ir-top``)
+     - four of the five VDD taps moved onto the first, so that ten taps are still counted
+     - ``[[fault]]`` ``vdd_taps_stacked``
+     - ``VDD worst static drop 134.00 mV, 11.167 %``, then ``check_top_ir: FAIL, static drop over the limit``
+     - damage 11.5 s and ``make check-ir-top`` 12.7 s in the damaged copy, 21:30; clean copy PASS (0.643% and 0.695%), 14.2 s
+   * - stricter antenna deck (``check-antenna-top``)
+     - 100 um of Metal1 on a 0.13 um2 gate with no diode, as the top's GDS (10 um in the clean GDS)
+     - ``case-antenna-top``, clean GDS first
+     - ``check_top_antenna: FAIL, 7 markers, 0 within a ratio of 220`` (Ant.b on every metal)
+     - ``make check-cases``, 21:33
+   * - scan shift (``scan-sim``)
+     - five chains of two scan flops as the lane's netlist: chain 2 with a broken link, chain 3 listed a flop too long
+     - ``case-scan-sim``
+     - ``ERROR chain 2: 2 flops, pattern never arrives at scan_out``, ``ERROR chain 3: 3 flops, pattern arrives after 2 clocks``, ``SCAN FAIL 2 of 5 chains``
+     - ``make check-cases``, 21:33
+   * - four-state reset (``reset-sim``)
+     - a copy of the RTL in which ``res_valid`` has lost its reset, given to the script with ``--rtl``
+     - ``case-reset-sim``
+     - ``ERROR 13800: reset asserted: res_valid x ...``, ``RESET FAIL 19 errors``
+     - ``make check-cases``, 21:33
+   * - correlation table (``make correlate``)
+     - the release run's 118 MHz readings with the flat hold path of the top moved 30 ps
+     - by hand, table stage of the script
+     - ``- over 20 ps: mekong_arc hold: flat reads +30 ps against the sign-off``, exit 0
+     - ``correlate_timing.py --stage table`` on a copy of ``build/correlation/118mhz``, 21:33; not a failure (below)
+   * - endpoint list (``make endpoints``)
+     - release 2.0's build, which has endpoints under the 0.756 ns threshold
+     - by hand
+     - ``list_endpoints: 311 endpoints in 14 families``, exit 0
+     - ``make endpoints`` at 21:33, 17.3 s; not a failure (below)
+   * - extra-rules clips (``extra-rules-clips``)
+     - a Metal2 island under the minimum area, and a missing GDS
+     - ``extra-rules-clips-case``, an existing case, now in ``check-cases``
+     - ``extra_rules_clips: FAIL, markers of M2.d on the merged layout in clip_1``; ``extra_rules_clips: FAIL, ... missing.gds is missing``
+     - ``make check-cases``, 21:33
+   * - design-file pair (``scripts/check_design_files.py``)
+     - a grade's copy with a bench run that its base lacks
+     - ``case-design-files``
+     - ``check_design_files: tests/cases/design_grade.json differs from tests/cases/design_base.json beyond the pixel clock: bench``
+     - ``make check-cases``, 21:33
+   * - case files (``cases-check``)
+     - a copy of the project whose ``workload.exp.hex`` has its first line changed
+     - ``case-cases-check``
+     - ``cases-check: workload.exp.hex differs``
+     - ``make check-cases``, 21:33
+   * - reset-domain crossings
+     - own case, written with the check
+     - own case, written with the check
+     - not run here
+     - not run here
+   * - lane timing-view arcs
+     - own case, written with the check
+     - own case, written with the check
+     - not run here
+     - not run here
+
+Checks that do not fail
+-----------------------
+
+``make correlate`` and ``make endpoints`` report and never fail on what they measure.
+The correlation script notes every reading more than 20 ps from the sign-off in its table and exits 0, and release 2.0's own 118 MHz table already carries two such notes on the lane's setup path (flow -154 ps, flat +2631 ps).
+The endpoint list writes every endpoint under its threshold and exits 0.
+Both fail only where an input is missing or cannot be read, and neither was changed, since giving them a bound would change what they are.
+No check crashed on its bad input, and none was edited.
+
+Not run
+-------
+
+- The ``[[fault]]`` entries were run by hand, not by a sign-off run with the fault files included.
+- ``check-antenna-top`` and ``extra-rules-clips`` were not run on the top's GDS, which takes over half an hour. Their cases ran instead.
+- ``scan-sim`` and ``check-floorplan-lane`` ran on the release 2.0 build, not on layouts rebuilt from these sources.
+- The two checks marked as written with their own case were not run here.
+
+Notes
+-----
+
+- Each nested make costs about ten seconds while it expands the design file lists from ``designs/arc_lane.json`` and ``design.json``, which the Makefile reads with a shell call at every use. The cases hand the lists down to avoid this.
+- One slip in the hand runs: the first damage of the lanes' slow parasitics wrote through a link into the real build folder (21:29 to 21:31). The file was written again from the nominal extraction with the project's corner script, and it is byte for byte equal to the flow's own ``final_slow.spef``. The fault's build step now writes a new file and moves it into place, so a link is never written through.

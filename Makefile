@@ -51,7 +51,10 @@ pnr_stage = $(call run_stage,$(1),$(2),$(BUILD)/$(1)/$(3).odb flow/$(4)/$(2).tcl
 # LANE
 LANE := arc_lane
 LANE_DIR := $(BUILD)/$(LANE)
-LANE_RTL ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/arc_lane.json'))['files']))")
+# Read once, since a recursive assignment would run the interpreter at every use.
+ifndef LANE_RTL
+LANE_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/arc_lane.json'))['files']))")
+endif
 LANE_NETLIST := $(LANE_DIR)/synth/$(LANE).v
 LANE_TARGETS := synth-lane lane-floorplan lane-scan-swap lane-pdn lane-place-global \
 	lane-scan-stitch place-lane views-lane early-lane equiv-lane check-floorplan-lane \
@@ -423,6 +426,9 @@ extra-rules-clips-case:
 
 # VERIFICATION
 -include flow/verif.mk
+
+# OWN CHECKS ON BAD INPUTS
+-include flow/cases.mk
 
 # HAND-OFF
 include flow/handoff.mk

@@ -9,7 +9,8 @@ CASES_DIR := $(BUILD)/check_cases
 CASE_MAKE := $(MAKE) --no-print-directory LANE_RTL="$(LANE_RTL)" TOP_RTL="$(TOP_RTL)"
 CASE_LAYOUTS := $(CASES_DIR)/layouts
 CASE_TARGETS := case-spares-lane case-spares-top case-decap-lane case-decap-top case-utilization-lane \
-	case-clock-lane case-tm2-top case-antenna-top case-scan-sim case-reset-sim case-design-files case-cases-check
+	case-clock-lane case-tm2-top case-antenna-top case-scan-sim case-reset-sim case-design-files case-cases-check \
+	case-correlate
 
 .PHONY: check-cases case-layouts $(CASE_TARGETS) fault-stack-vdd-taps
 check-cases: $(CASE_TARGETS) extra-rules-clips-case
@@ -137,3 +138,16 @@ case-cases-check:
 # given by relative path.
 fault-stack-vdd-taps:
 	env FAULT_ODB=$(TOP_DIR)/final.odb $(PNR_RUN) tests/faults/stack_vdd_taps.tcl
+
+# CORRELATION
+# Sign-off reports and flow and flat readings of one grade, with the flow's reading of the top's hold path
+# 30 ps off in the bad case and 5 ps off in the clean one.
+case-correlate_SAYS := correlate_timing: FAIL, 1 of 8 readings over 20 ps from the sign-off
+case-correlate:
+	@rm -rf $(CASES_DIR)/correlate_clean $(CASES_DIR)/correlate_off
+	@$(PYTHON) tests/cases/correlate/write_case.py --out $(CASES_DIR)/correlate_clean --offset-ps 5
+	@$(PYTHON) tests/cases/correlate/write_case.py --out $(CASES_DIR)/correlate_off --offset-ps 30
+	@$(call expect_pass,$@,$(PYTHON) scripts/correlate_timing.py --stage table --grade 118mhz \
+		--signoff $(CASES_DIR)/correlate_clean/signoff --out $(CASES_DIR)/correlate_clean/out)
+	@$(call expect_failure,$@,$(PYTHON) scripts/correlate_timing.py --stage table --grade 118mhz \
+		--signoff $(CASES_DIR)/correlate_off/signoff --out $(CASES_DIR)/correlate_off/out)

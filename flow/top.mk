@@ -4,7 +4,9 @@ TOP_DIR := $(BUILD)/$(TOP)
 TOP_NETLIST ?= $(TOP_DIR)/synth/$(TOP).v
 TOP_LANE_LEF ?= $(BUILD)/arc_lane/views/arc_lane.lef
 TOP_LANE_LIB ?= $(BUILD)/arc_lane/views/arc_lane_slow.lib
-TOP_RTL ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+ifndef TOP_RTL
+TOP_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+endif
 TOP_TARGETS := synth-top floorplan-top scan-swap-top pdn-top place-global-top scan-stitch-top place-top ir-top \
 	cts-top finish-place-top route-top eco-top final-top gds-top picture-placed-top picture-top \
 	check-top check-tm2-top check-timing-top check-ir-top check-spares-top check-decap-top check-antenna-top \

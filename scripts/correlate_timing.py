@@ -114,3 +114,6 @@ lines += [f"- over {LIMIT_PS} ps: {note}" for note in notes] or [f"- no differen
 with open(os.path.join(args.out, "table.rst"), "w") as handle:
     handle.write("\n".join(lines) + "\n")
 print("\n".join(lines))
+if notes:
+    fail(f"FAIL, {len(notes)} of {2 * len(LEVELS) * len(CHECKS)} readings over {LIMIT_PS} ps from the sign-off")
+print(f"correlate_timing: PASS, every reading within {LIMIT_PS} ps of the sign-off")

@@ -1,4 +1,4 @@
-include = ["signoff/arc_lane.limits.toml", "signoff/arc_lane.layout.toml"]
+include = ["signoff/arc_lane.limits.toml", "signoff/arc_lane.layout.toml", "signoff/arc_lane.faults.toml"]
 design = "designs/arc_lane.json"
 
 # DECKS

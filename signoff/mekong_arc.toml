@@ -1,4 +1,4 @@
-include = ["signoff/mekong_arc.limits.toml", "signoff/mekong_arc.layout.toml"]
+include = ["signoff/mekong_arc.limits.toml", "signoff/mekong_arc.layout.toml", "signoff/mekong_arc.faults.toml"]
 design = "design.json"
 patience = 4
 

@@ -142,10 +142,66 @@ The specification's section on the speed grades was reviewed twice before the RT
    * - T5
      - The FIFO's write-side readiness falls asynchronously when either reset asserts, and the summary writer, which ``hresetn`` does not reset, counts a summary that meets that fall as dropped. Two bits of the drop count can then resolve apart, and ``SUM_DROPS`` can be off by up to 2 for the summary presented in the clock in which ``hresetn`` falls. This was so in every release.
      - low
-     - Not changed in release 2.0, because the fix (the drop taken into a flop of its own and added one clock later) changes the count's timing, which the locked testbench's windows would need to allow. Listed as open.
-     - None: no run asserts ``hresetn`` in the clock of a summary push
+     - Not changed in release 2.0, because the fix (the drop taken into a flop of its own and added one clock later) changes the count's timing, which the locked testbench's windows would need to allow. Closed in release 2.1 by row U2 below.
+     - Release 2.1: the reset-domain check on both final netlists, and ``resets`` (``hresetn`` in each pixel clock of a push)
    * - T6
      - The documents and the configuration still described the released structure: the lane's ``cfg_rdata`` as combinational, ``SUM_HEAD`` visible 3 ``hclk`` cycles after a write, the 2-line drain at 8.47 ns, and crossing entries naming the removed write-side synchronizer.
      - low
      - The interface note's access timing and lane port table, the specification's drain figure and reset text, the lane port budgets note and both tops' crossing entries restated.
      - The crossings check in both top configurations
+
+Review of release 2.1
+---------------------
+
+The plan of release 2.1 was read against the released design by one reviewer (rows U1 to U4), and the change as built, with the requirements and the specification, by another who had no part in it (rows V1 to V4), hunting faults in ordinary operation, at resets and mode changes, and against the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - U1
+     - If the summary writer read the FIFO's readiness through a flop, readiness would lag one clock: with 15 entries, lane 0's write fills the FIFO and lane 1 is offered with the stale readiness, refused by the FIFO and not counted (``SUM_DROPS`` +2 for 3 lost).
+     - high
+     - The write enable stays ``pushing & fifo_ready``, the FIFO's own combinational flag. Only the drop decision is taken into a flop.
+     - ``fifo_stalled``: the FIFO read down to 13, 14 and 15 entries ahead of a set, ``SUM_LEVEL``, ``SUM_DROPS`` and every summary checked
+   * - U2
+     - A decision flop cleared by the FIFO's write-side reset would fall at an arbitrary time when ``hresetn`` asserts just before a pixel edge, and the count's flops would sample it apart, as in release 2.0 (T5).
+     - medium
+     - ``u_summary.drop_taken`` is cleared only by the writer's own reset and reached by readiness as data; it is added to the count one clock later with the abandoned summaries, so ``SUM_DROPS`` counts one pixel clock later than in release 2.0.
+     - The reset-domain check on both final netlists (specification, Reset-domain crossings); ``counter_clear`` with the count one clock later
+   * - U3
+     - An RTL run cannot fail on T5, because a reset clears in zero time and every flop sees one value. With a mark that abandons a set at lane 0 the sum is 3 or 4 (011 against 100), so the count could be off by up to 4.
+     - medium
+     - A reset-domain check of the project's own reads the final netlists. It fails on release 2.0's top netlist (17 crossings unlisted, among them readiness into the three ``drops`` flops). The reset runs add marks that abandon a set at lanes 0 and 2.
+     - ``make check-resets-top`` on release 2.0's netlist and on the new one; ``make check-resets-case``; ``resets``
+   * - U4
+     - ``pix_ready`` fell at once when ``pix_rst_n`` asserted and was sampled by the bus slave's state, ``hresp``, ``hreadyout`` and the 32 held read-data flops, so a read in flight could end in a one-cycle ERROR or an OKAY with a torn word.
+     - medium
+     - ``pix_ready`` reaches one flop, ``u_ahb_slave.pix_alive``. The pixel read data and the held request take no reset and load through clock gates whose enable is one flop that a reset can only clear, so a reset never changes them while the other clock takes them, and a load torn at its own edge is answered with ERROR.
+     - ``resets`` (``pix_rst_n`` in each ``hclk`` cycle of a read of a pixel-domain register); the reset-domain check
+   * - V1
+     - The FIFO registers (``SUM_LEVEL``, ``SUM_HEAD``, ``SUM_POP``) answered OKAY with 0 through a whole pixel reset, because their read side is in reset while the register port is not, against the requirement that no port accepts a transfer while the logic behind it is in reset.
+     - medium
+     - The read side's reset reaches one flop, ``u_ahb_slave.fifo_alive``, and these registers get the two-cycle ERROR while it shows the read side in reset. ``hresetn`` now clears the read side directly, so after ``hresetn`` alone they answer from the first cycle. A read in whose data phase the pixel reset asserts still returns an undefined word, which the specification states as the one unhandled path.
+     - ``resets`` and ``arming`` (the summary readers during the stimulus's pixel resets); the reset-domain check
+   * - V2
+     - The specification said that the FIFO head loads at the edge at which the synchronized write pointer first shows an entry. It loads one ``hclk`` edge later, so a ``SUM_POP`` in the cycle named returned 0.
+     - low
+     - The edge is restated: one edge after the first edge at which ``SUM_LEVEL`` counts the entry.
+     - ``fifo_full_rate`` (``SUM_POP`` in every bus cycle after a pause)
+   * - V3
+     - Outcomes were timed from the reset pins, but each is decided where the assertion reaches the flop that samples it, up to 6.6 ns (``pix_rst_n``) and about 2.7 ns (``hresetn``) later in the layout, so a netlist run with delays could see the outcome of the next edge.
+     - low
+     - The specification states each outcome at the sampling flops and gives the pin-to-flop bounds for netlist runs.
+     - The specification (Reset of one domain alone); RTL runs, in which the two coincide
+   * - V4
+     - The capture mode's reset-domain crossings were named only by the sign-off's two catch-all entries for the reset ports.
+     - low
+     - The specification lists them with the capture mode (Test, Scan capture); they are handled by the test controller's rules, since no reset changes while a clock pulses.
+     - The sign-off's crossings check in capture mode at both levels
+

@@ -288,24 +288,59 @@ def case_arming():
     return traffic, levels
 
 
-def fifo_traffic(seed, sectors):
+def fifo_traffic(seed, sectors, close_defects=None):
     traffic = Traffic(seed)
     texture = Texture(traffic.rng, 2, sigma=2.5, amplitude=45.0)
     traffic.idle(2)
     for j in range(sectors):
         defects = traffic.random_defects(2, int(traffic.rng.integers(1, 4))) if j >= 4 else {}
         traffic.sector(texture, 2, 0.02 * j, defects)
-    traffic.close(texture, 0.02 * sectors)
+    drift = 0.02 * sectors
+    if close_defects is None:
+        traffic.close(texture, drift)
+    else:
+        traffic.sector(texture, 2, drift, close_defects)
+        traffic.idle(48)
     levels = thresholds(traffic.rng, 22, 28)
-    return traffic, levels
+    return traffic, levels, texture, drift
+
+
+def flagged_lanes(set_index):
+    """One flag in every lane, at a place that differs between lanes and from one set to the next."""
+    defects = {}
+    for lane in range(arc.LANES):
+        line = (set_index + lane) % 2
+        defects.setdefault(line, []).append((lane, (8 * lane + 5 * set_index + 3) % arc.BAND, 1, 70))
+    return defects
+
+
+# The bench finds the pause as the first stretch of this many idle clocks.
+PAUSE_CLOCKS = 256
 
 
 def case_fifo_full_rate():
-    return fifo_traffic(505, 48)
+    # After a pause the reader issues SUM_POP alone in every bus clock, so some pop lands in the
+    # clock in which each set's first entry appears. Every summary after the pause has a flag in
+    # each lane, so its SUM_POP word is never 0.
+    traffic, levels, texture, drift = fifo_traffic(505, 48, close_defects=flagged_lanes(0))
+    traffic.idle(PAUSE_CLOCKS + 24)
+    for j in range(1, 9):
+        traffic.sector(texture, 2, drift, flagged_lanes(j))
+        traffic.idle(40 + 3 * j)
+    traffic.close(texture, drift)
+    return traffic, levels
 
 
 def case_fifo_stalled():
-    return fifo_traffic(606, 28)
+    # After the pause the sets refill the empty FIFO. The bench then reads it down to 13, 14 and
+    # 15 entries ahead of the next three sets, which leaves 3, 2 and 1 of them room.
+    traffic, levels, texture, drift = fifo_traffic(606, 28)
+    traffic.idle(PAUSE_CLOCKS + 24)
+    for _ in range(7):
+        traffic.sector(texture, 2, drift)
+        traffic.idle(130)
+    traffic.close(texture, drift)
+    return traffic, levels
 
 
 def case_offsets():

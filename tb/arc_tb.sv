@@ -13,6 +13,8 @@ module arc_tb;
   localparam int ERROR_LIMIT = 40;
   localparam int LATE_READ_SPAN = 64;  // shortest offset window read twice
   localparam int COUNT_LAG   = 4;      // clocks from a count's stimulus edge to its register
+  localparam int PAUSE_CLOCKS = 256;   // idle stretch that splits a FIFO case in two
+  localparam int SET_SETTLE  = 40;     // clocks from a mark at the east ports to a read of its set
   localparam real HCLK_PERIOD = 10.0;
 
   // REGISTER MAP
@@ -260,6 +262,41 @@ module arc_tb;
     stim_has_reset = 0;
     for (int t = 0; t < n_stim; t++) if (stim[t][259]) stim_has_reset = 1;
   endtask
+
+  // PAUSE IN A FIFO CASE
+  // The FIFO cases continue after a long idle stretch. Sets of four summaries
+  // are pushed from the second sector mark on, one set at each mark.
+  int pause_line;
+  int sets_before_pause;
+  int later_marks[$];
+
+  function automatic void find_pause();
+    int idle;
+    int marks;
+    pause_line = n_stim;
+    idle = 0;
+    for (int t = 0; t < n_stim; t++) begin
+      if (stim[t][258] || stim[t][259]) begin
+        if (idle >= PAUSE_CLOCKS && pause_line == n_stim) pause_line = t - idle;
+        idle = 0;
+      end else begin
+        idle++;
+      end
+    end
+    marks = 0;
+    later_marks.delete();
+    for (int t = 0; t < n_stim; t++) begin
+      if (!(stim[t][258] && stim[t][257] && stim[t][256])) continue;
+      if (t < pause_line) marks++;
+      else later_marks.push_back(t);
+    end
+    sets_before_pause = marks > 0 ? marks - 1 : 0;
+    if (pause_line < n_stim)
+      $display("pause at line %0d after %0d sets, %0d sector marks after it", pause_line,
+               sets_before_pause, later_marks.size());
+    if (pause_line < n_stim && 4 * (sets_before_pause + later_marks.size()) != n_sum)
+      complain($sformatf("%0d summaries expected for %0d sets", n_sum, sets_before_pause + later_marks.size()));
+  endfunction
 
   // PIXEL SIDE
   int  cyc;                 // index of the pixel edge last taken; line t is sampled at edge t
@@ -581,6 +618,85 @@ module arc_tb;
     u_ahb.run();
     u_ahb.release_bus();
     reader_done = 1;
+  endtask
+
+  // SUM_POP alone in every bus cycle, so that a pop falls in the cycle in which
+  // each entry appears. Every summary here has a flag in each lane, so a pop
+  // that returns 0 found the FIFO empty.
+  task automatic pop_stream();
+    int first;
+    int empty_pops;
+    int found;
+    logic [31:0] value;
+    first = sum_index;
+    empty_pops = 0;
+    for (int i = first; i < n_sum; i++)
+      if ((summaries[i][31:0] & POP_MASK) === 32'h0)
+        complain($sformatf("summary %0d after the pause has a SUM_POP word of 0", i));
+    u_ahb.acquire();
+    u_ahb.clear_replies();
+    forever begin
+      if (!u_ahb.ap_valid && u_ahb.request_q.size() == 0 && !reader_stop) u_ahb.push_read(SUM_POP);
+      u_ahb.cycle();
+      while (u_ahb.replies() != 0) begin
+        expect_zero_wait("SUM_POP stream", 0);
+        value = u_ahb.reply_rdata[0];
+        if (value === 32'h0) begin
+          empty_pops++;
+        end else if (sum_index >= n_sum) begin
+          complain($sformatf("SUM_POP %h beyond the %0d expected", value, n_sum));
+        end else begin
+          found = -1;
+          for (int i = sum_index; i < n_sum && found < 0; i++)
+            if (((value ^ summaries[i][31:0]) & POP_MASK) === 32'h0) found = i;
+          if (found < 0) begin
+            complain($sformatf("SUM_POP stream: %h is not among the summaries from %0d on", value, sum_index));
+          end else begin
+            if (found > sum_index)
+              complain($sformatf("SUM_POP stream: summaries %0d to %0d lost, %0d pops as %h", sum_index,
+                                 found - 1, found, value));
+            sum_index = found + 1;
+          end
+        end
+        void'(u_ahb.reply_rdata.pop_front());
+        void'(u_ahb.reply_resp.pop_front());
+        void'(u_ahb.reply_waits.pop_front());
+        void'(u_ahb.reply_shape.pop_front());
+        void'(u_ahb.reply_lost.pop_front());
+      end
+      if (reader_stop && !u_ahb.busy()) break;
+    end
+    u_ahb.run();
+    u_ahb.clear_replies();
+    u_ahb.push_read(SUM_LEVEL);
+    u_ahb.push_read(SUM_HEAD);
+    u_ahb.push_read(SUM_POP);
+    u_ahb.run();
+    for (int i = 0; i < 3; i++)
+      if (u_ahb.reply_rdata[i] !== 32'h0)
+        complain($sformatf("read %0d after the SUM_POP stream gives %h, empty FIFO expected", i, u_ahb.reply_rdata[i]));
+    u_ahb.release_bus();
+    $display("SUM_POP stream: %0d summaries, %0d pops of an empty FIFO", sum_index - first, empty_pops);
+    reader_done = 1;
+  endtask
+
+  task automatic read_at_full_rate();
+    if (pause_line >= n_stim) begin
+      stream_summaries();
+      return;
+    end
+    fork
+      stream_summaries();
+      begin
+        while (cyc < pause_line + LATENCY + SET_SETTLE) @(posedge hclk);
+        reader_stop = 1;
+      end
+    join
+    if (sum_index != 4 * sets_before_pause)
+      complain($sformatf("%0d of %0d summaries read before the pause", sum_index, 4 * sets_before_pause));
+    reader_stop = 0;
+    reader_done = 0;
+    pop_stream();
   endtask
 
   task automatic stop_reader();
@@ -1274,24 +1390,43 @@ module arc_tb;
     check_reg(ALIGN_ERRORS,   32'h0, COUNT_MASK);
   endtask
 
-  task automatic check_stalled_fifo();
-    int held;
-    int dropped;
-    held    = n_sum < 16 ? n_sum : 16;
-    dropped = n_sum - held;
-    check_reg(SUM_LEVEL, 32'(held), 32'h1F);
+  // A stalled FIFO as the bench expects it: indices of the summaries held, in
+  // order, and the drops counted so far.
+  int  held_q[$];
+  int  drops_expected;
+  bit  refill_done;
+
+  function automatic void stall_from_empty(input int total);
+    held_q.delete();
+    for (int i = 0; i < total && i < 16; i++) held_q.push_back(i);
+    drops_expected = total - held_q.size();
+  endfunction
+
+  task automatic read_held(input int pairs, input string when);
+    int index;
     u_ahb.acquire();
     u_ahb.clear_replies();
-    for (int i = 0; i < held; i++) begin
+    for (int i = 0; i < pairs; i++) begin
       u_ahb.push_read(SUM_HEAD);
       u_ahb.push_read(SUM_POP);
     end
     u_ahb.run();
-    for (int i = 0; i < held; i++) begin
+    for (int i = 0; i < pairs; i++) begin
+      index = held_q.pop_front();
       expect_okay("SUM_HEAD", u_ahb.reply_resp[2*i]);
       expect_okay("SUM_POP", u_ahb.reply_resp[2*i+1]);
-      take_summary(u_ahb.reply_rdata[2*i], u_ahb.reply_rdata[2*i+1]);
+      if (!summary_equal(u_ahb.reply_rdata[2*i], u_ahb.reply_rdata[2*i+1], index))
+        complain($sformatf("%s: pair %0d is %h %h, expected summary %0d %h", when, i, u_ahb.reply_rdata[2*i],
+                           u_ahb.reply_rdata[2*i+1], index, summaries[index][63:0]));
     end
+    u_ahb.release_bus();
+  endtask
+
+  task automatic check_stalled_fifo();
+    int dropped;
+    check_reg(SUM_LEVEL, 32'(held_q.size()), 32'h1F);
+    read_held(held_q.size(), "stalled FIFO");
+    u_ahb.acquire();
     u_ahb.clear_replies();
     u_ahb.push_read(SUM_LEVEL);
     u_ahb.push_read(SUM_HEAD);
@@ -1308,9 +1443,42 @@ module arc_tb;
     if (timed_writes) begin
       check_counter_reads("after play");
     end else begin
-      if (dropped > 65535) dropped = 65535;
+      dropped = drops_expected > 65535 ? 65535 : drops_expected;
       check_reg(SUM_DROPS, 32'(dropped), COUNT_MASK);
     end
+  endtask
+
+  // After the pause the sets refill the empty FIFO. Once it is full it is read
+  // down to 13, 14 and 15 entries between marks, so the next sets find room for
+  // 3, 2 and 1 summaries, written in lane order, and the rest are dropped.
+  task automatic refill_after_pause();
+    int targets[$];
+    int set;
+    int deadline_line;
+    targets = '{13, 14, 15};
+    while (cyc < pause_line + LATENCY + SET_SETTLE) @(posedge hclk);
+    stall_from_empty(4 * sets_before_pause);
+    check_stalled_fifo();
+
+    foreach (later_marks[j]) begin
+      set = sets_before_pause + j;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (held_q.size() < 16) held_q.push_back(4 * set + lane);
+        else drops_expected++;
+      end
+      while (cyc < later_marks[j] + LATENCY + SET_SETTLE) @(posedge hclk);
+      check_reg(SUM_LEVEL, 32'(held_q.size()), 32'h1F);
+      check_reg(SUM_DROPS, 32'(drops_expected), COUNT_MASK);
+      if (held_q.size() == 16 && targets.size() != 0)
+        read_held(16 - targets.pop_front(), $sformatf("set of the mark at line %0d", later_marks[j]));
+      // The read pointer must have crossed before the next set is pushed.
+      deadline_line = j + 1 < later_marks.size() ? later_marks[j + 1] + LATENCY - 10 : 1 << 30;
+      if (cyc > deadline_line)
+        complain($sformatf("reads after the mark at line %0d ended at line %0d, after line %0d",
+                           later_marks[j], cyc, deadline_line));
+    end
+    if (targets.size() != 0) complain("the FIFO was not full before every read-down");
+    refill_done = 1;
   endtask
 
   // FIGURES
@@ -1374,6 +1542,7 @@ module arc_tb;
     loose_summaries  = 0;
     timed_writes     = 0;
     hresetn_line     = 0;
+    refill_done      = 0;
     foreach (exp_missed[i]) exp_missed[i] = 0;
     foreach (res_seen[i]) res_seen[i] = 0;
 
@@ -1411,6 +1580,8 @@ module arc_tb;
     if (test == "arming") find_arm_line();
     if (test == "arming") $display("armed from line %0d, sector mark at line %0d", arm_line, arm_mark);
     if (test == "resets") hresetn_line = quiet_line();
+    if (test == "fifo_full_rate" || test == "fifo_stalled") find_pause();
+    else pause_line = n_stim;
 
     // reset both domains
     bench_rst_n = 1'b0;
@@ -1428,7 +1599,8 @@ module arc_tb;
     // play and check
     fork
       if (poll_reader) poll_summaries();
-      if (full_rate_reader) stream_summaries();
+      if (full_rate_reader) read_at_full_rate();
+      if (test == "fifo_stalled" && pause_line < n_stim) refill_after_pause();
       if (read_offsets) read_offset_windows();
       if (test == "arming") watch_armed_bit();
       if (test == "resets") bus_reset_in_traffic();
@@ -1448,6 +1620,8 @@ module arc_tb;
     // counters and summaries
     check_counters();
     if (test == "fifo_stalled" || timed_writes) begin
+      if (pause_line < n_stim) wait (refill_done);
+      else stall_from_empty(n_sum);
       check_stalled_fifo();
     end else if (!loose_summaries) begin
       if (sum_index != n_sum) complain($sformatf("%0d of %0d summaries read", sum_index, n_sum));

@@ -1187,73 +1187,104 @@ module arc_tb;
   // and another threshold of the same lane is read in the first cycle after
   // the release. The cut write may or may not take effect, but no other
   // threshold may change, then or after the write's own wait has run out.
-  task automatic cut_threshold_writes();
+  localparam logic [31:0] CUT_OTHER = 32'h3C3C_3C3C;
+  localparam int LATE_CUT_FROM = 160;   // ns before the write completes
+  localparam int LATE_CUT_TO   = 100;
+
+  logic [31:0] cut_previous;
+  int          cut_taken;
+
+  task automatic cut_one_write(input int step, input int phase, output bit cut);
     logic [11:0] target;
     logic [11:0] other;
     logic [31:0] pattern;
-    logic [31:0] previous;
-    logic [31:0] other_value;
     logic [31:0] value;
-    bit          cut;
-    int          step;
-    int          taken;
-    target      = threshold_addr(0, 6);
-    other       = threshold_addr(0, 11);
-    other_value = 32'h3C3C_3C3C;
-    previous    = 32'h0;
-    taken       = 0;
-    reg_write(other, other_value);
-    reg_write(target, previous);
-    for (step = 0; step <= 400; step++) begin
-      pattern = 32'hA500_0000 | 32'(step);
-      cut = 0;
-      u_ahb.acquire();
-      u_ahb.clear_replies();
-      fork
-        begin
-          u_ahb.push_write(target, pattern);
-          u_ahb.run();
-        end
-        begin
-          @(u_ahb.accepted);
-          #(real'(step) + 0.5);
-          if (u_ahb.replies() == 0) begin
-            cut = 1;
-            u_ahb.assert_reset();
-          end
-        end
-      join
-      if (!cut) begin
-        expect_okay("threshold write that completes before the cut", u_ahb.reply_resp[0]);
-        u_ahb.release_bus();
-        check_reg(target, pattern, 32'hFFFF_FFFF);
-        check_reg(other, other_value, 32'hFFFF_FFFF);
-        break;
+    realtime     cut_time;
+    target  = threshold_addr(0, 6);
+    other   = threshold_addr(0, 11);
+    pattern = 32'hA500_0000 | 32'(phase << 16) | 32'(step);
+    cut = 0;
+    u_ahb.acquire();
+    u_ahb.clear_replies();
+    fork
+      begin
+        u_ahb.push_write(target, pattern);
+        u_ahb.run();
       end
-      // Released on the first falling edge of hclk at least 40 ns on, so that
-      // the next access reaches the pixel side as early as the bus allows.
-      #(40.0);
-      u_ahb.release_pending = 1;
-      u_ahb.clear_replies();
-      u_ahb.push_read(other);
-      u_ahb.run();
-      expect_okay($sformatf("cut %0d: read in the first cycle after hresetn", step), u_ahb.reply_resp[0]);
-      if (u_ahb.reply_rdata[0] !== other_value)
-        complain($sformatf("cut %0d: THRESHOLD_0_11 reads %h right after the cut, expected %h",
-                           step, u_ahb.reply_rdata[0], other_value));
+      begin
+        @(u_ahb.accepted);
+        #(real'(step) + 0.5);
+        if (u_ahb.replies() == 0) begin
+          cut = 1;
+          cut_time = $realtime;
+          u_ahb.assert_reset();
+        end
+      end
+    join
+    if (!cut) begin
+      expect_okay("threshold write that completes before the cut", u_ahb.reply_resp[0]);
       u_ahb.release_bus();
-      wait_pix(20);
-      check_reg(other, other_value, 32'hFFFF_FFFF);
-      reg_read(target, value);
-      if (value === pattern) begin
-        taken++;
-      end else if (value !== previous) begin
-        complain($sformatf("cut %0d: THRESHOLD_0_6 reads %h, expected %h or %h", step, value, previous, pattern));
-      end
-      previous = value;
+      check_reg(target, pattern, 32'hFFFF_FFFF);
+      check_reg(other, CUT_OTHER, 32'hFFFF_FFFF);
+      cut_previous = pattern;
+      return;
+    end
+    // Released on the first falling edge of hclk at least 40 ns on, so that
+    // the next access reaches the pixel side as early as the bus allows.
+    if ($realtime < cut_time + 40.0) #(cut_time + 40.0 - $realtime);
+    u_ahb.release_pending = 1;
+    u_ahb.clear_replies();
+    u_ahb.push_read(other);
+    u_ahb.run();
+    expect_okay($sformatf("cut %0d.%0d: read in the first cycle after hresetn", phase, step), u_ahb.reply_resp[0]);
+    if (u_ahb.reply_rdata[0] !== CUT_OTHER)
+      complain($sformatf("cut %0d.%0d: THRESHOLD_0_11 reads %h right after the cut, expected %h",
+                         phase, step, u_ahb.reply_rdata[0], CUT_OTHER));
+    u_ahb.release_bus();
+    wait_pix(20);
+    check_reg(other, CUT_OTHER, 32'hFFFF_FFFF);
+    reg_read(target, value);
+    if (value === pattern) begin
+      cut_taken++;
+    end else if (value !== cut_previous) begin
+      complain($sformatf("cut %0d.%0d: THRESHOLD_0_6 reads %h, expected %h or %h", phase, step, value,
+                         cut_previous, pattern));
+    end
+    cut_previous = value;
+  endtask
+
+
+  task automatic cut_threshold_writes();
+    int  step;
+    int  last_step;
+    int  attempts;
+    bit  cut;
+    cut_previous = 32'h0;
+    cut_taken    = 0;
+    attempts     = 0;
+    reg_write(threshold_addr(0, 11), CUT_OTHER);
+    reg_write(threshold_addr(0, 6), cut_previous);
+    for (step = 0; step <= 400; step++) begin
+      cut_one_write(step, 0, cut);
+      attempts++;
+      if (!cut) break;
     end
     if (step > 400) complain("threshold write never completes before the cut");
-    $display("hresetn cut a threshold write at %0d points, %0d of them took effect", step, taken);
+    last_step = step;
+
+    // The late cut points again from three more phases of hclk against the
+    // pixel clock, because a write that the pixel side has passed to the lane
+    // is only seen to land on the right word if the next access reaches the
+    // lane before the write takes effect, which only some phases allow.
+    for (int phase = 1; phase < 4; phase++) begin
+      for (step = last_step - LATE_CUT_FROM; step < last_step - LATE_CUT_TO; step++) begin
+        wait_hclk(phase);
+        cut_one_write(step, phase, cut);
+        attempts++;
+        if (!cut) complain($sformatf("cut %0d.%0d: threshold write completed before the cut", phase, step));
+      end
+    end
+    $display("hresetn cut a threshold write at %0d points, %0d of them took effect", attempts, cut_taken);
   endtask
 
   // COUNTER CLEARS

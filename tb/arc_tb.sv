@@ -812,8 +812,14 @@ module arc_tb;
     end
   endtask
 
+  function automatic bit reset_near(input int from, input int to);
+    for (int t = from; t <= to; t++) if (t >= 0 && t < n_stim && stim[t][259]) return 1;
+    return 0;
+  endfunction
+
   task automatic watch_armed_bit();
     logic [31:0] value;
+    logic        resp;
     int start;
     int next_mark;
     bit seen_armed;
@@ -826,7 +832,16 @@ module arc_tb;
       end
     while (!play_done()) begin
       start = cyc;
-      reg_read(STATUS, value);
+      u_ahb.acquire();
+      u_ahb.read(STATUS, value, resp);
+      u_ahb.release_bus();
+      // A pixel reset of the stimulus may refuse a read that meets it or
+      // follows it before the release has crossed.
+      if (resp !== 1'b0) begin
+        if (!(resp === 1'b1 && reset_near(start - 8, cyc))) expect_okay("read 0x024", resp);
+        wait_hclk(6);
+        continue;
+      end
       if (cyc < arm_mark && value[7] !== 1'b0)
         complain($sformatf("STATUS armed before line %0d (read over lines %0d to %0d)", arm_mark, start, cyc));
       if (start > arm_line + 2 && cyc < next_mark) begin
@@ -1062,6 +1077,9 @@ module arc_tb;
     bit          pulsed;
     bit          okay;
     int          k;
+    int          error_last;
+    int          okay_first;
+    int          longest;
 
     // first cycle after hresetn: ID, then a pixel-domain read
     u_ahb.acquire();
@@ -1136,8 +1154,14 @@ module arc_tb;
     check_reg(threshold_addr(3, 2), 32'hFFFF_FFFF, 32'hFFFF_FFFF);
 
     // a pixel reset in each cycle of one read handshake
+    // Cycle 0 is the address phase and cycle c the c-th cycle of the data
+    // phase. A reset before the last wait state must give the two-cycle ERROR
+    // in cycles c+2 and c+3, and a later one OKAY with the word.
     target = threshold_addr(2, 7);
     k = 0;
+    error_last = -1;
+    okay_first = 1 << 30;
+    longest = 0;
     forever begin
       pattern = 32'h5A00_0000 | 32'(k * 32'h0001_0203);
       reg_write(target, pattern);
@@ -1151,8 +1175,13 @@ module arc_tb;
           u_ahb.run();
         end
         begin
-          @(u_ahb.accepted);
-          #(k * HCLK_PERIOD + 1.0);
+          if (k == 0) begin
+            @(negedge hclk);
+            #1.0;
+          end else begin
+            @(u_ahb.accepted);
+            #((k - 1) * HCLK_PERIOD + 1.0);
+          end
           if (u_ahb.replies() == 0) begin
             pulsed = 1;
             pulse_pix_reset(40.0);
@@ -1160,13 +1189,22 @@ module arc_tb;
         end
       join
       if (u_ahb.reply_resp[0] === 1'b1) begin
-        if (!u_ahb.reply_shape[0]) complain($sformatf("pulse %0d: ERROR without its two-cycle form", k));
-        if (!pulsed) complain($sformatf("pulse %0d: ERROR with no reset", k));
+        if (!u_ahb.reply_shape[0]) complain($sformatf("pulse in cycle %0d: ERROR without its two-cycle form", k));
+        if (!pulsed) complain($sformatf("pulse in cycle %0d: ERROR with no reset", k));
+        if (u_ahb.reply_waits[0] != k + 2)
+          complain($sformatf("pulse in cycle %0d: ERROR ends in cycle %0d, expected %0d", k,
+                             u_ahb.reply_waits[0] + 1, k + 3));
+        error_last = k;
       end else if (u_ahb.reply_resp[0] === 1'b0) begin
         if (u_ahb.reply_rdata[0] !== pattern)
-          complain($sformatf("pulse %0d: read gives %h, expected %h or ERROR", k, u_ahb.reply_rdata[0], pattern));
+          complain($sformatf("pulse in cycle %0d: read gives %h, expected %h or ERROR", k, u_ahb.reply_rdata[0], pattern));
+        if (pulsed && k < u_ahb.reply_waits[0])
+          complain($sformatf("pulse in cycle %0d: OKAY, although the reset came before the last wait state (%0d)",
+                             k, u_ahb.reply_waits[0]));
+        if (pulsed && k < okay_first) okay_first = k;
+        if (u_ahb.reply_waits[0] > longest) longest = u_ahb.reply_waits[0];
       end else begin
-        complain($sformatf("pulse %0d: response unknown", k));
+        complain($sformatf("pulse in cycle %0d: response unknown", k));
       end
       u_ahb.release_bus();
       wait_hclk(12);
@@ -1178,6 +1216,11 @@ module arc_tb;
         break;
       end
     end
+    // A read has 10 wait states at most at 8.47 ns and 9 at 7.69 ns.
+    if (error_last > (pix_period > 8.0 ? 10 : 9) - 1)
+      complain($sformatf("pulses: ERROR up to cycle %0d, after the last wait state", error_last));
+    $display("pixel reset pulses: ERROR up to cycle %0d, OKAY from cycle %0d, at most %0d wait states",
+             error_last, okay_first, longest);
     $display("pixel reset pulses covered %0d hclk cycles of a read", k);
     check_reg(ID_ADDR, ID_VALUE, 32'hFFFF_FFFF);
     cut_threshold_writes();

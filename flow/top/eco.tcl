@@ -25,7 +25,9 @@ remove_fillers
 # In shift mode the port reset passes the bypassed stages and is timed as an input of pix_clk, so its
 # release reaches the pixel reset stages' flops ahead of the 2.3 ns clock tree and misses removal at the
 # fast corner. A delay cell before the reset pin of each flop of the seven synchronizers gives it the time; the functional mode bounds
-# these paths only by their maximum delay.
+# these paths only by their maximum delay. The middle delay cell (about 0.16 ns at fast and 0.36 ns at slow) is used: the
+# shift-mode miss it covers was 0.093 ns, and the longest cell's 0.66 ns at slow took the pixel reset's recovery at 7.69 ns
+# below zero once the lanes' clock insertion grew.
 set reset_stages {}
 foreach inst [$block getInsts] {
     if {[regexp {^(u_pix_reset_(west|north|east)|u_lane[0-3]_reset)\.(first|second)_stage} [$inst getName]]
@@ -38,7 +40,7 @@ if {[llength $reset_stages] != 14} {
 }
 set reset_index 0
 foreach name $reset_stages {
-    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins "$name/RESET_B"] \
+    insert_buffer -buffer_cell sg13g2_dlygate4sd2_1 -load_pins [get_pins "$name/RESET_B"] \
         -buffer_name eco_reset_delay_$reset_index -net_name eco_reset_delayed_$reset_index
     incr reset_index
 }

@@ -90,15 +90,15 @@ Results
      - ``ERROR 13800: reset asserted: res_valid x ...``, ``RESET FAIL 19 errors``
      - ``make check-cases``, 21:33
    * - correlation table (``make correlate``)
-     - the release run's 118 MHz readings with the flat hold path of the top moved 30 ps
-     - by hand, table stage of the script
-     - ``- over 20 ps: mekong_arc hold: flat reads +30 ps against the sign-off``, exit 0
-     - ``correlate_timing.py --stage table`` on a copy of ``build/correlation/118mhz``, 21:33; not a failure (below)
+     - sign-off reports and flow and flat readings of one grade, with the flow's reading of the top's hold path 30 ps from the sign-off (5 ps in the clean case)
+     - ``case-correlate``, clean readings first
+     - ``correlate_timing: FAIL, 1 of 8 readings over 20 ps from the sign-off``
+     - ``make case-correlate``, 22:05 (the script fails on such a reading from this release on; before, it only noted it)
    * - endpoint list (``make endpoints``)
-     - release 2.0's build, which has endpoints under the 0.756 ns threshold
-     - by hand
-     - ``list_endpoints: 311 endpoints in 14 families``, exit 0
-     - ``make endpoints`` at 21:33, 17.3 s; not a failure (below)
+     - the lane's sign-off folder named as a run that does not exist
+     - by hand (``ENDPOINT_LANE_SIGNOFF=build/signoff/no_such_run``)
+     - ``list_endpoints: FAIL, build/signoff/no_such_run/timing/func/slow_1p08V_125C/sta.tsv is missing``, exit 2
+     - ``make endpoints``, 22:12; a list is a report, so this is its only failure (below)
    * - extra-rules clips (``extra-rules-clips``)
      - a Metal2 island under the minimum area, and a missing GDS
      - ``extra-rules-clips-case``, an existing case, now in ``check-cases``
@@ -114,25 +114,23 @@ Results
      - ``case-cases-check``
      - ``cases-check: workload.exp.hex differs``
      - ``make check-cases``, 21:33
-   * - reset-domain crossings
-     - own case, written with the check
-     - own case, written with the check
-     - not run here
-     - not run here
-   * - lane timing-view arcs
-     - own case, written with the check
-     - own case, written with the check
-     - not run here
-     - not run here
+   * - reset-domain crossings (``check-resets-top``, ``check-resets-lane``)
+     - release 2.0's final top netlist against a table of the crossings that release 2.0 handled; seven small netlists and tables in ``tests/cases/reset_domains``
+     - by hand on release 2.0's netlist; ``check-resets-case`` for the small cases
+     - ``check_reset_domains: FAIL, 17 crossings unlisted, 2 rows matching nothing`` on release 2.0; on the cases ``FAIL, 1 crossing unlisted``, ``FAIL, 2 crossings without the handling of their row`` and the others listed in the cases' note
+     - by hand at 21:10 (3.7 s); ``make check-resets-case``, 21:20
+   * - lane timing-view arcs (``check-views-lane``)
+     - release 2.0's six lane views, which hold the arc ``cfg_write`` to ``cfg_busy``; a tiny view with that arc and a missing view
+     - by hand on release 2.0's views; ``check-views-case`` for the tiny ones
+     - ``check_lane_views: FAIL, 6 arcs from an input to an output in 6 views``
+     - by hand, 21:20; ``make check-views-case``
 
 Checks that do not fail
 -----------------------
 
-``make correlate`` and ``make endpoints`` report and never fail on what they measure.
-The correlation script notes every reading more than 20 ps from the sign-off in its table and exits 0, and release 2.0's own 118 MHz table already carries two such notes on the lane's setup path (flow -154 ps, flat +2631 ps).
-The endpoint list writes every endpoint under its threshold and exits 0.
-Both fail only where an input is missing or cannot be read, and neither was changed, since giving them a bound would change what they are.
-No check crashed on its bad input, and none was edited.
+``make endpoints`` reports and never fails on what it measures: the list writes every endpoint under its threshold and exits 0, so it fails only where an input is missing or cannot be read.
+``make correlate`` noted every reading more than 20 ps from the sign-off and exited 0 until this release, and release 2.0's own 118 MHz table carried two such notes on the lane's port-to-port setup path (flow -154 ps, flat +2631 ps). It now fails on such a reading, since the agreement within 20 ps is what it is run for, and ``case-correlate`` holds it to that.
+No check crashed on its bad input. Apart from the correlation script's failure, no check was edited.
 
 Not run
 -------
@@ -140,10 +138,9 @@ Not run
 - The ``[[fault]]`` entries were run by hand, not by a sign-off run with the fault files included.
 - ``check-antenna-top`` and ``extra-rules-clips`` were not run on the top's GDS, which takes over half an hour. Their cases ran instead.
 - ``scan-sim`` and ``check-floorplan-lane`` ran on the release 2.0 build, not on layouts rebuilt from these sources.
-- The two checks marked as written with their own case were not run here.
 
 Notes
 -----
 
-- Each nested make costs about ten seconds while it expands the design file lists from ``designs/arc_lane.json`` and ``design.json``, which the Makefile reads with a shell call at every use. The cases hand the lists down to avoid this.
+- Each nested make cost about ten seconds while it expanded the design file lists from ``designs/arc_lane.json`` and ``design.json`` with a shell call at every use. The Makefile now reads them once.
 - One slip in the hand runs: the first damage of the lanes' slow parasitics wrote through a link into the real build folder (21:29 to 21:31). The file was written again from the nominal extraction with the project's corner script, and it is byte for byte equal to the flow's own ``final_slow.spef``. The fault's build step now writes a new file and moves it into place, so a link is never written through.

@@ -6,7 +6,11 @@ estimate_parasitics -placement
 # CLOCK TREE
 # Leaves of eight sinks at most, for the kit's fanout limit, which binds clock nets too. The skew
 # bound keeps the port registers near the mean arrival that the port budgets count from.
-build_clock_tree $::env(CTS_MAX_SKEW) $::env(CTS_MAX_SLEW) -sink_clustering_size 8
+# The cells are listed because, from the whole library, the builder turned to a tree of buffers alone
+# after a one-gate change of the netlist, and its insertion rose from 1.51 to 1.80 ns at slow, which the
+# top's tree and its port budgets then had to carry. This list gives a tree of inverters and buffers again.
+set clock_cells {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16}
+build_clock_tree $::env(CTS_MAX_SKEW) $::env(CTS_MAX_SLEW) -sink_clustering_size 8 -buf_list $clock_cells
 report_cts -out_file $reports/cts_tree.txt
 
 # Port delays follow the built tree, so the constraints are read again.

@@ -38,6 +38,8 @@ module arc_ahb_master (
   int          reply_waits[$];
   bit          reply_shape[$];  // an ERROR had its first cycle with hready low
   bit          reply_lost[$];   // hresetn cut the transfer
+  realtime     reply_start[$];  // edge that ended the address phase
+  realtime     reply_end[$];    // edge that ended the data phase
 
   // PIPELINE STATE
   request_t ap;
@@ -45,6 +47,7 @@ module arc_ahb_master (
   request_t dp;
   bit       dp_valid;
   int       dp_waits;
+  realtime  dp_start;
   bit       last_error_first;   // previous edge showed hready low with hresp high
   bit       release_pending;
   bit       lock;               // the bus belongs to one process at a time
@@ -64,6 +67,7 @@ module arc_ahb_master (
     dp               = '0;
     dp_valid         = 0;
     dp_waits         = 0;
+    dp_start         = 0.0;
     last_error_first = 0;
     release_pending  = 0;
     lock             = 0;
@@ -143,6 +147,18 @@ module arc_ahb_master (
     reply_waits.delete();
     reply_shape.delete();
     reply_lost.delete();
+    reply_start.delete();
+    reply_end.delete();
+  endfunction
+
+  function automatic void drop_reply();
+    void'(reply_rdata.pop_front());
+    void'(reply_resp.pop_front());
+    void'(reply_waits.pop_front());
+    void'(reply_shape.pop_front());
+    void'(reply_lost.pop_front());
+    void'(reply_start.pop_front());
+    void'(reply_end.pop_front());
   endfunction
 
   function automatic int replies();
@@ -183,6 +199,7 @@ module arc_ahb_master (
     @(posedge hclk);
     if (hresetn !== 1'b1) begin
       if (dp_valid) record(32'hx, 1'bx, dp_waits, 0, 1);
+      dp_start = $realtime;
       if (ap_valid) record(32'hx, 1'bx, 0, 0, 1);
       dp_valid = 0;
       ap_valid = 0;
@@ -203,6 +220,7 @@ module arc_ahb_master (
       dp       = ap;
       ap_valid = 0;
       dp_waits = 0;
+      dp_start = $realtime;
       if (dp_valid) -> accepted;
     end else begin
       dp_waits++;
@@ -223,6 +241,8 @@ module arc_ahb_master (
     reply_waits.push_back(waits);
     reply_shape.push_back(shape);
     reply_lost.push_back(lost);
+    reply_start.push_back(dp_start);
+    reply_end.push_back($realtime);
   endfunction
 
   // Runs every queued request back to back, then drives IDLE once the last

@@ -434,6 +434,99 @@ module arc_tb;
     expect_okay($sformatf("write 0x%03h", addr), resp);
   endtask
 
+  // FIFO REGISTERS AROUND A PIXEL RESET
+  // fifo_alive takes the reset at the first hclk edge after pix_rst_n falls,
+  // so SUM_LEVEL, SUM_HEAD and SUM_POP get the two-cycle ERROR from the next
+  // address phase to the one that ends on the third edge after pix_rst_n
+  // rises. A read in whose data phase pix_rst_n falls, or whose address phase
+  // ends on that first edge, gets OKAY with a word that is not compared. A
+  // reset edge that meets an hclk edge allows the outcome of either side.
+  localparam real EDGE_EPS = 0.01;
+
+  typedef enum int {FIFO_WORD, FIFO_ANY_WORD, FIFO_EITHER, FIFO_ERROR} fifo_reply_t;
+
+  realtime pix_fall[$];
+  realtime pix_rise[$];
+  realtime hclk_origin;
+
+  initial begin
+    @(posedge hclk);
+    hclk_origin = $realtime;
+  end
+
+  always @(pix_rst_n) begin
+    if (pix_rst_n === 1'b1) begin
+      if (pix_fall.size() == pix_rise.size()) pix_fall.push_back(0.0);
+      pix_rise.push_back($realtime);
+    end else if (pix_fall.size() == pix_rise.size()) begin
+      pix_fall.push_back($realtime);
+    end
+  end
+
+  function automatic bit near(input realtime a, input realtime b);
+    return a - b < EDGE_EPS && b - a < EDGE_EPS;
+  endfunction
+
+  function automatic int hclk_edge_index(input realtime t);
+    return int'($floor((t - hclk_origin) / HCLK_PERIOD + 0.5));
+  endfunction
+
+  function automatic realtime hclk_edge(input int index);
+    return hclk_origin + real'(index) * HCLK_PERIOD;
+  endfunction
+
+  // index of the first rising edge of hclk after t, one that meets t excluded
+  function automatic int edge_after(input realtime t);
+    int index;
+    index = hclk_edge_index(t);
+    if (hclk_edge(index) < t + EDGE_EPS) index++;
+    return index;
+  endfunction
+
+  function automatic bit on_hclk_edge(input realtime t);
+    return near(t, hclk_edge(hclk_edge_index(t)));
+  endfunction
+
+  function automatic fifo_reply_t fifo_reply(input realtime start, input realtime finish);
+    fifo_reply_t kind;
+    fifo_reply_t this_kind;
+    realtime     first;
+    realtime     last;
+    kind = FIFO_WORD;
+    for (int i = 0; i < pix_fall.size(); i++) begin
+      first = hclk_edge(edge_after(pix_fall[i]));
+      last  = i < pix_rise.size() ? hclk_edge(edge_after(pix_rise[i]) + 2) : 1.0e15;
+      if (near(start, first) && on_hclk_edge(pix_fall[i])) this_kind = FIFO_EITHER;
+      else if (near(start, last) && on_hclk_edge(pix_rise[i])) this_kind = FIFO_EITHER;
+      else if (start > first + EDGE_EPS && start < last + EDGE_EPS) this_kind = FIFO_ERROR;
+      else if (near(start, first)) this_kind = FIFO_ANY_WORD;
+      else if (pix_fall[i] > start && pix_fall[i] < finish + EDGE_EPS) this_kind = FIFO_ANY_WORD;
+      else this_kind = FIFO_WORD;
+      if (this_kind > kind) kind = this_kind;
+    end
+    return kind;
+  endfunction
+
+  // Checks one reply of a FIFO register and returns 1 if its word is defined.
+  function automatic bit fifo_reply_ok(input string what, input int index);
+    fifo_reply_t kind;
+    logic        resp;
+    bit          two_cycle;
+    if (u_ahb.reply_lost[index]) return 0;
+    kind = fifo_reply(u_ahb.reply_start[index], u_ahb.reply_end[index]);
+    resp = u_ahb.reply_resp[index];
+    two_cycle = resp === 1'b1 && u_ahb.reply_shape[index] && u_ahb.reply_waits[index] == 1;
+    if (kind == FIFO_ERROR && !two_cycle)
+      complain($sformatf("%s: response %b after %0d waits, two-cycle ERROR expected while the FIFO's read side is in reset",
+                         what, resp, u_ahb.reply_waits[index]));
+    else if (kind == FIFO_EITHER && resp !== 1'b0 && !two_cycle)
+      complain($sformatf("%s: response %b after %0d waits at a reset edge, OKAY or two-cycle ERROR expected",
+                         what, resp, u_ahb.reply_waits[index]));
+    else if (kind < FIFO_EITHER && resp !== 1'b0)
+      complain($sformatf("%s: response %b, OKAY expected", what, resp));
+    return kind == FIFO_WORD && resp === 1'b0;
+  endfunction
+
   task automatic check_reg(input logic [11:0] addr, input logic [31:0] want, input logic [31:0] care);
     logic [31:0] value;
     reg_read(addr, value);
@@ -518,12 +611,15 @@ module arc_tb;
     logic [31:0] level;
     logic        resp;
     int          pairs;
+    bit          refused;
+    bit          head_ok;
+    bit          pop_ok;
     forever begin
       while (bus_wanted) @(posedge hclk);
       u_ahb.acquire();
       u_ahb.read(SUM_LEVEL, level, resp);
-      expect_okay("SUM_LEVEL", resp);
-      pairs = (resp === 1'b0 && !$isunknown(level)) ? int'(level[4:0]) : 0;
+      refused = !fifo_reply_ok("SUM_LEVEL", 0);
+      pairs = (!refused && !$isunknown(level)) ? int'(level[4:0]) : 0;
       if (pairs > 16) complain($sformatf("SUM_LEVEL reads %0d", pairs));
       if (read_offsets && pairs > 4) pairs = 4;
       if (pairs > 0) begin
@@ -533,14 +629,17 @@ module arc_tb;
           u_ahb.push_read(SUM_POP);
         end
         u_ahb.run();
+        // A pair that a pixel reset meets is not compared, since the reset
+        // has emptied the FIFO.
         for (int i = 0; i < pairs; i++) begin
-          if (u_ahb.reply_lost[2*i] || u_ahb.reply_lost[2*i+1]) continue;
-          expect_okay("SUM_HEAD", u_ahb.reply_resp[2*i]);
-          expect_okay("SUM_POP", u_ahb.reply_resp[2*i+1]);
-          take_summary(u_ahb.reply_rdata[2*i], u_ahb.reply_rdata[2*i+1]);
+          head_ok = fifo_reply_ok("SUM_HEAD", 2*i);
+          pop_ok  = fifo_reply_ok("SUM_POP", 2*i+1);
+          if (head_ok && pop_ok) take_summary(u_ahb.reply_rdata[2*i], u_ahb.reply_rdata[2*i+1]);
+          else refused = 1;
         end
       end
       u_ahb.release_bus();
+      if (refused) continue;
       if (pairs == 0) begin
         if (reader_stop) break;
         wait_hclk(4);
@@ -586,8 +685,15 @@ module arc_tb;
       while (u_ahb.replies() != 0) begin
         kind = kind_q.pop_front();
         tag  = epoch_q.pop_front();
-        expect_okay("summary stream", u_ahb.reply_resp[0]);
-        if (kind == 0) begin
+        // After a reply that a pixel reset meets, the pairs planned are
+        // dropped and SUM_LEVEL is read again.
+        if (!fifo_reply_ok("summary stream", 0)) begin
+          if (kind != 0 && tag == epoch) begin
+            plan.delete();
+            outstanding = 0;
+            epoch++;
+          end
+        end else if (kind == 0) begin
           level = int'(u_ahb.reply_rdata[0][4:0]);
           if (tag == epoch && outstanding == 0 && plan.size() == 0) begin
             if (level > 0) begin
@@ -601,17 +707,15 @@ module arc_tb;
               stopping = 1;
             end
           end
-        end else if (kind == 1) begin
-          head = u_ahb.reply_rdata[0];
-        end else begin
-          take_summary(head, u_ahb.reply_rdata[0]);
-          outstanding--;
+        end else if (tag == epoch) begin
+          if (kind == 1) begin
+            head = u_ahb.reply_rdata[0];
+          end else begin
+            take_summary(head, u_ahb.reply_rdata[0]);
+            outstanding--;
+          end
         end
-        void'(u_ahb.reply_rdata.pop_front());
-        void'(u_ahb.reply_resp.pop_front());
-        void'(u_ahb.reply_waits.pop_front());
-        void'(u_ahb.reply_shape.pop_front());
-        void'(u_ahb.reply_lost.pop_front());
+        u_ahb.drop_reply();
       end
       if (stopping && !u_ahb.busy()) break;
     end
@@ -627,6 +731,7 @@ module arc_tb;
     int first;
     int empty_pops;
     int found;
+    bit word_ok;
     logic [31:0] value;
     first = sum_index;
     empty_pops = 0;
@@ -639,13 +744,14 @@ module arc_tb;
       if (!u_ahb.ap_valid && u_ahb.request_q.size() == 0 && !reader_stop) u_ahb.push_read(SUM_POP);
       u_ahb.cycle();
       while (u_ahb.replies() != 0) begin
-        expect_zero_wait("SUM_POP stream", 0);
+        word_ok = fifo_reply_ok("SUM_POP stream", 0);
+        if (word_ok) expect_zero_wait("SUM_POP stream", 0);
         value = u_ahb.reply_rdata[0];
-        if (value === 32'h0) begin
+        if (word_ok && value === 32'h0) begin
           empty_pops++;
-        end else if (sum_index >= n_sum) begin
+        end else if (word_ok && sum_index >= n_sum) begin
           complain($sformatf("SUM_POP %h beyond the %0d expected", value, n_sum));
-        end else begin
+        end else if (word_ok) begin
           found = -1;
           for (int i = sum_index; i < n_sum && found < 0; i++)
             if (((value ^ summaries[i][31:0]) & POP_MASK) === 32'h0) found = i;
@@ -658,11 +764,7 @@ module arc_tb;
             sum_index = found + 1;
           end
         end
-        void'(u_ahb.reply_rdata.pop_front());
-        void'(u_ahb.reply_resp.pop_front());
-        void'(u_ahb.reply_waits.pop_front());
-        void'(u_ahb.reply_shape.pop_front());
-        void'(u_ahb.reply_lost.pop_front());
+        u_ahb.drop_reply();
       end
       if (reader_stop && !u_ahb.busy()) break;
     end
@@ -1080,6 +1182,7 @@ module arc_tb;
     int          error_last;
     int          okay_first;
     int          longest;
+    int          rise_edge;
 
     // first cycle after hresetn: ID, then a pixel-domain read
     u_ahb.acquire();
@@ -1152,6 +1255,35 @@ module arc_tb;
     bench_rst_n = 1'b1;
     wait_hclk(10);
     check_reg(threshold_addr(3, 2), 32'hFFFF_FFFF, 32'hFFFF_FFFF);
+
+    // SUM_LEVEL on the last edge of the read side's reset and on the first after it
+    for (int late = 0; late < 2; late++) begin
+      u_ahb.acquire();
+      @(negedge pix_clk);
+      bench_rst_n = 1'b0;
+      #(40.0);
+      do @(negedge pix_clk);
+      while ($realtime - hclk_edge(hclk_edge_index($realtime)) < 1.0
+             && hclk_edge(hclk_edge_index($realtime)) - $realtime < 1.0);
+      bench_rst_n = 1'b1;
+      rise_edge = edge_after($realtime);
+      while ($realtime < hclk_edge(rise_edge + 1 + late) - 1.0) @(posedge hclk);
+      u_ahb.clear_replies();
+      u_ahb.push_read(SUM_LEVEL);
+      u_ahb.run();
+      if (!near(u_ahb.reply_start[0], hclk_edge(rise_edge + 2 + late)))
+        complain($sformatf("SUM_LEVEL address phase ends at %0t, not on edge %0d after the release",
+                           u_ahb.reply_start[0], 3 + late));
+      if (late == 0) begin
+        expect_error_reply("SUM_LEVEL on the third edge after pix_rst_n rises", 0);
+      end else begin
+        expect_zero_wait("SUM_LEVEL on the fourth edge after pix_rst_n rises", 0);
+        if (u_ahb.reply_rdata[0][4:0] !== 5'd0)
+          complain($sformatf("SUM_LEVEL %0d on the fourth edge after pix_rst_n rises", u_ahb.reply_rdata[0][4:0]));
+      end
+      u_ahb.release_bus();
+      wait_hclk(6);
+    end
 
     // a pixel reset in each cycle of one read handshake
     // Cycle 0 is the address phase and cycle c the c-th cycle of the data

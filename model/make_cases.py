@@ -469,6 +469,13 @@ def case_resets():
     traffic.reset_at(mark + arc.LATENCY - 1)
 
     epoch()
+
+    # pushes that hresetn meets, six plain ones, then sets abandoned by mark lines of 1 and 3 words
+    epoch(count=6)
+    for words, checks in ((1, 7), (3, 9)):
+        for _ in range(checks):
+            traffic.sector(texture, 16, 0.0)
+            traffic.words(traffic.render(texture, 0, 0.0), count=words, sector=True)
     traffic.close(texture, 0.0)
     levels = thresholds(rng, 22, 28)
     return traffic, levels

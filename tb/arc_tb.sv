@@ -1154,6 +1154,122 @@ module arc_tb;
     bus_wanted = 0;
   endtask
 
+  // hresetn in each clock of a summary push
+  // The bench takes the six marks ahead of the first abandoning pair and every
+  // pair of marks 2 or 4 clocks apart, which abandons its first set at lane 0
+  // or lane 2. hresetn is held past the last offer, so that the write side
+  // releases after both sets and nothing of them is left in the FIFO.
+  bit pushes_done;
+
+  task automatic one_push_cut(input int mark, input int abandon_lane, input int clock);
+    int          east;
+    int          offers[$];
+    int          expected_drops;
+    int          cut_edge;
+    realtime     cut_time;
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    string       what;
+    // The mark leaves the east ports on the edge before the one that samples it.
+    east = mark + LATENCY - 1;
+    for (int lane = 0; lane < 4; lane++) offers.push_back(east + 3 + lane);
+    expected_drops = 0;
+    if (abandon_lane >= 0) begin
+      offers.delete();
+      for (int lane = 0; lane <= abandon_lane; lane++) offers.push_back(east + 3 + lane);
+      for (int lane = 0; lane < 4; lane++) offers.push_back(east + 1 + abandon_lane + 3 + lane);
+      expected_drops = 3 - abandon_lane;
+    end
+    cut_edge = east + 2 + clock;
+    foreach (offers[i]) if (offers[i] >= cut_edge) expected_drops++;
+    what = abandon_lane < 0 ? $sformatf("push at line %0d, hresetn in the clock to edge m+%0d", mark, 2 + clock)
+                            : $sformatf("push at line %0d abandoned at lane %0d, hresetn in the clock to edge m+%0d",
+                                        mark, abandon_lane, 2 + clock);
+
+    while (cyc < east - 40) @(posedge hclk);
+    bus_wanted = 1;
+    u_ahb.acquire();
+    u_ahb.clear_replies();
+    u_ahb.push_read(SUM_LEVEL);
+    u_ahb.push_read(SUM_DROPS);
+    u_ahb.run();
+    expect_okay({what, ": SUM_LEVEL ahead of the push"}, u_ahb.reply_resp[0]);
+    expect_okay({what, ": SUM_DROPS ahead of the push"}, u_ahb.reply_resp[1]);
+    if (u_ahb.reply_rdata[0][4:0] !== 5'd0)
+      complain($sformatf("%s: SUM_LEVEL %0d ahead of the push", what, u_ahb.reply_rdata[0][4:0]));
+    drops_before = u_ahb.reply_rdata[1];
+    if (cyc >= cut_edge - 2) complain($sformatf("%s: the bus was not free in time", what));
+
+    do @(negedge pix_clk); while (cyc < cut_edge - 1);
+    cut_time = $realtime;
+    u_ahb.assert_reset();
+    do @(negedge pix_clk); while (cyc < offers[$] || $realtime < cut_time + 40.0);
+    u_ahb.release_pending = 1;
+    u_ahb.clear_replies();
+    u_ahb.push_read(ID_ADDR);
+    u_ahb.run();
+    expect_zero_wait({what, ": ID after the release"}, 0);
+    wait_pix(8);
+
+    u_ahb.clear_replies();
+    u_ahb.push_read(SUM_LEVEL);
+    u_ahb.push_read(SUM_HEAD);
+    u_ahb.push_read(SUM_POP);
+    u_ahb.push_read(SUM_DROPS);
+    u_ahb.run();
+    for (int i = 0; i < 3; i++) begin
+      expect_okay(what, u_ahb.reply_resp[i]);
+      if (u_ahb.reply_rdata[i] !== 32'h0)
+        complain($sformatf("%s: FIFO read %0d gives %h, empty FIFO expected", what, i, u_ahb.reply_rdata[i]));
+    end
+    expect_okay({what, ": SUM_DROPS"}, u_ahb.reply_resp[3]);
+    drops_after = u_ahb.reply_rdata[3];
+    if (((drops_after - drops_before) & COUNT_MASK) !== 32'(expected_drops))
+      complain($sformatf("%s: SUM_DROPS rises by %0d, expected %0d", what, (drops_after - drops_before) & COUNT_MASK,
+                         expected_drops));
+    u_ahb.release_bus();
+    bus_wanted = 0;
+  endtask
+
+  task automatic hresetn_in_pushes();
+    int marks[$];
+    int first_pair;
+    int plain;
+    int clock;
+    int gap;
+    int sweeps [2];
+    sweeps = '{0, 0};
+    for (int t = 0; t < n_stim; t++) if (stim[t][258] && stim[t][257] && stim[t][256]) marks.push_back(t);
+    first_pair = -1;
+    for (int i = 0; i + 1 < marks.size() && first_pair < 0; i++)
+      if (marks[i + 1] - marks[i] == 1 || marks[i + 1] - marks[i] == 3) first_pair = i;
+    if (first_pair < 7) begin
+      complain("resets: no abandoning mark with six plain pushes ahead of it");
+      pushes_done = 1;
+      return;
+    end
+    plain = 0;
+    for (int i = first_pair - 7; i < first_pair - 1; i++) begin
+      one_push_cut(marks[i], -1, plain);
+      plain++;
+    end
+    clock = 0;
+    for (int i = first_pair; i + 1 < marks.size(); i++) begin
+      gap = marks[i + 1] - marks[i];
+      if (gap != 1 && gap != 3) continue;
+      one_push_cut(marks[i], gap - 1, clock);
+      clock++;
+      if (clock > gap + 5) begin
+        clock = 0;
+        sweeps[gap == 1 ? 0 : 1]++;
+      end
+    end
+    if (sweeps[0] != 1 || sweeps[1] != 1 || clock != 0)
+      complain($sformatf("resets: %0d and %0d whole sweeps of abandoned pushes at lanes 0 and 2, one each expected",
+                         sweeps[0], sweeps[1]));
+    pushes_done = 1;
+  endtask
+
   task automatic pulse_pix_reset(input real ns);
     bench_rst_n = 1'b0;
     #(ns);
@@ -1749,6 +1865,7 @@ module arc_tb;
     timed_writes     = 0;
     hresetn_line     = 0;
     refill_done      = 0;
+    pushes_done      = 0;
     foreach (exp_missed[i]) exp_missed[i] = 0;
     foreach (res_seen[i]) res_seen[i] = 0;
 
@@ -1810,6 +1927,7 @@ module arc_tb;
       if (read_offsets) read_offset_windows();
       if (test == "arming") watch_armed_bit();
       if (test == "resets") bus_reset_in_traffic();
+      if (test == "resets") hresetn_in_pushes();
       if (timed_writes) clear_in_traffic();
     join_none
     play_request = 1;
@@ -1819,6 +1937,7 @@ module arc_tb;
     if (poll_reader || full_rate_reader) stop_reader();
     else wait_hclk(1);
     if (timed_writes) wait (writes_done);
+    if (test == "resets") wait (pushes_done);
 
     if (exp_index != n_exp)
       complain($sformatf("%0d of %0d expected results seen", exp_index, n_exp));

@@ -434,6 +434,99 @@ module arc_tb;
     expect_okay($sformatf("write 0x%03h", addr), resp);
   endtask
 
+  // FIFO REGISTERS AROUND A PIXEL RESET
+  // fifo_alive takes the reset at the first hclk edge after pix_rst_n falls,
+  // so SUM_LEVEL, SUM_HEAD and SUM_POP get the two-cycle ERROR from the next
+  // address phase to the one that ends on the third edge after pix_rst_n
+  // rises. A read in whose data phase pix_rst_n falls, or whose address phase
+  // ends on that first edge, gets OKAY with a word that is not compared. A
+  // reset edge that meets an hclk edge allows the outcome of either side.
+  localparam real EDGE_EPS = 0.01;
+
+  typedef enum int {FIFO_WORD, FIFO_ANY_WORD, FIFO_EITHER, FIFO_ERROR} fifo_reply_t;
+
+  realtime pix_fall[$];
+  realtime pix_rise[$];
+  realtime hclk_origin;
+
+  initial begin
+    @(posedge hclk);
+    hclk_origin = $realtime;
+  end
+
+  always @(pix_rst_n) begin
+    if (pix_rst_n === 1'b1) begin
+      if (pix_fall.size() == pix_rise.size()) pix_fall.push_back(0.0);
+      pix_rise.push_back($realtime);
+    end else if (pix_fall.size() == pix_rise.size()) begin
+      pix_fall.push_back($realtime);
+    end
+  end
+
+  function automatic bit near(input realtime a, input realtime b);
+    return a - b < EDGE_EPS && b - a < EDGE_EPS;
+  endfunction
+
+  function automatic int hclk_edge_index(input realtime t);
+    return int'($floor((t - hclk_origin) / HCLK_PERIOD + 0.5));
+  endfunction
+
+  function automatic realtime hclk_edge(input int index);
+    return hclk_origin + real'(index) * HCLK_PERIOD;
+  endfunction
+
+  // index of the first rising edge of hclk after t, one that meets t excluded
+  function automatic int edge_after(input realtime t);
+    int index;
+    index = hclk_edge_index(t);
+    if (hclk_edge(index) < t + EDGE_EPS) index++;
+    return index;
+  endfunction
+
+  function automatic bit on_hclk_edge(input realtime t);
+    return near(t, hclk_edge(hclk_edge_index(t)));
+  endfunction
+
+  function automatic fifo_reply_t fifo_reply(input realtime start, input realtime finish);
+    fifo_reply_t kind;
+    fifo_reply_t this_kind;
+    realtime     first;
+    realtime     last;
+    kind = FIFO_WORD;
+    for (int i = 0; i < pix_fall.size(); i++) begin
+      first = hclk_edge(edge_after(pix_fall[i]));
+      last  = i < pix_rise.size() ? hclk_edge(edge_after(pix_rise[i]) + 2) : 1.0e15;
+      if (near(start, first) && on_hclk_edge(pix_fall[i])) this_kind = FIFO_EITHER;
+      else if (near(start, last) && on_hclk_edge(pix_rise[i])) this_kind = FIFO_EITHER;
+      else if (start > first + EDGE_EPS && start < last + EDGE_EPS) this_kind = FIFO_ERROR;
+      else if (near(start, first)) this_kind = FIFO_ANY_WORD;
+      else if (pix_fall[i] > start && pix_fall[i] < finish + EDGE_EPS) this_kind = FIFO_ANY_WORD;
+      else this_kind = FIFO_WORD;
+      if (this_kind > kind) kind = this_kind;
+    end
+    return kind;
+  endfunction
+
+  // Checks one reply of a FIFO register and returns 1 if its word is defined.
+  function automatic bit fifo_reply_ok(input string what, input int index);
+    fifo_reply_t kind;
+    logic        resp;
+    bit          two_cycle;
+    if (u_ahb.reply_lost[index]) return 0;
+    kind = fifo_reply(u_ahb.reply_start[index], u_ahb.reply_end[index]);
+    resp = u_ahb.reply_resp[index];
+    two_cycle = resp === 1'b1 && u_ahb.reply_shape[index] && u_ahb.reply_waits[index] == 1;
+    if (kind == FIFO_ERROR && !two_cycle)
+      complain($sformatf("%s: response %b after %0d waits, two-cycle ERROR expected while the FIFO's read side is in reset",
+                         what, resp, u_ahb.reply_waits[index]));
+    else if (kind == FIFO_EITHER && resp !== 1'b0 && !two_cycle)
+      complain($sformatf("%s: response %b after %0d waits at a reset edge, OKAY or two-cycle ERROR expected",
+                         what, resp, u_ahb.reply_waits[index]));
+    else if (kind < FIFO_EITHER && resp !== 1'b0)
+      complain($sformatf("%s: response %b, OKAY expected", what, resp));
+    return kind == FIFO_WORD && resp === 1'b0;
+  endfunction
+
   task automatic check_reg(input logic [11:0] addr, input logic [31:0] want, input logic [31:0] care);
     logic [31:0] value;
     reg_read(addr, value);
@@ -518,12 +611,15 @@ module arc_tb;
     logic [31:0] level;
     logic        resp;
     int          pairs;
+    bit          refused;
+    bit          head_ok;
+    bit          pop_ok;
     forever begin
       while (bus_wanted) @(posedge hclk);
       u_ahb.acquire();
       u_ahb.read(SUM_LEVEL, level, resp);
-      expect_okay("SUM_LEVEL", resp);
-      pairs = (resp === 1'b0 && !$isunknown(level)) ? int'(level[4:0]) : 0;
+      refused = !fifo_reply_ok("SUM_LEVEL", 0);
+      pairs = (!refused && !$isunknown(level)) ? int'(level[4:0]) : 0;
       if (pairs > 16) complain($sformatf("SUM_LEVEL reads %0d", pairs));
       if (read_offsets && pairs > 4) pairs = 4;
       if (pairs > 0) begin
@@ -533,14 +629,17 @@ module arc_tb;
           u_ahb.push_read(SUM_POP);
         end
         u_ahb.run();
+        // A pair that a pixel reset meets is not compared, since the reset
+        // has emptied the FIFO.
         for (int i = 0; i < pairs; i++) begin
-          if (u_ahb.reply_lost[2*i] || u_ahb.reply_lost[2*i+1]) continue;
-          expect_okay("SUM_HEAD", u_ahb.reply_resp[2*i]);
-          expect_okay("SUM_POP", u_ahb.reply_resp[2*i+1]);
-          take_summary(u_ahb.reply_rdata[2*i], u_ahb.reply_rdata[2*i+1]);
+          head_ok = fifo_reply_ok("SUM_HEAD", 2*i);
+          pop_ok  = fifo_reply_ok("SUM_POP", 2*i+1);
+          if (head_ok && pop_ok) take_summary(u_ahb.reply_rdata[2*i], u_ahb.reply_rdata[2*i+1]);
+          else refused = 1;
         end
       end
       u_ahb.release_bus();
+      if (refused) continue;
       if (pairs == 0) begin
         if (reader_stop) break;
         wait_hclk(4);
@@ -586,8 +685,15 @@ module arc_tb;
       while (u_ahb.replies() != 0) begin
         kind = kind_q.pop_front();
         tag  = epoch_q.pop_front();
-        expect_okay("summary stream", u_ahb.reply_resp[0]);
-        if (kind == 0) begin
+        // After a reply that a pixel reset meets, the pairs planned are
+        // dropped and SUM_LEVEL is read again.
+        if (!fifo_reply_ok("summary stream", 0)) begin
+          if (kind != 0 && tag == epoch) begin
+            plan.delete();
+            outstanding = 0;
+            epoch++;
+          end
+        end else if (kind == 0) begin
           level = int'(u_ahb.reply_rdata[0][4:0]);
           if (tag == epoch && outstanding == 0 && plan.size() == 0) begin
             if (level > 0) begin
@@ -601,17 +707,15 @@ module arc_tb;
               stopping = 1;
             end
           end
-        end else if (kind == 1) begin
-          head = u_ahb.reply_rdata[0];
-        end else begin
-          take_summary(head, u_ahb.reply_rdata[0]);
-          outstanding--;
+        end else if (tag == epoch) begin
+          if (kind == 1) begin
+            head = u_ahb.reply_rdata[0];
+          end else begin
+            take_summary(head, u_ahb.reply_rdata[0]);
+            outstanding--;
+          end
         end
-        void'(u_ahb.reply_rdata.pop_front());
-        void'(u_ahb.reply_resp.pop_front());
-        void'(u_ahb.reply_waits.pop_front());
-        void'(u_ahb.reply_shape.pop_front());
-        void'(u_ahb.reply_lost.pop_front());
+        u_ahb.drop_reply();
       end
       if (stopping && !u_ahb.busy()) break;
     end
@@ -627,6 +731,7 @@ module arc_tb;
     int first;
     int empty_pops;
     int found;
+    bit word_ok;
     logic [31:0] value;
     first = sum_index;
     empty_pops = 0;
@@ -639,13 +744,14 @@ module arc_tb;
       if (!u_ahb.ap_valid && u_ahb.request_q.size() == 0 && !reader_stop) u_ahb.push_read(SUM_POP);
       u_ahb.cycle();
       while (u_ahb.replies() != 0) begin
-        expect_zero_wait("SUM_POP stream", 0);
+        word_ok = fifo_reply_ok("SUM_POP stream", 0);
+        if (word_ok) expect_zero_wait("SUM_POP stream", 0);
         value = u_ahb.reply_rdata[0];
-        if (value === 32'h0) begin
+        if (word_ok && value === 32'h0) begin
           empty_pops++;
-        end else if (sum_index >= n_sum) begin
+        end else if (word_ok && sum_index >= n_sum) begin
           complain($sformatf("SUM_POP %h beyond the %0d expected", value, n_sum));
-        end else begin
+        end else if (word_ok) begin
           found = -1;
           for (int i = sum_index; i < n_sum && found < 0; i++)
             if (((value ^ summaries[i][31:0]) & POP_MASK) === 32'h0) found = i;
@@ -658,11 +764,7 @@ module arc_tb;
             sum_index = found + 1;
           end
         end
-        void'(u_ahb.reply_rdata.pop_front());
-        void'(u_ahb.reply_resp.pop_front());
-        void'(u_ahb.reply_waits.pop_front());
-        void'(u_ahb.reply_shape.pop_front());
-        void'(u_ahb.reply_lost.pop_front());
+        u_ahb.drop_reply();
       end
       if (reader_stop && !u_ahb.busy()) break;
     end
@@ -1052,6 +1154,122 @@ module arc_tb;
     bus_wanted = 0;
   endtask
 
+  // hresetn in each clock of a summary push
+  // The bench takes the six marks ahead of the first abandoning pair and every
+  // pair of marks 2 or 4 clocks apart, which abandons its first set at lane 0
+  // or lane 2. hresetn is held past the last offer, so that the write side
+  // releases after both sets and nothing of them is left in the FIFO.
+  bit pushes_done;
+
+  task automatic one_push_cut(input int mark, input int abandon_lane, input int clock);
+    int          east;
+    int          offers[$];
+    int          expected_drops;
+    int          cut_edge;
+    realtime     cut_time;
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    string       what;
+    // The mark leaves the east ports on the edge before the one that samples it.
+    east = mark + LATENCY - 1;
+    for (int lane = 0; lane < 4; lane++) offers.push_back(east + 3 + lane);
+    expected_drops = 0;
+    if (abandon_lane >= 0) begin
+      offers.delete();
+      for (int lane = 0; lane <= abandon_lane; lane++) offers.push_back(east + 3 + lane);
+      for (int lane = 0; lane < 4; lane++) offers.push_back(east + 1 + abandon_lane + 3 + lane);
+      expected_drops = 3 - abandon_lane;
+    end
+    cut_edge = east + 2 + clock;
+    foreach (offers[i]) if (offers[i] >= cut_edge) expected_drops++;
+    what = abandon_lane < 0 ? $sformatf("push at line %0d, hresetn in the clock to edge m+%0d", mark, 2 + clock)
+                            : $sformatf("push at line %0d abandoned at lane %0d, hresetn in the clock to edge m+%0d",
+                                        mark, abandon_lane, 2 + clock);
+
+    while (cyc < east - 40) @(posedge hclk);
+    bus_wanted = 1;
+    u_ahb.acquire();
+    u_ahb.clear_replies();
+    u_ahb.push_read(SUM_LEVEL);
+    u_ahb.push_read(SUM_DROPS);
+    u_ahb.run();
+    expect_okay({what, ": SUM_LEVEL ahead of the push"}, u_ahb.reply_resp[0]);
+    expect_okay({what, ": SUM_DROPS ahead of the push"}, u_ahb.reply_resp[1]);
+    if (u_ahb.reply_rdata[0][4:0] !== 5'd0)
+      complain($sformatf("%s: SUM_LEVEL %0d ahead of the push", what, u_ahb.reply_rdata[0][4:0]));
+    drops_before = u_ahb.reply_rdata[1];
+    if (cyc >= cut_edge - 2) complain($sformatf("%s: the bus was not free in time", what));
+
+    do @(negedge pix_clk); while (cyc < cut_edge - 1);
+    cut_time = $realtime;
+    u_ahb.assert_reset();
+    do @(negedge pix_clk); while (cyc < offers[$] || $realtime < cut_time + 40.0);
+    u_ahb.release_pending = 1;
+    u_ahb.clear_replies();
+    u_ahb.push_read(ID_ADDR);
+    u_ahb.run();
+    expect_zero_wait({what, ": ID after the release"}, 0);
+    wait_pix(8);
+
+    u_ahb.clear_replies();
+    u_ahb.push_read(SUM_LEVEL);
+    u_ahb.push_read(SUM_HEAD);
+    u_ahb.push_read(SUM_POP);
+    u_ahb.push_read(SUM_DROPS);
+    u_ahb.run();
+    for (int i = 0; i < 3; i++) begin
+      expect_okay(what, u_ahb.reply_resp[i]);
+      if (u_ahb.reply_rdata[i] !== 32'h0)
+        complain($sformatf("%s: FIFO read %0d gives %h, empty FIFO expected", what, i, u_ahb.reply_rdata[i]));
+    end
+    expect_okay({what, ": SUM_DROPS"}, u_ahb.reply_resp[3]);
+    drops_after = u_ahb.reply_rdata[3];
+    if (((drops_after - drops_before) & COUNT_MASK) !== 32'(expected_drops))
+      complain($sformatf("%s: SUM_DROPS rises by %0d, expected %0d", what, (drops_after - drops_before) & COUNT_MASK,
+                         expected_drops));
+    u_ahb.release_bus();
+    bus_wanted = 0;
+  endtask
+
+  task automatic hresetn_in_pushes();
+    int marks[$];
+    int first_pair;
+    int plain;
+    int clock;
+    int gap;
+    int sweeps [2];
+    sweeps = '{0, 0};
+    for (int t = 0; t < n_stim; t++) if (stim[t][258] && stim[t][257] && stim[t][256]) marks.push_back(t);
+    first_pair = -1;
+    for (int i = 0; i + 1 < marks.size() && first_pair < 0; i++)
+      if (marks[i + 1] - marks[i] == 1 || marks[i + 1] - marks[i] == 3) first_pair = i;
+    if (first_pair < 7) begin
+      complain("resets: no abandoning mark with six plain pushes ahead of it");
+      pushes_done = 1;
+      return;
+    end
+    plain = 0;
+    for (int i = first_pair - 7; i < first_pair - 1; i++) begin
+      one_push_cut(marks[i], -1, plain);
+      plain++;
+    end
+    clock = 0;
+    for (int i = first_pair; i + 1 < marks.size(); i++) begin
+      gap = marks[i + 1] - marks[i];
+      if (gap != 1 && gap != 3) continue;
+      one_push_cut(marks[i], gap - 1, clock);
+      clock++;
+      if (clock > gap + 5) begin
+        clock = 0;
+        sweeps[gap == 1 ? 0 : 1]++;
+      end
+    end
+    if (sweeps[0] != 1 || sweeps[1] != 1 || clock != 0)
+      complain($sformatf("resets: %0d and %0d whole sweeps of abandoned pushes at lanes 0 and 2, one each expected",
+                         sweeps[0], sweeps[1]));
+    pushes_done = 1;
+  endtask
+
   task automatic pulse_pix_reset(input real ns);
     bench_rst_n = 1'b0;
     #(ns);
@@ -1080,6 +1298,7 @@ module arc_tb;
     int          error_last;
     int          okay_first;
     int          longest;
+    int          rise_edge;
 
     // first cycle after hresetn: ID, then a pixel-domain read
     u_ahb.acquire();
@@ -1152,6 +1371,35 @@ module arc_tb;
     bench_rst_n = 1'b1;
     wait_hclk(10);
     check_reg(threshold_addr(3, 2), 32'hFFFF_FFFF, 32'hFFFF_FFFF);
+
+    // SUM_LEVEL on the last edge of the read side's reset and on the first after it
+    for (int late = 0; late < 2; late++) begin
+      u_ahb.acquire();
+      @(negedge pix_clk);
+      bench_rst_n = 1'b0;
+      #(40.0);
+      do @(negedge pix_clk);
+      while ($realtime - hclk_edge(hclk_edge_index($realtime)) < 1.0
+             && hclk_edge(hclk_edge_index($realtime)) - $realtime < 1.0);
+      bench_rst_n = 1'b1;
+      rise_edge = edge_after($realtime);
+      while ($realtime < hclk_edge(rise_edge + 1 + late) - 1.0) @(posedge hclk);
+      u_ahb.clear_replies();
+      u_ahb.push_read(SUM_LEVEL);
+      u_ahb.run();
+      if (!near(u_ahb.reply_start[0], hclk_edge(rise_edge + 2 + late)))
+        complain($sformatf("SUM_LEVEL address phase ends at %0t, not on edge %0d after the release",
+                           u_ahb.reply_start[0], 3 + late));
+      if (late == 0) begin
+        expect_error_reply("SUM_LEVEL on the third edge after pix_rst_n rises", 0);
+      end else begin
+        expect_zero_wait("SUM_LEVEL on the fourth edge after pix_rst_n rises", 0);
+        if (u_ahb.reply_rdata[0][4:0] !== 5'd0)
+          complain($sformatf("SUM_LEVEL %0d on the fourth edge after pix_rst_n rises", u_ahb.reply_rdata[0][4:0]));
+      end
+      u_ahb.release_bus();
+      wait_hclk(6);
+    end
 
     // a pixel reset in each cycle of one read handshake
     // Cycle 0 is the address phase and cycle c the c-th cycle of the data
@@ -1617,6 +1865,7 @@ module arc_tb;
     timed_writes     = 0;
     hresetn_line     = 0;
     refill_done      = 0;
+    pushes_done      = 0;
     foreach (exp_missed[i]) exp_missed[i] = 0;
     foreach (res_seen[i]) res_seen[i] = 0;
 
@@ -1678,6 +1927,7 @@ module arc_tb;
       if (read_offsets) read_offset_windows();
       if (test == "arming") watch_armed_bit();
       if (test == "resets") bus_reset_in_traffic();
+      if (test == "resets") hresetn_in_pushes();
       if (timed_writes) clear_in_traffic();
     join_none
     play_request = 1;
@@ -1687,6 +1937,7 @@ module arc_tb;
     if (poll_reader || full_rate_reader) stop_reader();
     else wait_hclk(1);
     if (timed_writes) wait (writes_done);
+    if (test == "resets") wait (pushes_done);
 
     if (exp_index != n_exp)
       complain($sformatf("%0d of %0d expected results seen", exp_index, n_exp));

@@ -8,6 +8,21 @@ The block takes its supply from ten taps on TopMetal2.
 This note gives what chip integration needs to place the block and close the die around it.
 Behaviour, ports and registers are in the Mekong-ARC specification and the interface note.
 
+Release 2.1
+-----------
+
+Release 2.1 keeps the outline, pins, pin order, supply taps, port delays, both grades, the latency of 14 pixel clocks and the register map of release 2.0, on new layouts at both levels.
+It changes what the block does at resets, adds the scan capture mode, and registers every lane output (specification, Reset-domain crossings and Scan capture).
+
+What changes at the block's boundary:
+
+- ``SUM_DROPS`` counts each dropped summary one pixel clock later than before; the number counted is unchanged.
+- ``SUM_LEVEL``, ``SUM_HEAD`` and ``SUM_POP`` get the two-cycle ERROR response while the FIFO's read side is in reset after a pixel reset, up to the address phase that ends at the third ``hclk`` edge after ``pix_rst_n`` rises. Before, they answered OKAY with 0. A read in whose data phase ``pix_rst_n`` asserts still returns an undefined word with OKAY, so software should not trust a FIFO read that overlaps a pixel reset.
+- A pixel-domain access after ``pix_rst_n`` rises gets ERROR for at most 4 ``hclk`` cycles (3 before), because the port reads the pixel domain's state through one more flop.
+- A pixel-domain read that ``pix_rst_n`` meets in its last wait state or later completes with OKAY and the register's word, and one that it meets earlier ends with the two-cycle ERROR. A pixel-domain write that ``hresetn`` cuts either takes effect with its own address and data or not at all.
+- A capture SDC for each level joins the hand-off, and the chip's test controller must keep the capture rules below (Scan capture).
+- The lane's timing views hold no arc from an input to an output, since ``cfg_busy`` now leaves a flop.
+
 Release 2.0
 -----------
 

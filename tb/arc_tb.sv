@@ -1287,6 +1287,103 @@ module arc_tb;
     check_thresholds(1, 1);
   endtask
 
+  // PIXEL RESET IN THE LAST WAIT STATE
+  // The sweep above meets cycle W only where the read's phase against the
+  // pixel clock gives it W wait states, which at 7.69 ns it may never do. Each
+  // read here is therefore started at the pixel phase of an undisturbed read
+  // just before it, and the reset is placed in that read's cycle W.
+  localparam int  LAST_WAIT_PHASES = 5;
+  localparam real PHASE_TOLERANCE  = 0.1;
+
+  function automatic real pixel_phase(input realtime t);
+    real phase;
+    phase = (pix_period / 2.0) - (t - pix_period * $floor(t / pix_period));
+    if (phase < 0.0) phase += pix_period;
+    return phase;
+  endfunction
+
+  // returns with an address phase due to end on the next rising edge of hclk
+  task automatic wait_read_phase(input real target);
+    real gap;
+    for (int i = 0; i < 400; i++) begin
+      @(posedge hclk);
+      gap = pixel_phase($realtime + HCLK_PERIOD) - target;
+      if (gap > pix_period / 2.0) gap -= pix_period;
+      if (gap < -pix_period / 2.0) gap += pix_period;
+      if (gap < PHASE_TOLERANCE && gap > -PHASE_TOLERANCE) return;
+    end
+    complain($sformatf("no read start found at pixel phase %0.2f ns", target));
+  endtask
+
+  task automatic reset_in_last_wait();
+    real         offsets [3] = '{1.0, 5.0, 9.0};
+    logic [11:0] target;
+    logic [31:0] pattern;
+    real         phase;
+    int          waits;
+    int          hits;
+    int          runs;
+    bit          pulsed;
+
+    target = threshold_addr(1, 12);
+    hits = 0;
+    runs = 0;
+    for (int p = 0; p < LAST_WAIT_PHASES; p++) begin
+      phase = (real'(p) + 0.5) * pix_period / LAST_WAIT_PHASES;
+      foreach (offsets[o]) begin
+        pattern = 32'hC300_0001 | 32'(runs * 32'h0011_0100);
+        reg_write(target, pattern);
+
+        // undisturbed read at this phase
+        u_ahb.acquire();
+        wait_read_phase(phase);
+        u_ahb.clear_replies();
+        u_ahb.push_read(target);
+        u_ahb.run();
+        expect_okay("read ahead of a reset in its last wait state", u_ahb.reply_resp[0]);
+        if (u_ahb.reply_rdata[0] !== pattern)
+          complain($sformatf("read ahead of a reset in its last wait state gives %h, expected %h",
+                             u_ahb.reply_rdata[0], pattern));
+        waits = u_ahb.reply_waits[0];
+
+        // same phase, pix_rst_n asserted in cycle W
+        wait_read_phase(phase);
+        u_ahb.clear_replies();
+        pulsed = 0;
+        fork
+          begin
+            u_ahb.push_read(target);
+            u_ahb.run();
+          end
+          begin
+            @(u_ahb.accepted);
+            #((waits - 1) * HCLK_PERIOD + offsets[o]);
+            if (u_ahb.replies() == 0) begin
+              pulsed = 1;
+              pulse_pix_reset(40.0);
+            end
+          end
+        join
+        if (!pulsed) complain($sformatf("phase %0.2f ns: read ended before cycle %0d", phase, waits));
+        if (u_ahb.reply_resp[0] === 1'b0 && u_ahb.reply_waits[0] == waits) begin
+          if (u_ahb.reply_rdata[0] !== pattern)
+            complain($sformatf("phase %0.2f ns: reset %0.1f ns into cycle W=%0d, OKAY with %h, expected %h",
+                               phase, offsets[o], waits, u_ahb.reply_rdata[0], pattern));
+          hits++;
+        end else begin
+          $display("phase %0.2f ns, reset %0.1f ns into cycle %0d: resp %b after %0d wait states",
+                   phase, offsets[o], waits, u_ahb.reply_resp[0], u_ahb.reply_waits[0]);
+          complain("reset in the last wait state: reply not OKAY in cycle W+1");
+        end
+        runs++;
+        u_ahb.release_bus();
+        wait_hclk(12);
+        check_reg(target, 32'hFFFF_FFFF, 32'hFFFF_FFFF);
+      end
+    end
+    $display("pixel reset in cycle W: %0d of %0d reads OKAY with their word", hits, runs);
+  endtask
+
   task automatic check_resets();
     logic [31:0] value;
     logic        resp;
@@ -1470,6 +1567,7 @@ module arc_tb;
     $display("pixel reset pulses: ERROR up to cycle %0d, OKAY from cycle %0d, at most %0d wait states",
              error_last, okay_first, longest);
     $display("pixel reset pulses covered %0d hclk cycles of a read", k);
+    reset_in_last_wait();
     check_reg(ID_ADDR, ID_VALUE, 32'hFFFF_FFFF);
     cut_threshold_writes();
   endtask

@@ -99,19 +99,16 @@ module arc_ahb_slave (
   );
 
   // PIXEL DOMAIN ALIVE
-  // pix_ready falls at once when pix_rst_n asserts, so it reaches this one flop alone, and the state, hresp,
-  // hreadyout and the held read data all read this flop. hresetn sets it, so that an access in the first cycle
-  // after hresetn rises is taken while the pixel domain runs; if that domain is in reset, the flop shows it
-  // one cycle later and the access ends with ERROR from PIX_DATA.
+  // pix_ready falls at once when pix_rst_n asserts, so it is sampled by this one flop and nothing else reads it.
+  // hresetn sets the flop, so that an access in the first cycle after hresetn is taken.
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) pix_alive <= 1'b1;
     else pix_alive <= pix_ready;
   end
 
   // FIFO READ SIDE ALIVE
-  // The read side is cleared at once when pix_rst_n asserts, so its reset reaches this one flop alone, and
-  // SUM_LEVEL, SUM_HEAD and SUM_POP get the ERROR response while it shows the read side in reset. hresetn
-  // sets it, as it sets pix_alive, so that these registers answer in the first cycle after hresetn rises.
+  // The read side's reset also falls at once, so it is sampled by this one flop, which refuses the FIFO registers
+  // while the read side is in reset.
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) fifo_alive <= 1'b1;
     else fifo_alive <= fifo_ready;
@@ -192,11 +189,8 @@ module arc_ahb_slave (
   end
 
   // HELD REQUEST
-  // The address, write flag and write data that the pixel side copies are loaded in PIX_DATA, one cycle before
-  // the request rises, and held until the next access's PIX_DATA. No reset reaches them: hresetn drops the
-  // request at once, and the pixel side may still copy them at its next two edges, so they must not change
-  // then. The gate's enable is one flop, which a reset can only clear, so no reset can load them; a load that
-  // hresetn cuts in PIX_DATA is never copied, because the request has not risen and the next access reloads it.
+  // No reset reaches these registers, because the pixel side may still copy them for two edges after hresetn
+  // drops the request. They load in PIX_DATA, before the request rises, through a gate whose enable a reset can only clear.
   arc_clock_gate u_hold_gate (
     .clk         (hclk),
     .enable      (hold_load),
@@ -211,12 +205,8 @@ module arc_ahb_slave (
   end
 
   // PIXEL READ DATA HOLD
-  // The pixel side's read data is reset by nothing and held while the request is held, so a pixel reset
-  // cannot change it while it is taken here. It is taken at the edge that ends the cycle in which the
-  // acknowledge has passed its synchronizer, and only while pix_alive still shows the pixel domain alive;
-  // pix_alive sampled the pixel domain's state one full hclk after the synchronizer's first stage caught the
-  // acknowledge, so a reset that tore the load at the acknowledge's own edge has cleared pix_alive by then and
-  // the access ends with ERROR instead.
+  // The pixel side's read data takes no reset, so a pixel reset cannot change it while it is taken here. A reset
+  // that tore its load has cleared pix_alive one hclk before this edge, and the access ends with ERROR instead.
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       pixel_rdata_held <= 32'd0;

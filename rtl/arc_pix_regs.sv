@@ -205,10 +205,8 @@ module arc_pix_regs (
   // rdata changes on the edge at which acknowledge rises. The hclk side takes it only after acknowledge has
   // passed its two-flop synchronizer, at least two hclk periods later, and the crossing is bounded by one
   // pixel period, so the word has settled by then and no wait state is added.
-  // rdata is reset by nothing, so a pixel reset cannot change it while the hclk side takes it. Its gate's
-  // enable is one flop, high in the first clock of DONE of a read (DONE of a read is entered only from READ),
-  // which a reset can only clear: a reset never loads rdata, and one that meets the load edge itself is
-  // answered with ERROR by the hclk side, which checks the pixel domain one hclk after the acknowledge crossed.
+  // rdata takes no reset, so a pixel reset cannot change it while the hclk side takes it. Its gate's enable is
+  // one flop, which a reset can only clear, and a reset that meets the load edge is answered with ERROR.
   always_ff @(posedge clk or negedge north_rst_n) begin
     if (!north_rst_n) read_load <= 1'b0;
     else read_load <= state == READ;

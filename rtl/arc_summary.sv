@@ -188,9 +188,8 @@ module arc_summary (
 
   // PUSH, ONE LANE A CLOCK
   // A mark that comes before the last push abandons the rest of the set, and those summaries count as dropped.
-  // The FIFO's readiness falls at once when either reset asserts its write side, so it reaches one flop here,
-  // drop_taken, which only this writer's reset clears. The drop and the abandoned summaries of one clock are
-  // taken together and added to drops on the next edge, so no flop of the count samples fifo_ready.
+  // The FIFO's readiness falls at once when either reset asserts its write side, so only drop_taken samples it,
+  // and the count adds the drop a clock later with the abandoned summaries.
   assign fifo_write = pushing & fifo_ready;
   assign fifo_data = {captured_sector, push_lane, captured[push_lane]};
 

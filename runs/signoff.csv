@@ -2,33 +2,33 @@ name,figure,value
 arc_lane,bench_lane_pixels_per_clock,8
 arc_lane,bench_latency_cycles,14
 arc_lane,bench_pixels_per_clock,32
-arc_lane,cell_area_um2,516638
+arc_lane,cell_area_um2,515094
 arc_lane,core_area_um2,2.03208e+06
 arc_lane,die_area_um2,2.06001e+06
 arc_lane,excepted_endpoints,0
-arc_lane,exceptions,2
-arc_lane,hold_slack_ns,0.057905
+arc_lane,exceptions,4
+arc_lane,hold_slack_ns,0.09652
 arc_lane,period_ns,8.47
-arc_lane,power_mw,40.628
-arc_lane,setup_slack_ns,0.921019
-arc_lane,synth_cells,20144
-arc_lane,timed_endpoints,30480
-arc_lane,wire_length_um,2.17427e+06
+arc_lane,power_mw,40.9169
+arc_lane,setup_slack_ns,0.919088
+arc_lane,synth_cells,20141
+arc_lane,timed_endpoints,45720
+arc_lane,wire_length_um,2.17237e+06
 arc_lane_130mhz,bench_lane_pixels_per_clock,8
 arc_lane_130mhz,bench_latency_cycles,14
 arc_lane_130mhz,bench_pixels_per_clock,32
-arc_lane_130mhz,cell_area_um2,516638
+arc_lane_130mhz,cell_area_um2,515094
 arc_lane_130mhz,core_area_um2,2.03208e+06
 arc_lane_130mhz,die_area_um2,2.06001e+06
 arc_lane_130mhz,excepted_endpoints,0
-arc_lane_130mhz,exceptions,2
-arc_lane_130mhz,hold_slack_ns,0.057905
+arc_lane_130mhz,exceptions,4
+arc_lane_130mhz,hold_slack_ns,0.09652
 arc_lane_130mhz,period_ns,7.69
-arc_lane_130mhz,power_mw,44.6575
-arc_lane_130mhz,setup_slack_ns,0.165019
-arc_lane_130mhz,synth_cells,20144
-arc_lane_130mhz,timed_endpoints,30480
-arc_lane_130mhz,wire_length_um,2.17427e+06
+arc_lane_130mhz,power_mw,44.9754
+arc_lane_130mhz,setup_slack_ns,0.163086
+arc_lane_130mhz,synth_cells,20141
+arc_lane_130mhz,timed_endpoints,45720
+arc_lane_130mhz,wire_length_um,2.17237e+06
 mekong_arc,bench_lane_pixels_per_clock,8
 mekong_arc,bench_latency_cycles,14
 mekong_arc,bench_pixels_per_clock,32

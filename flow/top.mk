@@ -137,7 +137,9 @@ route-top: finish-place-top ir-top
 # ECO
 # The last timing and limit misses are repaired on the routed database, in rounds against the sign-off's
 # extraction with each corner's capacitance scale.
-$(TOP_TARGETS): export ECO_CLOCK_SLEW := 0.17
+# The clock nets are evened out to 0.16 ns of slew at slow. At 0.17 ns one pin of release 2.1's first layout
+# read 150.96 ps at the typical corner at sign-off, over its 150 ps.
+$(TOP_TARGETS): export ECO_CLOCK_SLEW := 0.16
 $(TOP_TARGETS): export REPAIR_ROUNDS := 3
 # The rounds time each corner on the sign-off's own parasitics, and the flow's final report then reads
 # each level's worst setup and hold path within 1 ps of the sign-off (run record "Extraction correlation"),

@@ -7,6 +7,8 @@ name = "arc_lane"
 lef = "build/arc_lane/views/arc_lane.lef"
 gds = "build/arc_lane/final.gds"
 lib = { slow = "build/arc_lane/corner_views/arc_lane_slow.lib", typical = "build/arc_lane/corner_views/arc_lane_typ.lib", fast = "build/arc_lane/corner_views/arc_lane_fast.lib" }
+# The lane's own run at this grade, so that its power is the lane's at 8.47 ns.
+report = "build/signoff/arc_lane/report.json"
 
 # DECKS
 # The kit's extra rules run on one core and take hours on a 10 mm2 die, so the top is checked as at a

@@ -50,6 +50,35 @@ detailed_placement
 # A few leaf nets of pix_clk end at 153 ps of slew at the typical corner, over its 150 ps.
 repair_routed_clock_tree $::env(ECO_CLOCK_SLEW) $rules
 
+# CLOCK SINK SLEW
+# The tree's repair does not reach a far sink of a leaf net, which read 0.19 ns at slow and 151 ps at the typical
+# corner at sign-off. Each register clock pin over the bound at slow gets a buffer beside it, rerouted at once.
+set sink_folder $::results/rounds
+file mkdir $sink_folder
+write_def $sink_folder/eco_clock_sinks.def
+read_signoff_parasitics $sink_folder/eco_clock_sinks.def $sink_folder/eco_clock_sinks.spef
+set slow_sinks {}
+foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $::env(ECO_SINK_SLEW)} {
+        lappend slow_sinks [get_full_name $pin]
+    }
+}
+puts "eco: [llength $slow_sinks] register clock pins over $::env(ECO_SINK_SLEW) ns at slow: $slow_sinks"
+if {[llength $slow_sinks] > 0} {
+    global_route -start_incremental
+    set sink_index 0
+    foreach name $slow_sinks {
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $name] \
+            -buffer_name eco_clock_sink_$sink_index -net_name eco_clock_sink_net_$sink_index
+        incr sink_index
+    }
+    detailed_placement
+    global_route -end_incremental
+    set_thread_count $::env(ROUTE_THREADS)
+    detailed_route -output_drc $reports/eco_clock_sinks_drc.rpt
+    set_thread_count $::env(NUM_CORES)
+}
+
 # ROUTED REPAIR
 repair_signoff_rounds eco $::env(REPAIR_ROUNDS) $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
 

@@ -754,7 +754,7 @@ The die balances its own tree to these arrivals, or moves the budgets by the dif
 Sign-off checklist
 ------------------
 
-Rows marked *2.0 layout* time the capture constraints on release 2.0's final layouts, in the timing group of the sign-off (the 130 MHz configurations, whose capture mode reads the same constraints and limits as the 118 MHz ones) and the flat check. Figures marked 2.0 come from release 2.0's working build (run record "Release 2.0"): *lane sign-off* and *top sign-off* are the whole runs of both grades that renewed the sign-off record, on the layout that the release run rebuilt byte for byte, and the make targets are the project's own checks on it. Unmarked rows did not change in kind and still give release 1.1's figures (run record "Release 1.1"), where that build is named.
+Figures marked 2.1 come from release 2.1's working build (run record "Release 2.1"): *lane sign-off* and *top sign-off* are its whole runs of both grades, on the layout that the release run rebuilt byte for byte, and the make targets are the project's own checks on it. Figures marked 2.0 are release 2.0's, for rows that were not measured again. Unmarked rows did not change in kind and still give release 1.1's figures (run record "Release 1.1"), where that build is named.
 Corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
 
 .. list-table::
@@ -789,22 +789,22 @@ Corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C
    * - decap share
      - lane
      - at least 50% of the row space left free by cells
-     - 2.0: 60.0%
+     - 2.1: 60.0%
      - ``make check-decap-lane``
    * - decap share
      - top
      - at least 50% of the row space left free by cells
-     - 2.0: 55.0%
+     - 2.1: 54.7%
      - ``make check-decap-top``
    * - spare groups
      - lane
      - at least 1.5% of cell area, no flip-flop over 150 um from a group
-     - 2.0: 53 groups, 2.12%, farthest flip-flop 117.4 um
+     - 2.1: 53 groups, 2.13%, farthest flip-flop 116.7 um
      - ``make check-spares-lane``
    * - spare groups
      - top
      - at least 1.5% of cell area, no flip-flop over 150 um from a group
-     - 2.0: 56 groups, 1.74%, farthest flip-flop 143.7 um
+     - 2.1: 63 groups, 1.67%, farthest flip-flop 139.2 um
      - ``make check-spares-top``
    * - DRC, main rules
      - lane
@@ -824,7 +824,7 @@ Corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C
    * - DRC, kit's extra rules
      - top
      - no marker
-     - 2.0: 0 markers, 3,617 s at two threads, lanes checked at their own level. Release 1.0 had 439,949 markers (filler widths and the bars without slits)
+     - 2.1: 0 markers, 3,746 s at two threads, on the release's top GDS (``4ca4ee68...``), lanes checked at their own level. 2.0: 0 markers, 3,617 s. Release 1.0 had 439,949 markers (filler widths and the bars without slits)
      - ``make extra-rules-top``
    * - LVS
      - lane
@@ -839,87 +839,87 @@ Corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C
    * - static IR, final database
      - lane
      - at most 0.6% a rail
-     - 2.0: VDD 0.061% (0.73 mV), VSS 0.039%, at the 130 MHz workload's 44.7 mW (0.056% and 0.036% at 118 MHz)
+     - 2.1: VDD 0.056% (0.68 mV), VSS 0.049%, at the 130 MHz workload's 45.0 mW (0.051% and 0.044% at 118 MHz)
      - lane sign-off
    * - static IR, final database
      - top
      - at most 1.0% a rail
-     - 2.0: VDD 0.358% (4.30 mV), VSS 0.203%, at the 130 MHz workload's 187.8 mW; from the ten taps at 1.25 times the floorplan's estimate of the peak scaled to 130 MHz (446 mW), with the bars' slits cut out: VDD 0.643%, VSS 0.695%
+     - 2.1: VDD 0.250% (3.00 mV), VSS 0.230%, at the 130 MHz workload's 189.5 mW; from the ten taps at 1.25 times the floorplan's estimate of the peak scaled to 130 MHz (446 mW), with the bars' slits cut out: VDD 0.637%, VSS 0.683%
      - top sign-off; ``make check-ir-top``
    * - static IR, both levels
      - die
      - at most 2% a rail at 1.25 times the peak
-     - 2.0, at the 130 MHz workload: VDD 0.524%, VSS 0.303% (sum of both levels times 1.25); 0.477% and 0.276% at 118 MHz
+     - 2.1, at the 130 MHz workload: VDD 0.383%, VSS 0.349% (sum of both levels times 1.25)
      - sign-off of each level
    * - setup, func
      - lane
      - at least 0 ns at 8.47 and at 7.69 ns
-     - 2.0: slow +0.921, typical +1.143, fast +1.269 ns at 8.47 ns; slow +0.165, typical +0.387, fast +0.513 ns at 7.69 ns
+     - 2.1: slow +0.919, typical +2.211, fast +2.861 ns at 8.47 ns; slow +0.163, typical +1.455, fast +2.105 ns at 7.69 ns
      - lane sign-off
    * - hold, func
      - lane
      - at least 0 ns
-     - 2.0: slow +0.203, typical +0.132, fast +0.058 ns at both grades
+     - 2.1: slow +0.220, typical +0.143, fast +0.097 ns at both grades
      - lane sign-off
    * - setup, shift
      - lane
      - at least 0 ns at 40 ns
-     - 2.0: slow +18.866, typical +19.710, fast +20.172 ns
+     - 2.1: slow +19.194, typical +19.866, fast +20.236 ns
      - lane sign-off
    * - hold, shift
      - lane
      - at least 0 ns
-     - 2.0: slow +0.203, typical +0.132, fast +0.058 ns
+     - 2.1: slow +0.220, typical +0.143, fast +0.097 ns
      - lane sign-off
    * - setup, capture
      - lane
      - at least 0 ns at 40 ns
-     - 2.0 layout: slow +18.866, typical +19.710, fast +20.172 ns
-     - lane sign-off, timing group
+     - 2.1: slow +19.194, typical +19.866, fast +20.237 ns
+     - lane sign-off
    * - hold, capture
      - lane
      - at least 0 ns
-     - 2.0 layout: slow +0.203, typical +0.132, fast +0.058 ns
-     - lane sign-off, timing group
+     - 2.1: slow +0.220, typical +0.143, fast +0.097 ns
+     - lane sign-off
    * - setup, func
      - top
      - at least 0 ns at 8.47 and at 7.69 ns (``hclk`` 10.0 ns)
-     - 2.0: slow +1.010, typical +2.417, fast +2.798 ns at 8.47 ns; slow +0.230, typical +1.637, fast +2.018 ns at 7.69 ns
+     - 2.1: slow +0.973, typical +2.301, fast +2.690 ns at 8.47 ns; slow +0.193, typical +1.521, fast +1.910 ns at 7.69 ns
      - top sign-off
    * - hold, func
      - top
      - at least 0 ns
-     - 2.0: slow +0.225, typical +0.139, fast +0.073 ns at both grades
+     - 2.1: slow +0.337, typical +0.204, fast +0.112 ns at both grades
      - top sign-off
    * - setup, shift
      - top
      - at least 0 ns at 40 ns
-     - 2.0: slow +15.031, typical +18.533, fast +20.028 ns
+     - 2.1: slow +12.548, typical +16.536, fast +18.780 ns
      - top sign-off
    * - hold, shift
      - top
      - at least 0 ns
-     - 2.0: slow +0.225, typical +0.139, fast +0.073 ns
+     - 2.1: slow +0.337, typical +0.203, fast +0.112 ns
      - top sign-off
    * - setup, capture
      - top
      - at least 0 ns at 40 ns
-     - 2.0 layout: slow +15.031, typical +18.533, fast +20.028 ns
-     - top sign-off, timing group
+     - 2.1: slow +12.548, typical +16.536, fast +18.780 ns
+     - top sign-off
    * - hold, capture
      - top
      - at least 0 ns
-     - 2.0 layout: slow +0.225, typical +0.139, fast +0.073 ns
-     - top sign-off, timing group
+     - 2.1: slow +0.337, typical +0.204, fast +0.112 ns
+     - top sign-off
    * - flat timing, both netlists
      - die
      - at least 0 ns
-     - 2.0, on each corner's parasitics at 7.69 ns: func setup +0.210 ns at slow (the lane's offset estimator), hold +0.058 ns at fast, between registers and memories; shift met
+     - 2.1, on each corner's parasitics at 7.69 ns: func setup +0.163 ns at slow (a lane memory's read data register), hold +0.008 ns at fast over all endpoints and +0.097 ns between registers and memories; shift met
      - ``make check-timing-top``
    * - flat timing, capture
      - die
      - at least 0 ns
-     - 2.0 layout: setup +30.377 ns at slow (a pixel register into the register port's held read data, bounded to 40 ns), hold +0.058 ns at fast, between registers and memories
+     - 2.1: setup +31.203 ns at slow and hold +0.097 ns at fast between registers and memories, +12.950 ns and +0.008 ns over all endpoints
      - ``make check-timing-top``
    * - throughput
      - lane

@@ -377,3 +377,33 @@ Each run with a record has its own note in this folder.
      - lane DRC with density and LVS clean
      - 516,638 (lane)
      - Release 2.0
+   * - release 2.1, first integrated build (lane cfg_busy, top reset-domain fixes)
+     - lane and top
+     - flow's final report
+     - lane +0.137, top +0.031, then -0.034 after the FIFO-register change (130 MHz, pixel reset recovery)
+     - 0.00, -0.034
+     - +0.098 (lane), +0.085 (top)
+     - 0
+     - \-
+     - \-
+     - Release 2.1 (the lane's tree of buffers alone: insertion 1.802 ns)
+   * - lane tree from listed cells, middle delay cells on the reset stages
+     - lane and top
+     - flow's final report
+     - lane +0.163, top +0.199 (130 MHz)
+     - 0.00
+     - +0.097 (lane), +0.092 (top)
+     - 0
+     - \-
+     - 515,094 (lane)
+     - Release 2.1
+   * - make signoff RECORD=1, four configurations
+     - lane and top
+     - sign-off; both lanes PASS, both tops failed clocks
+     - lane +0.919 / +0.163, top +0.976 / +0.196 (118 / 130 MHz)
+     - 0.00
+     - +0.097 (lane), +0.092 (top)
+     - 0
+     - DRC with density and LVS clean at both levels; top clock pin slew 150.96 ps at typical, over 150
+     - 515,094 (lane), 261,220 (top)
+     - Release 2.1

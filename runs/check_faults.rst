@@ -135,9 +135,9 @@ No check crashed on its bad input. Apart from the correlation script's failure, 
 Not run
 -------
 
-- The ``[[fault]]`` entries were run by hand, not by a sign-off run with the fault files included.
+- The ``[[fault]]`` entries were first run by hand. They then ran in whole sign-off runs with the fault files included: ``faults`` passed in ``arc_lane`` (1 of 1) and ``mekong_arc`` (2 of 2) in release 2.1's release run.
 - ``check-antenna-top`` and ``extra-rules-clips`` were not run on the top's GDS, which takes over half an hour. Their cases ran instead.
-- ``scan-sim`` and ``check-floorplan-lane`` ran on the release 2.0 build, not on layouts rebuilt from these sources.
+- The hand runs of ``scan-sim`` and ``check-floorplan-lane`` used the release 2.0 build; both pass on release 2.1's layouts in its release run.
 
 Notes
 -----

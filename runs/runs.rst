@@ -407,3 +407,13 @@ Each run with a record has its own note in this folder.
      - DRC with density and LVS clean at both levels; top clock pin slew 150.96 ps at typical, over 150
      - 515,094 (lane), 261,220 (top)
      - Release 2.1
+   * - Release 2.1, make signoff RELEASE=1 on a fresh clone (6a00a98)
+     - lane and top
+     - sign-off of all four configurations, the project checks and the correlation step, all passing (5,365 s)
+     - lane +0.919 / +0.163, top +0.973 / +0.193 (118 / 130 MHz)
+     - 0.00
+     - +0.097 (lane), +0.112 (top)
+     - 0
+     - DRC with density and LVS clean at both levels; top extra rules 0 markers
+     - 515,094 (lane), 266,292 (top)
+     - Release 2.1

@@ -263,14 +263,14 @@ Crossings are bounded in the SDC by ``set_max_delay -ignore_clock_latency`` with
 
 ``pix_rst_n`` is asserted asynchronously and released in the pixel domain through seven ``arc_reset_sync`` synchronizers, one for each strip (``u_pix_reset_west``, ``u_pix_reset_north``, ``u_pix_reset_east``) and one for each lane's ``rst_n`` pin (``u_lane0_reset`` to ``u_lane3_reset``). Their first stages stand together at the pin, and their second stages by the logic that they release, so every pixel-domain register leaves reset on the same edge, two pixel clocks after the pin rises.
 Each synchronizer is cleared by the pin, so assertion stays asynchronous everywhere.
-``hresetn`` is released synchronously to ``hclk``, as AHB-Lite requires, and resets the register port directly, so that an access in the first cycle after it is captured.
+``hresetn`` is released synchronously to ``hclk``, as AHB-Lite requires, and resets the register port directly, so that an access in the first cycle after it is captured; from release 2.2 the FIFO registers are refused in that cycle (Both resets, below).
 The FIFO's two sides are reset by either reset, so the pointers always start equal. ``hresetn`` clears the read side directly, as it clears the register port, and ``pix_rst_n`` reaches it through an ``arc_reset_sync`` in ``hclk`` (``u_summary_fifo.u_read_reset``). The write side is released by the north strip's pixel reset stage ANDed with ``hresetn`` synchronized into the pixel clock at the ``hresetn`` pin (``u_host_reset_pix``). Both inputs of that AND are pixel-clock flops that rise only on a clock edge, so the combined release cannot glitch.
 In ``test_mode`` the synchronizers are bypassed.
 
 From release 2.1 a signal that a reset changes at once reaches only flops that the same reset clears, a synchronizer, one sampling flop, or data that the handshake keeps unsampled while it can change (reset-domain crossings, below).
 Three registers take no reset for that reason: the pixel side's read data (``u_pix_regs.rdata``) and the bus side's held request (``u_ahb_slave.request_address``, ``request_write`` and ``request_wdata``).
 Each is loaded through a clock gate whose enable is one flop that a reset can only clear, so no reset loads or changes them, and each holds its value from its load until the next access loads it.
-The bus slave reads ``pix_ready`` (``u_pix_ready``, which ``pix_rst_n`` clears at once) through one flop, ``u_ahb_slave.pix_alive``, and the FIFO read side's reset (``u_summary_fifo.u_read_reset``) through another, ``u_ahb_slave.fifo_alive``; ``hresetn`` sets both. The summary writer reads the FIFO's write-side readiness for its drop count through one flop, ``u_summary.drop_taken``, which only the writer's own reset clears.
+The bus slave reads ``pix_ready`` (``u_pix_ready``, which ``pix_rst_n`` clears at once) through one flop, ``u_ahb_slave.pix_alive``, and the FIFO read side's reset (``u_summary_fifo.u_read_reset``) through another, ``u_ahb_slave.fifo_alive``; ``hresetn`` sets ``pix_alive`` and, from release 2.2, clears ``fifo_alive`` to the closed value (it set it in release 2.1). The summary writer reads the FIFO's write-side readiness for its drop count through one flop, ``u_summary.drop_taken``, which only the writer's own reset clears.
 
 Reset of one domain alone
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -283,9 +283,9 @@ Reset of one domain alone
    * - ``pix_rst_n`` alone
      - Every pixel-domain register returns to its reset value: history cleared and idle, offsets zero and invalid, sums invalid, thresholds 255, counters 0 (``SUM_DROPS`` included), no word in flight, ``res_valid`` low. The FIFO is emptied on both sides. A pixel-domain access in progress ends with ERROR unless the reset comes in its last wait state or later (below), and later ones get ERROR until the release has crossed. ``SUM_LEVEL``, ``SUM_HEAD`` and ``SUM_POP`` get ERROR while ``u_ahb_slave.fifo_alive`` shows the FIFO's read side in reset (below). The memories keep their contents, which are not used until stored again. The pixel read data register keeps its last word, which is not returned again.
    * - ``hresetn`` alone
-     - The register port returns to idle and an access in progress is lost. The FIFO is emptied on both sides, and summaries offered while its write side is in reset are dropped and counted. Pixel traffic, results and every pixel-domain register, ``SUM_DROPS`` included, continue unchanged. The held request keeps its last address and data, which the pixel side does not take again.
+     - The register port returns to idle and an access in progress is lost. The FIFO is emptied on both sides, and summaries offered while its write side is in reset are dropped and counted. ``SUM_LEVEL``, ``SUM_HEAD`` and ``SUM_POP`` get the two-cycle ERROR in the first cycle after the release and answer from the second (Both resets, below). Pixel traffic, results and every pixel-domain register, ``SUM_DROPS`` included, continue unchanged. The held request keeps its last address and data, which the pixel side does not take again.
    * - both
-     - Both of the above.
+     - Both of the above, with the replies of the first cycles given exactly under Both resets, below.
 
 Minimum reset lengths: ``pix_rst_n`` and ``hresetn`` are each held low for at least 40 ns (4 ``hclk`` cycles, 5 pixel clocks).
 This covers the two-stage synchronizers of the other clock, and lets the register port drop a request at least two pixel clocks before the pixel side leaves reset, so the pixel side never takes a stale request.
@@ -328,7 +328,48 @@ A bus access when ``hresetn`` asserts is lost, and the bus master, which ``hrese
 
 ``SUM_POP`` when an entry becomes visible. Let ``V`` be the ``hclk`` edge at which the synchronized write pointer (``u_summary_fifo.g_pointer_sync*.u_write_to_read.data_out``) first shows the entry; ``SUM_LEVEL`` counts it from ``V``. The head registers and the registered empty flag load together one edge later, at ``V+1``, and a pop acts on the flag that its own read returned. A ``SUM_POP`` whose data phase ends at ``V+1`` returns 0 and removes nothing; one whose data phase starts at ``V+1`` returns the entry and removes it. No summary is removed unread.
 
-The FIFO registers when ``pix_rst_n`` asserts. The assertion clears ``u_summary_fifo.u_read_reset`` and the read side at once, and ``u_ahb_slave.fifo_alive`` shows it from the next ``hclk`` edge. A ``SUM_LEVEL``, ``SUM_HEAD`` or ``SUM_POP`` whose address phase ends at an edge at which ``fifo_alive`` shows the read side in reset gets the two-cycle ERROR and pops nothing. ``u_read_reset`` releases at the second ``hclk`` edge after ``pix_rst_n`` rises and ``fifo_alive`` follows at the third, so an address phase that ends at the third edge or earlier gets ERROR, and from the fourth edge on these registers read an empty FIFO until summaries are written again. A read of one of them in whose data phase the assertion falls is answered OKAY with an undefined word, since ``hrdata`` is a function of read-side registers that the reset clears during that data phase (below). After ``hresetn`` alone the read side leaves reset on the same edge as the register port, so these registers answer OKAY from the first cycle.
+The FIFO registers when ``pix_rst_n`` asserts. The assertion clears ``u_summary_fifo.u_read_reset`` and the read side at once, and ``u_ahb_slave.fifo_alive`` shows it from the next ``hclk`` edge. A ``SUM_LEVEL``, ``SUM_HEAD`` or ``SUM_POP`` whose address phase ends at an edge at which ``fifo_alive`` shows the read side in reset gets the two-cycle ERROR and pops nothing. ``u_read_reset`` releases at the second ``hclk`` edge after ``pix_rst_n`` rises and ``fifo_alive`` follows at the third, so an address phase that ends at the third edge or earlier gets ERROR, and from the fourth edge on these registers read an empty FIFO until summaries are written again. A read of one of them in whose data phase the assertion falls is answered OKAY with an undefined word, since ``hrdata`` is a function of read-side registers that the reset clears during that data phase (below). After ``hresetn`` alone the read side leaves reset on the same edge as the register port, but ``fifo_alive`` leaves it one edge later, so these registers get the two-cycle ERROR in the first cycle and answer OKAY from the second (Both resets, below).
+
+Both resets, and the first cycles after ``hresetn``
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Let ``E1`` be the first ``hclk`` edge after ``hresetn`` rises, ``E2`` the next, and so on; an access "at ``Ek``" is one whose address phase ends at ``Ek`` while the port is idle (any earlier access has ended).
+Let ``P`` be the first ``hclk`` edge after ``pix_rst_n`` rises (the edge at which ``u_pix_ready`` and ``u_summary_fifo.u_read_reset`` first sample it high).
+Both synchronizers release at ``P+1``, and ``pix_alive`` and ``fifo_alive`` sample the release at ``P+2``, so an access at ``P+3`` is the first that sees it.
+``hresetn`` sets ``pix_alive`` and clears ``fifo_alive``, so at ``E1`` a pixel-domain access is taken and a FIFO register is refused; from ``E2`` on each flop shows what it sampled.
+These rules hold for any order of the two releases, with ``pix_rst_n`` released at least setup away from an ``hclk`` edge:
+
+- ``ID``: OKAY with no wait state and ``0x4D415243``, at every ``Ek`` from ``E1``.
+- ``SUM_LEVEL``, ``SUM_HEAD``, ``SUM_POP``: the two-cycle ERROR (data-phase cycle 1 with ``hresp`` high and ``hreadyout`` low, cycle 2 with both high), popping nothing, at ``E1`` and at every ``Ek`` up to ``P+2``; from the later of ``E2`` and ``P+3``, OKAY with no wait state and the emptied FIFO (``SUM_LEVEL`` 0, ``SUM_HEAD`` 0, ``SUM_POP`` 0) until summaries are written again.
+- A pixel-domain register: at ``E1``, if ``u_pix_ready`` has not released before ``E1`` (``P`` at ``E0`` or later), the access is taken and then refused: data-phase cycle 1 is an OKAY wait state (``hreadyout`` low, ``hresp`` low), cycle 2 has ``hresp`` high and ``hreadyout`` low, cycle 3 both high, so the ERROR ends at ``E4``. At each ``Ek`` from ``E2`` to ``P+2``, the two-cycle ERROR. From ``P+3`` (and at ``E1`` if ``u_pix_ready`` had released before it), OKAY with the wait states of an undisturbed access (Access timing in the interface note) and the register's value, its reset value if ``pix_rst_n`` was asserted.
+- ``hresetn`` alone (``pix_rst_n`` high throughout, so ``P`` long before ``E0``): ``ID`` and pixel-domain registers are answered normally from ``E1``; the FIFO registers get the two-cycle ERROR at ``E1`` and are answered from ``E2``.
+
+With both resets asserted for at least the minimum length and ``pix_rst_n`` released ``d`` ``hclk`` cycles after ``hresetn`` and in the same phase (``P`` = ``E(d+1)``), that gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 36 34
+
+   * - access at
+     - ``ID``
+     - pixel-domain register
+     - ``SUM_LEVEL``, ``SUM_HEAD``, ``SUM_POP``
+   * - ``E1``
+     - OKAY, 0 wait
+     - one wait state, then the two-cycle ERROR (ends at ``E4``)
+     - two-cycle ERROR
+   * - ``E2`` to ``E(d+3)``
+     - OKAY, 0 wait
+     - two-cycle ERROR
+     - two-cycle ERROR
+   * - ``E(d+4)`` on
+     - OKAY, 0 wait
+     - OKAY, wait states as Access timing, reset value
+     - OKAY, 0 wait, empty FIFO
+
+So for ``d`` = 0, 1, 2 and 3 normal service begins at ``E4``, ``E5``, ``E6`` and ``E7``: released together, both kinds of register are refused at ``E1``, ``E2`` and ``E3``; released one cycle apart, at ``E1`` to ``E4``; and so on.
+Release 2.1 answered a FIFO register at ``E1`` with OKAY from a read side still in reset (review row W1), and then ERROR to ``E(d+3)``.
+The pixel phase, the phase of ``pix_clk`` against ``hclk``, moves none of these edges, since every flop named here is clocked by ``hclk``; it only chooses between the two wait-state counts of the first OKAY pixel-domain access.
 
 Reset-domain crossings
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -341,7 +382,7 @@ Names are RTL hierarchical names under the top, with ``*`` as the only wildcard 
 
 Flops that ``hresetn`` clears when it asserts:
 
-- every flop of ``u_ahb_slave`` except ``request_address``, ``request_write`` and ``request_wdata``, which take no reset: ``state``, ``select``, ``request``, ``access_address``, ``access_write``, ``hold_load``, ``hreadyout``, ``hresp``, ``pixel_rdata_held``, ``pix_alive`` and ``fifo_alive`` (both set to 1) and ``u_acknowledge_sync.*``;
+- every flop of ``u_ahb_slave`` except ``request_address``, ``request_write`` and ``request_wdata``, which take no reset: ``state``, ``select``, ``request``, ``access_address``, ``access_write``, ``hold_load``, ``hreadyout``, ``hresp``, ``pixel_rdata_held``, ``pix_alive`` (set to 1), ``fifo_alive`` (cleared to 0) and ``u_acknowledge_sync.*``;
 - ``u_host_reset_pix.*``, and through it (``fifo_write_rst_n``) the FIFO's write side: ``u_summary_fifo.write_binary*``, ``u_summary_fifo.write_gray*``, ``u_summary_fifo.g_entry*.value*`` and ``u_summary_fifo.g_pointer_sync*.u_read_to_write.*``;
 - the FIFO's read side, directly: ``u_summary_fifo.read_binary*``, ``u_summary_fifo.read_gray*``, ``u_summary_fifo.read_empty``, ``u_summary_fifo.read_data*`` and ``u_summary_fifo.g_pointer_sync*.u_write_to_read.*``.
 

@@ -108,9 +108,10 @@ module arc_ahb_slave (
 
   // FIFO READ SIDE ALIVE
   // The read side's reset also falls at once, so it is sampled by this one flop, which refuses the FIFO registers
-  // while the read side is in reset.
+  // while the read side is in reset. hresetn clears the flop, so that the FIFO registers are refused in the first
+  // cycle after hresetn, when this flop has not yet seen whether pix_rst_n still holds the read side.
   always_ff @(posedge hclk or negedge hresetn) begin
-    if (!hresetn) fifo_alive <= 1'b1;
+    if (!hresetn) fifo_alive <= 1'b0;
     else fifo_alive <= fifo_ready;
   end
 

@@ -187,7 +187,7 @@ The plan of release 2.1 was read against the released design by one reviewer (ro
    * - V1
      - The FIFO registers (``SUM_LEVEL``, ``SUM_HEAD``, ``SUM_POP``) answered OKAY with 0 through a whole pixel reset, because their read side is in reset while the register port is not, against the requirement that no port accepts a transfer while the logic behind it is in reset.
      - medium
-     - The read side's reset reaches one flop, ``u_ahb_slave.fifo_alive``, and these registers get the two-cycle ERROR while it shows the read side in reset. ``hresetn`` now clears the read side directly, so after ``hresetn`` alone they answer from the first cycle. A read in whose data phase the pixel reset asserts still returns an undefined word, which the specification states as the one unhandled path.
+     - The read side's reset reaches one flop, ``u_ahb_slave.fifo_alive``, and these registers get the two-cycle ERROR while it shows the read side in reset. ``hresetn`` now clears the read side directly, so after ``hresetn`` alone they answered from the first cycle (from the second in release 2.2, row W1). A read in whose data phase the pixel reset asserts still returns an undefined word, which the specification states as the one unhandled path.
      - ``resets`` and ``arming`` (the summary readers during the stimulus's pixel resets); the reset-domain check
    * - V2
      - The specification said that the FIFO head loads at the edge at which the synchronized write pointer first shows an entry. It loads one ``hclk`` edge later, so a ``SUM_POP`` in the cycle named returned 0.
@@ -205,3 +205,64 @@ The plan of release 2.1 was read against the released design by one reviewer (ro
      - The specification lists them with the capture mode (Test, Scan capture); they are handled by the test controller's rules, since no reset changes while a clock pulses.
      - The sign-off's crossings check in capture mode at both levels
 
+Review of release 2.2
+---------------------
+
+Release 2.1 as landed was read against the requirement that no port accepts a transfer while the logic behind it is in reset (row W1).
+The change that answers it, with the requirements and the specification, was then read by one reviewer who had no part in it, hunting faults at resets and mode changes (rows X1 to X8).
+The reviewer worked the cases in short RTL simulations of their own: 312 accesses at release offsets from three cycles before ``hresetn`` to four after, three pixel phases and both grades matched the specification's new rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - Both resets released together, or ``hresetn`` released while ``pix_rst_n`` still holds the FIFO's read side. ``hresetn`` set ``u_ahb_slave.fifo_alive``, so a ``SUM_LEVEL``, ``SUM_HEAD`` or ``SUM_POP`` at the first ``hclk`` edge after ``hresetn`` rose was answered OKAY with no wait state from a read side still in reset, and the next reads got ERROR until the third edge after ``pix_rst_n`` rose (OKAY, ERROR, ERROR, OKAY). The specification gave outcomes for each reset alone only, and ``resets`` allowed up to three ERRORs on a pixel read after both.
+     - medium
+     - ``hresetn`` clears ``fifo_alive``. The specification gives the reply of ``ID``, a pixel-domain register and each FIFO register at every edge after both resets for any release order (Both resets), and restates the outcome after ``hresetn`` alone (the FIFO registers are refused in the first cycle).
+     - ``resets``: exact replies at every edge from the first, at release offsets 0 to 3 and several pixel phases
+   * - X1
+     - ``resets`` read ``SUM_LEVEL`` at the first edge after ``hresetn`` alone and still required a zero-wait OKAY, so the bench failed on the new RTL at both grades.
+     - high
+     - The bench expects the two-cycle ERROR there and a zero-wait OKAY with 0 on the read behind it.
+     - ``resets`` at both grades; the bench fails on release 2.1's slave
+   * - X2
+     - No test covered the new rule: no FIFO register was read in the first cycles after both resets, the resets were released only together, and a pixel read could be refused up to three times.
+     - medium
+     - ``resets`` sweeps the release offset and the pixel phase and checks every reply from the first edge.
+     - ``resets``; a window one edge longer or shorter fails it
+   * - X3
+     - ``pix_rst_n`` alone asserted in the cycle before the edge that ends a FIFO register read's address phase: ``fifo_alive`` samples the assertion only at that edge, so the read is answered OKAY with 0 from a read side already in reset. Only the bench's comment stated this window.
+     - medium
+     - Stated, not removed: the specification and the interface note give the reply (OKAY with 0, nothing popped) and extend the unhandled path to it. Refusing it would need the asynchronous reset in the slave's decision flops or a wait state on every FIFO read, against row R4's drain rate.
+     - ``resets`` and ``arming`` accept OKAY there and do not compare the word; no run places the assertion at chosen times before the edge
+   * - X4
+     - Leaving test mode without a reset: scan leaves arbitrary state, and the logic does not recover from all of it (a request left high with the slave idle hangs the next pixel-domain access; unequal FIFO pointers read as a level of 27). Nothing required a reset when ``test_mode`` falls.
+     - medium
+     - The specification, the interface note and the integration notes require both resets asserted while ``test_mode`` and ``scan_en`` change and for 40 ns after ``test_mode`` falls.
+     - Reading only; no run leaves test mode from a scan-loaded state
+   * - X5
+     - The specification cited row W1, which this document lacked, and row V1 still said that the FIFO registers answer from the first cycle after ``hresetn`` alone.
+     - medium
+     - Row W1 added and row V1 amended.
+     - Reading
+   * - X6
+     - The integration notes did not name the reply that software sees newly: a bus ERROR on a FIFO register read in the first cycle after a bus reset alone.
+     - low
+     - A release 2.2 section names it and asks drivers to wait one idle cycle after ``hresetn``.
+     - Reading
+   * - X7
+     - Wording of the new rule: a short heading underline, "accepted" against "refused", ``E0`` undefined, and a pipelined read behind an ERROR not covered by "any earlier access has ended".
+     - low
+     - The specification and the interface note reworded.
+     - Reading; the reviewer's pipelined runs matched the rule
+   * - X8
+     - The minimum reset length was given as 5 pixel clocks, but 40 ns is 4.7 pixel clocks at 118 MHz.
+     - low
+     - The figure restated per grade.
+     - Reading

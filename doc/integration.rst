@@ -8,6 +8,18 @@ The block takes its supply from ten taps on TopMetal2.
 This note gives what chip integration needs to place the block and close the die around it.
 Behaviour, ports and registers are in the Mekong-ARC specification and the interface note.
 
+Release 2.2
+-----------
+
+Release 2.2 keeps the outline, pins, pin order, supply taps, port delays, both grades, the latency of 14 pixel clocks, the register map and the lane's layout of release 2.1.
+It changes one reset value in the register port, so the top's layout is new.
+
+What changes at the block's boundary:
+
+- ``SUM_LEVEL``, ``SUM_HEAD`` and ``SUM_POP`` get the two-cycle ERROR in the first ``hclk`` cycle after ``hresetn`` rises, with or without ``pix_rst_n``, and after ``hresetn`` alone they answer from the second cycle. Release 2.1 answered them with OKAY in that cycle, from a read side that a held ``pix_rst_n`` could still keep in reset. A driver waits one idle cycle after ``hresetn`` before reading them.
+- With both resets, every register's reply in each cycle after the release is given exactly (specification, Both resets). Released together, pixel-domain and FIFO registers are refused up to the third cycle and answered from the fourth; each cycle that ``pix_rst_n`` stays low after ``hresetn`` adds one.
+- ``test_mode`` and ``scan_en`` change only while both resets are asserted, and both stay asserted for 40 ns after ``test_mode`` falls (Scan capture).
+
 Release 2.1
 -----------
 
@@ -664,6 +676,8 @@ The chip's test controller must meet these rules in every capture cycle:
 - Space successive pulses, of the same clock or of the other one, at least 40 ns apart.
 
 The sign-off times capture at both levels and both grades, and its crossing search takes each bypassed reset in capture mode as an entry of its own.
+
+After the last pattern, the test controller asserts ``pix_rst_n`` and ``hresetn`` before ``test_mode`` and ``scan_en`` fall, and keeps both asserted for at least 40 ns after ``test_mode`` falls. Scan leaves arbitrary values in the flip-flops, among them a register-port request with the port idle and unequal FIFO pointers, which the logic does not clear without a reset.
 
 Boundary timing
 ---------------

@@ -97,6 +97,7 @@ Buses are little-endian, and pixel ``j`` of a word occupies bits ``[8j+7:8j]``.
      - scan chains; chain ``5L+c`` is chain ``c`` of lane ``L``, chains 20 to 23 are the top's own
 
 In functional mode ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0.
+``test_mode`` and ``scan_en`` change only while ``pix_rst_n`` and ``hresetn`` are both asserted, and both resets stay asserted for at least 40 ns after ``test_mode`` falls, because scan leaves arbitrary state that the logic does not clear by itself (specification, Leaving test mode).
 
 Pixel input
 ^^^^^^^^^^^
@@ -419,8 +420,8 @@ Outcomes where requests meet
 - A set of four summaries meeting a FIFO left with 13, 14 or 15 entries and a stalled reader: lanes 0 to 2, 0 to 1, or lane 0 are written, and ``SUM_DROPS`` counts the other 1, 2 or 3. Readiness is not delayed, so no summary is ever lost uncounted.
 - A summary read while one is written: the FIFO has independent pointers. A summary whose last word was written at least 3 ``hclk`` cycles before the address phase of a ``SUM_LEVEL`` read is counted by it, and one written at least 4 cycles before the address phase of a ``SUM_HEAD`` read is seen by it. A later one may or may not be. Every summary that ``SUM_LEVEL`` counts is seen by the ``SUM_HEAD`` and ``SUM_POP`` reads that follow it. A read never returns a partly written summary.
 - ``SUM_POP`` on an empty FIFO returns 0 and removes nothing. An entry becomes visible to ``SUM_HEAD`` and ``SUM_POP`` one ``hclk`` edge after the first edge at which ``SUM_LEVEL`` counts it. A ``SUM_POP`` whose data phase ends at that edge returns 0 and removes nothing; one whose data phase starts at that edge returns the entry and removes it.
-- A read of ``SUM_LEVEL``, ``SUM_HEAD`` or ``SUM_POP`` in whose data phase ``pix_rst_n`` asserts is answered OKAY with an undefined word, since the reset empties the FIFO's read side during it. Later ones get the two-cycle ERROR while the read side is in reset, from the first address phase that ends after the slave's sampling flop ``fifo_alive`` has seen the reset to the one that ends at the third ``hclk`` edge after ``pix_rst_n`` rises, and then read an empty FIFO until summaries are written again. From release 2.2 they get the two-cycle ERROR in the first cycle after ``hresetn`` rises, with or without ``pix_rst_n``, and after ``hresetn`` alone they answer from the second cycle.
-- An access in the first cycle after ``hresetn`` rises is accepted, because ``hresetn`` is released synchronously to ``hclk`` and the register port is reset by it directly: ``ID`` and, after ``hresetn`` alone, a pixel-domain register are answered normally; ``SUM_LEVEL``, ``SUM_HEAD`` and ``SUM_POP`` get the two-cycle ERROR (from release 2.2; release 2.1 answered them with OKAY).
+- A read of ``SUM_LEVEL``, ``SUM_HEAD`` or ``SUM_POP`` in whose data phase ``pix_rst_n`` asserts is answered OKAY with an undefined word, since the reset empties the FIFO's read side during it. One whose address phase ends at the first ``hclk`` edge after the assertion is answered OKAY with 0 and pops nothing, because the slave has not yet sampled the reset. Later ones get the two-cycle ERROR while the read side is in reset, from the first address phase that ends after the slave's sampling flop ``fifo_alive`` has seen the reset to the one that ends at the third ``hclk`` edge after ``pix_rst_n`` rises, and then read an empty FIFO until summaries are written again. From release 2.2 they get the two-cycle ERROR in the first cycle after ``hresetn`` rises, with or without ``pix_rst_n``, and after ``hresetn`` alone they answer from the second cycle.
+- An access in the first cycle after ``hresetn`` rises is taken, because ``hresetn`` is released synchronously to ``hclk`` and the register port is reset by it directly. ``ID`` and, after ``hresetn`` alone, a pixel-domain register are answered normally. ``SUM_LEVEL``, ``SUM_HEAD`` and ``SUM_POP`` are refused with the two-cycle ERROR (from release 2.2, where release 2.1 answered them with OKAY), so a driver waits one idle cycle after ``hresetn`` before reading them.
 - Both resets, released together or with ``pix_rst_n`` released ``d`` ``hclk`` cycles after ``hresetn`` (``d`` = 0 to 3, in the same phase): ``ID`` is answered with no wait state from the first cycle. A pixel-domain register accessed in the first cycle gets one OKAY wait state and then the two-cycle ERROR; accessed in cycles 2 to ``d+3`` it gets the two-cycle ERROR. ``SUM_LEVEL``, ``SUM_HEAD`` and ``SUM_POP`` get the two-cycle ERROR in cycles 1 to ``d+3``. From cycle ``d+4`` both kinds are answered normally: pixel-domain registers with their reset values and the wait states above, the FIFO registers with an empty FIFO. Cycle ``k`` is the one whose address phase ends at the ``k``-th ``hclk`` edge after ``hresetn`` rises. The specification (Clocks and resets, Both resets) gives the rule for any release order.
 - An access to a pixel-domain register in the first ``hclk`` cycles after ``pix_rst_n`` rises gets ERROR until the release has passed the synchronizer and the slave's sampling flop ``pix_alive`` (at most 4 ``hclk`` cycles, 3 in release 2.0), and is then answered normally.
 - An access to a pixel-domain register whose data phase ``pix_rst_n`` asserts in gets ERROR, in its two-cycle form, if the reset comes before the last wait state (the cycle in which the acknowledge has passed its synchronizer), and OKAY with the register's word if it comes in that wait state or later; never a one-cycle ERROR or a torn word. An ERROR whose reset came in the wait state before the last one ends one cycle later than the undisturbed reply would have. The specification gives the cycles.

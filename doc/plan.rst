@@ -287,7 +287,7 @@ Reset of one domain alone
    * - both
      - Both of the above, with the replies of the first cycles given exactly under Both resets, below.
 
-Minimum reset lengths: ``pix_rst_n`` and ``hresetn`` are each held low for at least 40 ns (4 ``hclk`` cycles, 5 pixel clocks).
+Minimum reset lengths: ``pix_rst_n`` and ``hresetn`` are each held low for at least 40 ns (4 ``hclk`` cycles, 4.7 pixel clocks at 118 MHz and 5.2 at 130 MHz).
 This covers the two-stage synchronizers of the other clock, and lets the register port drop a request at least two pixel clocks before the pixel side leaves reset, so the pixel side never takes a stale request.
 
 The outcomes below are exact when the reset asserts away from the edges named, and a testbench checks them as stated.
@@ -328,15 +328,15 @@ A bus access when ``hresetn`` asserts is lost, and the bus master, which ``hrese
 
 ``SUM_POP`` when an entry becomes visible. Let ``V`` be the ``hclk`` edge at which the synchronized write pointer (``u_summary_fifo.g_pointer_sync*.u_write_to_read.data_out``) first shows the entry; ``SUM_LEVEL`` counts it from ``V``. The head registers and the registered empty flag load together one edge later, at ``V+1``, and a pop acts on the flag that its own read returned. A ``SUM_POP`` whose data phase ends at ``V+1`` returns 0 and removes nothing; one whose data phase starts at ``V+1`` returns the entry and removes it. No summary is removed unread.
 
-The FIFO registers when ``pix_rst_n`` asserts. The assertion clears ``u_summary_fifo.u_read_reset`` and the read side at once, and ``u_ahb_slave.fifo_alive`` shows it from the next ``hclk`` edge. A ``SUM_LEVEL``, ``SUM_HEAD`` or ``SUM_POP`` whose address phase ends at an edge at which ``fifo_alive`` shows the read side in reset gets the two-cycle ERROR and pops nothing. ``u_read_reset`` releases at the second ``hclk`` edge after ``pix_rst_n`` rises and ``fifo_alive`` follows at the third, so an address phase that ends at the third edge or earlier gets ERROR, and from the fourth edge on these registers read an empty FIFO until summaries are written again. A read of one of them in whose data phase the assertion falls is answered OKAY with an undefined word, since ``hrdata`` is a function of read-side registers that the reset clears during that data phase (below). After ``hresetn`` alone the read side leaves reset on the same edge as the register port, but ``fifo_alive`` leaves it one edge later, so these registers get the two-cycle ERROR in the first cycle and answer OKAY from the second (Both resets, below).
+The FIFO registers when ``pix_rst_n`` asserts. The assertion clears ``u_summary_fifo.u_read_reset`` and the read side at once, and ``u_ahb_slave.fifo_alive`` samples it at the next ``hclk`` edge ``A``. A ``SUM_LEVEL``, ``SUM_HEAD`` or ``SUM_POP`` whose address phase ends after ``A``, while ``fifo_alive`` shows the read side in reset, gets the two-cycle ERROR and pops nothing. One whose address phase ends at ``A`` itself is taken, because the slave decides at ``A`` from what ``fifo_alive`` sampled one edge earlier: it is answered OKAY with no wait state and 0, the emptied read side's word, and pops nothing. ``u_read_reset`` releases at the second ``hclk`` edge after ``pix_rst_n`` rises and ``fifo_alive`` follows at the third, so an address phase that ends at the third edge or earlier gets ERROR, and from the fourth edge on these registers read an empty FIFO until summaries are written again. A read of one of them in whose data phase the assertion falls is answered OKAY with an undefined word, since ``hrdata`` is a function of read-side registers that the reset clears during that data phase (below). After ``hresetn`` alone the read side leaves reset on the same edge as the register port, but ``fifo_alive`` leaves it one edge later, so these registers get the two-cycle ERROR in the first cycle and answer OKAY from the second (Both resets, below).
 
 Both resets, and the first cycles after ``hresetn``
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Let ``E1`` be the first ``hclk`` edge after ``hresetn`` rises, ``E2`` the next, and so on; an access "at ``Ek``" is one whose address phase ends at ``Ek`` while the port is idle (any earlier access has ended).
+Let ``E0`` be the last ``hclk`` edge before ``hresetn`` rises, ``E1`` the first after it, ``E2`` the next, and so on. An access "at ``Ek``" is one whose address phase ends at ``Ek`` with any earlier access ended at or before ``Ek``.
 Let ``P`` be the first ``hclk`` edge after ``pix_rst_n`` rises (the edge at which ``u_pix_ready`` and ``u_summary_fifo.u_read_reset`` first sample it high).
 Both synchronizers release at ``P+1``, and ``pix_alive`` and ``fifo_alive`` sample the release at ``P+2``, so an access at ``P+3`` is the first that sees it.
-``hresetn`` sets ``pix_alive`` and clears ``fifo_alive``, so at ``E1`` a pixel-domain access is taken and a FIFO register is refused; from ``E2`` on each flop shows what it sampled.
+``hresetn`` sets ``pix_alive`` and clears ``fifo_alive``, so at ``E1`` a pixel-domain access is taken and a FIFO register access is refused. From ``E2`` on each flop shows what it sampled.
 These rules hold for any order of the two releases, with ``pix_rst_n`` released at least setup away from an ``hclk`` edge:
 
 - ``ID``: OKAY with no wait state and ``0x4D415243``, at every ``Ek`` from ``E1``.
@@ -488,7 +488,7 @@ Candidates that are not crossings, and why:
 - The held request into the pixel side's copy (``address``, ``write``, ``cfg_wdata``) and the read data into ``pixel_rdata_held``: the sources take no reset, so no assertion changes them.
 - Every lane pin: the lanes and the top logic on both sides are cleared by ``pix_rst_n`` and untouched by ``hresetn``.
 
-``hrdata`` from the FIFO's read side. ``hrdata`` for ``SUM_LEVEL``, ``SUM_HEAD`` and ``SUM_POP`` is a function of ``hclk`` registers of the read side, which ``pix_rst_n`` clears at once through ``u_read_reset``. Reads that start once ``fifo_alive`` shows the reset get ERROR, but a read in whose data phase ``pix_rst_n`` asserts returns an undefined word with OKAY (Reset of one domain alone). Under ``hresetn`` the bus master is in reset too and takes no reply. This is the one path from a reset-cleared flop to a reply that release 2.1 leaves unhandled, because keeping those reads at zero wait states with an emptying FIFO needs the read side to leave a register that the reset does not clear.
+``hrdata`` from the FIFO's read side. ``hrdata`` for ``SUM_LEVEL``, ``SUM_HEAD`` and ``SUM_POP`` is a function of ``hclk`` registers of the read side, which ``pix_rst_n`` clears at once through ``u_read_reset``. Reads whose address phase ends after ``fifo_alive`` has sampled the reset get ERROR, but a read in whose data phase ``pix_rst_n`` asserts returns an undefined word with OKAY, and one whose address phase ends at the edge at which ``fifo_alive`` samples the assertion is answered OKAY with 0 from a read side already in reset (Reset of one domain alone). Both come from the one-edge latency of sampling an asynchronous assertion. Refusing them would need the reset itself in the slave's decision flops, a crossing into several flops, or a wait state on every FIFO read, which the drain rate of review row R4 rules out. Under ``hresetn`` the bus master is in reset too and takes no reply. This is the one path from a reset-cleared flop to a reply that release 2.1 leaves unhandled, because keeping those reads at zero wait states with an emptying FIFO needs the read side to leave a register that the reset does not clear.
 
 Test
 ^^^^
@@ -519,6 +519,10 @@ Each is handled by the rules above, because the reset does not change while eith
 - ``pix_rst_n`` and ``hresetn`` into the clear pins of every flop of their own domains, which shift mode shares.
 
 The sign-off's crossing entries for capture name each reset port as an asynchronous source with that reason, and the project's reset-domain check reads the functional mode only.
+
+Leaving test mode. Shift and capture leave arbitrary values in every scan flip-flop, and the logic does not recover from every such state by itself (a request left high with the slave idle, unequal FIFO pointers), and each synchronizer output switches from the pin to its scan-loaded second stage when ``test_mode`` falls.
+``test_mode`` and ``scan_en`` therefore change only while ``pix_rst_n`` and ``hresetn`` are both asserted, and both resets stay asserted for at least 40 ns after ``test_mode`` falls and are then released as in functional mode.
+Every synchronizer output is low on both sides of the switch, so the switch cannot glitch, and the registers without reset are not used until an access loads them.
 
 Speed grades
 ------------

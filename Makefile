@@ -433,6 +433,9 @@ extra-rules-clips-case:
 # HAND-OFF
 include flow/handoff.mk
 
+# POWER BREAKDOWN
+include flow/power.mk
+
 # SIGN-OFF
 # Every level rebuilt to GDS, the sign-off run on the lane and then on the top, and the project's own
 # checks of what the sign-off does not measure.
@@ -511,6 +514,7 @@ help:
 	@echo "make check-views-lane      no lane timing view holds an arc from an input to an output"
 	@echo "make check-views-case      the view check on a tiny view with such an arc, which must fail"
 	@echo "make handoff               GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in build/handoff"
+	@echo "make power-breakdown       the sign-off's workload power by group and lane unit (build/power/breakdown.rst)"
 	@echo "make signoff               every level to GDS, the sign-off at both levels and the project checks"
 	@echo "                           (RECORD=1 renews runs/signoff.csv, RELEASE=1 applies the release bars)"
 	@echo "make test                  landing checks: model, testbench, mutants, flow, early sign-off, equivalence"

@@ -515,6 +515,7 @@ help:
 	@echo "make check-views-case      the view check on a tiny view with such an arc, which must fail"
 	@echo "make handoff               GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in build/handoff"
 	@echo "make power-breakdown       the sign-off's workload power by group and lane unit (build/power/breakdown.rst)"
+	@echo "make power-breakdown-case  the breakdown script on a small run and its bad power tables, which must fail"
 	@echo "make signoff               every level to GDS, the sign-off at both levels and the project checks"
 	@echo "                           (RECORD=1 renews runs/signoff.csv, RELEASE=1 applies the release bars)"
 	@echo "make test                  landing checks: model, testbench, mutants, flow, early sign-off, equivalence"

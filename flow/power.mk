@@ -21,7 +21,50 @@ POWER_LIBERTY ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 POWER_OUT ?= $(BUILD)/power/breakdown.rst
 POWER_SCRIPT := $(PYTHON) scripts/power_breakdown.py --liberty $(POWER_LIBERTY)
 
-.PHONY: power-breakdown
+.PHONY: power-breakdown power-breakdown-case
 power-breakdown:
 	$(POWER_SCRIPT) --out $(POWER_OUT) \
 		$(foreach run,$(POWER_RUNS),--run $(run)=$(POWER_$(run)) --netlist $(run)=$(POWER_NETLIST_$(run)))
+
+# BAD INPUTS
+# One small lane run, clean, and with each of its power tables from tests/cases/power. The script must
+# pass on the clean run and fail on each other with its message.
+POWER_CASES := tests/cases/power
+POWER_CASE_DIR := $(BUILD)/power_case
+POWER_CASE_NAMES := clean unparsed mismatch no_column unknown_cell
+# $(call power_case,case): the script on the case's run folder, its output in the case's log
+power_case = $(POWER_SCRIPT) --run $(1)=$(POWER_CASE_DIR)/$(1) --netlist $(1)=$(POWER_CASES)/final.v \
+	--out $(POWER_CASE_DIR)/$(1)/breakdown.rst > $(POWER_CASE_DIR)/$(1).log 2>&1
+
+power-breakdown-case:
+	@rm -rf $(POWER_CASE_DIR)
+	@for case in $(POWER_CASE_NAMES) missing; do \
+		mkdir -p $(POWER_CASE_DIR)/$$case/power && \
+		cp $(POWER_CASES)/report.json $(POWER_CASE_DIR)/$$case/ && \
+		cp $(POWER_CASES)/clocks.log $(POWER_CASE_DIR)/$$case/power/ || exit 1; \
+	done
+	@cp $(POWER_CASES)/instances.tsv $(POWER_CASE_DIR)/clean/power/instances.tsv
+	@for case in $(filter-out clean,$(POWER_CASE_NAMES)); do \
+		cp $(POWER_CASES)/$$case.tsv $(POWER_CASE_DIR)/$$case/power/instances.tsv || exit 1; \
+	done
+	$(call power_case,clean) || { cat $(POWER_CASE_DIR)/clean.log; exit 1; }
+	grep -q "^power_breakdown: PASS, 1 run adds up" $(POWER_CASE_DIR)/clean.log
+	grep -q "^clean,units,SAD bank,total_mw,0.011" $(POWER_CASE_DIR)/clean/breakdown.csv
+	! $(call power_case,unparsed)
+	cat $(POWER_CASE_DIR)/unparsed.log
+	grep -q "instances.tsv:6: cannot parse 'Warning: _002_/B has no activity" $(POWER_CASE_DIR)/unparsed.log
+	! $(call power_case,mismatch)
+	cat $(POWER_CASE_DIR)/mismatch.log
+	grep -q "^power_breakdown: FAIL, mismatch: the groups add up to 0.024502 mW, and the sign-off's power_mw is 0.022502" \
+		$(POWER_CASE_DIR)/mismatch.log
+	! $(call power_case,no_column)
+	cat $(POWER_CASE_DIR)/no_column.log
+	grep -q "instances.tsv has no column leakage_w$$" $(POWER_CASE_DIR)/no_column.log
+	! $(call power_case,unknown_cell)
+	cat $(POWER_CASE_DIR)/unknown_cell.log
+	grep -q "^power_breakdown: FAIL, unknown_cell: no class for output1 of cell sg13g2_buf_32" \
+		$(POWER_CASE_DIR)/unknown_cell.log
+	! $(call power_case,missing)
+	cat $(POWER_CASE_DIR)/missing.log
+	grep -q "^power_breakdown: FAIL, cannot read the power table .*/missing/power/instances.tsv" $(POWER_CASE_DIR)/missing.log
+	@echo "power-breakdown-case: the script passed on the clean run and failed on each of the 5 bad ones"

@@ -67,8 +67,8 @@ make --no-print-directory check-resets-lane check-resets-top PYTHON="$PYTHON" \
 record resets $?
 
 # OWN CHECKS ON BAD INPUTS
-make --no-print-directory check-resets-case check-views-case check-cases PYTHON="$PYTHON" THREADS="$THREADS" \
-    > "$LOGS/check_cases.log" 2>&1
+make --no-print-directory check-resets-case check-views-case power-breakdown-case check-cases \
+    PYTHON="$PYTHON" THREADS="$THREADS" > "$LOGS/check_cases.log" 2>&1
 record check_cases $?
 
 # SCAN SHIFT AND FOUR-STATE RESET

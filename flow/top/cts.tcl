@@ -9,7 +9,11 @@ estimate_parasitics -placement
 # CLOCK TREES
 # Leaves of eight sinks at most, for the kit's fanout limit. The lanes' clock pins count with the insertion
 # delay of their views, so the pix_clk tree reaches each lane that much earlier than the top's flops.
-build_clock_tree $::env(CTS_MAX_SKEW) $::env(CTS_MAX_SLEW) -sink_clustering_size 8
+# The cells are listed as in the lane. From the whole library, after a one-flop change of the netlist, the
+# builder put a buf_4 at the root and a buf_1 on the trunk, which made the registers that the pixel reset's
+# port budget counts from 0.77 ns later and failed that recovery path by 0.33 ns at 130 MHz.
+set clock_cells {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16}
+build_clock_tree $::env(CTS_MAX_SKEW) $::env(CTS_MAX_SLEW) -sink_clustering_size 8 -buf_list $clock_cells
 report_cts -out_file $reports/cts_tree.txt
 
 # Port delays follow the built tree, so the constraints are read again.

@@ -258,7 +258,7 @@ Only word accesses (``hsize`` = 2, ``haddr[1:0]`` = 0) to the addresses below ar
 Registers in the ``hclk`` domain answer with no wait state.
 Registers in the pixel domain are reached through a held-data handshake and answer after the wait states given under access timing below.
 An access to a pixel-domain register while the pixel domain is in reset, or that such a reset interrupts before the last wait state, gets the ERROR response (specification, reset of one domain alone).
-So does an access to ``SUM_LEVEL``, ``SUM_HEAD`` or ``SUM_POP`` while the FIFO's read side is in reset after a pixel reset.
+So does an access to ``SUM_LEVEL``, ``SUM_HEAD`` or ``SUM_POP`` while the FIFO's read side is in reset after a pixel reset, and in the first cycle after ``hresetn`` rises (specification, Both resets).
 
 .. list-table::
    :header-rows: 1

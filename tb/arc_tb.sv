@@ -434,19 +434,22 @@ module arc_tb;
     expect_okay($sformatf("write 0x%03h", addr), resp);
   endtask
 
-  // FIFO REGISTERS AROUND A PIXEL RESET
+  // FIFO REGISTERS AROUND A RESET
   // fifo_alive takes the reset at the first hclk edge after pix_rst_n falls,
   // so SUM_LEVEL, SUM_HEAD and SUM_POP get the two-cycle ERROR from the next
   // address phase to the one that ends on the third edge after pix_rst_n
   // rises. A read in whose data phase pix_rst_n falls, or whose address phase
-  // ends on that first edge, gets OKAY with a word that is not compared. A
-  // reset edge that meets an hclk edge allows the outcome of either side.
+  // ends on that first edge, gets OKAY with a word that is not compared.
+  // hresetn clears fifo_alive, so they also get ERROR on the first edge after
+  // hresetn rises. A reset edge that meets an hclk edge allows the outcome of
+  // either side.
   localparam real EDGE_EPS = 0.01;
 
   typedef enum int {FIFO_WORD, FIFO_ANY_WORD, FIFO_EITHER, FIFO_ERROR} fifo_reply_t;
 
   realtime pix_fall[$];
   realtime pix_rise[$];
+  realtime host_rise[$];
   realtime hclk_origin;
 
   initial begin
@@ -462,6 +465,8 @@ module arc_tb;
       pix_fall.push_back($realtime);
     end
   end
+
+  always @(posedge hresetn) host_rise.push_back($realtime);
 
   function automatic bit near(input realtime a, input realtime b);
     return a - b < EDGE_EPS && b - a < EDGE_EPS;
@@ -504,6 +509,11 @@ module arc_tb;
       else this_kind = FIFO_WORD;
       if (this_kind > kind) kind = this_kind;
     end
+    for (int i = 0; i < host_rise.size(); i++) begin
+      if (!near(start, hclk_edge(edge_after(host_rise[i])))) continue;
+      this_kind = on_hclk_edge(host_rise[i]) ? FIFO_EITHER : FIFO_ERROR;
+      if (this_kind > kind) kind = this_kind;
+    end
     return kind;
   endfunction
 
@@ -517,7 +527,7 @@ module arc_tb;
     resp = u_ahb.reply_resp[index];
     two_cycle = resp === 1'b1 && u_ahb.reply_shape[index] && u_ahb.reply_waits[index] == 1;
     if (kind == FIFO_ERROR && !two_cycle)
-      complain($sformatf("%s: response %b after %0d waits, two-cycle ERROR expected while the FIFO's read side is in reset",
+      complain($sformatf("%s: response %b after %0d waits, two-cycle ERROR expected while the FIFO registers are refused",
                          what, resp, u_ahb.reply_waits[index]));
     else if (kind == FIFO_EITHER && resp !== 1'b0 && !two_cycle)
       complain($sformatf("%s: response %b after %0d waits at a reset edge, OKAY or two-cycle ERROR expected",
@@ -1136,6 +1146,8 @@ module arc_tb;
   endfunction
 
   // hresetn alone while pixels flow: the FIFO is emptied on both sides.
+  // SUM_LEVEL is refused in the first cycle after the release and reads 0 in
+  // the second, before any summary written after the release can cross.
   task automatic bus_reset_in_traffic();
     while (cyc < hresetn_line) @(posedge hclk);
     bus_wanted = 1;
@@ -1145,11 +1157,18 @@ module arc_tb;
     u_ahb.push_read(SUM_LEVEL);
     u_ahb.push_read(ID_ADDR);
     u_ahb.run();
-    expect_zero_wait("SUM_LEVEL in the first cycle after hresetn", 0);
+    expect_error_reply("SUM_LEVEL in the first cycle after hresetn", 0);
     expect_zero_wait("ID after hresetn", 1);
-    if (u_ahb.reply_rdata[0][4:0] !== 5'd0)
-      complain($sformatf("SUM_LEVEL %0d right after hresetn", u_ahb.reply_rdata[0][4:0]));
     if (u_ahb.reply_rdata[1] !== ID_VALUE) complain("ID after hresetn");
+
+    u_ahb.bus_reset(5, 1);
+    u_ahb.clear_replies();
+    u_ahb.push(1'b0, IDLE, 1'b0, 3'd2, ID_ADDR, 32'h0);
+    u_ahb.push_read(SUM_LEVEL);
+    u_ahb.run();
+    expect_zero_wait("SUM_LEVEL in the second cycle after hresetn", 1);
+    if (u_ahb.reply_rdata[1][4:0] !== 5'd0)
+      complain($sformatf("SUM_LEVEL %0d in the second cycle after hresetn", u_ahb.reply_rdata[1][4:0]));
     u_ahb.release_bus();
     bus_wanted = 0;
   endtask

@@ -1403,13 +1403,183 @@ module arc_tb;
     $display("pixel reset in cycle W: %0d of %0d reads OKAY with their word", hits, runs);
   endtask
 
+  // FIRST ACCESSES AFTER A RELEASE
+  // Each access follows a fresh release and is the only one on the bus, with
+  // its address phase ending on Ek, the k-th edge of hclk after hresetn rises.
+  // Its reply is worked out from the times at which the bench released the
+  // resets: E1, and P, the first edge after pix_rst_n rises. The hclk
+  // synchronizers of pix_rst_n release on P+1, and the port's sampling flops
+  // show the release from P+3.
+  localparam int  RELEASE_HOLD      = 7;     // hclk cycles of hresetn, so that pix_rst_n can rise 3 cycles earlier
+  localparam int  RELEASE_PHASES    = 3;
+  localparam real RELEASE_TOLERANCE = 0.3;
+  localparam int  REFUSED_AFTER_P   = 2;     // last address phase refused, in edges after P
+  localparam logic [11:0] FIRST_THRESHOLD   = THRESHOLD_BASE + 12'h014;
+  localparam logic [11:0] FIRST_TARGETS [5] = '{ID_ADDR, FIRST_THRESHOLD, SUM_LEVEL, SUM_HEAD, SUM_POP};
+
+  typedef enum int {FIRST_OKAY, FIRST_ERROR, FIRST_LATE_ERROR} first_reply_t;
+
+  int first_accesses;
+  int first_waits [2];      // fewest and most wait states of an answered pixel-domain read
+  int last_refused [2];     // last edge Ek with ERROR, FIFO registers and pixel-domain register
+
+  function automatic bit fifo_register(input logic [11:0] addr);
+    return addr == SUM_LEVEL || addr == SUM_HEAD || addr == SUM_POP;
+  endfunction
+
+  function automatic string register_name(input logic [11:0] addr);
+    case (addr)
+      ID_ADDR:   return "ID";
+      SUM_LEVEL: return "SUM_LEVEL";
+      SUM_HEAD:  return "SUM_HEAD";
+      SUM_POP:   return "SUM_POP";
+      default:   return $sformatf("THRESHOLD_%0d_%0d", (addr - THRESHOLD_BASE) / 'h40, ((addr - THRESHOLD_BASE) % 'h40) / 4);
+    endcase
+  endfunction
+
+  // hresetn sets pix_alive and clears fifo_alive, so at E1 a pixel-domain
+  // access is taken and refused a cycle later unless pix_ready had already
+  // risen, and a FIFO register is refused outright.
+  function automatic first_reply_t first_reply(input logic [11:0] addr, input int edge_index, input int e1, input int p);
+    if (addr == ID_ADDR) return FIRST_OKAY;
+    if (fifo_register(addr)) return (edge_index == e1 || edge_index <= p + REFUSED_AFTER_P) ? FIRST_ERROR : FIRST_OKAY;
+    if (edge_index == e1) return p + 1 >= e1 ? FIRST_LATE_ERROR : FIRST_OKAY;
+    return edge_index <= p + REFUSED_AFTER_P ? FIRST_ERROR : FIRST_OKAY;
+  endfunction
+
+  function automatic string release_text(input bit with_pixel, input int pixel_delay);
+    if (!with_pixel) return "hresetn alone";
+    if (pixel_delay < 0)
+      return $sformatf("pix_rst_n released %0d cycle%s before hresetn", -pixel_delay, pixel_delay == -1 ? "" : "s");
+    return $sformatf("pix_rst_n released %0d cycle%s after hresetn", pixel_delay, pixel_delay == 1 ? "" : "s");
+  endfunction
+
+  function automatic string refused_text(input int last);
+    return last == 0 ? "answered from E1" : $sformatf("refused to E%0d", last);
+  endfunction
+
+  function automatic string reply_text(input int index);
+    string waits;
+    waits = $sformatf("%0d wait state%s", u_ahb.reply_waits[index], u_ahb.reply_waits[index] == 1 ? "" : "s");
+    if (u_ahb.reply_resp[index] === 1'b0) return {"OKAY after ", waits};
+    if (u_ahb.reply_resp[index] === 1'b1)
+      return {"ERROR after ", waits, u_ahb.reply_shape[index] ? "" : " with hreadyout high in its first cycle"};
+    return "no response";
+  endfunction
+
+  // Asserts hresetn, and pix_rst_n with it when with_pixel is set, on a falling
+  // edge of hclk chosen so that hresetn rises RELEASE_HOLD cycles later at the
+  // given time before a rising edge of the pixel clock. pix_rst_n rises
+  // pixel_delay cycles after hresetn, or before it if that is negative.
+  task automatic access_after_release(input logic [11:0] addr, input logic [31:0] want, input bit with_pixel,
+                                      input int pixel_delay, input real phase, input int k);
+    real          gap;
+    bit           found;
+    realtime      pixel_release;
+    int           e1;
+    int           p;
+    int           start;
+    int           last;
+    int           low;
+    first_reply_t kind;
+    string        what;
+
+    found = 0;
+    for (int i = 0; i < 400 && !found; i++) begin
+      @(negedge hclk);
+      gap = pixel_phase($realtime + RELEASE_HOLD * HCLK_PERIOD) - phase;
+      if (gap > pix_period / 2.0) gap -= pix_period;
+      if (gap < -pix_period / 2.0) gap += pix_period;
+      found = gap < RELEASE_TOLERANCE && gap > -RELEASE_TOLERANCE;
+    end
+    if (!found) complain($sformatf("no release found at pixel phase %0.2f ns", phase));
+
+    u_ahb.assert_reset();
+    if (with_pixel) bench_rst_n = 1'b0;
+    u_ahb.clear_replies();
+    for (int i = 1; i < k; i++) u_ahb.push(1'b0, IDLE, 1'b0, 3'd2, ID_ADDR, 32'h0);
+    u_ahb.push_read(addr);
+    fork
+      begin
+        repeat (RELEASE_HOLD - 1) @(negedge hclk);
+        u_ahb.release_pending = 1;
+        u_ahb.run();
+      end
+      if (with_pixel) begin
+        repeat (RELEASE_HOLD + pixel_delay) @(negedge hclk);
+        bench_rst_n = 1'b1;
+        pixel_release = $realtime;
+      end
+    join
+
+    e1    = edge_after(host_rise[$]);
+    p     = edge_after(with_pixel ? pixel_release : pix_rise[$]);
+    start = hclk_edge_index(u_ahb.reply_start[k - 1]);
+    kind  = first_reply(addr, start, e1, p);
+    what  = $sformatf("%s at E%0d, %s, pixel phase %0.2f ns", register_name(addr), start - e1 + 1,
+                      release_text(with_pixel, pixel_delay), phase);
+    if (start - e1 + 1 != k) complain($sformatf("%s: address phase meant for E%0d", what, k));
+    if (with_pixel && p != e1 + pixel_delay)
+      complain($sformatf("%s: pix_rst_n rose before edge %0d, E%0d expected", what, p - e1 + 1, pixel_delay + 1));
+    first_accesses++;
+
+    case (kind)
+      FIRST_ERROR: begin
+        if (u_ahb.reply_resp[k - 1] !== 1'b1 || !u_ahb.reply_shape[k - 1] || u_ahb.reply_waits[k - 1] != 1)
+          complain($sformatf("%s: %s, two-cycle ERROR expected", what, reply_text(k - 1)));
+      end
+      FIRST_LATE_ERROR: begin
+        last = hclk_edge_index(u_ahb.reply_end[k - 1]);
+        if (u_ahb.reply_resp[k - 1] !== 1'b1 || !u_ahb.reply_shape[k - 1] || u_ahb.reply_waits[k - 1] != 2 || last != e1 + 3)
+          complain($sformatf("%s: %s ending at E%0d, one wait state and the two-cycle ERROR ending at E4 expected",
+                             what, reply_text(k - 1), last - e1 + 1));
+      end
+      default: begin
+        low = fifo_register(addr) || addr == ID_ADDR ? 0 : pix_period > 8.0 ? 9 : 8;
+        if (u_ahb.reply_resp[k - 1] !== 1'b0 || u_ahb.reply_waits[k - 1] < low
+            || u_ahb.reply_waits[k - 1] > (low == 0 ? 0 : low + 1))
+          complain($sformatf("%s: %s, OKAY after %0s wait states expected", what, reply_text(k - 1),
+                             low == 0 ? "0" : $sformatf("%0d or %0d", low, low + 1)));
+        else if (u_ahb.reply_rdata[k - 1] !== want)
+          complain($sformatf("%s: reads %h, expected %h", what, u_ahb.reply_rdata[k - 1], want));
+        if (low != 0 && u_ahb.reply_resp[k - 1] === 1'b0) begin
+          if (u_ahb.reply_waits[k - 1] < first_waits[0]) first_waits[0] = u_ahb.reply_waits[k - 1];
+          if (u_ahb.reply_waits[k - 1] > first_waits[1]) first_waits[1] = u_ahb.reply_waits[k - 1];
+        end
+      end
+    endcase
+    if (fifo_register(addr) && (fifo_reply(u_ahb.reply_start[k - 1], u_ahb.reply_end[k - 1]) == FIFO_ERROR) != (kind == FIRST_ERROR))
+      complain($sformatf("%s: the readers' model of the FIFO registers disagrees", what));
+    if (u_ahb.reply_resp[k - 1] === 1'b1 && addr != ID_ADDR) last_refused[fifo_register(addr) ? 0 : 1] = k;
+  endtask
+
+  // Every target at every edge up to one past its first answered access, at
+  // each release order and pixel phase.
+  task automatic first_accesses_after(input bit with_pixel, input int delay_from, input int delay_to,
+                                      input logic [31:0] threshold);
+    real phase;
+    int  edges;
+    for (int delay = delay_from; delay <= delay_to; delay++) begin
+      edges = with_pixel && delay > -2 ? delay + 5 : 3;
+      for (int n = 0; n < RELEASE_PHASES; n++) begin
+        phase = (real'(n) + 0.5) * pix_period / RELEASE_PHASES;
+        last_refused = '{0, 0};
+        for (int k = 1; k <= edges; k++)
+          foreach (FIRST_TARGETS[t])
+            access_after_release(FIRST_TARGETS[t], FIRST_TARGETS[t] == ID_ADDR ? ID_VALUE
+                                 : fifo_register(FIRST_TARGETS[t]) ? 32'h0 : threshold,
+                                 with_pixel, delay, phase, k);
+        $display("%s, pixel phase %0.2f ns, E1 to E%0d: FIFO registers %s, %s %s", release_text(with_pixel, delay),
+                 phase, edges, refused_text(last_refused[0]), register_name(FIRST_THRESHOLD),
+                 refused_text(last_refused[1]));
+      end
+    end
+  endtask
+
   task automatic check_resets();
-    logic [31:0] value;
-    logic        resp;
     logic [31:0] pattern;
     logic [11:0] target;
     bit          pulsed;
-    bit          okay;
     int          k;
     int          error_last;
     int          okay_first;
@@ -1435,39 +1605,18 @@ module arc_tb;
     if (u_ahb.reply_rdata[0] !== threshold_now(41)) complain("THRESHOLD_2_9 in the first cycle after hresetn");
     u_ahb.release_bus();
 
-    // both resets together
+    // hresetn alone
+    reg_write(FIRST_THRESHOLD, 32'h6E5A_0105);
+    first_accesses = 0;
+    first_waits    = '{1 << 30, -1};
     u_ahb.acquire();
-    u_ahb.hold_reset();
-    bench_rst_n = 1'b0;
-    wait_hclk(5);
-    u_ahb.release_pending = 1;
-    fork
-      begin
-        @(negedge hclk);
-        bench_rst_n = 1'b1;
-      end
-      begin
-        u_ahb.clear_replies();
-        u_ahb.push_read(ID_ADDR);
-        u_ahb.run();
-      end
-    join
-    expect_zero_wait("ID after both resets", 0);
-    if (u_ahb.reply_rdata[0] !== ID_VALUE) complain("ID after both resets");
-    // The release takes up to 3 hclk cycles to cross, and ERROR is allowed until then.
-    okay = 0;
-    for (int i = 0; i < 8 && !okay; i++) begin
-      u_ahb.read(threshold_addr(0, 5), value, resp);
-      if (resp === 1'b0) begin
-        okay = 1;
-        if (value !== 32'hFFFF_FFFF) complain($sformatf("THRESHOLD_0_5 %h after both resets", value));
-        if (i > 3) complain($sformatf("pixel-domain read still refused %0d reads after the release", i));
-      end else if (u_ahb.reply_shape[0] !== 1'b1) begin
-        complain("ERROR after both resets without its two-cycle form");
-      end
-    end
-    if (!okay) complain("pixel-domain reads refused long after both resets");
+    first_accesses_after(0, 0, 0, 32'h6E5A_0105);
+
+    // both resets, pix_rst_n released up to 2 cycles ahead of hresetn and up to 3 behind it
+    first_accesses_after(1, -2, 3, 32'hFFFF_FFFF);
     u_ahb.release_bus();
+    $display("first accesses after a release: %0d, answered pixel-domain reads took %0d to %0d wait states",
+             first_accesses, first_waits[0], first_waits[1]);
     check_pixel_reset_values();
 
     // pixel-domain access while pix_rst_n is low
@@ -2017,6 +2166,7 @@ module arc_tb;
     load_case();
     if (errors != 0) finish_run();
     deadline = real'(n_stim) * pix_period + 400000.0;
+    if (test == "resets") deadline += 200000.0;
     if (test == "arming") find_arm_line();
     if (test == "arming") $display("armed from line %0d, sector mark at line %0d", arm_line, arm_mark);
     if (test == "resets") hresetn_line = quiet_line();

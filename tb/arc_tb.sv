@@ -1447,11 +1447,15 @@ module arc_tb;
     return edge_index <= p + REFUSED_AFTER_P ? FIRST_ERROR : FIRST_OKAY;
   endfunction
 
+  // Plurals are appended rather than chosen by a conditional, whose string
+  // literals Verilator pads to one width and prints with the padding as spaces.
   function automatic string release_text(input bit with_pixel, input int pixel_delay);
+    string cycles;
     if (!with_pixel) return "hresetn alone";
-    if (pixel_delay < 0)
-      return $sformatf("pix_rst_n released %0d cycle%s before hresetn", -pixel_delay, pixel_delay == -1 ? "" : "s");
-    return $sformatf("pix_rst_n released %0d cycle%s after hresetn", pixel_delay, pixel_delay == 1 ? "" : "s");
+    cycles = $sformatf("%0d cycle", pixel_delay < 0 ? -pixel_delay : pixel_delay);
+    if (pixel_delay != 1 && pixel_delay != -1) cycles = {cycles, "s"};
+    if (pixel_delay < 0) return {"pix_rst_n released ", cycles, " before hresetn"};
+    return {"pix_rst_n released ", cycles, " after hresetn"};
   endfunction
 
   function automatic string refused_text(input int last);
@@ -1460,10 +1464,11 @@ module arc_tb;
 
   function automatic string reply_text(input int index);
     string waits;
-    waits = $sformatf("%0d wait state%s", u_ahb.reply_waits[index], u_ahb.reply_waits[index] == 1 ? "" : "s");
+    waits = $sformatf("%0d wait state", u_ahb.reply_waits[index]);
+    if (u_ahb.reply_waits[index] != 1) waits = {waits, "s"};
     if (u_ahb.reply_resp[index] === 1'b0) return {"OKAY after ", waits};
-    if (u_ahb.reply_resp[index] === 1'b1)
-      return {"ERROR after ", waits, u_ahb.reply_shape[index] ? "" : " with hreadyout high in its first cycle"};
+    if (u_ahb.reply_resp[index] === 1'b1 && u_ahb.reply_shape[index]) return {"ERROR after ", waits};
+    if (u_ahb.reply_resp[index] === 1'b1) return {"ERROR after ", waits, " with hreadyout high in its first cycle"};
     return "no response";
   endfunction
 
@@ -1537,10 +1542,11 @@ module arc_tb;
       default: begin
         low = fifo_register(addr) || addr == ID_ADDR ? 0 : pix_period > 8.0 ? 9 : 8;
         if (u_ahb.reply_resp[k - 1] !== 1'b0 || u_ahb.reply_waits[k - 1] < low
-            || u_ahb.reply_waits[k - 1] > (low == 0 ? 0 : low + 1))
-          complain($sformatf("%s: %s, OKAY after %0s wait states expected", what, reply_text(k - 1),
-                             low == 0 ? "0" : $sformatf("%0d or %0d", low, low + 1)));
-        else if (u_ahb.reply_rdata[k - 1] !== want)
+            || u_ahb.reply_waits[k - 1] > (low == 0 ? 0 : low + 1)) begin
+          if (low == 0) complain($sformatf("%s: %s, OKAY after 0 wait states expected", what, reply_text(k - 1)));
+          else complain($sformatf("%s: %s, OKAY after %0d or %0d wait states expected", what, reply_text(k - 1),
+                                  low, low + 1));
+        end else if (u_ahb.reply_rdata[k - 1] !== want)
           complain($sformatf("%s: reads %h, expected %h", what, u_ahb.reply_rdata[k - 1], want));
         if (low != 0 && u_ahb.reply_resp[k - 1] === 1'b0) begin
           if (u_ahb.reply_waits[k - 1] < first_waits[0]) first_waits[0] = u_ahb.reply_waits[k - 1];

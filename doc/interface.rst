@@ -423,9 +423,9 @@ Outcomes where requests meet
 - A read of ``SUM_LEVEL``, ``SUM_HEAD`` or ``SUM_POP`` in whose data phase ``pix_rst_n`` asserts is answered OKAY with an undefined word, since the reset empties the FIFO's read side during it. One whose address phase ends at the first ``hclk`` edge after the assertion is answered OKAY with 0 and pops nothing, because the slave has not yet sampled the reset. Later ones get the two-cycle ERROR while the read side is in reset, from the first address phase that ends after the slave's sampling flop ``fifo_alive`` has seen the reset to the one that ends at the third ``hclk`` edge after ``pix_rst_n`` rises, and then read an empty FIFO until summaries are written again. From release 2.2 they get the two-cycle ERROR in the first cycle after ``hresetn`` rises, with or without ``pix_rst_n``, and after ``hresetn`` alone they answer from the second cycle.
 - An access in the first cycle after ``hresetn`` rises is taken, because ``hresetn`` is released synchronously to ``hclk`` and the register port is reset by it directly. ``ID`` and, after ``hresetn`` alone, a pixel-domain register are answered normally. ``SUM_LEVEL``, ``SUM_HEAD`` and ``SUM_POP`` are refused with the two-cycle ERROR (from release 2.2, where release 2.1 answered them with OKAY), so a driver waits one idle cycle after ``hresetn`` before reading them.
 - Both resets, released together or with ``pix_rst_n`` released ``d`` ``hclk`` cycles after ``hresetn`` (``d`` = 0 to 3, in the same phase): ``ID`` is answered with no wait state from the first cycle. A pixel-domain register accessed in the first cycle gets one OKAY wait state and then the two-cycle ERROR; accessed in cycles 2 to ``d+3`` it gets the two-cycle ERROR. ``SUM_LEVEL``, ``SUM_HEAD`` and ``SUM_POP`` get the two-cycle ERROR in cycles 1 to ``d+3``. From cycle ``d+4`` both kinds are answered normally: pixel-domain registers with their reset values and the wait states above, the FIFO registers with an empty FIFO. Cycle ``k`` is the one whose address phase ends at the ``k``-th ``hclk`` edge after ``hresetn`` rises. The specification (Clocks and resets, Both resets) gives the rule for any release order.
-- An access to a pixel-domain register in the first ``hclk`` cycles after ``pix_rst_n`` rises gets ERROR until the release has passed the synchronizer and the slave's sampling flop ``pix_alive`` (at most 4 ``hclk`` cycles, 3 in release 2.0), and is then answered normally.
+- An access to a pixel-domain register in the first ``hclk`` cycles after ``pix_rst_n`` rises gets ERROR until the release has passed the synchronizer and the slave's sampling flop ``pix_alive``: an access whose address phase ends at the first, second or third ``hclk`` edge after the rise is refused (two edges in release 2.0), and one at the fourth edge or later is answered normally.
 - An access to a pixel-domain register whose data phase ``pix_rst_n`` asserts in gets ERROR, in its two-cycle form, if the reset comes before the last wait state (the cycle in which the acknowledge has passed its synchronizer), and OKAY with the register's word if it comes in that wait state or later; never a one-cycle ERROR or a torn word. An ERROR whose reset came in the wait state before the last one ends one cycle later than the undisturbed reply would have. The specification gives the cycles.
-- An access to a pixel-domain register in the first cycle after ``hresetn`` rises while the pixel domain is still in reset gets ERROR after one wait state more than other refused accesses, since ``pix_alive``, which ``hresetn`` sets, shows the pixel reset one cycle later.
+- An access to a pixel-domain register in the first cycle after ``hresetn`` rises, while ``u_pix_ready`` has not released (``pix_rst_n`` still low, or risen with fewer than two ``hclk`` edges between its rise and that of ``hresetn``), gets ERROR after one wait state more than other refused accesses, since ``pix_alive``, which ``hresetn`` sets, shows the pixel reset one cycle later.
 - An access that ``hresetn`` interrupts is lost. A write to a pixel-domain register that it interrupts either takes effect with its own address and data or does not take effect: not if ``hresetn`` asserts before the request rises (in the address phase or the first two data-phase cycles), and it has if ``hresetn`` asserts in the last wait state or later. No reset changes the held address, write flag or data.
 - ``hresetn`` alone while summaries are pushed: the FIFO is emptied, summaries offered from the assertion until the FIFO's write side leaves reset (the second or third pixel edge after ``hresetn`` rises) are dropped and counted once each, and ``SUM_DROPS`` is not reset. The specification gives the edges.
 - Words at the west ports in the first pixel clocks after ``pix_rst_n`` rises are ignored until the release has passed the two reset stages (2 clocks). Every pixel-domain register, the lanes included, leaves reset on that same edge. The first word that counts is the first word 0 of a sector after that.

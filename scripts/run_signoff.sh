@@ -21,26 +21,39 @@ elif [ "$RECORD" = 1 ]; then
     release_flag=(--record)
 fi
 
+peak() {
+    local value
+    value=$(sed -n 's/^peak_mib //p' "$1" 2>/dev/null)
+    echo "${value:-unread} MiB"
+}
+
 record() {
     local name=$1 status=$2 seconds=$3
     if [ "$status" -eq 0 ]; then
-        echo "PASS  $name (${seconds} s)"
+        echo "PASS  $name (${seconds} s, peak $(peak "$LOGS/$name.memory"))"
         passed=$((passed + 1))
     else
-        echo "FAIL  $name (${seconds} s, log: $LOGS/$name.log)"
+        echo "FAIL  $name (${seconds} s, peak $(peak "$LOGS/$name.memory"), log: $LOGS/$name.log)"
         tail -n 20 "$LOGS/$name.log" | sed 's/^/      /'
         failed=$((failed + 1))
     fi
 }
 
-# $(timed name command...): runs the command with its output in the step's log, and writes the exit
-# status and the wall time in seconds to the step's .status file.
+# $(timed name command...): runs the command with its output in the step's log, writes the exit status and
+# the wall time in seconds to the step's .status file, and the peak resident memory of its processes to .memory.
 timed() {
     local name=$1
     shift
     local start=$SECONDS
-    "$@" > "$LOGS/$name.log" 2>&1
-    echo "$? $((SECONDS - start))" > "$LOGS/$name.status"
+    local status
+    "$@" > "$LOGS/$name.log" 2>&1 &
+    local step=$!
+    "$PYTHON" scripts/peak_memory.py --pid $step --out "$LOGS/$name.memory" &
+    local sampler=$!
+    wait $step
+    status=$?
+    wait $sampler
+    echo "$status $((SECONDS - start))" > "$LOGS/$name.status"
 }
 
 report() {
@@ -61,8 +74,12 @@ signoff_level() {
     signoff run signoff/$level.toml "${release_flag[@]}" -j "$(( (THREADS + 1) / 2 ))"
 }
 
-rm -f "$LOGS"/*.status
+rm -f "$LOGS"/*.status "$LOGS"/*.memory
 begin=$SECONDS
+
+# The whole run's peak, sampled over this script's process tree.
+"$PYTHON" scripts/peak_memory.py --pid $$ --out "$LOGS/whole.memory" &
+whole_sampler=$!
 
 # BUILD
 timed build make --no-print-directory handoff picture-lane picture-top PYTHON="$PYTHON" THREADS="$THREADS"
@@ -114,5 +131,16 @@ done
 timed correlate make --no-print-directory correlate PYTHON="$PYTHON"
 report correlate
 
-echo "signoff: $passed passed, $failed failed, $((SECONDS - begin)) s"
+# POWER BY GROUP AND BY LANE UNIT
+# Read from the four sign-off runs' own instance tables.
+timed power_breakdown make --no-print-directory power-breakdown PYTHON="$PYTHON"
+report power_breakdown
+
+# ENDPOINTS NEAR THE 130 MHZ PERIOD
+timed endpoints make --no-print-directory endpoints PYTHON="$PYTHON"
+report endpoints
+
+kill -TERM $whole_sampler
+wait $whole_sampler
+echo "signoff: $passed passed, $failed failed, $((SECONDS - begin)) s, peak $(peak "$LOGS/whole.memory")"
 [ "$failed" -eq 0 ]

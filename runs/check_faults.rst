@@ -124,6 +124,11 @@ Results
      - by hand on release 2.0's views; ``check-views-case`` for the tiny ones
      - ``check_lane_views: FAIL, 6 arcs from an input to an output in 6 views``
      - by hand, 21:20; ``make check-views-case``
+   * - power breakdown (``power-breakdown``)
+     - a small lane run whose power table holds a timer's warning line, one whose groups add up 2 uW over the report's total, one without the ``leakage_w`` column, one with a cell that is neither the kit's nor a macro, and one without the table
+     - ``power-breakdown-case``, clean run first
+     - ``power_breakdown: FAIL, mismatch: the groups add up to 0.024502 mW, and the sign-off's power_mw is 0.022502 mW (tolerance 0.001 mW)``, and one message for each other case
+     - ``make power-breakdown-case`` (release 2.2), about 2 s
 
 Checks that do not fail
 -----------------------

@@ -32,32 +32,32 @@ arc_lane_130mhz,wire_length_um,2.17237e+06
 mekong_arc,bench_lane_pixels_per_clock,8
 mekong_arc,bench_latency_cycles,14
 mekong_arc,bench_pixels_per_clock,32
-mekong_arc,cell_area_um2,266292
+mekong_arc,cell_area_um2,258797
 mekong_arc,core_area_um2,1.03267e+07
 mekong_arc,die_area_um2,1.0469e+07
 mekong_arc,excepted_endpoints,4486
 mekong_arc,exceptions,15
-mekong_arc,hold_slack_ns,0.112269
+mekong_arc,hold_slack_ns,0.119739
 mekong_arc,max_delays_ns,58.47
 mekong_arc,period_ns,8.47
-mekong_arc,power_mw,172.408
-mekong_arc,setup_slack_ns,0.973394
-mekong_arc,synth_cells,7159
+mekong_arc,power_mw,172.136
+mekong_arc,setup_slack_ns,0.801161
+mekong_arc,synth_cells,7023
 mekong_arc,timed_endpoints,25215
-mekong_arc,wire_length_um,1.73334e+06
+mekong_arc,wire_length_um,1.53506e+06
 mekong_arc_130mhz,bench_lane_pixels_per_clock,8
 mekong_arc_130mhz,bench_latency_cycles,14
 mekong_arc_130mhz,bench_pixels_per_clock,32
-mekong_arc_130mhz,cell_area_um2,266292
+mekong_arc_130mhz,cell_area_um2,258797
 mekong_arc_130mhz,core_area_um2,1.03267e+07
 mekong_arc_130mhz,die_area_um2,1.0469e+07
 mekong_arc_130mhz,excepted_endpoints,4486
 mekong_arc_130mhz,exceptions,15
-mekong_arc_130mhz,hold_slack_ns,0.112269
+mekong_arc_130mhz,hold_slack_ns,0.119739
 mekong_arc_130mhz,max_delays_ns,57.69
 mekong_arc_130mhz,period_ns,7.69
-mekong_arc_130mhz,power_mw,189.459
-mekong_arc_130mhz,setup_slack_ns,0.193394
-mekong_arc_130mhz,synth_cells,7159
+mekong_arc_130mhz,power_mw,189.163
+mekong_arc_130mhz,setup_slack_ns,0.021161
+mekong_arc_130mhz,synth_cells,7023
 mekong_arc_130mhz,timed_endpoints,25215
-mekong_arc_130mhz,wire_length_um,1.73334e+06
+mekong_arc_130mhz,wire_length_um,1.53506e+06

@@ -768,7 +768,7 @@ The die balances its own tree to these arrivals, or moves the budgets by the dif
 Sign-off checklist
 ------------------
 
-Figures marked 2.1 come from release 2.1's working build (run record "Release 2.1"): *lane sign-off* and *top sign-off* are its whole runs of both grades, on the layout that the release run rebuilt byte for byte, and the make targets are the project's own checks on it. Figures marked 2.0 are release 2.0's, for rows that were not measured again. Unmarked rows did not change in kind and still give release 1.1's figures (run record "Release 1.1"), where that build is named.
+Figures marked 2.2 come from release 2.2's working build (run record "Release 2.2"): *lane sign-off* and *top sign-off* are the whole runs of both grades in its ``make signoff RECORD=1``, on the layouts that the release run rebuilt byte for byte, and the make targets are the project's own checks on them. The lane's layout is release 2.1's. Figures marked 2.0 are release 2.0's, for rows that were not measured again. Unmarked rows did not change in kind and still give release 1.1's figures (run record "Release 1.1"), where that build is named.
 Corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
 
 .. list-table::
@@ -803,22 +803,22 @@ Corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C
    * - decap share
      - lane
      - at least 50% of the row space left free by cells
-     - 2.1: 60.0%
+     - 2.2: 60.0%
      - ``make check-decap-lane``
    * - decap share
      - top
      - at least 50% of the row space left free by cells
-     - 2.1: 54.7%
+     - 2.2: 54.9%
      - ``make check-decap-top``
    * - spare groups
      - lane
      - at least 1.5% of cell area, no flip-flop over 150 um from a group
-     - 2.1: 53 groups, 2.13%, farthest flip-flop 116.7 um
+     - 2.2: 53 groups, 2.13%, farthest flip-flop 116.7 um
      - ``make check-spares-lane``
    * - spare groups
      - top
      - at least 1.5% of cell area, no flip-flop over 150 um from a group
-     - 2.1: 63 groups, 1.67%, farthest flip-flop 139.2 um
+     - 2.2: 51 groups, 1.57%, farthest flip-flop 136.0 um
      - ``make check-spares-top``
    * - DRC, main rules
      - lane
@@ -833,12 +833,12 @@ Corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C
    * - DRC, kit's extra rules
      - lane
      - no marker
-     - 2.0: 0 markers, 6,514 s at two threads, on the release's lane GDS (``afd0b74e...``)
+     - 2.2: 0 markers, 7,789 s at two threads on a loaded machine, peak 7.0 GiB, on the release's lane GDS (``e7f2a53a...``, release 2.1's). 2.0: 0 markers, 6,514 s
      - ``make extra-rules-lane``
    * - DRC, kit's extra rules
      - top
      - no marker
-     - 2.1: 0 markers, 3,746 s at two threads, on the release's top GDS (``4ca4ee68...``), lanes checked at their own level. 2.0: 0 markers, 3,617 s. Release 1.0 had 439,949 markers (filler widths and the bars without slits)
+     - 2.2: 0 markers, 4,648 s at two threads on a loaded machine, peak 9.9 GiB, on the release's top GDS (``68e81bde...``), lanes checked at their own level. 2.1: 0 markers, 3,746 s. 2.0: 0 markers, 3,617 s. Release 1.0 had 439,949 markers (filler widths and the bars without slits)
      - ``make extra-rules-top``
    * - LVS
      - lane
@@ -853,87 +853,87 @@ Corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C
    * - static IR, final database
      - lane
      - at most 0.6% a rail
-     - 2.1: VDD 0.056% (0.68 mV), VSS 0.049%, at the 130 MHz workload's 45.0 mW (0.051% and 0.044% at 118 MHz)
+     - 2.2: VDD 0.056% (0.68 mV), VSS 0.049%, at the 130 MHz workload's 45.0 mW (0.051% and 0.044% at 118 MHz)
      - lane sign-off
    * - static IR, final database
      - top
      - at most 1.0% a rail
-     - 2.1: VDD 0.250% (3.00 mV), VSS 0.230%, at the 130 MHz workload's 189.5 mW; from the ten taps at 1.25 times the floorplan's estimate of the peak scaled to 130 MHz (446 mW), with the bars' slits cut out: VDD 0.637%, VSS 0.683%
+     - 2.2: VDD 0.235% (2.82 mV), VSS 0.212%, at the 130 MHz workload's 189.2 mW; from the ten taps at 1.25 times the floorplan's estimate of the peak scaled to 130 MHz (446 mW), with the bars' slits cut out: VDD 0.640%, VSS 0.681%
      - top sign-off; ``make check-ir-top``
    * - static IR, both levels
      - die
      - at most 2% a rail at 1.25 times the peak
-     - 2.1, at the 130 MHz workload: VDD 0.383%, VSS 0.349% (sum of both levels times 1.25)
+     - 2.2, at the 130 MHz workload: VDD 0.365%, VSS 0.326% (sum of both levels times 1.25)
      - sign-off of each level
    * - setup, func
      - lane
      - at least 0 ns at 8.47 and at 7.69 ns
-     - 2.1: slow +0.919, typical +2.211, fast +2.861 ns at 8.47 ns; slow +0.163, typical +1.455, fast +2.105 ns at 7.69 ns
+     - 2.2: slow +0.919, typical +2.211, fast +2.861 ns at 8.47 ns; slow +0.163, typical +1.455, fast +2.105 ns at 7.69 ns
      - lane sign-off
    * - hold, func
      - lane
      - at least 0 ns
-     - 2.1: slow +0.220, typical +0.143, fast +0.097 ns at both grades
+     - 2.2: slow +0.220, typical +0.143, fast +0.097 ns at both grades
      - lane sign-off
    * - setup, shift
      - lane
      - at least 0 ns at 40 ns
-     - 2.1: slow +19.194, typical +19.866, fast +20.236 ns
+     - 2.2: slow +19.194, typical +19.866, fast +20.236 ns
      - lane sign-off
    * - hold, shift
      - lane
      - at least 0 ns
-     - 2.1: slow +0.220, typical +0.143, fast +0.097 ns
+     - 2.2: slow +0.220, typical +0.143, fast +0.097 ns
      - lane sign-off
    * - setup, capture
      - lane
      - at least 0 ns at 40 ns
-     - 2.1: slow +19.194, typical +19.866, fast +20.237 ns
+     - 2.2: slow +19.194, typical +19.866, fast +20.237 ns
      - lane sign-off
    * - hold, capture
      - lane
      - at least 0 ns
-     - 2.1: slow +0.220, typical +0.143, fast +0.097 ns
+     - 2.2: slow +0.220, typical +0.143, fast +0.097 ns
      - lane sign-off
    * - setup, func
      - top
      - at least 0 ns at 8.47 and at 7.69 ns (``hclk`` 10.0 ns)
-     - 2.1: slow +0.973, typical +2.301, fast +2.690 ns at 8.47 ns; slow +0.193, typical +1.521, fast +1.910 ns at 7.69 ns
+     - 2.2: slow +0.801, typical +2.353, fast +2.777 ns at 8.47 ns; slow +0.021, typical +1.573, fast +1.997 ns at 7.69 ns (the pixel reset's recovery into ``u_pix_reset_east``)
      - top sign-off
    * - hold, func
      - top
      - at least 0 ns
-     - 2.1: slow +0.337, typical +0.204, fast +0.112 ns at both grades
+     - 2.2: slow +0.180, typical +0.162, fast +0.120 ns at both grades
      - top sign-off
    * - setup, shift
      - top
      - at least 0 ns at 40 ns
-     - 2.1: slow +12.548, typical +16.536, fast +18.780 ns
+     - 2.2: slow +14.922, typical +17.885, fast +19.497 ns
      - top sign-off
    * - hold, shift
      - top
      - at least 0 ns
-     - 2.1: slow +0.337, typical +0.203, fast +0.112 ns
+     - 2.2: slow +0.180, typical +0.162, fast +0.120 ns
      - top sign-off
    * - setup, capture
      - top
      - at least 0 ns at 40 ns
-     - 2.1: slow +12.548, typical +16.536, fast +18.780 ns
+     - 2.2: slow +14.922, typical +17.885, fast +19.497 ns
      - top sign-off
    * - hold, capture
      - top
      - at least 0 ns
-     - 2.1: slow +0.337, typical +0.204, fast +0.112 ns
+     - 2.2: slow +0.180, typical +0.162, fast +0.120 ns
      - top sign-off
    * - flat timing, both netlists
      - die
      - at least 0 ns
-     - 2.1, on each corner's parasitics at 7.69 ns: func setup +0.163 ns at slow (a lane memory's read data register), hold +0.008 ns at fast over all endpoints and +0.097 ns between registers and memories; shift met
+     - 2.2, on each corner's parasitics at 7.69 ns: func setup +0.163 ns at slow (a lane memory's read data register), hold +0.097 ns at fast between registers and memories; over all endpoints hold +0.054 ns at fast and -0.039 ns at slow on pixel data inputs, which the top's sign-off holds to its port budgets; shift met
      - ``make check-timing-top``
    * - flat timing, capture
      - die
      - at least 0 ns
-     - 2.1: setup +31.203 ns at slow and hold +0.097 ns at fast between registers and memories, +12.950 ns and +0.008 ns over all endpoints
+     - 2.2: setup +30.048 ns at slow and hold +0.097 ns at fast between registers and memories, +15.165 ns setup over all endpoints
      - ``make check-timing-top``
    * - throughput
      - lane

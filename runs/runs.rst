@@ -417,3 +417,53 @@ Each run with a record has its own note in this folder.
      - DRC with density and LVS clean at both levels; top extra rules 0 markers
      - 515,094 (lane), 266,292 (top)
      - Release 2.1
+   * - top with ``fifo_alive`` cleared by ``hresetn``, tree from the whole library
+     - top
+     - sign-off timing (``--only timing``, 130 MHz)
+     - -0.328 (pixel reset recovery), -0.131 (``u_pix_regs`` setup)
+     - -1.118 (recovery)
+     - +0.101
+     - 0
+     - \-
+     - \-
+     - Release 2.2
+   * - top tree from the lane's listed cells
+     - top
+     - sign-off timing (``--only timing``, 130 MHz)
+     - +0.021
+     - 0.00
+     - +0.120
+     - 0
+     - \-
+     - 258,797
+     - Release 2.2
+   * - make signoff RECORD=1, four configurations
+     - lane and top
+     - sign-off of all four, the project checks, power breakdown, correlation and endpoints, all passing (5,380 s, peak 24.5 GiB)
+     - lane +0.919 / +0.163, top +0.801 / +0.021 (118 / 130 MHz)
+     - 0.00
+     - +0.097 (lane), +0.120 (top)
+     - 0
+     - DRC with density and LVS clean at both levels
+     - 515,094 (lane), 258,797 (top)
+     - Release 2.2
+   * - kit's extra DRC rules on both release GDS files
+     - lane and top
+     - ``make extra-rules-lane``, ``make extra-rules-top``
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 markers at both levels (lane 7,789 s, top 4,648 s)
+     - \-
+     - Release 2.2
+   * - Release 2.2, make signoff RELEASE=1 on a fresh clone (5237d50)
+     - lane and top
+     - sign-off of all four configurations, the project checks, power breakdown, correlation and endpoints, all passing at one commit (6,356 s, peak 24.9 GiB)
+     - lane +0.919 / +0.163, top +0.801 / +0.021 (118 / 130 MHz)
+     - 0.00
+     - +0.097 (lane), +0.120 (top)
+     - 0
+     - DRC with density and LVS clean at both levels
+     - 515,094 (lane), 258,797 (top)
+     - Release 2.2

@@ -85,7 +85,7 @@ The bench finds ``E1`` and ``P`` from the times at which it drove the resets and
 It replaces release 2.1's allowance of up to three refused pixel reads after both resets.
 The reader model of the other runs refuses the FIFO registers at ``E1`` after any ``hresetn`` as well, and the ``hresetn`` pulse in traffic now requires the two-cycle ERROR there.
 
-The check was seen to fail three times by hand, in the simulator at both periods (``poppy sim ... +test=resets``), with each edit reverted afterwards:
+The check was seen to fail three times by hand, in the simulator at both periods (the ``resets`` run alone), with each edit reverted afterwards:
 
 .. list-table::
    :header-rows: 1

@@ -63,7 +63,7 @@ The build from the empty folder gave every final DEF, netlist and GDS of the wor
 
 Every configuration signs off as in release 2.1. The top's setup slack is smaller at both grades, on the pixel reset's recovery (Layout, below).
 
-``runs/signoff.csv`` was renewed before the release commit from one whole ``make signoff RECORD=1`` run of the working build at the same sources (14 steps passed, four SIGNOFF PASS, 5,380 s, peak 24.5 GiB), and the release run's record check passed against it in all four configurations.
+``runs/signoff.csv`` was renewed before the release commit from one whole ``make signoff RECORD=1`` run of the working build at the same sources (14 steps passed, four SIGNOFF PASS, 5,380 s, peak 24,458 MiB or 23.9 GiB; the commit that renewed it says 24.5 GiB, reading thousands of MiB as GiB), and the release run's record check passed against it in all four configurations.
 
 Both resets (W1)
 ----------------
@@ -227,7 +227,7 @@ Peaks of the release run, sampled each second:
      - 7,789 and 4,648
      - 7,128 and 10,103
 
-The record run of the working build peaked at 24.5 GiB, with each top at 11.6 and 11.3 GiB and each lane at 8.4 and 9.2 GiB.
+The record run of the working build peaked at 24,458 MiB, with the tops at 11,593 and 11,315 MiB and the lanes at 8,404 and 9,170 MiB.
 
 The whole run's peak stays under 40 GiB with the two top grades side by side, so the order of release 2.1 is kept.
 Release 2.1's top sign-off was stopped by the kernel when it ran beside two extra-rules runs, a DRC of its own and other work; the extra-rules runs are not part of ``make signoff`` and take 7 and 10 GiB, so they are run after it or on another machine.

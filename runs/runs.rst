@@ -439,7 +439,7 @@ Each run with a record has its own note in this folder.
      - Release 2.2
    * - make signoff RECORD=1, four configurations
      - lane and top
-     - sign-off of all four, the project checks, power breakdown, correlation and endpoints, all passing (5,380 s, peak 24.5 GiB)
+     - sign-off of all four, the project checks, power breakdown, correlation and endpoints, all passing (5,380 s, peak 23.9 GiB)
      - lane +0.919 / +0.163, top +0.801 / +0.021 (118 / 130 MHz)
      - 0.00
      - +0.097 (lane), +0.120 (top)

@@ -68,3 +68,28 @@ power-breakdown-case:
 	cat $(POWER_CASE_DIR)/missing.log
 	grep -q "^power_breakdown: FAIL, cannot read the power table .*/missing/power/instances.tsv" $(POWER_CASE_DIR)/missing.log
 	@echo "power-breakdown-case: the script passed on the clean run and failed on each of the 5 bad ones"
+
+# POWER WINDOW
+# The power check reads the full-line-rate part of the workload run. The times in each configuration are
+# derived again from the bench at both periods, and must match to the ps.
+POWER_WINDOW_DIR := $(BUILD)/power_window
+POWER_WINDOW_SCRIPT := $(PYTHON) scripts/power_window/window.py
+POWER_WINDOW_CONFIGS := 8.47=signoff/arc_lane.toml 7.69=signoff/arc_lane_130mhz.toml \
+	8.47=signoff/mekong_arc.toml 7.69=signoff/mekong_arc_130mhz.toml
+SRAM_MODELS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+.PHONY: power-window power-window-case
+power-window:
+	$(POWER_WINDOW_SCRIPT) --out $(POWER_WINDOW_DIR) --platform $(PLATFORM_DIR) --sram $(SRAM_MODELS) \
+		--period 8.47 --period 7.69 $(addprefix --config ,$(POWER_WINDOW_CONFIGS))
+
+# A window one clock late and a configuration without one must each fail with their message.
+power-window-case: power-window
+	! $(POWER_WINDOW_SCRIPT) --out $(POWER_WINDOW_DIR)/case --derived $(POWER_WINDOW_DIR)/window.json \
+		--period 7.69 --config 7.69=tests/cases/power_window/shifted.toml > $(POWER_WINDOW_DIR)/shifted.log
+	cat $(POWER_WINDOW_DIR)/shifted.log
+	grep -q "power.from_ns is 13161.435, the run gives 13153.745" $(POWER_WINDOW_DIR)/shifted.log
+	! $(POWER_WINDOW_SCRIPT) --out $(POWER_WINDOW_DIR)/case --derived $(POWER_WINDOW_DIR)/window.json \
+		--period 7.69 --config 7.69=tests/cases/power_window/missing.toml > $(POWER_WINDOW_DIR)/missing.log
+	cat $(POWER_WINDOW_DIR)/missing.log
+	grep -q "power.from_ns is None, the run gives 13153.745" $(POWER_WINDOW_DIR)/missing.log

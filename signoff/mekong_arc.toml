@@ -10,6 +10,15 @@ lib = { slow = "build/arc_lane/corner_views/arc_lane_slow.lib", typical = "build
 # The lane's own run at this grade, so that its power is the lane's at 8.47 ns.
 report = "build/signoff/arc_lane/report.json"
 
+# POWER WINDOW
+# The full-line-rate part of the workload run at 8.47 ns. The bench reports its sustained stream as
+# stimulus lines 4 to 2579, and every pipeline stage holds one of them from edge 18, when line 4's
+# result leaves after the latency of 14, to edge 2579, when line 2579 enters (2,561 clocks).
+# make power-window derives these times from the run and fails if they differ.
+[power]
+from_ns = 14496.405
+to_ns = 36188.075
+
 # DECKS
 # The kit's extra rules run on one core and take hours on a 10 mm2 die, so the top is checked as at a
 # release, with the main rules, as the lane is at its own level.

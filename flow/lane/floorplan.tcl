@@ -67,6 +67,12 @@ set height [expr {$total_area / ($::env(CORE_UTILIZATION) / 100.0) / $width}]
 set height [expr {max($height, $memory_height + $halo + 20 * $row_height)}]
 set height [expr {ceil($height / $row_height) * $row_height}]
 
+# The outline is frozen once the top is built around it: a later netlist keeps the core height,
+# and its starting utilization follows.
+if {[info exists ::env(CORE_HEIGHT)] && $::env(CORE_HEIGHT) ne ""} {
+    set height $::env(CORE_HEIGHT)
+}
+
 # The margin keeps the rail vias clear of the pins at the die edge.
 set margin_x 2.4
 set margin_y 3.78

@@ -1,6 +1,11 @@
+# LAYOUT
+# The routed lane, or with -D layout=cts the tree's database, for the power check alone.
+[vars]
+layout = "final"
+
 [files]
 synth = "build/arc_lane/synth/arc_lane.v"
-def = "build/arc_lane/final.def"
+def = "build/arc_lane/$layout.def"
 gds = "build/arc_lane/final.gds"
 
 [[macro]]

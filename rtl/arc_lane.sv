@@ -110,14 +110,64 @@ module arc_lane
   end
 
   // CURRENT WORD
-  logic [63:0] current_q [1:10];
+  // Stage 1 is the lane input register. Stages 2 to 10 are nine slots written in turn, so
+  // a word is clocked once on its way to the residual instead of nine times. The pointer
+  // steps on every clock, valid or not, and nine edges after a slot is written it points
+  // there again, which is stage 10. The SAD bank's pixel is picked at stage 1 and delayed
+  // on its own.
+  localparam int SLOTS = 9;
 
-  for (genvar s = 1; s <= 10; s++) begin : g_current
+  logic [63:0]      current_q1;
+  logic [SLOTS-1:0] slot_pointer;            // one-hot, the slot that the next edge writes
+  logic [SLOTS-1:0] slot_clk;
+  logic [63:0]      slot [SLOTS];
+  logic [63:0]      current_q10;
+  logic [7:0]       pixel_q [2:7];
+
+  always_ff @(posedge stage_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      current_q1 <= '0;
+    end else begin
+      current_q1 <= in_data;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_pointer <= SLOTS'(1);
+    end else begin
+      slot_pointer <= {slot_pointer[SLOTS-2:0], slot_pointer[SLOTS-1]};
+    end
+  end
+
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+    arc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (valid_q[1] & slot_pointer[i]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk[i])
+    );
+
+    always_ff @(posedge slot_clk[i] or negedge rst_n) begin
+      if (!rst_n) begin
+        slot[i] <= '0;
+      end else begin
+        slot[i] <= current_q1;
+      end
+    end
+  end
+
+  always_comb begin
+    current_q10 = '0;
+    for (int i = 0; i < SLOTS; i++) current_q10 = current_q10 | (slot[i] & {64{slot_pointer[i]}});
+  end
+
+  for (genvar s = 2; s <= 7; s++) begin : g_pixel
     always_ff @(posedge stage_clk[s] or negedge rst_n) begin
       if (!rst_n) begin
-        current_q[s] <= '0;
+        pixel_q[s] <= '0;
       end else begin
-        current_q[s] <= (s == 1) ? in_data : current_q[s-1];
+        pixel_q[s] <= (s == 2) ? current_q1[8*sample_q[1] +: 8] : pixel_q[s-1];
       end
     end
   end
@@ -147,10 +197,11 @@ module arc_lane
   arc_lane_memories u_memories (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .enable     (memory_enable),
     .write      (memory_write),
     .address    (memory_address),
-    .write_data (current_q[1]),
+    .write_data (current_q1),
     .read_data  (read_data)
   );
 
@@ -203,7 +254,7 @@ module arc_lane
     .diff_clk   (stage_clk[8]),
     .sum_clk    (stage_clk[9]),
     .window     (window),
-    .current    (current_q[7]),
+    .pixel      (pixel_q[7]),
     .sample     (sample_q[7]),
     .valid      (valid_q[8]),
     .restart    (sector_q[8]),
@@ -232,6 +283,7 @@ module arc_lane
   arc_offset_estimator u_estimator (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .start        (sector_q[8]),
     .start_valid  (~dirty),
     .sums         (sums[0]),
@@ -331,7 +383,7 @@ module arc_lane
   logic [3:0]  flag_count;
 
   arc_residual u_residual (
-    .current   (current_q[10]),
+    .current   (current_q10),
     .median    (median_q),
     .threshold (word_threshold),
     .arm       (arm_q[10]),

@@ -2,6 +2,7 @@
 module arc_lane_memories (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [3:0]       enable,
   input  logic [3:0]       write,
   input  logic [8:0]       address [4],
@@ -13,6 +14,7 @@ module arc_lane_memories (
     arc_sram_512x64 u_sram (
       .clk        (clk),
       .rst_n      (rst_n),
+      .scan_en    (scan_en),
       .enable     (enable[j]),
       .write      (write[j]),
       .address    (address[j]),

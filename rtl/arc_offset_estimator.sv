@@ -4,6 +4,7 @@ module arc_offset_estimator
 (
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 scan_en,
   input  logic                                 start,        // the sums hold a finished sector
   input  logic [2:0]                           start_valid,  // and rest on stored data
   input  logic [SHIFTS-1:0][SUM_BITS-1:0]      sums,         // reference 1, read on start only
@@ -71,7 +72,7 @@ module arc_offset_estimator
     end else begin
       enter_reference = 2'd0;
       enter_ok = start_valid[0];
-      enter_sums = sums;
+      enter_sums = start ? sums : '0;
     end
   end
 
@@ -92,6 +93,32 @@ module arc_offset_estimator
       for (int s = 2; s <= 3; s++) stage_reference[s] <= stage_reference[s-1];
     end
   end
+
+  // STAGE CLOCKS
+  // Each stage loads only while it takes a reference, and the live sums are held off the
+  // stage 1 compares between launches, so the pipeline is still for all but five clocks a sector.
+  logic [3:1] stage_clk;
+
+  arc_clock_gate u_stage1_gate (
+    .clk         (clk),
+    .enable      (enter),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk[1])
+  );
+
+  arc_clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (stage_valid[1]),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk[2])
+  );
+
+  arc_clock_gate u_stage3_gate (
+    .clk         (clk),
+    .enable      (stage_valid[2]),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk[3])
+  );
 
   // STAGE 1: BEST OF EACH GROUP
   // Equal sums go to the earlier candidate, which keeps the preference order.
@@ -119,7 +146,7 @@ module arc_offset_estimator
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk[1] or negedge rst_n) begin
     if (!rst_n) begin
       for (int g = 0; g < GROUPS; g++) begin
         group_sum[g] <= '0;
@@ -173,7 +200,7 @@ module arc_offset_estimator
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk[2] or negedge rst_n) begin
     if (!rst_n) begin
       best_sum <= '0;
       best_shift <= '0;
@@ -228,7 +255,7 @@ module arc_offset_estimator
   assign greater = (below_wraps == above_wraps) ? below > above : below_wraps;
   assign less = (below_wraps == above_wraps) ? below < above : above_wraps;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk[3] or negedge rst_n) begin
     if (!rst_n) begin
       rise_high <= '0;
       rise_low <= '0;

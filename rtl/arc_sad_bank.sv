@@ -10,7 +10,7 @@ module arc_sad_bank
   input  logic                                 diff_clk,   // stage 8, gated on valid
   input  logic                                 sum_clk,    // stage 9
   input  logic [2:0][WINDOW-1:0][7:0]          window,     // stage 7
-  input  logic [63:0]                          current,    // stage 7
+  input  logic [7:0]                           pixel,      // stage 7, the current word's byte at sample
   input  logic [2:0]                           sample,     // stage 7
   input  logic                                 valid,      // stage 8
   input  logic                                 restart,    // stage 8, word 0 of a sector
@@ -25,11 +25,8 @@ module arc_sad_bank
   localparam logic [SUM_BITS-1:0] SUM_MAX = '1;
 
   // DIFFERENCES
-  logic [7:0]                   current_pixel;
   logic [2:0][SHIFTS-1:0][7:0]  reference;
   logic [2:0][SHIFTS-1:0][8:0]  difference;
-
-  assign current_pixel = current[8*sample +: 8];
 
   // One shifter a reference serves all shifts.
   always_comb begin
@@ -45,7 +42,7 @@ module arc_sad_bank
       difference <= '0;
     end else begin
       for (int r = 0; r < 3; r++) begin
-        for (int s = 0; s < SHIFTS; s++) difference[r][s] <= {1'b0, current_pixel} - {1'b0, reference[r][s]};
+        for (int s = 0; s < SHIFTS; s++) difference[r][s] <= {1'b0, pixel} - {1'b0, reference[r][s]};
       end
     end
   end

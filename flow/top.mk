@@ -199,18 +199,27 @@ check-tm2-top:
 	env CHECK_ODB=$(TOP_DIR)/final.odb $(PNR_RUN) scripts/check_top_tm2.tcl > $(TOP_CHECKS)/tm2.log 2>&1; \
 		status=$$?; tail -3 $(TOP_CHECKS)/tm2.log; exit $$status
 
+# Port delays count from the mean clock arrival at the top's own registers, as at sign-off, where the lanes
+# are macros. Read flat, the source SDC takes that mean over the lanes' registers too, which put the port
+# budgets 0.22 ns early at slow. Each mode and corner therefore gets its plain SDC from the top's database
+# with the lanes' views of that corner, in a session of its own as at sign-off, and the flat reading of that
+# corner takes it.
+FLAT_LIBS_slow := $(FLAT_SLOW_LIBS)
+FLAT_LIBS_fast := $(FLAT_FAST_LIBS)
+# $(call flat_timing,mode,corner)
+flat_timing = env SIGNOFF_MODE=$(1) LIB_FILES="$(call top_libs,$(2))" ODB_IN=$(TOP_DIR)/final.odb \
+		VIEW_SPEF=$(TOP_DIR)/corners/final_$(2).spef SDC_OUT=$(TOP_CHECKS)/timing_$(1)_$(2).sdc \
+		$(PNR_RUN) flow/write_sdc.tcl > $(TOP_CHECKS)/timing_$(1)_$(2)_sdc.log 2>&1 || \
+		{ tail -5 $(TOP_CHECKS)/timing_$(1)_$(2)_sdc.log; echo "check_top_timing: FAIL, no plain SDC of mode $(1) at $(2)"; exit 1; }; \
+	env CHECK_MODE=$(1) CHECK_CORNER=$(2) TOP_NETLIST=$(TOP_DIR)/final.v LANE_NETLIST=$(LANE_FINAL)/final.v \
+		LIBS="$(FLAT_LIBS_$(2))" TOP_SPEF=$(TOP_DIR)/corners/final_$(2).spef LANE_SPEF=$(LANE_FINAL)/corners/final_$(2).spef \
+		SDC_FILE=$(TOP_CHECKS)/timing_$(1)_$(2).sdc CHECK_REPORT=$(TOP_CHECKS)/timing_$(1)_$(2).txt \
+		$(PNR_RUN) scripts/check_top_timing.tcl > $(TOP_CHECKS)/timing_$(1)_$(2).log 2>&1; \
+	status=$$?; grep '^check_top_timing\|_wns_ns' $(TOP_CHECKS)/timing_$(1)_$(2).log; test $$status -eq 0 || exit 1
+
 check-timing-top:
 	@mkdir -p $(TOP_CHECKS)
-	@for mode in func shift capture; do \
-		env CHECK_MODE=$$mode TOP_NETLIST=$(TOP_DIR)/final.v LANE_NETLIST=$(LANE_FINAL)/final.v \
-			SLOW_LIBS="$(FLAT_SLOW_LIBS)" FAST_LIBS="$(FLAT_FAST_LIBS)" \
-			TOP_SPEF_SLOW=$(TOP_DIR)/corners/final_slow.spef TOP_SPEF_FAST=$(TOP_DIR)/corners/final_fast.spef \
-			LANE_SPEF_SLOW=$(LANE_FINAL)/corners/final_slow.spef LANE_SPEF_FAST=$(LANE_FINAL)/corners/final_fast.spef \
-			CHECK_REPORT=$(TOP_CHECKS)/timing_$$mode.txt \
-			$(PNR_RUN) scripts/check_top_timing.tcl > $(TOP_CHECKS)/timing_$$mode.log 2>&1; \
-		status=$$?; grep '^check_top_timing\|_wns_ns' $(TOP_CHECKS)/timing_$$mode.log; \
-		test $$status -eq 0 || exit 1; \
-	done
+	@$(foreach mode,func shift capture,$(foreach corner,slow fast,$(call flat_timing,$(mode),$(corner));)) true
 
 check-ir-top:
 	@mkdir -p $(TOP_CHECKS)

@@ -2,12 +2,12 @@ proc fail {message} {
     puts "check_top_timing: FAIL, $message"
     exit 1
 }
-foreach name {CHECK_MODE TOP_NETLIST LANE_NETLIST SLOW_LIBS FAST_LIBS TOP_SPEF_SLOW TOP_SPEF_FAST LANE_SPEF_SLOW LANE_SPEF_FAST SDC_FILE CHECK_REPORT} {
+foreach name {CHECK_MODE CHECK_CORNER TOP_NETLIST LANE_NETLIST LIBS TOP_SPEF LANE_SPEF SDC_FILE CHECK_REPORT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         fail "$name is not set"
     }
 }
-foreach name {TOP_NETLIST LANE_NETLIST TOP_SPEF_SLOW TOP_SPEF_FAST LANE_SPEF_SLOW LANE_SPEF_FAST SDC_FILE} {
+foreach name {TOP_NETLIST LANE_NETLIST TOP_SPEF LANE_SPEF SDC_FILE} {
     if {![file isfile $::env($name)]} {
         fail "$::env($name) is missing"
     }
@@ -16,15 +16,26 @@ set mode $::env(CHECK_MODE)
 if {$mode ni {func shift capture}} {
     fail "CHECK_MODE must be func, shift or capture, not $mode"
 }
+set corner $::env(CHECK_CORNER)
+if {$corner ni {slow fast}} {
+    fail "CHECK_CORNER must be slow or fast, not $corner"
+}
+
+# The port delays must already name their reference registers. Read flat, the source SDC would pick them
+# from a mean over the lanes' registers too, which the sign-off never sees.
+set file [open $::env(SDC_FILE)]
+set constraints [read $file]
+close $file
+if {[string match *at_mean_arrival* $constraints]} {
+    fail "$::env(SDC_FILE) picks its reference registers itself, give the plain SDC of mode $mode at $corner"
+}
 
 # LIBRARIES
 # The lanes are read as their final netlists, so only the kit's cells and the memory have Liberty views.
-define_corners slow fast
-foreach lib $::env(SLOW_LIBS) {
-    read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIBS) {
-    read_liberty -corner fast $lib
+# Each corner has a session of its own, because its port delays count from a register of its own.
+define_corners $corner
+foreach lib $::env(LIBS) {
+    read_liberty -corner $corner $lib
 }
 
 # NETLISTS
@@ -37,26 +48,18 @@ if {[llength $lanes] != 4} {
 }
 
 # PARASITICS
-foreach corner {slow fast} {
-    set upper [string toupper $corner]
-    read_spef -corner $corner $::env(TOP_SPEF_$upper)
-    foreach lane $lanes {
-        read_spef -corner $corner -path $lane $::env(LANE_SPEF_$upper)
-    }
+read_spef -corner $corner $::env(TOP_SPEF)
+foreach lane $lanes {
+    read_spef -corner $corner -path $lane $::env(LANE_SPEF)
 }
 
 # CONSTRAINTS
-set ::env(SIGNOFF_MODE) $mode
-set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 foreach clock [all_clocks] {
     set_propagated_clock $clock
 }
 
 # FIGURES
-# Every endpoint is reported. Only paths between registers and memories, the ones that cross the lane
-# edges among them, decide: the port budgets follow the mean clock arrival, which the lanes' own registers
-# shift in a flat reading, and are held to the top's budgets by sign-off.
 proc path_slack {args} {
     set path [lindex [find_timing_paths {*}$args -group_path_count 1 -sort_by_slack] 0]
     if {$path eq ""} {
@@ -66,34 +69,31 @@ proc path_slack {args} {
 }
 set starts [all_registers -clock_pins]
 set ends [all_registers -data_pins]
+set setup [worst_slack -max]
+set setup_total [total_negative_slack -max]
+set hold [worst_slack -min]
+set hold_total [total_negative_slack -min]
+set inner_setup [path_slack -path_delay max -from $starts -to $ends]
+set inner_hold [path_slack -path_delay min -from $starts -to $ends]
+
 set report [open $::env(CHECK_REPORT) w]
-set faults 0
-foreach corner {slow fast} {
-    set setup [worst_slack -max -corner $corner]
-    set setup_total [total_negative_slack -max -corner $corner]
-    set hold [worst_slack -min -corner $corner]
-    set hold_total [total_negative_slack -min -corner $corner]
-    set inner_setup [path_slack -path_delay max -corner $corner -from $starts -to $ends]
-    set inner_hold [path_slack -path_delay min -corner $corner -from $starts -to $ends]
-    puts $report [format "%-7s %-5s all endpoints:  setup_wns_ns %7.3f setup_tns_ns %9.3f hold_wns_ns %7.3f hold_tns_ns %9.3f" \
-        $mode $corner $setup $setup_total $hold $hold_total]
-    puts $report [format "%-7s %-5s register paths: setup_wns_ns %7.3f hold_wns_ns %7.3f" $mode $corner $inner_setup $inner_hold]
-    if {$inner_setup eq "nan" || $inner_hold eq "nan" || $inner_setup < 0 || $inner_hold < 0} {
-        incr faults
-    }
-    set stem [file rootname $::env(CHECK_REPORT)]
-    report_checks -path_delay max -corner $corner -group_path_count 5 -digits 3 > ${stem}_${corner}_setup.txt
-    report_checks -path_delay min -corner $corner -group_path_count 5 -digits 3 > ${stem}_${corner}_hold.txt
-    report_checks -path_delay min -corner $corner -from $starts -to $ends -group_path_count 5 -digits 3 \
-        > ${stem}_${corner}_register_hold.txt
-    report_checks -path_delay max -corner $corner -from $starts -to $ends -group_path_count 5 -digits 3 \
-        > ${stem}_${corner}_register_setup.txt
-}
+puts $report [format "%-7s %-5s all endpoints:  setup_wns_ns %7.3f setup_tns_ns %9.3f hold_wns_ns %7.3f hold_tns_ns %9.3f" \
+    $mode $corner $setup $setup_total $hold $hold_total]
+puts $report [format "%-7s %-5s register paths: setup_wns_ns %7.3f hold_wns_ns %7.3f" $mode $corner $inner_setup $inner_hold]
 close $report
+set stem [file rootname $::env(CHECK_REPORT)]
+report_checks -path_delay max -group_path_count 5 -digits 3 > ${stem}_setup.txt
+report_checks -path_delay min -group_path_count 5 -digits 3 > ${stem}_hold.txt
+report_checks -path_delay min -from $starts -to $ends -group_path_count 5 -digits 3 > ${stem}_register_hold.txt
+report_checks -path_delay max -from $starts -to $ends -group_path_count 5 -digits 3 > ${stem}_register_setup.txt
+
 set file [open $::env(CHECK_REPORT)]
 puts [string trim [read $file]]
 close $file
-if {$faults} {
-    fail "flat timing misses between registers in mode $mode"
+if {$inner_setup eq "nan" || $inner_hold eq "nan" || $inner_setup < 0 || $inner_hold < 0} {
+    fail "flat timing misses between registers in mode $mode at $corner"
 }
-puts "check_top_timing: PASS, mode $mode"
+if {$setup < 0 || $hold < 0} {
+    fail "flat timing misses at the ports in mode $mode at $corner"
+}
+puts "check_top_timing: PASS, mode $mode at $corner"

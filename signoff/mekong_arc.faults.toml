@@ -7,7 +7,8 @@ command = "make check-timing-top FLOW_THREADS=3"
 says = "check_top_timing: FAIL, flat timing misses between registers in mode func"
 needs = ["build/arc_lane/corners/final_slow.spef", "build/arc_lane/corners/final_fast.spef",
          "build/arc_lane/final.v", "build/mekong_arc/final.v", "build/mekong_arc/corners/final_slow.spef",
-         "build/mekong_arc/corners/final_fast.spef"]
+         "build/mekong_arc/corners/final_fast.spef", "build/mekong_arc/final.odb",
+         "build/arc_lane/corner_views/arc_lane_slow.lib", "build/arc_lane/corner_views/arc_lane_fast.lib"]
 
 # IR FROM THE TAPS
 # Four of the five VDD taps moved onto the first, so that the grid is fed from one corner.

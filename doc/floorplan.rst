@@ -338,7 +338,7 @@ Top-level checks
    * - ``make check-tm2-top``
      - TopMetal2 shapes of two nets never touch, and lines over 5 um wide that run side by side for over 50 um are at least 5 um apart (final database)
    * - ``make check-timing-top``
-     - flat timing of both levels' final netlists and parasitics at slow and fast in the func and shift modes, with the paths between registers held to zero slack
+     - flat timing of both levels' final netlists and parasitics at slow and fast in the func, shift and capture modes, with every endpoint held to zero slack
    * - ``make check-ir-top``
      - static drop of the final database from the ten taps at 1.25 times the peak workload, at most 1.0% a rail
    * - ``make check-antenna-top``
@@ -351,4 +351,5 @@ Top-level checks
      - all six
 
 Every check fails when its input is missing.
-The flat check reports every endpoint, but only paths between registers and memories decide, since the port budgets follow the mean clock arrival, which the lanes' registers shift in a flat reading.
+The port budgets count from the mean clock arrival at the top's own registers, as at sign-off, where the lanes are timed by their views.
+A flat reading of the source SDC would take that mean over the lanes' registers too, so the flat check first writes each mode's constraints as plain SDC from the top's database with the lanes' views of the corner, one corner a session as at sign-off, and times the flat netlists against that.

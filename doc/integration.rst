@@ -928,12 +928,12 @@ Corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C
    * - flat timing, both netlists
      - die
      - at least 0 ns
-     - 2.2, on each corner's parasitics at 7.69 ns: func setup +0.163 ns at slow (a lane memory's read data register), hold +0.097 ns at fast between registers and memories; over all endpoints hold +0.054 ns at fast and -0.039 ns at slow on pixel data inputs, which the top's sign-off holds to its port budgets; shift met
+     - 2.2, on each corner's parasitics at 7.69 ns, over all endpoints: func setup +0.021 ns at slow (the pixel reset's recovery), hold +0.180 ns at slow (pixel data inputs) and +0.097 ns at fast (a lane memory's address); between registers and memories setup +0.163 ns at slow (a lane memory's read data register); shift met
      - ``make check-timing-top``
    * - flat timing, capture
      - die
      - at least 0 ns
-     - 2.2: setup +30.048 ns at slow and hold +0.097 ns at fast between registers and memories, +15.165 ns setup over all endpoints
+     - 2.2: setup +30.048 ns at slow and hold +0.097 ns at fast between registers and memories, +14.924 ns setup over all endpoints
      - ``make check-timing-top``
    * - throughput
      - lane

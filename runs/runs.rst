@@ -467,3 +467,13 @@ Each run with a record has its own note in this folder.
      - DRC with density and LVS clean at both levels
      - 515,094 (lane), 258,797 (top)
      - Release 2.2
+   * - flat timing check, port delays from the top's own registers
+     - die
+     - ``make check-timing-top`` on release 2.2's final netlists, 130 MHz
+     - +0.021 (the pixel reset's recovery)
+     - 0.00
+     - +0.180 (``pix_data_1[9]``, was -0.039)
+     - \-
+     - \-
+     - \-
+     - Flat timing at the ports

@@ -58,7 +58,7 @@ endif
 LANE_NETLIST := $(LANE_DIR)/synth/$(LANE).v
 LANE_TARGETS := synth-lane lane-floorplan lane-scan-swap lane-pdn lane-place-global \
 	lane-scan-stitch place-lane views-lane early-lane equiv-lane check-floorplan-lane \
-	lane-spares cts-lane cts-def-lane route-lane final-lane gds-lane views-final-lane rc-lane views-rc-lane sdc-lane picture-lane \
+	lane-spares cts-lane route-lane final-lane gds-lane views-final-lane rc-lane views-rc-lane sdc-lane picture-lane \
 	check-spares-lane check-decap-lane check-utilization-lane check-clock-lane check-views-lane check-views-case check-lane
 
 $(LANE_TARGETS): export DESIGN_NAME := $(LANE)
@@ -160,11 +160,6 @@ lane-spares: place-lane
 cts-lane: lane-spares
 	@$(call corner_stage,cts,spares,CTS_MAX_SKEW CTS_MAX_SLEW HOLD_MARGIN)
 	@cat $(LANE_DIR)/reports/cts.txt
-
-# The tree's database as DEF, so that a change can be judged with the sign-off's power check before
-# routing (signoff run ... --only power -D layout=cts).
-cts-def-lane: cts-lane
-	@$(call pnr_stage,$(LANE),cts_def,cts,lane,,,$(LANE_DIR)/cts.def)
 
 route-lane: cts-lane
 	@$(call corner_stage,route,cts,HOLD_MARGIN DECAP_SHARE_PCT DECAP_CELLS ROUTE_THREADS \

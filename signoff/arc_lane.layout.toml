@@ -1,11 +1,6 @@
-# LAYOUT
-# The routed lane, or with -D layout=cts the tree's database, for the power check alone.
-[vars]
-layout = "final"
-
 [files]
 synth = "build/arc_lane/synth/arc_lane.v"
-def = "build/arc_lane/$layout.def"
+def = "build/arc_lane/final.def"
 gds = "build/arc_lane/final.gds"
 
 [[macro]]

@@ -516,6 +516,8 @@ help:
 	@echo "make handoff               GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in build/handoff"
 	@echo "make power-breakdown       the sign-off's workload power by group and lane unit (build/power/breakdown.rst)"
 	@echo "make power-breakdown-case  the breakdown script on a small run and its bad power tables, which must fail"
+	@echo "make register-groups       flip-flops by register group and the clock gating candidates (runs/register_groups.rst)"
+	@echo "make register-groups-case  the register group script on a small run and its bad inputs, which must fail"
 	@echo "make signoff               every level to GDS, the sign-off at both levels and the project checks"
 	@echo "                           (RECORD=1 renews runs/signoff.csv, RELEASE=1 applies the release bars)"
 	@echo "make test                  landing checks: model, testbench, mutants, flow, early sign-off, equivalence"

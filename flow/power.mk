@@ -68,3 +68,54 @@ power-breakdown-case:
 	cat $(POWER_CASE_DIR)/missing.log
 	grep -q "^power_breakdown: FAIL, cannot read the power table .*/missing/power/instances.tsv" $(POWER_CASE_DIR)/missing.log
 	@echo "power-breakdown-case: the script passed on the clean run and failed on each of the 5 bad ones"
+
+# REGISTER GROUPS
+# Flip-flops by register group, with their clocks and power, from the power check of each run, and the
+# clock gating candidates costed on the 130 MHz runs. GROUPS_PREFIX picks other runs of the same
+# configurations, such as those whose power check counts activity in the workload's full-rate window.
+GROUPS_INPUTS ?= $(POWER_INPUTS)
+GROUPS_PREFIX ?=
+GROUPS_RUNS := arc_lane arc_lane_130mhz mekong_arc_130mhz
+GROUPS_ESTIMATE := arc_lane_130mhz mekong_arc_130mhz
+GROUPS_OUT ?= runs/register_groups.rst
+GROUPS_MEMORY_LIBERTY ?= $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+groups_folder = $(GROUPS_INPUTS)/$(GROUPS_PREFIX)$(1)
+groups_netlist = $(firstword $(wildcard $(call groups_folder,$(1))/layout/final.v) $(BUILD)/$(2)/final.v)
+GROUPS_SCRIPT := $(PYTHON) scripts/register_groups.py --liberty $(POWER_LIBERTY)
+
+.PHONY: register-groups register-groups-case
+register-groups:
+	$(GROUPS_SCRIPT) --memory-liberty $(GROUPS_MEMORY_LIBERTY) --out $(GROUPS_OUT) \
+		$(foreach run,$(GROUPS_RUNS),--run $(GROUPS_PREFIX)$(run)=$(call groups_folder,$(run)) \
+			--netlist $(GROUPS_PREFIX)$(run)=$(call groups_netlist,$(run),$(patsubst %_130mhz,%,$(run)))) \
+		$(foreach run,$(GROUPS_ESTIMATE),--estimate $(GROUPS_PREFIX)$(run))
+
+# One small lane run, clean, with an extra flip-flop in its power table and without one clock pin's
+# activity. The script must pass on the clean run and fail on each other with its message.
+GROUPS_CASES := tests/cases/register_groups
+GROUPS_CASE_DIR := $(BUILD)/register_groups_case
+# $(call groups_case,case): the script on the case's run folder, its output in the case's log
+groups_case = $(GROUPS_SCRIPT) --run $(1)=$(GROUPS_CASE_DIR)/$(1) --netlist $(1)=$(POWER_CASES)/final.v \
+	--out $(GROUPS_CASE_DIR)/$(1)/register_groups.rst > $(GROUPS_CASE_DIR)/$(1).log 2>&1
+
+register-groups-case:
+	@rm -rf $(GROUPS_CASE_DIR)
+	@for case in clean extra_flop no_clock; do \
+		mkdir -p $(GROUPS_CASE_DIR)/$$case/power $(GROUPS_CASE_DIR)/$$case/activity && \
+		cp $(POWER_CASES)/clocks.log $(POWER_CASES)/instances.tsv $(GROUPS_CASE_DIR)/$$case/power/ && \
+		cp $(GROUPS_CASES)/activity.tcl $(GROUPS_CASE_DIR)/$$case/activity/ || exit 1; \
+	done
+	@cp $(GROUPS_CASES)/extra_flop.tsv $(GROUPS_CASE_DIR)/extra_flop/power/instances.tsv
+	@cp $(GROUPS_CASES)/no_clock.tcl $(GROUPS_CASE_DIR)/no_clock/activity/activity.tcl
+	$(call groups_case,clean) || { cat $(GROUPS_CASE_DIR)/clean.log; exit 1; }
+	grep -q "^register_groups: PASS, 1 run within 0.001 mW" $(GROUPS_CASE_DIR)/clean.log
+	grep -q "^clean,SAD bank,u_sad_bank.sum_q,1,clk,1.0000,0.5000,0.006001,0.000000,0.005000,0.011001$$" \
+		$(GROUPS_CASE_DIR)/clean/register_groups.csv
+	! $(call groups_case,extra_flop)
+	cat $(GROUPS_CASE_DIR)/extra_flop.log
+	grep -q "^register_groups: FAIL, extra_flop: the flip-flops in the tables add up to 0.011501 mW, and the flip-flop rows of the power table to 0.017502 mW" \
+		$(GROUPS_CASE_DIR)/extra_flop.log
+	! $(call groups_case,no_clock)
+	cat $(GROUPS_CASE_DIR)/no_clock.log
+	grep -q "^register_groups: FAIL, no_clock: no activity for valid_q\[1\]\$$_DFF_PN0_.CLK$$" $(GROUPS_CASE_DIR)/no_clock.log
+	@echo "register-groups-case: the script passed on the clean run and failed on each of the 2 bad ones"

@@ -129,6 +129,11 @@ Results
      - ``power-breakdown-case``, clean run first
      - ``power_breakdown: FAIL, mismatch: the groups add up to 0.024502 mW, and the sign-off's power_mw is 0.022502 mW (tolerance 0.001 mW)``, and one message for each other case
      - ``make power-breakdown-case`` (release 2.2), about 2 s
+   * - register groups (``register-groups``)
+     - the power breakdown's small lane run with an activity file, once with a flop in its power table that the netlist lacks and once without one clock pin's activity
+     - ``register-groups-case``, clean run first
+     - ``register_groups: FAIL, extra_flop: the flip-flops in the tables add up to 0.011501 mW, and the flip-flop rows of the power table to 0.017502 mW (tolerance 0.001 mW)``; ``register_groups: FAIL, no_clock: no activity for valid_q[1]$_DFF_PN0_.CLK``
+     - ``make register-groups-case``, 2026-12-27, about 2 s
 
 Checks that do not fail
 -----------------------

@@ -8,6 +8,7 @@ import time
 from collections import defaultdict
 from pathlib import Path
 
+sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import power_breakdown as breakdown  # noqa: E402
 

@@ -575,6 +575,10 @@ def describe_sources(sources):
     return ", ".join(parts)
 
 
+def natural(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
 def index_list(indices):
     runs = []
     for index in indices:
@@ -1011,6 +1015,28 @@ def screen(run, costs, skip=()):
     return sorted(rows, key=lambda row: -row[2].saving)
 
 
+def memory_check(run, costs):
+    model = costs.memory_model
+    total = table = data = 0.0
+    for name, cell in run.netlist.cells.items():
+        if cell != MEMORY_CELL:
+            continue
+        pins = model.library.cells[cell]
+        duties = {pin: run.activity.get(f"{name}.{pin}", (0.0, 0.0))[1] for pin in pins}
+        for pin, nets in run.netlist.pins[name]:
+            if pin not in pins:
+                continue
+            keys = [f"{name}.{pin}[{bit}]" for bit in range(len(nets))] if len(nets) > 1 else [f"{name}.{pin}"]
+            for key in keys:
+                activity = {other: (0.0, duty) for other, duty in duties.items()}
+                activity[pin] = run.activity.get(key, (0.0, 0.0))
+                power = model.internal(cell, activity) * 1e3
+                total += power
+                data += power if pin == "A_DIN" else 0.0
+        table += run.power(name)[0]
+    return (total, table, data) if table else None
+
+
 def idle_data(run, costs):
     rows = []
     for group in group_flops(run):
@@ -1081,9 +1107,9 @@ power falls:
 - Flip-flops are costed with the energy model above from their own measured pin activity, changed as the
   candidate changes it. Their Q nets keep the switching energy a toggle that the run measured.
 - A flip-flop keeps its measured clock share. Behind a new gate, the share below the gate runs for the
-  gate's duty, and each gate adds its clock pin to the main tree ({pin_share:.4f} mW at the main tree's
-  measured cost of {per_pf:.3f} mW a pF) and its own power ({gate_off:.4f} pJ a clock when disabled,
-  {enabled:.4f} mW enabled, the mean of the run's {busy} gates that are enabled every clock).
+  gate's duty. The main tree's measured cost is {per_pf:.3f} mW a pF of clock pin, so each new gate adds
+  {pin_share:.4f} mW there. A gate's own power is {gate_off:.4f} pJ a clock while disabled and {enabled:.4f} mW
+  while enabled, which is the mean of the run's {busy} gates that are enabled in every clock.
 - Added cells are costed at the energies above, and each net they add or load carries {wire:.0f} fF of wire
   a pin.
 - Savings on the die are four times the lane's.
@@ -1120,7 +1146,7 @@ class Document:
 
     def run(self, run, table_sum):
         clock, period = run.main_clock()
-        lines = heading(f"{run.name} ({clock} at {period:.2f} ns)", "~")
+        lines = heading(f"{run.name} ({clock} at {period:.2f} ns)", "-")
         text = f"Run folder ``{run.folder.name}``"
         if run.window:
             start, end = run.window
@@ -1155,19 +1181,19 @@ class Document:
             for unit in units:
                 members = [group for group in groups if group.unit == unit]
                 if members:
-                    lines += heading(unit, "^") + list_table(GROUP_HEADER, [group_row(group) for group in members])
+                    lines += heading(unit, "~") + list_table(GROUP_HEADER, [group_row(group) for group in members])
         else:
             header = ["unit"] + GROUP_HEADER
             lines += list_table(header, [[group.unit] + group_row(group) for group in groups])
         for group in groups:
             self.rows.append((run.name, group.unit, group.name, len(group.flops),
-                              " ".join(sorted({flop.source for flop in group.flops})),
+                              " ".join(sorted({flop.source for flop in group.flops}, key=natural)),
                               f"{group.mean('loads'):.4f}", f"{group.mean('toggles'):.4f}",
                               f"{group.sum('own'):.6f}", f"{group.sum('gate_share'):.6f}",
                               f"{group.sum('tree_share'):.6f}", f"{group.sum('total'):.6f}"))
         self.lines += lines
 
-    def energies(self, costs, model_sum, table_sum):
+    def energies(self, costs, model_sum, table_sum, memories):
         lines = [ENERGY_TEXT.format(transition=costs.model.transition, load=costs.model.load * 1e3, flop=FLOP)]
         rows = [[f"``{FLOP}`` clock pin, D and Q held", "a clock", f"{costs.energies['clock, data held']:.4f}"],
                 [f"``{FLOP}`` clock pin, D and Q at duty 0.5", "a clock",
@@ -1185,11 +1211,15 @@ class Document:
             rows.append([f"``{MEMORY_CELL}`` A_DIN, memory enabled", "a toggle", f"{costs.data_in:.4f}"])
             rows.append([f"``{MEMORY_CELL}`` A_DIN, memory disabled", "a toggle", f"{costs.data_in_idle:.4f}"])
         lines += list_table(["event", "per", "energy (pJ)"], rows)
-        lines += [f"With the measured activity of every flip-flop pin in run ``{costs.run.folder.name}``, these "
-                  f"groups give {model_sum:.3f} mW of flip-flop internal power against {table_sum:.3f} mW in its "
-                  f"power table. The clock pin of ``{FLOP}`` has a group without a condition beside its "
-                  f"conditional ones, and the timer counts both, so a flip-flop whose data is held costs twice "
-                  f"the clock energy of either group.", ""]
+        text = (f"With the measured activity of every flip-flop pin in run ``{costs.run.folder.name}``, these "
+                f"groups give {model_sum:.3f} mW of flip-flop internal power against {table_sum:.3f} mW in its "
+                f"power table.")
+        if memories:
+            text += (f" The memories' pins give {memories[0]:.3f} mW of internal power against {memories[1]:.3f} "
+                     f"mW, {memories[2]:.3f} mW of it at A_DIN.")
+        lines += [text + f" The clock pin of ``{FLOP}`` has a group without a condition beside its conditional "
+                  f"ones, and the timer counts both, so a flip-flop whose data is held costs twice the clock "
+                  f"energy of either group.", ""]
         self.lines += lines
 
     def candidates(self, costs, estimates, screened, lane_screened, lanes):
@@ -1206,7 +1236,7 @@ class Document:
         lines += list_table(["candidate", "added cells a lane", "saving a lane (mW)", "saving on the die (mW)"],
                             summary)
         for estimate in estimates:
-            lines += heading(f"({estimate.number}) {estimate.title}", "^")
+            lines += heading(f"({estimate.number}) {estimate.title}", "~")
             rows = [[item, basis, mw(now), mw(after), mw(now - after)] for item, basis, now, after in estimate.rows]
             rows.append(["**Total**", "", mw(sum(row[2] for row in estimate.rows)),
                          mw(sum(row[3] for row in estimate.rows)), mw(estimate.saving)])
@@ -1215,7 +1245,7 @@ class Document:
         self.lines += lines
 
     def screen(self, title, run, rows, text):
-        lines = heading(title, "^") + [text, ""]
+        lines = heading(title, "~") + [text, ""]
         if not rows:
             self.lines += lines + ["No group qualifies.", ""]
             return
@@ -1227,7 +1257,7 @@ class Document:
                                           "saving (mW)"], table)
 
     def idle(self, title, rows, text):
-        lines = heading(title, "^") + [text, ""]
+        lines = heading(title, "~") + [text, ""]
         if not rows:
             self.lines += lines + ["No group qualifies.", ""]
             return
@@ -1318,7 +1348,7 @@ def main():
             model = EnergyModel(run.library, args.transition_ns, args.load_pf)
             costs = Costs(run, model, EnergyModel(memory, args.transition_ns, args.load_pf), args.wire_pf)
             model_sum = sum(model.internal(flop.cell, run.pin_activity(flop.name)) for flop in run.flops) * 1e3
-            document.energies(costs, model_sum, sum(flop.internal for flop in run.flops))
+            document.energies(costs, model_sum, sum(flop.internal for flop in run.flops), memory_check(run, costs))
             estimates = [estimator(run, costs), delay_line(run, costs), write_bus(run, costs),
                          reference_chain(run, costs), read_register(run, costs)]
             document.candidates(costs, estimates, None, None, args.lanes)

@@ -1222,7 +1222,7 @@ class Document:
                   f"energy of either group.", ""]
         self.lines += lines
 
-    def candidates(self, costs, estimates, screened, lane_screened, lanes):
+    def candidates(self, costs, estimates, lanes):
         clock, period = costs.run.main_clock()
         lines = [CANDIDATE_TEXT.format(clock=clock, period=period, run=costs.run.folder.name,
                                        pin_share=costs.gate_clock_pin, per_pf=costs.tree_per_pf,
@@ -1244,7 +1244,7 @@ class Document:
             lines += [" ".join(estimate.notes), ""] if estimate.notes else []
         self.lines += lines
 
-    def screen(self, title, run, rows, text):
+    def screen(self, title, rows, text):
         lines = heading(title, "~") + [text, ""]
         if not rows:
             self.lines += lines + ["No group qualifies.", ""]
@@ -1351,15 +1351,15 @@ def main():
             document.energies(costs, model_sum, sum(flop.internal for flop in run.flops), memory_check(run, costs))
             estimates = [estimator(run, costs), delay_line(run, costs), write_bus(run, costs),
                          reference_chain(run, costs), read_register(run, costs)]
-            document.candidates(costs, estimates, None, None, args.lanes)
+            document.candidates(costs, estimates, args.lanes)
             skip = ("u_estimator.", "u_memories.")
-            document.screen("Other lane groups that load every clock", run, screen(run, costs, skip), SCREEN_TEXT)
+            document.screen("Other lane groups that load every clock", screen(run, costs, skip), SCREEN_TEXT)
             document.idle("Lane groups whose data pins move while they hold", idle_data(run, costs), IDLE_TEXT)
         if top:
             run, _ = top
             model = EnergyModel(run.library, args.transition_ns, args.load_pf)
             costs = Costs(run, model, None, args.wire_pf)
-            document.screen(f"(6) The top's own candidates ({run.name})", run, screen(run, costs), SCREEN_TEXT)
+            document.screen(f"(6) The top's own candidates ({run.name})", screen(run, costs), SCREEN_TEXT)
             document.idle("Top groups whose data pins move while they hold", idle_data(run, costs), IDLE_TEXT)
         document.write(out)
     except GroupError as error:

@@ -140,10 +140,18 @@ module arc_lane
     end
   end
 
+  // Each slot sees the word only in the clock it is written, so its data pins stay still
+  // while it holds.
   for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+    logic        slot_write;
+    logic [63:0] slot_data;
+
+    assign slot_write = valid_q[1] & slot_pointer[i];
+    assign slot_data = current_q1 & {64{slot_write}};
+
     arc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (valid_q[1] & slot_pointer[i]),
+      .enable      (slot_write),
       .test_enable (scan_en),
       .gated_clk   (slot_clk[i])
     );
@@ -152,7 +160,7 @@ module arc_lane
       if (!rst_n) begin
         slot[i] <= '0;
       end else begin
-        slot[i] <= current_q1;
+        slot[i] <= slot_data;
       end
     end
   end

@@ -25,7 +25,17 @@ module arc_thresholds (
 
   assign apply = pending & (countdown == 4'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The write registers are clocked only while a write is taken or counts down.
+  logic pending_clk;
+
+  arc_clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (cfg_write | pending),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 1'b0;
       countdown <= '0;

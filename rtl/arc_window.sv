@@ -45,8 +45,13 @@ module arc_window
   // WORD 7 HOLD
   // Word 7 is read first and used about ten clocks later, past the next line
   // start, so two registers alternate on the line parity.
+  // The words reach the hold registers only on a line start, so their data pins stay still
+  // for the other seven words.
   logic [1:0]       hold_clk;
   logic [2:0][63:0] hold [2];
+  logic [2:0][63:0] hold_data;
+
+  assign hold_data = rotation & {3{{64{start_rotation}}}};
 
   for (genvar p = 0; p < 2; p++) begin : g_hold
     arc_clock_gate u_gate (
@@ -58,7 +63,7 @@ module arc_window
 
     always_ff @(posedge hold_clk[p] or negedge rst_n) begin
       if (!rst_n) hold[p] <= '0;
-      else hold[p] <= rotation;
+      else hold[p] <= hold_data;
     end
   end
 

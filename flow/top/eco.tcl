@@ -23,20 +23,21 @@ remove_fillers
 
 # RESET REMOVAL IN SHIFT MODE
 # In shift mode the port reset passes the bypassed stages and is timed as an input of pix_clk, so its
-# release reaches the pixel reset stages' flops ahead of the 2.3 ns clock tree and misses removal at the
-# fast corner. A delay cell before the reset pin of each flop of the seven synchronizers gives it the time; the functional mode bounds
-# these paths only by their maximum delay. The middle delay cell (about 0.16 ns at fast and 0.36 ns at slow) is used: the
-# shift-mode miss it covers was 0.093 ns, and the longest cell's 0.66 ns at slow took the pixel reset's recovery at 7.69 ns
-# below zero once the lanes' clock insertion grew.
+# release can reach a pixel reset stage's flop ahead of the 2.3 ns clock tree and miss removal at the fast
+# corner. The seven first stages stand at the pin, where that path is shortest, and each gets a delay cell
+# before its reset pin (about 0.16 ns at fast and 0.36 ns at slow). The second stages stand at the strips
+# and lane pins, whose route from the pin already covers removal (0.42 to 0.64 ns at fast with the cell in
+# release 2.2), and a cell there only takes from the port's recovery bound at 7.69 ns, which the east strip's
+# second stage met by 0.021 ns with it.
 set reset_stages {}
 foreach inst [$block getInsts] {
-    if {[regexp {^(u_pix_reset_(west|north|east)|u_lane[0-3]_reset)\.(first|second)_stage} [$inst getName]]
+    if {[regexp {^(u_pix_reset_(west|north|east)|u_lane[0-3]_reset)\.first_stage} [$inst getName]]
         && [$inst findITerm RESET_B] ne "NULL"} {
         lappend reset_stages [$inst getName]
     }
 }
-if {[llength $reset_stages] != 14} {
-    error "eco: expected the fourteen flops of the pixel reset synchronizers, found [llength $reset_stages]"
+if {[llength $reset_stages] != 7} {
+    error "eco: expected the seven first-stage flops of the pixel reset synchronizers, found [llength $reset_stages]"
 }
 set reset_index 0
 foreach name $reset_stages {

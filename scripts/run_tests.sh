@@ -67,7 +67,7 @@ make --no-print-directory check-resets-lane check-resets-top PYTHON="$PYTHON" \
 record resets $?
 
 # OWN CHECKS ON BAD INPUTS
-make --no-print-directory check-resets-case check-views-case power-breakdown-case register-groups-case check-cases \
+make --no-print-directory check-resets-case check-views-case power-breakdown-case register-groups-case power-window-case check-cases \
     PYTHON="$PYTHON" THREADS="$THREADS" > "$LOGS/check_cases.log" 2>&1
 record check_cases $?
 

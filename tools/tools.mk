@@ -21,6 +21,8 @@ SIM_RUN = $(SIM) sim --threads $(THREADS) -f $(1) --top $(2)
 # Zero-delay runs take the cells' and memories' specify blocks out, whose zero-width checks would
 # otherwise fire on every edge.
 SIM_ZERO_DELAY := -nospecify
+# $(call SIM_BENCH,file list,top module,plusargs): one zero-delay run of a testbench with its plusargs
+SIM_BENCH = $(call SIM_RUN,$(1),$(2)) $(SIM_ZERO_DELAY) $(3)
 
 # EQUIVALENCE
 EQUIV := eqcheck

@@ -510,6 +510,7 @@ help:
 	@echo "make extra-rules-clips-case  the clip script on a drawn Metal2 island under the minimum area, which must fail"
 	@echo "make check-lane            floorplan, spare, decap, utilization, clock and timing view checks"
 	@echo "make check-resets-lane     reset-domain crossings of the final netlist; check-resets-top likewise"
+	@echo "make bench-four-state      one testbench run on the RTL in four states (TEST=edges PERIOD=7.69)"
 	@echo "make check-cases           every own check on its bad input, which must fail (check-resets-case, check-views-case too)"
 	@echo "make check-views-lane      no lane timing view holds an arc from an input to an output"
 	@echo "make check-views-case      the view check on a tiny view with such an arc, which must fail"

@@ -1,5 +1,6 @@
 # SIMULATION CHECKS
-# Both scripts take the simulator as a command with {files} and {top}, filled in per run.
+# The scripts take the simulator as a command with {files} and {top}, filled in per run, and the
+# testbench's with {plusargs} as well.
 SIM_COMMAND = $(call SIM_RUN,{files},{top}) $(SIM_ZERO_DELAY)
 
 .PHONY: scan-sim reset-sim
@@ -11,6 +12,18 @@ scan-sim:
 # RTL top from an unknown start through both resets and a few hundred clocks of traffic
 reset-sim:
 	$(PYTHON) scripts/reset_sim --out $(BUILD)/reset_sim --simulator '$(SIM_COMMAND)'
+
+# TESTBENCH IN FOUR STATES
+# One run of the testbench on the RTL with the kit's cell and memory models, for example
+# make bench-four-state TEST=edges PERIOD=7.69
+TEST ?= workload
+PERIOD ?= 8.47
+BENCH_SIM_COMMAND = $(call SIM_BENCH,{files},{top},{plusargs})
+
+.PHONY: bench-four-state
+bench-four-state:
+	$(PYTHON) scripts/bench_sim --test $(TEST) --period $(PERIOD) \
+		--out $(BUILD)/bench_four_state/$(TEST)_$(PERIOD) --simulator '$(BENCH_SIM_COMMAND)'
 
 # RESET-DOMAIN CROSSINGS
 # Each level's final netlist against the specification's list of crossings, in functional mode. The top

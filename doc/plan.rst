@@ -171,7 +171,9 @@ Framing:
 Sums and offsets:
 
 - Every valid word adds to the sums, whether or not the references hold its line. Only a sector mark or a pixel reset restarts them; a history clear only marks the snapshot invalid.
-- A saturation bit is set when any of a reference's sums equals 131071 at the snapshot. It changes with the offsets at line 1 and holds until the next snapshot takes effect. No sector of 64 lines or fewer can saturate (512 samples of at most 255).
+- A saturation bit is set when any of a reference's sums equals 131071 at the snapshot. It changes with the offsets at line 1 and holds until the next snapshot takes effect. A history clear leaves it as it is, and a pixel reset clears it.
+- Neither a reset nor a history clear writes the memories. A memory word that has not been written since power-up has no defined value, and a reference line that is not held can contain such words. A sum that takes one in is undefined. No offset depends on it, because the snapshot of a reference that did not hold every line is invalid.
+- A snapshot of sums over 512 valid words or fewer (since the last mark or pixel reset) sets no saturation bit, whatever the memories hold, since 512 samples of at most 255 stay below 131071. After more words a bit is 1 if its sums over written words alone reach 131071. Otherwise it is undefined if the sums took in an unwritten word.
 - When ``num`` is 0 the fraction is 0. The flag compares the full 9-bit ``|d|`` with the threshold.
 - A history clear that is not at a sector mark cancels an estimate in progress, and the offsets are zero and invalid from the next line start.
 

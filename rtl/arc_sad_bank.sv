@@ -98,8 +98,8 @@ module arc_sad_bank
   end
 
   // SATURATION
-  // No sector of 512 words or fewer can reach the limit, so the flag also
-  // waits for the word count. This keeps sums over unwritten memory, which are
+  // No run of 512 summed words or fewer can reach the limit, so the flag also
+  // waits for the 513th word. This keeps sums over unwritten memory, which are
   // unknown in simulation, off stat_saturated.
   logic [9:0] word_count;
 
@@ -114,9 +114,9 @@ module arc_sad_bank
           logic at_limit;
           at_limit = 1'b0;
           for (int s = 0; s < SHIFTS; s++) at_limit = at_limit | (sums[r][s] == SUM_MAX);
-          saturated[r] <= word_count[9] & at_limit;
+          saturated[r] <= (word_count == 10'd513) & at_limit;
         end
-      end else if (!word_count[9]) begin
+      end else if (word_count != 10'd513) begin
         word_count <= word_count + 10'd1;
       end
     end

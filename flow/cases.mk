@@ -9,8 +9,8 @@ CASES_DIR := $(BUILD)/check_cases
 CASE_MAKE := $(MAKE) --no-print-directory LANE_RTL="$(LANE_RTL)" TOP_RTL="$(TOP_RTL)"
 CASE_LAYOUTS := $(CASES_DIR)/layouts
 CASE_TARGETS := case-spares-lane case-spares-top case-decap-lane case-decap-top case-utilization-lane \
-	case-clock-lane case-tm2-top case-antenna-top case-scan-sim case-reset-sim case-design-files case-cases-check \
-	case-correlate
+	case-clock-lane case-tm2-top case-antenna-top case-scan-sim case-reset-sim case-bench-four-state \
+	case-design-files case-cases-check case-correlate
 
 .PHONY: check-cases case-layouts $(CASE_TARGETS) fault-stack-vdd-taps
 check-cases: $(CASE_TARGETS) extra-rules-clips-case
@@ -113,6 +113,17 @@ case-reset-sim:
 	@patch -s -p1 -d $(CASES_DIR)/reset < tests/cases/reset_lost_res_valid.patch
 	@$(call expect_failure,$@,$(PYTHON) scripts/reset_sim --out $(CASES_DIR)/reset/reset_sim \
 		--rtl $(CASES_DIR)/reset/rtl --simulator '$(SIM_COMMAND)')
+
+# TESTBENCH IN FOUR STATES
+# A copy of the RTL whose SAD bank takes the saturation flags from the sums at the 512th word again, as
+# release 2.2 did. The edges run must then read X in the saturation bits after the first 64-line sector.
+case-bench-four-state_SAYS := offset window 16, read at line 1622: OFFSET_0 reads X0000000, expected 00000000
+case-bench-four-state:
+	@rm -rf $(CASES_DIR)/bench && mkdir -p $(CASES_DIR)/bench
+	@cp -r rtl $(CASES_DIR)/bench/rtl
+	@patch -s -p1 -d $(CASES_DIR)/bench < tests/cases/saturation_guard_at_512.patch
+	@$(call expect_failure,$@,$(PYTHON) scripts/bench_sim --test edges --period 8.47 \
+		--out $(CASES_DIR)/bench/edges --rtl $(CASES_DIR)/bench/rtl --simulator '$(BENCH_SIM_COMMAND)')
 
 # DESIGN FILE PAIR
 # The grade's copy has a second bench run besides its pixel clock.

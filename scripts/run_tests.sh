@@ -71,11 +71,21 @@ make --no-print-directory check-resets-case check-views-case power-breakdown-cas
     PYTHON="$PYTHON" THREADS="$THREADS" > "$LOGS/check_cases.log" 2>&1
 record check_cases $?
 
-# SCAN SHIFT AND FOUR-STATE RESET
+# SCAN SHIFT, FOUR-STATE RESET AND TESTBENCH IN FOUR STATES
 make --no-print-directory scan-sim PYTHON="$PYTHON" THREADS="$THREADS" > "$LOGS/scan_sim.log" 2>&1
 record scan_sim $?
 make --no-print-directory reset-sim PYTHON="$PYTHON" THREADS="$THREADS" > "$LOGS/reset_sim.log" 2>&1
 record reset_sim $?
+bench_runs=$($PYTHON -c "import json; print(' '.join(entry.split('=')[1] for entry in json.load(open('design.json'))['bench']['plusargs']))")
+status=0
+: > "$LOGS/bench_four_state.log"
+for run in $bench_runs; do
+    for period in 8.47 7.69; do
+        make --no-print-directory bench-four-state TEST="$run" PERIOD="$period" PYTHON="$PYTHON" THREADS="$THREADS" \
+            >> "$LOGS/bench_four_state.log" 2>&1 || status=1
+    done
+done
+record bench_four_state $status
 
 # EARLY SIGN-OFF
 signoff run signoff/arc_lane.toml --early build/arc_lane/early.def -j "$THREADS" \

@@ -467,3 +467,13 @@ Each run with a record has its own note in this folder.
      - DRC with density and LVS clean at both levels
      - 515,094 (lane), 258,797 (top)
      - Release 2.2
+   * - four-state ``edges`` run, saturation guard at the 513th word
+     - lane (RTL)
+     - testbench in four states, both periods, and the sign-off's function checks
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Saturation flags over unwritten memory

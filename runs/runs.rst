@@ -477,3 +477,13 @@ Each run with a record has its own note in this folder.
      - \-
      - \-
      - Flat timing at the ports
+   * - four-state ``edges`` run, saturation guard at the 513th word
+     - lane (RTL)
+     - testbench in four states, both periods, and the sign-off's function checks
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Saturation flags over unwritten memory

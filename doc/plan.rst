@@ -242,6 +242,33 @@ The sums of a sector's last word are complete one clock before the next mark is 
 
 Thresholds in a lane change only between lines (interface, lane ports): the top presents a write only when the word it hands the lane is not word 0 to 6 of a line, and the lane applies it behind the last word sampled before it.
 
+Power at full line rate
+-----------------------
+
+At full line rate every pipeline stage holds a valid word on every clock, so gating a stage on ``valid`` saves nothing there.
+The registers below are clocked, or see data, only when they take something that is used, and every register holds the value it held in release 2.2 in every cycle that an output or a register read depends on.
+Each new clock gate is an ``arc_clock_gate`` with ``scan_en`` on its test enable, so scan shift and capture clock every flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - clocked or fed
+   * - current word, stages 2 to 10 (``slot``)
+     - nine slots of 64 bits, each behind its own gate. ``slot_pointer`` is one-hot and steps on every clock from reset, valid or not, and the word in stage 1 is written into the slot it names when stage 1 is valid. Nine edges later the pointer names that slot again, which is stage 10, the residual's input. A slot's data is held at zero except in the clock it is written.
+   * - current pixel for the SAD bank (``pixel_q``)
+     - the byte at the line's sample position, picked from stage 1 and delayed to stage 7 on its own
+   * - memory data pins (``A_DIN``)
+     - held at zero while the memory's write role (``memory_write``) is off, since the macro charges each data pin transition whether it writes or not
+   * - read data register under each memory
+     - a gate opened by ``read_access``, a register beside the memory that is set by a read access and cleared by a write or an idle cycle
+   * - offset estimator, stages 1 to 3
+     - one gate each, opened while that stage takes a reference (a launch for stage 1). The live sums reach the stage 1 compares only on a launch.
+   * - word 7 hold registers
+     - data held at zero except on a line start, when one of the pair loads
+   * - threshold write registers (``pending_data``, ``pending_address``, ``countdown``)
+     - a gate opened by a write or while a write counts down
+
 Clocks and resets
 -----------------
 

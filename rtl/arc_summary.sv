@@ -38,17 +38,19 @@ module arc_summary (
   logic [1:0]  push_lane;
   logic        drop_taken;
   logic [1:0]  abandoned;
-  logic        running_clk;
+  logic [3:0]  running_clk;
   logic        capture_clk;
 
   logic [6:0]  word_peak [4];
   logic [2:0]  word_place [4];
+  logic [3:0][7:0] word_flags;
   logic        stage_valid;
   logic        stage_line;
   logic        stage_sector;
   logic [3:0]  stage_defects [4];
   logic [6:0]  stage_peak [4];
   logic [2:0]  stage_place [4];
+  logic [3:0]  stage_clk;
 
   // EAST POSITION
   assign restart = stage_valid & stage_sector;
@@ -61,12 +63,10 @@ module arc_summary (
       line_index <= 6'd0;
       word_index <= 3'd0;
       started <= 1'b0;
-      sector <= 15'd0;
     end else if (stage_valid) begin
       line_index <= line_now;
       word_index <= word_now;
       if (restart) started <= 1'b1;
-      if (capture) sector <= sector + 15'd1;
     end
   end
 
@@ -120,16 +120,35 @@ module arc_summary (
       stage_valid <= 1'b0;
       stage_line <= 1'b0;
       stage_sector <= 1'b0;
-      for (int l = 0; l < 4; l++) begin
-        stage_defects[l] <= 4'd0;
-        stage_peak[l] <= 7'd0;
-        stage_place[l] <= 3'd0;
-      end
     end else begin
       stage_valid <= res_valid;
       stage_line <= res_line;
       stage_sector <= res_sector;
-      for (int l = 0; l < 4; l++) begin
+    end
+  end
+
+  // A word without flags has a peak and place of zero, so a lane's stage is clocked only while its word has
+  // a flag or a count, or while the stage itself is not zero. The flags stand in for the peak tree, which is
+  // too deep to feed a gate.
+  always_comb begin
+    for (int l = 0; l < 4; l++)
+      for (int j = 0; j < 8; j++) word_flags[l][j] = res_data[l][8*j+7];
+  end
+
+  for (genvar l = 0; l < 4; l++) begin : g_stage
+    arc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((|word_flags[l]) | (|res_defects[l]) | (|stage_defects[l]) | (|stage_peak[l])),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[l])
+    );
+
+    always_ff @(posedge stage_clk[l] or negedge rst_n) begin
+      if (!rst_n) begin
+        stage_defects[l] <= 4'd0;
+        stage_peak[l] <= 7'd0;
+        stage_place[l] <= 3'd0;
+      end else begin
         stage_defects[l] <= res_defects[l];
         stage_peak[l] <= word_peak[l];
         stage_place[l] <= word_place[l];
@@ -138,18 +157,20 @@ module arc_summary (
   end
 
   // RUNNING SUMMARIES
-  arc_clock_gate u_running_gate (
-    .clk         (clk),
-    .enable      (stage_valid),
-    .test_enable (scan_en),
-    .gated_clk   (running_clk)
-  );
+  // A valid word that is not a mark and whose stage holds no count and no peak leaves a summary as it is,
+  // so each lane's summary is clocked only at a mark or when its stage holds something.
+  for (genvar l = 0; l < 4; l++) begin : g_running
+    arc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (restart | (stage_valid & ((|stage_defects[l]) | (|stage_peak[l])))),
+      .test_enable (scan_en),
+      .gated_clk   (running_clk[l])
+    );
 
-  always_ff @(posedge running_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int l = 0; l < 4; l++) running[l] <= '0;
-    end else begin
-      for (int l = 0; l < 4; l++) begin
+    always_ff @(posedge running_clk[l] or negedge rst_n) begin
+      if (!rst_n) begin
+        running[l] <= '0;
+      end else begin
         logic [13:0] total;
         logic [6:0]  base_peak;
         total = (restart ? 14'd0 : {1'b0, running[l].defects}) + {10'd0, stage_defects[l]};
@@ -168,7 +189,7 @@ module arc_summary (
     end
   end
 
-  // CAPTURE AT THE SECTOR MARK
+  // CAPTURE AND SECTOR COUNT AT THE MARK
   arc_clock_gate u_capture_gate (
     .clk         (clk),
     .enable      (capture),
@@ -180,9 +201,11 @@ module arc_summary (
     if (!rst_n) begin
       for (int l = 0; l < 4; l++) captured[l] <= '0;
       captured_sector <= 15'd0;
+      sector <= 15'd0;
     end else begin
       for (int l = 0; l < 4; l++) captured[l] <= running[l];
       captured_sector <= sector;
+      sector <= sector + 15'd1;
     end
   end
 

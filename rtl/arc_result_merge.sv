@@ -27,6 +27,7 @@ module arc_result_merge (
   logic             force_low;     // word of a broken line
   logic             data_clk;
   logic [63:0]      flag_keep;
+  logic [3:0]       defects_clk;
   logic [3:0][2:0]  marks;
 
   // LINE ID DELAY
@@ -67,15 +68,28 @@ module arc_result_merge (
       res_valid <= 1'b0;
       res_line <= 1'b0;
       res_sector <= 1'b0;
-      res_defects <= '0;
       align_error <= 1'b0;
     end else begin
       res_valid <= marks[0][2];
       res_line <= marks[0][1];
       res_sector <= marks[0][0];
-      for (int l = 0; l < 4; l++)
-        res_defects[l] <= (out_valid[0] & ~force_low) ? out_defects[l] : 4'd0;
       align_error <= (marks[1] != marks[0]) | (marks[2] != marks[0]) | (marks[3] != marks[0]);
+    end
+  end
+
+  // Each lane's count is clocked only while its lane offers a count or the register holds one. The enable
+  // leaves out lane 0's valid, whose run to the east strip is already the longest share of the out_ budget.
+  for (genvar l = 0; l < 4; l++) begin : g_defects
+    arc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((|out_defects[l]) | (|res_defects[l])),
+      .test_enable (scan_en),
+      .gated_clk   (defects_clk[l])
+    );
+
+    always_ff @(posedge defects_clk[l] or negedge rst_n) begin
+      if (!rst_n) res_defects[l] <= 4'd0;
+      else res_defects[l] <= (out_valid[0] & ~force_low) ? out_defects[l] : 4'd0;
     end
   end
 

@@ -79,6 +79,8 @@ module arc_pix_regs (
   logic [15:0] miss_count;
   logic [15:0] drop_count;
   logic [15:0] align_count;
+  logic        west_count_clk;
+  logic        east_count_clk;
 
   function automatic logic [15:0] saturate(logic [15:0] value, logic [2:0] step);
     logic [16:0] total;
@@ -310,7 +312,16 @@ module arc_pix_regs (
   end
 
   // COUNTERS
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The counters of each strip share a gate that opens when one of them counts or clears. A counter
+  // that it clocks with neither keeps its value.
+  arc_clock_gate u_west_count_gate (
+    .clk         (clk),
+    .enable      (framing_clear | line_clear | miss_clear | framing_error | line_error | history_miss),
+    .test_enable (scan_en),
+    .gated_clk   (west_count_clk)
+  );
+
+  always_ff @(posedge west_count_clk or negedge rst_n) begin
     if (!rst_n) begin
       framing_count <= 16'd0;
       line_count <= 16'd0;
@@ -322,7 +333,14 @@ module arc_pix_regs (
     end
   end
 
-  always_ff @(posedge clk or negedge east_rst_n) begin
+  arc_clock_gate u_east_count_gate (
+    .clk         (clk),
+    .enable      (drop_clear | align_clear | (|summary_drops) | align_error),
+    .test_enable (scan_en),
+    .gated_clk   (east_count_clk)
+  );
+
+  always_ff @(posedge east_count_clk or negedge east_rst_n) begin
     if (!east_rst_n) begin
       drop_count <= 16'd0;
       align_count <= 16'd0;

@@ -266,3 +266,115 @@ The reviewer worked the cases in short RTL simulations of their own: 312 accesse
      - low
      - The figure restated per grade.
      - Reading
+
+Review of release 2.3
+---------------------
+
+Release 2.3 lowers the power of the 130 MHz grade without changing the function, the ports, the latency of 14 clocks, the throughput or scan.
+Its plan was reviewed against release 2.2's records and power breakdown before any RTL changed (rows Y1 to Y6).
+The lane RTL as landed and the top's gating branch (up to its commit on the error counters) were then read by one reviewer who had no part in them, hunting faults at limits, resets and mode changes (rows Z1 to Z11).
+
+The reviewer ran the twelve testbench runs on the lane RTL in the sign-off's simulator and in four states at 7.69 and 8.47 ns, and in four states at 7.69 ns with the top's three changed files, all passing, and ``make reset-sim`` on both.
+The reviewer also compared release 2.2's lane RTL with release 2.3's in lock step, every port and every clock, under random traffic.
+There were 80 runs of about 42,000 clocks with valid gaps, broken lines, sector marks, memory changes, history clears, threshold writes and pixel resets asserted at random phases, half of them with unknown pixel data in invalid clocks, and 20 more with every input random on every clock.
+Over 3.4 million clocks (1,110 resets, 48,614 marks, 8,047 clears, 53,285 writes) no port differed, and no bit was unknown in release 2.3 where release 2.2 had a value.
+The comparison was seen to fail on a planted fault (the SAD bank's pixel picked with the next stage's sample index).
+The summary and the result merge were compared in the same way against the top's previous RTL over 500,000 clocks, again with no difference.
+These benches are not kept in the repository.
+Not run: the mutants and coverage checks, the gate-level simulation, timing, and the power check on a release 2.3 layout.
+Not read: the testbench, the model, the flow scripts other than the scan stitch, and the pixel register block outside its counters (the counter gates were read, not simulated).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Y1
+     - A lane target of 40.5 mW and a die target of 170.0 mW did not add up: four lanes at 40.5 mW and the top's own 9.26 mW make 171.26 mW, and no candidate was planned for the top.
+     - high
+     - Each level has its own goal at 130 MHz, at most its release 2.2 figure at 118 MHz in the same window: a lane at most 76.4 mW and the die at most 317.3 mW (release 2.2 measured 76.48 and 317.30 mW there). The top gets its own candidates (summary, result merge and error counter gates).
+     - ``power_mw`` goals in the lane and top sign-off configurations of the 130 MHz grade; the measured figures in the release 2.3 record
+   * - Y2
+     - The plan counted on registers used once a line or a sector, but the word 7 holds, the halo registers, the snapshots and the thresholds (1,541 flip-flops) were already gated. The offset estimator's stages (about 160 flip-flops) loaded reference 1's live sums on every clock for a result used once a sector.
+     - high
+     - Each estimator stage is behind its own clock gate, opened while it takes a reference, and the live sums reach stage 1 only on a launch. The gated groups are counted at nothing. Estimated saving 1.55 mW a lane at 130 MHz.
+     - ``offsets``, ``workload`` and ``back_to_back`` at both periods; the estimator's paths at sign-off and the measured saving in the release 2.3 record
+   * - Y3
+     - Slots do not save (N-1)/N of a delay line: ``current_q`` had taps at stages 1, 7 and 10, an idle slot's data pins toggle with the write bus at about a third of a loading stage's cost, and only 960 of the 2,224 flip-flops in the quoted 8.3 mW were delay stages.
+     - high
+     - Stages 2 to 10 are nine slots behind their own gates with a one-hot pointer that steps on every clock, the SAD bank's pixel is picked at stage 1 and delayed on its own (no tap at stage 7), and a slot's data is held at zero except in the clock it is written. Estimated saving 4.04 mW a lane. The reference delay as two slots was estimated to lose 0.28 mW and is not built.
+     - ``workload`` at both periods (latency 14), ``back_to_back``; the window and residual paths at 7.69 ns in the release 2.3 record
+   * - Y4
+     - Stopping registers by memory role had little to act on. The wrapper's only register is ``read_data``, every address register must load, and ``read_data`` is the lane's worst setup path (+0.163 ns), where a load-enable multiplexer (0.16 to 0.27 ns at slow) fails.
+     - high
+     - Each ``read_data`` is behind a clock gate opened by ``read_access``, a register beside its memory. ``A_DIN`` is held at zero while the memory's write role is off. Estimated savings 0.35 mW and 1.96 mW a lane.
+     - The memory read path and memory-input setup and hold at both corners at sign-off; the measured savings in the release 2.3 record
+   * - Y5
+     - Two candidates save nothing: every functional flip-flop is already the single-output scan cell, and the tree's levels follow its fan-out limit of 8. Judging a gating change at placement leaves out the clock network while counting the added gates.
+     - medium
+     - Both dropped. Candidates are estimated from the register-group tables of release 2.2's routed layouts and judged on the routed lane, because the power check refuses the tree database as DEF.
+     - Register-group tables (``make register-groups``) and the release 2.3 record
+   * - Y6
+     - The power check averaged the whole ``workload`` run, with its reset, 64 register writes and drain, so ``power_mw`` was not the peak at full line rate. A lane's four memories read 12.87 mW at 130 MHz, where three reads and a write a clock give about 37 mW, and IR was judged at that average.
+     - high
+     - The power check reads the full-line-rate window of ``workload`` (``power.from_ns`` and ``power.to_ns``, edges 18 to 2579 at 7.69 ns, derived from the bench by ``make power-window``). Release 2.2's layouts measured again there give 76.48 and 84.23 mW a lane and 317.30 and 349.41 mW for the die at 118 and 130 MHz.
+     - ``make power-window-case`` (a shifted and a missing window fail); the baseline power runs of release 2.2's layouts; IR in the release 2.3 record
+   * - Z1
+     - The specification's section on power says that ``scan_en`` on every new gate's test enable lets scan shift and capture clock every flop. That holds in shift only. In capture ``scan_en`` is 0, so a slot, a read data register, an estimator stage, the threshold write registers, or in the top a summary, stage, defect count or error counter takes the capture pulse only when its functional enable is high. Every such enable comes from scan flip-flops or from the lane's ``cfg_write`` pin, so patterns can open it, and the design is sound.
+     - low
+     - The sentence must say that shift clocks every flop and that capture follows each gate's functional enable, as for the stage gates of release 2.2.
+     - Reading
+   * - Z2
+     - ``slot_pointer`` is a one-hot ring with no way back from another state. If scan leaves it at zero and test mode is left without a pixel reset, ``current_q10`` is zero for every word, so every result byte is the clamped negative median, until ``pix_rst_n``. Two hot bits OR two slots together. Release 2.2's current word flushed any such state in ten clocks.
+     - low
+     - No RTL change. The rule of row X4 (both resets asserted while ``test_mode`` changes) covers it, and the specification's list of states that the logic does not recover from by itself must name the pointer.
+     - Reading; no run leaves test mode from a scan-loaded state
+   * - Z3
+     - Checked: the pointer with a pixel reset in mid-line, valid gaps, the first word after reset, sector marks, framing errors and the first line after a history clear. The pointer, ``valid_q``, ``current_q1`` and the slots are all cleared by ``rst_n``. A word registered at edge m is written at m+1 into the slot that the pointer names after m, that slot is named again after m+9, when the word is in stage 10, and it is not written again before m+10, the edge at which ``result_q`` takes it. Marks and clears do not touch the current word.
+     - sound
+     - None.
+     - All twelve runs at both periods; the lock-step comparison above
+   * - Z4
+     - Checked: ``read_data`` when a memory's role changes at a sector mark. The memory written by the last word before the mark reads at the mark word's access edge, ``read_access`` rises there and the register loads at the next edge, one edge before the role rotation takes it. The rotation selects only the three reading memories (``memory_q[3] - r``), whose read was always in the clock before, so a stale register is never selected.
+     - sound
+     - None.
+     - ``framing``, ``edges``, ``arming`` at both periods; the lock-step comparison with memory changes at random lines
+   * - Z5
+     - Checked: ``A_DIN`` when the write role flips in the clock of a write. ``memory_write`` and ``current_q1`` are registered at the same edge for the same word, so ``A_WEN`` and the held ``A_DIN`` always agree. The AND adds a path from ``memory_write`` to the 64 data pins of each memory, which memory-input hold at both corners must cover (row R6).
+     - sound
+     - None.
+     - The lock-step comparison; memory-input hold in the release 2.3 sign-off
+   * - Z6
+     - Checked: a kill (history clear) while an estimator stage is gated. A kill clears the launches and ``stage_valid`` as before. Each gated stage is read only when the stage before it is valid, and the results only on ``stage_valid[3]``, so a stopped stage is never read. A kill in the clock of a start still opens stage 1, whose content is then never read.
+     - sound
+     - None.
+     - ``offsets``, ``broken``, ``framing`` at both periods; the lock-step comparison with clears at random clocks and ``stat_offset`` compared on every clock
+   * - Z7
+     - Checked: a threshold write in the clock after an apply. ``pending`` has fallen, but ``cfg_write`` opens the gate for that edge. A write in the clock of an apply keeps its release 2.2 priority.
+     - sound
+     - None.
+     - ``registers`` at both periods; the lock-step comparison, with writes every 8 clocks on average in the runs with random inputs
+   * - Z8
+     - Checked: unknowns after reset in four states. Every new gate enable comes from flops cleared by the same reset (``cfg_write`` from a cleared top flop), each AND hold gives 0 where release 2.2 could give an unknown, and the saturation guard now gives 0 instead of an unknown over unwritten memory.
+     - sound
+     - None.
+     - All twelve runs in four states at both periods; ``make reset-sim``; no bit of release 2.3 unknown where release 2.2 had a value in the comparison
+   * - Z9
+     - Checked: scan chains. The lane's placed netlist of release 2.3 holds 4,936 scan flip-flops (4,863 in release 2.2), 988 a chain against the limit of 1,000. The stitch script traces each gated clock through the gate's ``CLK`` pin to ``clk``, so the chains stay in one domain. The margin is now 12 flip-flops a chain.
+     - sound
+     - None.
+     - The scan stitch at placement and the floorplan check in CI
+   * - Z10
+     - Checked: the top's gates. Each gate is open in every clock in which its registers would take a value other than their own (a count or a clear, a non-zero defect count, a flag or a peak in the word or the stage, a mark). The stage's place is zero whenever its peak is zero, so it needs no term of its own. The sector count on the capture gate loads on the same edges as before.
+     - sound
+     - None.
+     - All twelve runs in four states at 7.69 ns and ``make reset-sim`` on the lane RTL with the top's three files; the summary and result merge comparison above
+   * - Z11
+     - The power logic is invisible at the ports. Removing the AND on a slot's data, a hold register's data or ``A_DIN``, or tying an estimator stage's or the threshold port's gate enable high, changes no port in any cycle, so such a mutant survives every run.
+     - low
+     - No RTL change. If the mutants check draws one, it is an equivalent mutant and is listed with that reason, not answered with a test.
+     - The mutants check of both levels, not run in this review

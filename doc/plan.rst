@@ -247,7 +247,7 @@ Power at full line rate
 
 At full line rate every pipeline stage holds a valid word on every clock, so gating a stage on ``valid`` saves nothing there.
 The registers below are clocked, or see data, only when they take something that is used, and every register holds the value it held in release 2.2 in every cycle that an output or a register read depends on.
-Each new clock gate is an ``arc_clock_gate`` with ``scan_en`` on its test enable, so scan shift and capture clock every flop.
+Each new clock gate is an ``arc_clock_gate`` with ``scan_en`` on its test enable, so shift clocks every flop. In capture each gated register follows its functional enable, which comes from scan flip-flops or the ``cfg_write`` pin.
 
 .. list-table::
    :header-rows: 1
@@ -549,7 +549,7 @@ Each is handled by the rules above, because the reset does not change while eith
 
 The sign-off's crossing entries for capture name each reset port as an asynchronous source with that reason, and the project's reset-domain check reads the functional mode only.
 
-Leaving test mode. Shift and capture leave arbitrary values in every scan flip-flop, and the logic does not recover from every such state by itself (a request left high with the slave idle, unequal FIFO pointers), and each synchronizer output switches from the pin to its scan-loaded second stage when ``test_mode`` falls.
+Leaving test mode. Shift and capture leave arbitrary values in every scan flip-flop, and the logic does not recover from every such state by itself (a request left high with the slave idle, unequal FIFO pointers, a lane's ``slot_pointer`` with no bit or more than one bit set), and each synchronizer output switches from the pin to its scan-loaded second stage when ``test_mode`` falls.
 ``test_mode`` and ``scan_en`` therefore change only while ``pix_rst_n`` and ``hresetn`` are both asserted, and both resets stay asserted for at least 40 ns after ``test_mode`` falls and are then released as in functional mode.
 Every synchronizer output is low on both sides of the switch, so the switch cannot glitch, and the registers without reset are not used until an access loads them.
 

@@ -268,6 +268,16 @@ Each new clock gate is an ``arc_clock_gate`` with ``scan_en`` on its test enable
      - data held at zero except on a line start, when one of the pair loads
    * - threshold write registers (``pending_data``, ``pending_address``, ``countdown``)
      - a gate opened by a write or while a write counts down
+   * - top: each lane's running summary (``u_summary.running``)
+     - a gate a lane, opened at a mark or while the stage holds a defect count or a peak
+   * - top: each lane's summary stage (``stage_defects``, ``stage_peak``, ``stage_place``)
+     - a gate a lane, opened while the word or the stage holds a flag, a defect count or a peak
+   * - top: sector count (``u_summary.sector``)
+     - the summary's capture gate, which opens exactly when it loaded before
+   * - top: each lane's defect count at the east port (``u_result_merge.res_defects``)
+     - a gate a lane, opened while the lane offers a count or the register holds one
+   * - top: error counters (``u_pix_regs``)
+     - one gate for the west strip's three counters and one for the east strip's two, opened when one of them counts or clears
 
 Clocks and resets
 -----------------

@@ -142,11 +142,12 @@ export SLOW_LIB_FILES = $(call lane_libs,slow)
 export FAST_LIB_FILES = $(call lane_libs,fast)
 
 # Routed repair rounds at both levels, each against the sign-off's extraction of the routed DEF. The
-# lane keeps 50 ps of hold in hand, as the top's ECO does, and no setup, since the flow's routed reading
-# and the sign-off's agree to the picosecond on the same layout.
+# lane keeps 100 ps of hold in hand, release 2.2's figure at the fast corner, which the memory data pins
+# fell below (64 ps) once they are fed through the write-role gate. No setup is kept, since the flow's
+# routed reading and the sign-off's agree to the picosecond on the same layout.
 $(LANE_TARGETS): export REPAIR_ROUNDS := 3
 $(LANE_TARGETS): export REPAIR_SETUP_MARGIN := 0
-$(LANE_TARGETS): export REPAIR_HOLD_MARGIN := 0.05
+$(LANE_TARGETS): export REPAIR_HOLD_MARGIN := 0.1
 
 # $(call corner_stage,stage,previous stage,extra variables,extra outputs,extra inputs)
 corner_stage = $(call run_stage,$(LANE),$(1),$(LANE_DIR)/$(2).odb flow/lane/$(1).tcl flow/lane/corners.tcl \

@@ -21,14 +21,13 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # POWER
-# The peak workload draws 135 mW in the memories and 189 mW of logic at 1.2 V and 118 MHz, the logic shared
-# by cell count (18,000 in each lane, 12,000 in the top), and is checked at 1.25 times that, scaled to the
-# 130 MHz grade by the ratio of the periods, since the switching power follows the clock. The top's share
-# goes to its logic cells by area; fill, decap, diodes and ties draw nothing.
+# The die's power in the full-line-rate window of the workload at 130 MHz, as release 2.2's layouts drew
+# it there (84.23 mW a lane and 12.49 mW of the top's own logic, 349.41 mW in all), is checked at 1.25
+# times. Later layouts draw less in the same window. The top's share goes to its logic cells by area;
+# fill, decap, diodes and ties draw nothing.
 set supply 1.2
-set scale [expr {1.25 * 8.47 / 7.69}]
-set lane_power [expr {$scale * (0.135 / 4 + 0.189 * 18.0 / 84.0)}]
-set top_power [expr {$scale * 0.189 * 12.0 / 84.0}]
+set lane_power [expr {1.25 * 0.08423}]
+set top_power [expr {1.25 * 0.01249}]
 
 set top_cells {}
 set top_area 0

@@ -247,6 +247,22 @@ puts $summary "cells_dropped  $dropped"
 puts $summary [join $summary_lines \n]
 close $summary
 
+# SCAN INPUT BUFFERS
+# A chain's first flop can stand next to its pin, and no port may meet a flop without a buffer between.
+for {set chain $first_chain} {$chain < $first_chain + [llength $chain_list]} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set unbuffered 0
+    foreach iterm [$net getITerms] {
+        if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            set unbuffered 1
+        }
+    }
+    if {$unbuffered} {
+        insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] \
+            -buffer_name scan_in_buffer_$chain -net_name scan_in_buffered_$chain
+    }
+}
+
 # LONG SCAN WIRES
 estimate_parasitics -placement
 repair_design

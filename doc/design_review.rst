@@ -326,12 +326,12 @@ Not read: the testbench, the model, the flow scripts other than the scan stitch,
    * - Z1
      - The specification's section on power says that ``scan_en`` on every new gate's test enable lets scan shift and capture clock every flop. That holds in shift only. In capture ``scan_en`` is 0, so a slot, a read data register, an estimator stage, the threshold write registers, or in the top a summary, stage, defect count or error counter takes the capture pulse only when its functional enable is high. Every such enable comes from scan flip-flops or from the lane's ``cfg_write`` pin, so patterns can open it, and the design is sound.
      - low
-     - The sentence must say that shift clocks every flop and that capture follows each gate's functional enable, as for the stage gates of release 2.2.
+     - The sentence must say that shift clocks every flop and that capture follows each gate's functional enable, as for the stage gates of release 2.2. Done in the specification (Power at full line rate).
      - Reading
    * - Z2
      - ``slot_pointer`` is a one-hot ring with no way back from another state. If scan leaves it at zero and test mode is left without a pixel reset, ``current_q10`` is zero for every word, so every result byte is the clamped negative median, until ``pix_rst_n``. Two hot bits OR two slots together. Release 2.2's current word flushed any such state in ten clocks.
      - low
-     - No RTL change. The rule of row X4 (both resets asserted while ``test_mode`` changes) covers it, and the specification's list of states that the logic does not recover from by itself must name the pointer.
+     - No RTL change. The rule of row X4 (both resets asserted while ``test_mode`` changes) covers it, and the specification's list of states that the logic does not recover from by itself must name the pointer. Done (specification, Leaving test mode).
      - Reading; no run leaves test mode from a scan-loaded state
    * - Z3
      - Checked: the pointer with a pixel reset in mid-line, valid gaps, the first word after reset, sector marks, framing errors and the first line after a history clear. The pointer, ``valid_q``, ``current_q1`` and the slots are all cleared by ``rst_n``. A word registered at edge m is written at m+1 into the slot that the pointer names after m, that slot is named again after m+9, when the word is in stage 10, and it is not written again before m+10, the edge at which ``result_q`` takes it. Marks and clears do not touch the current word.

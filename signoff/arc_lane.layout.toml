@@ -64,3 +64,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched by location after the first placement"
+
+# COVERAGE
+# The threshold write registers are clocked only on a write or while one is pending, so the arm in which
+# neither holds cannot be reached in a functional run.
+[[coverage.exclude]]
+module = "arc_thresholds"
+text = ["end else if (pending) begin"]
+reason = "the write registers' gate opens only on cfg_write or pending, so the arm with neither is never clocked"

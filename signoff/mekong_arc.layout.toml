@@ -63,3 +63,11 @@ scheme = "other"
 from = ["hresetn"]
 modes = ["capture"]
 reason = "test_mode bypasses u_host_reset_pix, so hresetn clears the FIFO's write side in the pixel clock directly; the tester changes hresetn only between capture pulses, with both clocks stopped, and its release is timed as an input of hclk and bounded into pix_clk"
+
+# COVERAGE
+# The threshold write registers are clocked only on a write or while one is pending, so the arm in which
+# neither holds cannot be reached in a functional run.
+[[coverage.exclude]]
+module = "arc_thresholds"
+text = ["end else if (pending) begin"]
+reason = "the write registers' gate opens only on cfg_write or pending, so the arm with neither is never clocked"

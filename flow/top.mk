@@ -143,10 +143,11 @@ $(TOP_TARGETS): export ECO_CLOCK_SLEW := 0.17
 $(TOP_TARGETS): export ECO_SINK_SLEW := 0.185
 $(TOP_TARGETS): export REPAIR_ROUNDS := 3
 # The rounds time each corner on the sign-off's own parasitics, and the flow's final report then reads
-# each level's worst setup and hold path within 1 ps of the sign-off (run record "Extraction correlation"),
-# so no setup is kept in hand.
-$(TOP_TARGETS): export ECO_SETUP_MARGIN := 0
-$(TOP_TARGETS): export ECO_HOLD_MARGIN := 0.05
+# each level's worst setup and hold path within 1 ps of the sign-off (run record "Extraction correlation").
+# The margins are release 2.1's setup (+0.193 ns) and release 2.2's hold (+0.120 ns) at the top with some
+# room, since repair stops at the margin and the lanes' later tree leaves the top's paths less.
+$(TOP_TARGETS): export ECO_SETUP_MARGIN := 0.25
+$(TOP_TARGETS): export ECO_HOLD_MARGIN := 0.13
 
 eco-top: route-top
 	@$(call top_stage,eco,detailed_route,ECO_CLOCK_SLEW ECO_SINK_SLEW REPAIR_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ROUTE_THREADS \

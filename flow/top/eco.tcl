@@ -24,11 +24,11 @@ remove_fillers
 # RESET REMOVAL IN SHIFT MODE
 # In shift mode the port reset passes the bypassed stages and is timed as an input of pix_clk, so its
 # release can reach a pixel reset stage's flop ahead of the 2.3 ns clock tree and miss removal at the fast
-# corner. The seven first stages stand at the pin, where that path is shortest, and each gets a delay cell
-# before its reset pin (about 0.16 ns at fast and 0.36 ns at slow). The second stages stand at the strips
-# and lane pins, whose route from the pin already covers removal (0.42 to 0.64 ns at fast with the cell in
-# release 2.2), and a cell there only takes from the port's recovery bound at 7.69 ns, which the east strip's
-# second stage met by 0.021 ns with it.
+# corner. The seven first stages stand at the pin, where that path is shortest, and each gets the shortest
+# delay cell before its reset pin (about 0.08 ns at fast and 0.18 ns at slow): release 2.2's cell of twice
+# that left removal 0.27 ns or more at fast, and took from the port's recovery bound at 7.69 ns as much at
+# slow. The second stages stand at the strips and lane pins, whose route from the pin already covers
+# removal (0.42 to 0.64 ns at fast with the cell in release 2.2), and get none.
 set reset_stages {}
 foreach inst [$block getInsts] {
     if {[regexp {^(u_pix_reset_(west|north|east)|u_lane[0-3]_reset)\.first_stage} [$inst getName]]
@@ -41,7 +41,7 @@ if {[llength $reset_stages] != 7} {
 }
 set reset_index 0
 foreach name $reset_stages {
-    insert_buffer -buffer_cell sg13g2_dlygate4sd2_1 -load_pins [get_pins "$name/RESET_B"] \
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins "$name/RESET_B"] \
         -buffer_name eco_reset_delay_$reset_index -net_name eco_reset_delayed_$reset_index
     incr reset_index
 }

@@ -8,6 +8,18 @@ The block takes its supply from ten taps on TopMetal2.
 This note gives what chip integration needs to place the block and close the die around it.
 Behaviour, ports and registers are in the Mekong-ARC specification and the interface note.
 
+Release 2.3
+-----------
+
+Release 2.3 keeps the outline, pins, pin order, supply taps, port delays, both grades, the latency of 14 pixel clocks and the register map of release 2.2, on new layouts at both levels.
+It lowers the power at full line rate by clock gates and held data pins inside both levels, so no cycle at any port changes.
+
+What changes for the chip:
+
+- Power and drop are given at full line rate (the part of the workload run in which every pipeline stage holds valid traffic), not as a whole-run average: a lane 68.60 and 75.55 mW, the die 285.52 and 314.40 mW at 118 and 130 MHz. Earlier releases' figures were averages over the whole run and are not comparable. The drop budget above takes those figures in place of the estimate of twice the average.
+- The lane's clock insertion is 2.010 ns at slow (1.777 ns at its pins), 0.21 ns more than in release 2.2, and the top's tree is balanced to it, so the top's flops are clocked about 0.43 ns later than in release 2.2. A chip that times a path into or out of the block against the block's clock arrival must take the new views.
+- A scan-loaded lane ``slot_pointer`` is one more state that only a reset clears when test mode is left, which the rule below already covers.
+
 Release 2.2
 -----------
 
@@ -334,8 +346,7 @@ That run draws the workload testbench's power, 169.5 mW with each lane at 40.2 m
      - 19.7
      - 24.7
 
-The top floorplan note estimates the peak at about 0.27 A (0.338 A at 1.25 times), about twice what the workload draws.
-If the die is sized on that estimate, the tap currents scale in proportion.
+At full line rate the die draws 314.40 mW at 130 MHz (release 2.3 release run), 0.262 A a rail and 0.327 A at 1.25 times, so the tap currents scale by that against the table.
 
 Reaching the taps
 ^^^^^^^^^^^^^^^^^
@@ -350,43 +361,44 @@ Drop budget
 ^^^^^^^^^^^
 
 Every rail must stay within 2% of 1.2 V (24 mV) at 1.25 times the peak workload power, and the drops of the lane, the top and the die's grid add.
-Each level's sign-off solves its own grid statically at the workload's power, the lane from ideal supplies at its 43 pins of each rail and the top from ideal supplies at its ten taps.
-The figures below are the sign-off's ``ir_drop_pct`` and ``ir_drop_mv``, which report the worse rail.
+The peak is the full-line-rate part of the workload run, the window that each sign-off's power check reads (release 2.3 record, The power window).
+Each level's sign-off solves its own grid statically at that power, the lane from ideal supplies at its 43 pins of each rail and the top from ideal supplies at its ten taps.
+The figures below are the sign-off's drops at the 130 MHz grade, whose power is the larger, on release 2.3's layouts.
 A static drop scales with the current, so we scale the sum by 1.25.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - run
-     - ``ir_drop_pct`` (%)
-     - ``ir_drop_mv`` (mV)
+     - power in the window (mW)
+     - VDD (%)
+     - VDD (mV)
+     - VSS (%)
    * - lane
-     - lane sign-off
-     - 0.101
-     - 1.211
-   * - top
-     - top sign-off
-     - 0.205
-     - 2.454
-   * - sum
-     -
-     - 0.306
-     - 3.665
+     - 75.55
+     - 0.194
+     - 2.32
+     - 0.079
+   * - top, lanes at their own run's power
+     - 314.40
+     - 0.378
+     - 4.53
+     - 0.337
    * - sum at 1.25 times
      -
-     - 0.382
-     - 4.581
+     - 0.714
+     - 8.56
+     - 0.520
    * - left for the die's grid
      -
-     - 1.618
-     - 19.42
+     - 1.286
+     - 15.44
+     - 1.480
 
-The runs are the second rebuild's sign-offs (run record "Rebuild and sign-off from a clean checkout").
-VDD is the worse rail at both levels, and VSS reads 0.041% in the lane and 0.183% in the top, 0.280% summed at 1.25 times.
-The floorplan note's estimate of the peak is about twice the workload's power.
-At 1.25 times that estimate (405 mW) the project's own check reads the top at 0.598% on VDD and 0.614% on VSS from the ten taps, with the collector bars' slits cut out (run record "Release 1.1"), and the lane's sign-off drop scaled to its share (92.8 mW) is about 0.23% and 0.10%.
-If the die's supply is sized on that estimate, the block takes about 0.83% of VDD and 0.71% of VSS, which leaves the die's grid about 1.2%.
+Release 2.2's layouts drew 84.23 mW a lane and 349.41 mW on the die in the same window, with drops of 0.081% and 0.408% on VDD, 0.611% summed at 1.25 times.
+The lane's drop rose in release 2.3 although its power fell, since its worst point now lies in the logic under the centre gap (the slot read multiplexers and the rotation), not at a clock leaf near the west edge.
+The project's own check from the ten taps, with the collector bars' slits cut out, takes the die at 1.25 times release 2.2's window power at 130 MHz (436.8 mW), which release 2.3 stays under, and reads the top at 0.583% on VDD and 0.571% on VSS.
+Up to release 2.2 these figures rested on an estimate of the peak of about twice the whole-run average.
 
 Clocks and resets
 -----------------
@@ -803,22 +815,22 @@ Corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C
    * - decap share
      - lane
      - at least 50% of the row space left free by cells
-     - 2.2: 60.0%
+     - 2.3: 60.3%. 2.2: 60.0%
      - ``make check-decap-lane``
    * - decap share
      - top
      - at least 50% of the row space left free by cells
-     - 2.2: 54.9%
+     - 2.3: 54.5%. 2.2: 54.9%
      - ``make check-decap-top``
    * - spare groups
      - lane
      - at least 1.5% of cell area, no flip-flop over 150 um from a group
-     - 2.2: 53 groups, 2.13%, farthest flip-flop 116.7 um
+     - 2.3: 53 groups, 2.04%, farthest flip-flop 119.2 um. 2.2: 2.13%, 116.7 um
      - ``make check-spares-lane``
    * - spare groups
      - top
      - at least 1.5% of cell area, no flip-flop over 150 um from a group
-     - 2.2: 51 groups, 1.57%, farthest flip-flop 136.0 um
+     - 2.3: 56 groups, 1.66%, farthest flip-flop 132.1 um. 2.2: 51 groups, 1.57%, 136.0 um
      - ``make check-spares-top``
    * - DRC, main rules
      - lane
@@ -853,32 +865,32 @@ Corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C
    * - static IR, final database
      - lane
      - at most 0.6% a rail
-     - 2.2: VDD 0.056% (0.68 mV), VSS 0.049%, at the 130 MHz workload's 45.0 mW (0.051% and 0.044% at 118 MHz)
+     - 2.3, at the full-line-rate power: VDD 0.194% (2.32 mV), VSS 0.079% at 75.55 mW (0.176% and 0.072% at 118 MHz, 68.60 mW). 2.2, at the whole-run average: VDD 0.056% at 45.0 mW
      - lane sign-off
    * - static IR, final database
      - top
      - at most 1.0% a rail
-     - 2.2: VDD 0.235% (2.82 mV), VSS 0.212%, at the 130 MHz workload's 189.2 mW; from the ten taps at 1.25 times the floorplan's estimate of the peak scaled to 130 MHz (446 mW), with the bars' slits cut out: VDD 0.640%, VSS 0.681%
+     - 2.3, at the full-line-rate power: VDD 0.378% (4.53 mV), VSS 0.337% at 314.40 mW; from the ten taps at 1.25 times release 2.2's full-line-rate power at 130 MHz (436.8 mW), with the bars' slits cut out: VDD 0.583%, VSS 0.571%. 2.2, at the whole-run average: VDD 0.235% at 189.2 mW; from the taps at the old estimate (446 mW): VDD 0.640%, VSS 0.681%
      - top sign-off; ``make check-ir-top``
    * - static IR, both levels
      - die
      - at most 2% a rail at 1.25 times the peak
-     - 2.2, at the 130 MHz workload: VDD 0.365%, VSS 0.326% (sum of both levels times 1.25)
+     - 2.3, at the 130 MHz full-line-rate power: VDD 0.714%, VSS 0.520% (sum of both levels times 1.25). 2.2's layouts in the same window: VDD 0.611%; at the whole-run average 0.365%
      - sign-off of each level
    * - setup, func
      - lane
      - at least 0 ns at 8.47 and at 7.69 ns
-     - 2.2: slow +0.919, typical +2.211, fast +2.861 ns at 8.47 ns; slow +0.163, typical +1.455, fast +2.105 ns at 7.69 ns
+     - 2.3: slow +1.076, typical +2.215, fast +2.865 ns at 8.47 ns; slow +0.320, typical +1.459, fast +2.109 ns at 7.69 ns. 2.2: slow +0.919 and +0.163 ns
      - lane sign-off
    * - hold, func
      - lane
      - at least 0 ns
-     - 2.2: slow +0.220, typical +0.143, fast +0.097 ns at both grades
+     - 2.3: slow +0.406, typical +0.228, fast +0.132 ns at both grades. 2.2: fast +0.097 ns
      - lane sign-off
    * - setup, shift
      - lane
      - at least 0 ns at 40 ns
-     - 2.2: slow +19.194, typical +19.866, fast +20.236 ns
+     - 2.3: slow +19.290, typical +19.897, fast +20.240 ns
      - lane sign-off
    * - hold, shift
      - lane
@@ -888,7 +900,7 @@ Corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C
    * - setup, capture
      - lane
      - at least 0 ns at 40 ns
-     - 2.2: slow +19.194, typical +19.866, fast +20.237 ns
+     - 2.3: slow +19.290, typical +19.897, fast +20.240 ns
      - lane sign-off
    * - hold, capture
      - lane
@@ -898,37 +910,37 @@ Corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C
    * - setup, func
      - top
      - at least 0 ns at 8.47 and at 7.69 ns (``hclk`` 10.0 ns)
-     - 2.2: slow +0.801, typical +2.353, fast +2.777 ns at 8.47 ns; slow +0.021, typical +1.573, fast +1.997 ns at 7.69 ns (the pixel reset's recovery into ``u_pix_reset_east``)
+     - 2.3: slow +0.790, typical +2.378, fast +2.755 ns at 8.47 ns; slow +0.153, typical +1.598, fast +1.975 ns at 7.69 ns (the pixel reset's recovery into ``u_pix_reset_east.second_stage``). 2.2: slow +0.801 and +0.021 ns
      - top sign-off
    * - hold, func
      - top
      - at least 0 ns
-     - 2.2: slow +0.180, typical +0.162, fast +0.120 ns at both grades
+     - 2.3: slow +0.419, typical +0.251, fast +0.147 ns at both grades. 2.2: fast +0.120 ns
      - top sign-off
    * - setup, shift
      - top
      - at least 0 ns at 40 ns
-     - 2.2: slow +14.922, typical +17.885, fast +19.497 ns
+     - 2.3: slow +15.121, typical +18.114, fast +19.756 ns
      - top sign-off
    * - hold, shift
      - top
      - at least 0 ns
-     - 2.2: slow +0.180, typical +0.162, fast +0.120 ns
+     - 2.3: slow +0.222, typical +0.096, fast +0.034 ns (the pixel reset's removal at the strips' and lanes' second stages, which lost their delay cell). 2.2: fast +0.120 ns
      - top sign-off
    * - setup, capture
      - top
      - at least 0 ns at 40 ns
-     - 2.2: slow +14.922, typical +17.885, fast +19.497 ns
+     - 2.3: slow +15.121, typical +18.114, fast +19.756 ns
      - top sign-off
    * - hold, capture
      - top
      - at least 0 ns
-     - 2.2: slow +0.180, typical +0.162, fast +0.120 ns
+     - 2.3: slow +0.222, typical +0.096, fast +0.034 ns (the pixel reset's removal at the strips' and lanes' second stages, which lost their delay cell). 2.2: fast +0.120 ns
      - top sign-off
    * - flat timing, both netlists
      - die
      - at least 0 ns
-     - 2.2, on each corner's parasitics at 7.69 ns, over all endpoints: func setup +0.021 ns at slow (the pixel reset's recovery), hold +0.180 ns at slow (pixel data inputs) and +0.097 ns at fast (a lane memory's address); between registers and memories setup +0.163 ns at slow (a lane memory's read data register); shift met
+     - 2.3, on each corner's parasitics at 7.69 ns, over all endpoints: func setup +0.153 ns at slow (the pixel reset's recovery), hold +0.407 ns at slow and +0.136 ns at fast; shift met, hold +0.034 ns at fast (the pixel reset's removal). 2.2: func setup +0.021 ns, hold +0.180 ns at slow
      - ``make check-timing-top``
    * - flat timing, capture
      - die

@@ -134,6 +134,16 @@ Results
      - ``register-groups-case``, clean run first
      - ``register_groups: FAIL, extra_flop: the flip-flops in the tables add up to 0.011501 mW, and the flip-flop rows of the power table to 0.017502 mW (tolerance 0.001 mW)``; ``register_groups: FAIL, no_clock: no activity for valid_q[1]$_DFF_PN0_.CLK``
      - ``make register-groups-case``, 2026-12-27, about 2 s
+   * - power window (``power-window``)
+     - a configuration whose window starts one clock late at 7.69 ns, and one with no window
+     - ``power-window-case``, after the window is derived again from the bench
+     - ``power_window: FAIL, 1 configured window times differ from the run`` with ``power.from_ns is 13161.435, the run gives 13153.745``; ``power.from_ns is None, the run gives 13153.745``
+     - ``make power-window-case``, 2026-12-27, about 1 minute with the bench build
+   * - four-state testbench run (``bench-four-state``)
+     - release 2.2's saturation guard put back into a copy of the RTL
+     - ``case-bench-four-state``
+     - ``edges`` fails with ``OFFSET_0 reads X0000000, expected 00000000`` in window 16
+     - ``make case-bench-four-state``, 2026-12-27, about 2 s
 
 Checks that do not fail
 -----------------------

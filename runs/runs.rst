@@ -487,3 +487,53 @@ Each run with a record has its own note in this folder.
      - \-
      - \-
      - Saturation flags over unwritten memory
+   * - baseline: release 2.2's layouts, power check in the full-line-rate window
+     - lane and top
+     - ``signoff run ... --only power,ir`` on release 2.2's release build, both grades
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - lane 76.48 / 84.23 mW, die 317.30 / 349.41 mW (118 / 130 MHz)
+     - Release 2.3
+   * - lane power steps 1 to 4 (data pins and read gates, estimator gates, slots, held data)
+     - lane
+     - routed lane, ``--only power`` at 130 MHz after each step
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 81.78, 80.51, 77.58, 75.09 mW (84.23 before)
+     - Release 2.3
+   * - lane with the power recovery, lane sign-off in make signoff RECORD=1
+     - lane
+     - sign-off at both grades
+     - +1.076 / +0.320
+     - 0.00
+     - +0.132
+     - 0
+     - DRC with density and LVS clean; clock insertion 2.010 ns over the budget of 1.9 ns
+     - 536,790
+     - Release 2.3
+   * - top with the power recovery, first build
+     - top
+     - sign-off at 118 MHz stopped
+     - \-
+     - \-
+     - \-
+     - 0
+     - electrical: ``scan_in[22]`` met a flop with no buffer
+     - \-
+     - Release 2.3
+   * - top, scan inputs buffered and ECO margins 0.25 / 0.13 ns, --record
+     - top
+     - sign-off at both grades
+     - +0.790 / +0.153
+     - 0.00
+     - +0.034 (the pixel reset's removal in shift, fast)
+     - 0
+     - DRC with density and LVS clean
+     - 269,342
+     - Release 2.3

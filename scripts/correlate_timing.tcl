@@ -101,13 +101,18 @@ foreach line [split [string trim [read $file]] \n] {
         if {![llength $from] || ![llength $to]} {
             fail "$prefix$start or $prefix$end is not in the design"
         }
+        # The top ties some lane inputs (the north halo of the north lane, the south halo of the south
+        # one), so a lane path from such a port exists only in the other lanes.
         set result [slack_of $check $corner {*}[endpoint_option -from $from] {*}[endpoint_option -to $to]]
         if {$result eq ""} {
-            fail "no $check path from $prefix$start to $prefix$end"
+            continue
         }
         if {$worst eq "" || [lindex $result 2] < [lindex $worst 2]} {
             set worst $result
         }
+    }
+    if {$worst eq ""} {
+        fail "no $check path from $start to $end in $reading"
     }
     puts $out "same $check $corner $level [lindex $worst 2] [lindex $worst 0] [lindex $worst 1]"
 }

@@ -1,7 +1,7 @@
 Workload power by group and unit
 ================================
 
-Written by ``make power-breakdown`` (``scripts/power_breakdown.py``) in the release 2.2 run of commit 5237d50, from its four sign-off runs, and copied here unedited below this line.
+Written by ``make power-breakdown`` (``scripts/power_breakdown.py``) in the release 2.3 run of commit 1848393, from its four sign-off runs, each reading the full-line-rate window of the workload run, and copied here unedited below this line.
 
 These tables split the sign-off's workload power of the lane (``arc_lane``) and the top (``mekong_arc``) at both
 speed grades.
@@ -46,36 +46,36 @@ arc_lane (clk at 8.47 ns)
      - share (%)
    * - Memories (SRAM macros)
      - 4
-     - 11.721
+     - 29.420
      - 0.002
-     - 11.722
-     - 28.6
+     - 29.421
+     - 42.9
    * - Registers
-     - 4981
-     - 18.810
-     - 0.003
-     - 18.814
-     - 46.0
+     - 5042
+     - 23.803
+     - 0.004
+     - 23.807
+     - 34.7
    * - Clock network
-     - 957
-     - 5.019
+     - 980
+     - 6.057
      - 0.000
-     - 5.019
-     - 12.3
+     - 6.057
+     - 8.8
    * - Combinational logic
-     - 139713
-     - 5.328
-     - 0.034
-     - 5.362
-     - 13.1
+     - 138816
+     - 9.280
+     - 0.033
+     - 9.313
+     - 13.6
    * - **Total**
-     - 145655
-     - 40.878
+     - 144842
+     - 68.559
      - 0.039
-     - 40.917
+     - 68.598
      - 100.0
 
-Combinational logic holds 119140 fill, decap, tap and antenna cells with 0.031 mW, 0.031 mW of it leakage.
+Combinational logic holds 116294 fill, decap, tap and antenna cells with 0.030 mW, 0.030 mW of it leakage.
 
 Against the sign-off's figures:
 
@@ -90,32 +90,32 @@ Against the sign-off's figures:
      - breakdown holds
    * - total
      - ``power_mw``
-     - 40.917
-     - 40.917
+     - 68.598
+     - 68.598
      - -0.000
      - the groups above
    * - macros
      - ``macro_power_mw``
-     - 11.722
-     - 11.722
+     - 29.421
+     - 29.421
      - +0.000
      - memories and hardened lanes
    * - registers
      - ``sequential_power_mw``
-     - 18.814
-     - 18.814
+     - 23.807
+     - 23.807
      - +0.000
      - the same instances
    * - clock network
      - ``clock_power_mw``
-     - 5.019
-     - 5.019
+     - 6.057
+     - 6.057
      - -0.000
      - the same instances
    * - combinational logic
      - ``combinational_power_mw``
-     - 5.362
-     - 5.362
+     - 9.313
+     - 9.313
      - +0.000
      - the same instances
 
@@ -133,36 +133,36 @@ arc_lane_130mhz (clk at 7.69 ns)
      - share (%)
    * - Memories (SRAM macros)
      - 4
-     - 12.869
+     - 32.403
      - 0.002
-     - 12.870
-     - 28.6
+     - 32.405
+     - 42.9
    * - Registers
-     - 4981
-     - 20.687
-     - 0.003
-     - 20.691
-     - 46.0
+     - 5042
+     - 26.217
+     - 0.004
+     - 26.221
+     - 34.7
    * - Clock network
-     - 957
-     - 5.522
+     - 980
+     - 6.671
      - 0.000
-     - 5.523
-     - 12.3
+     - 6.671
+     - 8.8
    * - Combinational logic
-     - 139713
-     - 5.858
-     - 0.034
-     - 5.892
-     - 13.1
+     - 138816
+     - 10.221
+     - 0.033
+     - 10.254
+     - 13.6
    * - **Total**
-     - 145655
-     - 44.936
+     - 144842
+     - 75.513
      - 0.039
-     - 44.975
+     - 75.552
      - 100.0
 
-Combinational logic holds 119140 fill, decap, tap and antenna cells with 0.031 mW, 0.031 mW of it leakage.
+Combinational logic holds 116294 fill, decap, tap and antenna cells with 0.030 mW, 0.030 mW of it leakage.
 
 Against the sign-off's figures:
 
@@ -177,32 +177,32 @@ Against the sign-off's figures:
      - breakdown holds
    * - total
      - ``power_mw``
-     - 44.975
-     - 44.975
+     - 75.552
+     - 75.552
      - -0.000
      - the groups above
    * - macros
      - ``macro_power_mw``
-     - 12.870
-     - 12.870
+     - 32.405
+     - 32.405
      - +0.000
      - memories and hardened lanes
    * - registers
      - ``sequential_power_mw``
-     - 20.691
-     - 20.691
+     - 26.221
+     - 26.221
      - +0.000
      - the same instances
    * - clock network
      - ``clock_power_mw``
-     - 5.523
-     - 5.523
-     - +0.000
+     - 6.671
+     - 6.671
+     - -0.000
      - the same instances
    * - combinational logic
      - ``combinational_power_mw``
-     - 5.892
-     - 5.892
+     - 10.254
+     - 10.254
      - +0.000
      - the same instances
 
@@ -218,12 +218,12 @@ mekong_arc (pix_clk at 8.47 ns)
      - leakage (mW)
      - total (mW)
      - share (%)
-   * - Hardened lanes, 4 x arc_lane at 40.917 mW
+   * - Hardened lanes, 4 x arc_lane at 68.598 mW
      - 4
-     - 163.512
-     - 0.156
-     - 163.667
-     - 95.1
+     - 274.236
+     - 0.154
+     - 274.391
+     - 96.1
    * - Memories (SRAM macros)
      - 0
      - 0.000
@@ -232,30 +232,30 @@ mekong_arc (pix_clk at 8.47 ns)
      - 0.0
    * - Registers
      - 2412
-     - 5.129
+     - 5.880
      - 0.002
-     - 5.131
-     - 3.0
+     - 5.882
+     - 2.1
    * - Clock network
-     - 561
-     - 2.578
+     - 598
+     - 3.481
      - 0.000
-     - 2.578
-     - 1.5
+     - 3.482
+     - 1.2
    * - Combinational logic
-     - 140475
-     - 0.703
-     - 0.057
-     - 0.759
-     - 0.4
+     - 141212
+     - 1.714
+     - 0.056
+     - 1.771
+     - 0.6
    * - **Total**
-     - 143452
-     - 171.922
-     - 0.214
-     - 172.136
+     - 144226
+     - 285.312
+     - 0.212
+     - 285.525
      - 100.0
 
-Combinational logic holds 130716 fill, decap, tap and antenna cells with 0.056 mW, 0.056 mW of it leakage. The clock network holds 4 cells outside the sign-off's clock group (4 sg13g2_antennanp) with -62.801 pW.
+Combinational logic holds 130419 fill, decap, tap and antenna cells with 0.055 mW, 0.055 mW of it leakage. The clock network holds 5 cells outside the sign-off's clock group (5 sg13g2_antennanp) with -80.923 pW.
 
 Against the sign-off's figures:
 
@@ -270,34 +270,34 @@ Against the sign-off's figures:
      - breakdown holds
    * - total
      - ``power_mw``
-     - 172.136
-     - 172.136
+     - 285.525
+     - 285.525
      - -0.000
      - the groups above
    * - macros
      - ``macro_power_mw``
-     - 163.667
-     - 163.667
+     - 274.391
+     - 274.391
      - +0.000
      - memories and hardened lanes
    * - registers
      - ``sequential_power_mw``
-     - 5.131
-     - 5.131
+     - 5.882
+     - 5.882
      - +0.000
      - the same instances
    * - clock network
      - ``clock_power_mw``
-     - 2.578
-     - 2.578
+     - 3.482
+     - 3.482
      - -0.000
-     - the same, and 4 cells on clock nets
+     - the same, and 5 cells on clock nets
    * - combinational logic
      - ``combinational_power_mw``
-     - 0.759
-     - 0.759
+     - 1.771
+     - 1.771
      - +0.000
-     - the same, less those 4 cells
+     - the same, less those 5 cells
 
 With each lane opened into the groups of its own run:
 
@@ -311,28 +311,28 @@ With each lane opened into the groups of its own run:
      - share (%)
    * - Memories (SRAM macros)
      - 0.000
-     - 46.890
-     - 46.890
-     - 27.2
+     - 117.684
+     - 117.684
+     - 41.2
    * - Registers
-     - 5.131
-     - 75.255
-     - 80.386
-     - 46.7
+     - 5.882
+     - 95.226
+     - 101.108
+     - 35.4
    * - Clock network
-     - 2.578
-     - 20.076
-     - 22.655
-     - 13.2
+     - 3.482
+     - 24.229
+     - 27.710
+     - 9.7
    * - Combinational logic
-     - 0.759
-     - 21.446
-     - 22.206
-     - 12.9
+     - 1.771
+     - 37.251
+     - 39.022
+     - 13.7
    * - **Total**
-     - 8.469
-     - 163.667
-     - 172.136
+     - 11.134
+     - 274.391
+     - 285.525
      - 100.0
 
 mekong_arc_130mhz (pix_clk at 7.69 ns)
@@ -347,12 +347,12 @@ mekong_arc_130mhz (pix_clk at 7.69 ns)
      - leakage (mW)
      - total (mW)
      - share (%)
-   * - Hardened lanes, 4 x arc_lane at 44.975 mW
+   * - Hardened lanes, 4 x arc_lane at 75.552 mW
      - 4
-     - 179.746
-     - 0.156
-     - 179.901
-     - 95.1
+     - 302.052
+     - 0.154
+     - 302.206
+     - 96.1
    * - Memories (SRAM macros)
      - 0
      - 0.000
@@ -361,30 +361,30 @@ mekong_arc_130mhz (pix_clk at 7.69 ns)
      - 0.0
    * - Registers
      - 2412
-     - 5.612
+     - 6.444
      - 0.002
-     - 5.614
-     - 3.0
+     - 6.445
+     - 2.1
    * - Clock network
-     - 561
-     - 2.819
+     - 598
+     - 3.802
      - 0.000
-     - 2.819
-     - 1.5
+     - 3.802
+     - 1.2
    * - Combinational logic
-     - 140475
-     - 0.772
-     - 0.057
-     - 0.829
-     - 0.4
+     - 141212
+     - 1.887
+     - 0.056
+     - 1.944
+     - 0.6
    * - **Total**
-     - 143452
-     - 188.948
-     - 0.214
-     - 189.163
+     - 144226
+     - 314.185
+     - 0.212
+     - 314.397
      - 100.0
 
-Combinational logic holds 130716 fill, decap, tap and antenna cells with 0.056 mW, 0.056 mW of it leakage. The clock network holds 4 cells outside the sign-off's clock group (4 sg13g2_antennanp) with -70.924 pW.
+Combinational logic holds 130419 fill, decap, tap and antenna cells with 0.055 mW, 0.055 mW of it leakage. The clock network holds 5 cells outside the sign-off's clock group (5 sg13g2_antennanp) with -91.322 pW.
 
 Against the sign-off's figures:
 
@@ -399,34 +399,34 @@ Against the sign-off's figures:
      - breakdown holds
    * - total
      - ``power_mw``
-     - 189.163
-     - 189.163
+     - 314.397
+     - 314.397
      - -0.000
      - the groups above
    * - macros
      - ``macro_power_mw``
-     - 179.901
-     - 179.901
+     - 302.206
+     - 302.206
      - +0.000
      - memories and hardened lanes
    * - registers
      - ``sequential_power_mw``
-     - 5.614
-     - 5.614
+     - 6.445
+     - 6.445
      - +0.000
      - the same instances
    * - clock network
      - ``clock_power_mw``
-     - 2.819
-     - 2.819
+     - 3.802
+     - 3.802
      - -0.000
-     - the same, and 4 cells on clock nets
+     - the same, and 5 cells on clock nets
    * - combinational logic
      - ``combinational_power_mw``
-     - 0.829
-     - 0.829
+     - 1.944
+     - 1.944
      - +0.000
-     - the same, less those 4 cells
+     - the same, less those 5 cells
 
 With each lane opened into the groups of its own run:
 
@@ -440,28 +440,28 @@ With each lane opened into the groups of its own run:
      - share (%)
    * - Memories (SRAM macros)
      - 0.000
-     - 51.481
-     - 51.481
-     - 27.2
+     - 129.620
+     - 129.620
+     - 41.2
    * - Registers
-     - 5.614
-     - 82.763
-     - 88.377
-     - 46.7
+     - 6.445
+     - 104.883
+     - 111.329
+     - 35.4
    * - Clock network
-     - 2.819
-     - 22.091
-     - 24.910
-     - 13.2
+     - 3.802
+     - 26.686
+     - 30.488
+     - 9.7
    * - Combinational logic
-     - 0.829
-     - 23.566
-     - 24.395
-     - 12.9
+     - 1.944
+     - 41.016
+     - 42.960
+     - 13.7
    * - **Total**
-     - 9.261
-     - 179.901
-     - 189.163
+     - 12.191
+     - 302.206
+     - 314.397
      - 100.0
 
 Lane units
@@ -485,7 +485,7 @@ Registers, memories and named logic go to the unit that their name begins with:
    * - Median and threshold
      - ``median_q``, ``u_thresholds``, ``result_q``, ``flags_q``
    * - Window and control
-     - ``u_window``, ``rotation``, ``current_q``, ``valid_q``, ``line_q``, ``sector_q``, ``word_q``, ``sample_q``, ``ref_ok_q``, ``arm_q``, ``memory_q``, ``toggle_q``, ``g_stage_gate``, ``out_data``, ``out_defects``, ``spare_*``
+     - ``u_window``, ``rotation``, ``current_q``, ``current_q1``, ``current_q10``, ``slot``, ``slot_pointer``, ``g_slot``, ``pixel_q``, ``valid_q``, ``line_q``, ``sector_q``, ``word_q``, ``sample_q``, ``ref_ok_q``, ``arm_q``, ``memory_q``, ``toggle_q``, ``g_stage_gate``, ``out_data``, ``out_defects``, ``spare_*``
 
 The threshold comparison (``above`` and ``below`` against each pixel's limit) is made in ``u_residual``, so the
 residual goes with the median and the thresholds.
@@ -522,68 +522,68 @@ arc_lane (clk at 8.47 ns)
      - by name (mW)
      - by rule (mW)
    * - Memories
-     - 11.722
-     - 2.079
-     - 0.681
-     - 1.131
-     - 15.613
-     - 38.2
-     - 13.802
-     - 1.812
+     - 29.421
+     - 2.419
+     - 0.658
+     - 1.246
+     - 33.743
+     - 49.2
+     - 31.840
+     - 1.903
    * - SAD bank
      - 0.000
-     - 2.650
-     - 0.603
-     - 0.976
-     - 4.228
+     - 4.384
+     - 0.981
+     - 1.672
+     - 7.038
      - 10.3
-     - 2.650
-     - 1.578
+     - 4.384
+     - 2.654
    * - Offset estimator
      - 0.000
-     - 1.064
-     - 0.396
-     - 0.120
-     - 1.579
-     - 3.9
-     - 1.064
-     - 0.516
+     - 0.374
+     - 0.252
+     - 0.031
+     - 0.657
+     - 1.0
+     - 0.374
+     - 0.283
    * - Interpolation
      - 0.000
-     - 2.127
-     - 0.439
-     - 1.382
-     - 3.948
-     - 9.6
-     - 2.127
-     - 1.821
+     - 3.611
+     - 0.687
+     - 2.333
+     - 6.631
+     - 9.7
+     - 3.611
+     - 3.021
    * - Median and threshold
      - 0.000
-     - 1.001
-     - 0.421
-     - 0.588
-     - 2.009
-     - 4.9
-     - 1.001
-     - 1.008
+     - 1.256
+     - 0.440
+     - 1.252
+     - 2.947
+     - 4.3
+     - 1.256
+     - 1.691
    * - Window and control
      - 0.000
-     - 9.893
-     - 2.481
-     - 1.165
-     - 13.539
-     - 33.1
-     - 9.893
-     - 3.645
+     - 11.764
+     - 3.039
+     - 2.779
+     - 17.582
+     - 25.6
+     - 11.764
+     - 5.818
    * - **Total**
-     - 11.722
-     - 18.814
-     - 5.019
-     - 5.362
-     - 40.917
+     - 29.421
+     - 23.807
+     - 6.057
+     - 9.313
+     - 68.598
      - 100.0
-     - 30.536
-     - 10.381
+     - 53.228
+     - 15.370
 
 arc_lane_130mhz (clk at 7.69 ns)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -601,65 +601,65 @@ arc_lane_130mhz (clk at 7.69 ns)
      - by name (mW)
      - by rule (mW)
    * - Memories
-     - 12.870
-     - 2.288
-     - 0.750
-     - 1.243
-     - 17.151
-     - 38.1
-     - 15.158
-     - 1.993
+     - 32.405
+     - 2.664
+     - 0.724
+     - 1.372
+     - 37.165
+     - 49.2
+     - 35.069
+     - 2.096
    * - SAD bank
      - 0.000
-     - 2.913
-     - 0.663
-     - 1.073
-     - 4.649
+     - 4.829
+     - 1.081
+     - 1.842
+     - 7.752
      - 10.3
-     - 2.913
-     - 1.736
+     - 4.829
+     - 2.923
    * - Offset estimator
      - 0.000
-     - 1.172
-     - 0.436
-     - 0.131
-     - 1.739
-     - 3.9
-     - 1.172
-     - 0.568
+     - 0.412
+     - 0.278
+     - 0.034
+     - 0.723
+     - 1.0
+     - 0.412
+     - 0.312
    * - Interpolation
      - 0.000
-     - 2.338
-     - 0.482
-     - 1.520
-     - 4.341
+     - 3.977
+     - 0.757
+     - 2.570
+     - 7.304
      - 9.7
-     - 2.338
-     - 2.002
+     - 3.977
+     - 3.327
    * - Median and threshold
      - 0.000
-     - 1.101
-     - 0.463
-     - 0.646
-     - 2.210
-     - 4.9
-     - 1.101
-     - 1.109
+     - 1.383
+     - 0.484
+     - 1.379
+     - 3.246
+     - 4.3
+     - 1.383
+     - 1.863
    * - Window and control
      - 0.000
-     - 10.879
-     - 2.729
-     - 1.278
-     - 14.885
-     - 33.1
-     - 10.879
-     - 4.007
+     - 12.957
+     - 3.347
+     - 3.058
+     - 19.361
+     - 25.6
+     - 12.957
+     - 6.405
    * - **Total**
-     - 12.870
-     - 20.691
-     - 5.523
-     - 5.892
-     - 44.975
+     - 32.405
+     - 26.221
+     - 6.671
+     - 10.254
+     - 75.552
      - 100.0
-     - 33.561
-     - 11.414
+     - 58.626
+     - 16.925

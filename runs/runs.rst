@@ -537,3 +537,13 @@ Each run with a record has its own note in this folder.
      - DRC with density and LVS clean
      - 269,342
      - Release 2.3
+   * - Release 2.3, make signoff RELEASE=1 on a fresh clone (1848393)
+     - lane and top
+     - sign-off of all four configurations passing with both power goals; check-lane (clock insertion) and correlate failed, both listed (6,101 s, peak 22.8 GiB)
+     - lane +1.076 / +0.320, top +0.790 / +0.153 (118 / 130 MHz)
+     - 0.00
+     - +0.132 (lane), +0.034 (top)
+     - 0
+     - DRC with density and LVS clean at both levels; the kit's extra rules 0 markers on both GDS files
+     - 536,790 (lane), 269,342 (top)
+     - Release 2.3

@@ -44,3 +44,10 @@ min = 8.0
 [[goal]]
 figure = "die_area_um2"
 max = 2060100.0
+
+# POWER
+# In the full-line-rate window of the workload run, a lane of the 130 MHz grade draws no more than
+# a lane of the 118 MHz grade did in release 2.2 over the same lines (76.48 mW, rounded down).
+[[goal]]
+figure = "power_mw"
+max = 76.4

@@ -97,3 +97,10 @@ max = 20.0
 [[goal]]
 figure = "die_area_um2"
 max = 10470000.0
+
+# POWER
+# In the full-line-rate window of the workload run, the die of the 130 MHz grade draws no more than
+# the die of the 118 MHz grade did in release 2.2 over the same lines (317.30 mW, rounded down).
+[[goal]]
+figure = "power_mw"
+max = 317.3

@@ -40,7 +40,7 @@ if {[llength $gates]} {
 }
 
 # SYNTHESIS
-synthesize -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 
 # OUTPUTS
 write_netlist $out_dir/$design.v

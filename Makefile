@@ -89,6 +89,7 @@ $(LANE_TARGETS): export SPARE_AREA_PCT := 1.7
 $(LANE_TARGETS): export SPARE_REACH := 150
 $(LANE_TARGETS): export CTS_MAX_SKEW := 0.15
 $(LANE_TARGETS): export CTS_MAX_SLEW := 0.15
+$(LANE_TARGETS): export CLOCK_GATE_SINKS := 64
 $(LANE_TARGETS): export HOLD_MARGIN := 0.1
 $(LANE_TARGETS): export DECAP_SHARE_PCT := 60
 $(LANE_TARGETS): export ROUTE_THREADS := $(FLOW_THREADS)
@@ -159,7 +160,7 @@ lane-spares: place-lane
 	@$(call pnr_stage,$(LANE),spares,place_detail,lane,,MACRO_HALO SPARE_AREA_PCT SPARE_REACH)
 
 cts-lane: lane-spares
-	@$(call corner_stage,cts,spares,CTS_MAX_SKEW CTS_MAX_SLEW HOLD_MARGIN)
+	@$(call corner_stage,cts,spares,CTS_MAX_SKEW CTS_MAX_SLEW CLOCK_GATE_SINKS HOLD_MARGIN)
 	@cat $(LANE_DIR)/reports/cts.txt
 
 route-lane: cts-lane

@@ -3,6 +3,71 @@ source flow/lane/corners.tcl
 load_design
 estimate_parasitics -placement
 
+# CLOCK GATES AT THEIR SINKS
+# A gate with hundreds of sinks sat five levels above them, and the tree was balanced to that depth
+# everywhere. Each gate is therefore split into copies of at most CLOCK_GATE_SINKS sinks (eight leaf
+# clusters of eight, the cell's fanout limit), one for each patch of its sinks and placed at its centre,
+# so that a copy takes the place of the level above the leaves.
+set block [ord::get_db_block]
+set clone_limit $::env(CLOCK_GATE_SINKS)
+proc split_sinks {sinks limit} {
+    if {[llength $sinks] <= $limit} {
+        return [list $sinks]
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set x_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set y_span [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$x_span >= $y_span ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set groups [expr {int(ceil([llength $sinks] / double($limit)))}]
+    set half [expr {($groups / 2) * int(ceil([llength $sinks] / double($groups)))}]
+    concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+        [split_sinks [lrange $sorted $half end] $limit]
+}
+set clone_count 0
+foreach gate [$block getInsts] {
+    if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set output [$gate findITerm GCLK]
+    set net [$output getNet]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {[llength $sinks] <= $clone_limit} continue
+    set index 0
+    foreach group [split_sinks $sinks $clone_limit] {
+        set x [expr {int([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group])}]
+        set y [expr {int([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group])}]
+        if {$index == 0} {
+            set copy $gate
+        } else {
+            set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
+            foreach pin {CLK GATE SCE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set copy_net [odb::dbNet_create $block "[$net getName]_copy$index"]
+            [$copy findITerm GCLK] connect $copy_net
+            foreach sink $group {
+                set iterm [lindex $sink 0]
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            incr clone_count
+        }
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        incr index
+    }
+}
+puts "clock gate copies: $clone_count at $clone_limit sinks a gate at most"
+global_connect
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
 # CLOCK TREE
 # Leaves of eight sinks at most, for the kit's fanout limit, which binds clock nets too. The skew
 # bound keeps the port registers near the mean arrival that the port budgets count from.

@@ -42,6 +42,7 @@ $(TOP_TARGETS): export CTS_MAX_SLEW := 0.2
 
 # Wires between the strips run up to 3.5 mm, so they get a repeater at least every 1 mm (in um)
 $(TOP_TARGETS): export MAX_WIRE_LENGTH := 1000
+$(TOP_TARGETS): export EAST_RESET_STAGE_REACH := 700
 
 # Setup slack kept in hand at global route, for what extraction adds on long top-level wires
 $(TOP_TARGETS): export ROUTE_SETUP_MARGIN := 0.3
@@ -96,7 +97,7 @@ pdn-top: scan-swap-top
 		env ODB_IN=$(TOP_DIR)/scan_swap.odb ODB_OUT=$(TOP_DIR)/pdn.odb $(PNR_RUN) flow/top/pdn.tcl)
 
 place-global-top: pdn-top
-	@$(call run_stage,$(TOP),place_global,$(TOP_DIR)/pdn.odb flow/top/place_global.tcl $(TOP_INPUTS),$(TOP_VARS), \
+	@$(call run_stage,$(TOP),place_global,$(TOP_DIR)/pdn.odb flow/top/place_global.tcl $(TOP_INPUTS),$(TOP_VARS) EAST_RESET_STAGE_REACH, \
 		$(TOP_DIR)/place_global.odb $(TOP_DIR)/reports/place_global.txt, \
 		env ODB_IN=$(TOP_DIR)/pdn.odb ODB_OUT=$(TOP_DIR)/place_global.odb $(PNR_RUN) flow/top/place_global.tcl)
 

@@ -12,8 +12,8 @@ insert_buffer -buffer_cell sg13g2_buf_2 -net $test_net -buffer_name test_mode_bu
 # RESET STAGES AT THEIR PORTS
 # The pixel reset synchronizers' first stages and both flops of hresetn's pixel-clock synchronizer are
 # placed at their ports and locked there through legalization, because each port's input delay counts
-# inside its bound (7.69 - 5.0 = 2.69 ns from hresetn). The strips' second stages are left to the placer,
-# which pulls each to its loads.
+# inside its bound (7.69 - 5.0 = 2.69 ns from hresetn). The west and north strips' second stages are left to
+# the placer, which pulls each to its loads.
 proc instances_named {pattern} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -99,6 +99,21 @@ if {[llength $host_stages] != 2} {
 }
 place_at_port pix_rst_n $first_stages
 place_at_port hresetn $host_stages
+
+# The east strip's second stage is pinned on the pin's own channel, EAST_RESET_STAGE_REACH um in. Left to the
+# placer, it went as far as the die's middle in another channel (2.5 mm of route, 1.11 ns at slow), and the
+# pin's input delay counts inside its recovery bound of one period. Its release to the east strip has a whole
+# period from the flop, and the route from the pin keeps enough delay at fast for removal in shift.
+set east_stage [instances_named {^u_pix_reset_east\.second_stage(\$|$)}]
+if {[llength $east_stage] != 1} {
+    error "place_global: expected one flop u_pix_reset_east.second_stage, found [llength $east_stage]"
+}
+set reset_pin [lindex [[[ord::get_db_block] findBTerm pix_rst_n] getBPins] 0]
+set pin_box [$reset_pin getBBox]
+set reach [expr {int($::env(EAST_RESET_STAGE_REACH) * [[ord::get_db_block] getDefUnits])}]
+place_near "pix_rst_n + $::env(EAST_RESET_STAGE_REACH) um" \
+    [odb::new_Rect [expr {[$pin_box xMin] + $reach}] [$pin_box yMin] [expr {[$pin_box xMax] + $reach}] [$pin_box yMax]] \
+    $east_stage
 
 for {set lane 0} {$lane < 4} {incr lane} {
     set lane_stage [instances_named "^u_lane${lane}_reset\\.second_stage(\\$|$)"]

@@ -639,6 +639,22 @@ def case_counter_clear():
     return traffic, levels
 
 
+def case_short_sets():
+    # Seven two-line sectors and a closing mark. From the fifth sector every lane has one defect on
+    # line 1, inside threshold word 0, so that a bench writes only the four words that differ from
+    # the reset value, and every summary from the fifth set on has a SUM_POP word that is not 0.
+    traffic = Traffic(1313)
+    texture = Texture(traffic.rng, 2, sigma=2.5, amplitude=20.0)
+    traffic.idle(2)
+    for j in range(7):
+        defects = {1: [(lane, (lane + j) % 4, 1, 70) for lane in range(arc.LANES)]} if j >= 4 else {}
+        traffic.sector(texture, 2, 0.0, defects)
+    traffic.close(texture, 0.0)
+    levels = np.full((arc.LANES, arc.BAND), 255)
+    levels[:, 0:4] = 30
+    return traffic, levels
+
+
 CASE_LIST = [
     ("workload", case_workload),
     ("back_to_back", case_back_to_back),
@@ -652,6 +668,7 @@ CASE_LIST = [
     ("registers", case_registers),
     ("edges", case_edges),
     ("counter_clear", case_counter_clear),
+    ("short_sets", case_short_sets),
 ]
 
 

@@ -23,6 +23,9 @@ SIM_RUN = $(SIM) sim --threads $(THREADS) -f $(1) --top $(2)
 SIM_ZERO_DELAY := -nospecify
 # $(call SIM_BENCH,file list,top module,plusargs): one zero-delay run of a testbench with its plusargs
 SIM_BENCH = $(call SIM_RUN,$(1),$(2)) $(SIM_ZERO_DELAY) $(3)
+# $(call SIM_BENCH_PINNED,file list,top module,plusargs): SIM_BENCH with the compile held to THREADS as
+# well, since it takes every core otherwise, for targets that run simulations side by side
+SIM_BENCH_PINNED = $(call SIM_BENCH,$(1),$(2),$(3)) --build-threads $(THREADS)
 
 # EQUIVALENCE
 EQUIV := eqcheck

@@ -433,6 +433,9 @@ extra-rules-clips-case:
 # OWN CHECKS ON BAD INPUTS
 -include flow/cases.mk
 
+# RESET TESTS OF REVIEW ROWS X3 AND X4
+include flow/reset_tests.mk
+
 # HAND-OFF
 include flow/handoff.mk
 

@@ -11,6 +11,8 @@ SYNTH_REF = $(SYNTH) ref --top $(1) $(addprefix --lib ,$(LIB_FILES)) --threads $
 # PLACE AND ROUTE
 PNR := laypnr
 PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(FLOW_THREADS)
+# Timing sessions of the checks, at the checks' thread count
+PNR_TIMING_RUN = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
 # Procedures around the commands that OpenROAD lacks; flow/common.tcl sources them.
 export PNR_HOOKS := tools/pnr.tcl
 

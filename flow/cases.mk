@@ -151,9 +151,10 @@ fault-stack-vdd-taps:
 	env FAULT_ODB=$(TOP_DIR)/final.odb $(PNR_RUN) tests/faults/stack_vdd_taps.tcl
 
 # CORRELATION
-# Sign-off reports and flow and flat readings of one grade, with the flow's reading of the top's hold path
-# 30 ps off in the bad case and 5 ps off in the clean one.
-case-correlate_SAYS := correlate_timing: FAIL, 1 of 8 readings over 20 ps from the sign-off
+# Sign-off facts and reports and flow and flat readings of one grade, with the flat reading of u_lane2's
+# register hold path 30 ps off in the bad case and 5 ps off in the clean one. The lane's worst endpoint
+# starts at a port in both, 100 ps under its register path.
+case-correlate_SAYS := correlate_timing: FAIL, 1 of 14 readings over 20 ps from the sign-off
 case-correlate:
 	@rm -rf $(CASES_DIR)/correlate_clean $(CASES_DIR)/correlate_off
 	@$(PYTHON) tests/cases/correlate/write_case.py --out $(CASES_DIR)/correlate_clean --offset-ps 5

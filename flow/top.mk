@@ -292,7 +292,10 @@ top-help:
 # TIMING CORRELATION
 # For each grade, the worst setup path at slow and hold path at fast of each level's last sign-off, read again as the
 # flow's final stages read them (the level's database with its corner files, both corners in one
-# session) and as the flat timing check reads them (both netlists, each level's corner files). The flat
+# session) and as the flat timing check reads them (both netlists, each level's corner files). At the lane
+# these are the worst paths between its own registers and memories, read in each of the four lanes of the
+# flat design, since a path from a lane port is timed against its budget at sign-off and from the
+# neighbour's register when flat. The lane's ports are held to their budgets by check-ports-top. The flat
 # reading takes the top's plain functional SDC of the grade, whose port delays count from the top's own registers as
 # at sign-off. The source SDC, read flat, would count them from a register among the lanes' too, which
 # put the pixel reset's recovery 465 ps off.
@@ -310,13 +313,13 @@ correlate_grade = mkdir -p $(CORRELATION)/$(1) && \
 		SLOW_LIBS="$(call lane_libs,slow)" FAST_LIBS="$(call lane_libs,fast)" \
 		SPEF_SLOW=$(LANE_FINAL)/final_slow.spef SPEF_FAST=$(LANE_FINAL)/final_fast.spef \
 		CORR_PATHS=$(CORRELATION)/$(1)/paths_arc_lane.txt CORR_OUT=$(CORRELATION)/$(1)/flow_arc_lane.txt \
-		$(PNR_RUN) scripts/correlate_timing.tcl > $(CORRELATION)/$(1)/flow_arc_lane.log 2>&1 || \
+		$(PNR_TIMING_RUN) scripts/correlate_timing.tcl > $(CORRELATION)/$(1)/flow_arc_lane.log 2>&1 || \
 		{ tail -5 $(CORRELATION)/$(1)/flow_arc_lane.log; exit 1; }; } && \
 	{ env $(CORR_GRADE_$(1)) CORR_READING=flow CORR_ODB=$(TOP_DIR)/final.odb SDC_FILE=flow/$(TOP).sdc \
 		SLOW_LIBS="$(SLOW_LIB_FILES)" FAST_LIBS="$(FAST_LIB_FILES)" \
 		SPEF_SLOW=$(TOP_DIR)/final_slow.spef SPEF_FAST=$(TOP_DIR)/final_fast.spef \
 		CORR_PATHS=$(CORRELATION)/$(1)/paths_mekong_arc.txt CORR_OUT=$(CORRELATION)/$(1)/flow_mekong_arc.txt \
-		$(PNR_RUN) scripts/correlate_timing.tcl > $(CORRELATION)/$(1)/flow_mekong_arc.log 2>&1 || \
+		$(PNR_TIMING_RUN) scripts/correlate_timing.tcl > $(CORRELATION)/$(1)/flow_mekong_arc.log 2>&1 || \
 		{ tail -5 $(CORRELATION)/$(1)/flow_mekong_arc.log; exit 1; }; } && \
 	{ env CORR_READING=flat TOP_NETLIST=$(TOP_DIR)/final.v LANE_NETLIST=$(LANE_FINAL)/final.v \
 		SDC_FILE=$(TOP_DIR)/$(TOP)_func_$(1).sdc \
@@ -324,7 +327,7 @@ correlate_grade = mkdir -p $(CORRELATION)/$(1) && \
 		SPEF_SLOW=$(TOP_DIR)/corners/final_slow.spef SPEF_FAST=$(TOP_DIR)/corners/final_fast.spef \
 		LANE_SPEF_SLOW=$(LANE_FINAL)/corners/final_slow.spef LANE_SPEF_FAST=$(LANE_FINAL)/corners/final_fast.spef \
 		CORR_PATHS=$(CORRELATION)/$(1)/paths_flat.txt CORR_OUT=$(CORRELATION)/$(1)/flat.txt \
-		$(PNR_RUN) scripts/correlate_timing.tcl > $(CORRELATION)/$(1)/flat.log 2>&1 || \
+		$(PNR_TIMING_RUN) scripts/correlate_timing.tcl > $(CORRELATION)/$(1)/flat.log 2>&1 || \
 		{ tail -5 $(CORRELATION)/$(1)/flat.log; exit 1; }; } && \
 	$(PYTHON) scripts/correlate_timing.py --stage table --grade $(1) --signoff $(BUILD)/signoff --out $(CORRELATION)/$(1)
 

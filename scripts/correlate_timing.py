@@ -6,6 +6,7 @@ import sys
 
 LEVELS = ("arc_lane", "mekong_arc")
 CHECKS = (("setup", "slow", "slow_1p08V_125C"), ("hold", "fast", "fast_1p32V_m40C"))
+LANES = ("u_lane0", "u_lane1", "u_lane2", "u_lane3")
 LIMIT_PS = 20
 
 
@@ -32,26 +33,66 @@ def worst_path(report):
     return worst
 
 
+# The sign-off's reports hold five paths a group, mostly the lane's port paths, but its timing facts
+# (sta.tsv) give every endpoint's worst slack with the start of that path. A register path is one whose
+# start is no port of the lane and whose end is a register's setup or hold pin.
+def worst_register_path(facts, check):
+    if not os.path.isfile(facts):
+        fail(f"{facts} is missing")
+    side = "max" if check == "setup" else "min"
+    ports = set()
+    rows = []
+    for number, line in enumerate(open(facts), 1):
+        fields = line.rstrip("\n").split("\t")
+        if fields[0] == "port":
+            if len(fields) < 3:
+                fail(f"unreadable port line {number} in {facts}")
+            ports.add(fields[1])
+        elif fields[0] == "slack":
+            if len(fields) != 7:
+                fail(f"unreadable slack line {number} in {facts}")
+            _, path_side, role, at_port, slack, end, start = fields
+            if path_side == side and role == check and at_port == "0":
+                try:
+                    rows.append((float(slack), start, end))
+                except ValueError:
+                    fail(f"unreadable slack line {number} in {facts}")
+    if not ports or not rows:
+        fail(f"{facts} lists no port or no {check} endpoint")
+    inner = [row for row in rows if row[1] not in ports]
+    if not inner:
+        fail(f"{facts} has no {check} endpoint reached from a register")
+    slack, start, end = min(inner)
+    return start, end, slack
+
+
 def signoff_paths(folder, suffix):
     paths = {}
-    for level in LEVELS:
-        for check, corner, name in CHECKS:
-            report = os.path.join(folder, level + suffix, "timing", "func", name, f"{check}.rpt")
-            paths[level, check] = worst_path(report)
+    for check, corner, name in CHECKS:
+        timing = os.path.join(folder, "arc_lane" + suffix, "timing", "func", name)
+        paths["arc_lane", check] = worst_register_path(os.path.join(timing, "sta.tsv"), check)
+        report = os.path.join(folder, "mekong_arc" + suffix, "timing", "func", name, f"{check}.rpt")
+        paths["mekong_arc", check] = worst_path(report)
     return paths
 
 
 def read_results(path):
     if not os.path.isfile(path):
         fail(f"{path} is missing")
-    same, own = {}, {}
+    results = {}
     for line in open(path):
         fields = line.split()
-        if len(fields) != 7:
+        if len(fields) != 8 or fields[0] not in ("same", "own", "own_register"):
             fail(f"unreadable line in {path}: {line.strip()}")
-        kind, check, corner, level, slack, start, end = fields
-        (same if kind == "same" else own)[level, check] = (float(slack), start, end)
-    return same, own
+        kind, check, corner, level, instance, slack, start, end = fields
+        results[kind, level, instance, check] = (float(slack), start, end)
+    return results
+
+
+def reading(results, key, path):
+    if key not in results:
+        fail(f"{path} has no line for {' '.join(key)}")
+    return results[key]
 
 
 parser = argparse.ArgumentParser()
@@ -66,54 +107,67 @@ paths = signoff_paths(args.signoff, "" if args.grade == "118mhz" else "_" + args
 
 # PATH LISTS
 if args.stage == "paths":
-    for level in LEVELS:
+    for level, kind in (("arc_lane", "register"), ("mekong_arc", "worst")):
         with open(os.path.join(args.out, f"paths_{level}.txt"), "w") as handle:
             for check, corner, _ in CHECKS:
                 start, end, _ = paths[level, check]
-                handle.write(f"{check} {corner} {level} {start} {end}\n")
+                handle.write(f"{check} {corner} {level} {kind} {start} {end}\n")
     with open(os.path.join(args.out, "paths_flat.txt"), "w") as handle:
         handle.write(open(os.path.join(args.out, "paths_arc_lane.txt")).read())
         handle.write(open(os.path.join(args.out, "paths_mekong_arc.txt")).read())
     sys.exit(0)
 
 # TABLE
-flow = {}
+results = {}
 for level in LEVELS:
-    same, own = read_results(os.path.join(args.out, f"flow_{level}.txt"))
-    flow.update({key: value for key, value in same.items() if key[0] == level})
-    flow.update({("own", level, check): value for (_, check), value in own.items()})
-flat_same, flat_own = read_results(os.path.join(args.out, "flat.txt"))
+    name = os.path.join(args.out, f"flow_{level}.txt")
+    results["flow", level] = (read_results(name), name)
+name = os.path.join(args.out, "flat.txt")
+results["flat"] = (read_results(name), name)
 
-lines = [".. list-table::", "   :header-rows: 1", "",
-         "   * - level", "     - check", "     - path (start, end)", "     - flow's final report (ns)",
-         "     - flat timing (ns)", "     - sign-off (ns)"]
-notes = []
+readings = []
 for level in LEVELS:
     for check, corner, _ in CHECKS:
-        start, end, signoff = paths[level, check]
-        flow_slack = flow[level, check][0]
-        flat_slack = flat_same[level, check][0]
-        lines += [f"   * - {level}", f"     - {check}, {corner}", f"     - ``{start}``, ``{end}``",
-                  f"     - {flow_slack:+.3f}", f"     - {flat_slack:+.3f}", f"     - {signoff:+.3f}"]
-        for name, value in (("flow", flow_slack), ("flat", flat_slack)):
-            difference = 1000 * (value - signoff)
-            if abs(difference) > LIMIT_PS:
-                notes.append(f"{level} {check}: {name} reads {difference:+.0f} ps against the sign-off")
+        flow, flow_name = results["flow", level]
+        readings.append((level, check, "flow's final report", reading(flow, ("same", level, "-", check), flow_name)))
+        flat, flat_name = results["flat"]
+        for instance in (LANES if level == "arc_lane" else ("-",)):
+            label = "flat timing" + (f", {instance}" if instance != "-" else "")
+            readings.append((level, check, label, reading(flat, ("same", level, instance, check), flat_name)))
+
+lines = [".. list-table::", "   :header-rows: 1", "",
+         "   * - level", "     - check", "     - path (start, end)", "     - sign-off (ns)",
+         "     - reading", "     - slack (ns)", "     - difference (ps)"]
+notes = []
+for level, check, label, (slack, _, _) in readings:
+    start, end, signoff = paths[level, check]
+    corner = dict((name, corner) for name, corner, _ in CHECKS)[check]
+    kind = "register path" if level == "arc_lane" else "worst path"
+    difference = round(1000 * (slack - signoff), 1) + 0.0
+    lines += [f"   * - {level}", f"     - {check}, {corner}, {kind}", f"     - ``{start}``, ``{end}``",
+              f"     - {signoff:+.3f}", f"     - {label}", f"     - {slack:+.3f}", f"     - {difference:+.1f}"]
+    if abs(difference) > LIMIT_PS:
+        notes.append(f"{level} {check}: {label} reads {difference:+.1f} ps against the sign-off")
 lines.append("")
 lines.append("Each reading's own worst path:")
 lines.append("")
-for level in LEVELS:
-    for check, corner, _ in CHECKS:
-        slack, start, end = flow["own", level, check]
-        lines.append(f"- flow, {level}, {check} at {corner}: {slack:+.3f} ns, ``{start}`` to ``{end}``")
+flow_lane, _ = results["flow", "arc_lane"]
+flow_top, _ = results["flow", "mekong_arc"]
+flat, _ = results["flat"]
 for check, corner, _ in CHECKS:
-    slack, start, end = flat_own["all", check]
-    lines.append(f"- flat, die, {check} at {corner}: {slack:+.3f} ns, ``{start}`` to ``{end}``")
+    for label, table, level, instance, kind in (
+            ("flow, arc_lane", flow_lane, "all", "-", "own"),
+            ("flow, arc_lane, between registers", flow_lane, "arc_lane", "-", "own_register"),
+            ("flow, mekong_arc", flow_top, "all", "-", "own"),
+            ("flat, die", flat, "all", "-", "own")) + tuple(
+            (f"flat, {lane}, between registers", flat, "arc_lane", lane, "own_register") for lane in LANES):
+        slack, start, end = reading(table, (kind, level, instance, check), label)
+        lines.append(f"- {label}, {check} at {corner}: {slack:+.3f} ns, ``{start}`` to ``{end}``")
 lines.append("")
 lines += [f"- over {LIMIT_PS} ps: {note}" for note in notes] or [f"- no difference over {LIMIT_PS} ps"]
 with open(os.path.join(args.out, "table.rst"), "w") as handle:
     handle.write("\n".join(lines) + "\n")
 print("\n".join(lines))
 if notes:
-    fail(f"FAIL, {len(notes)} of {2 * len(LEVELS) * len(CHECKS)} readings over {LIMIT_PS} ps from the sign-off")
+    fail(f"FAIL, {len(notes)} of {len(readings)} readings over {LIMIT_PS} ps from the sign-off")
 print(f"correlate_timing: PASS, every reading within {LIMIT_PS} ps of the sign-off")

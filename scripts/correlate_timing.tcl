@@ -47,8 +47,8 @@ foreach clock [all_clocks] {
 }
 
 # PATHS
-# Each line of the path list names a check, a corner, a level and the start and end as the sign-off printed
-# them. A lane's path is read in every lane of the flat design, and the worst is kept.
+# Each line of the path list names a check, a corner, a level, a kind and the start and end as the sign-off
+# printed them. A lane's path is read in every lane of the flat design, one line each.
 proc objects {name} {
     set pattern [string map {[ \\[ ] \\]} $name]
     set cells [get_cells -quiet $pattern]
@@ -76,6 +76,17 @@ proc endpoint_option {side found} {
     return [list $side $objects]
 }
 
+# A register path is named by the pins of the sign-off's timing facts: the launching pin (Q, or a memory's
+# data output) and the checked pin (D or SCD), which tell apart the paths that meet at one flop.
+proc register_options {start end} {
+    set from [get_pins -quiet [string map {[ \\[ ] \\]} $start]]
+    set to [get_pins -quiet [string map {[ \\[ ] \\]} $end]]
+    if {[llength $from] != 1 || [llength $to] != 1} {
+        fail "$start or $end is not one pin of the design"
+    }
+    return [list -from [get_cells -of_objects $from] -through $from -to $to]
+}
+
 proc slack_of {check corner args} {
     set delay [expr {$check eq "setup" ? "max" : "min"}]
     set path [lindex [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack {*}$args] 0]
@@ -86,42 +97,62 @@ proc slack_of {check corner args} {
         [format %.4f [sta::time_sta_ui [$path slack]]]]
 }
 
+# Registers and memories of one lane, or of the whole design for the flow's reading of a level.
+proc register_pins {prefix kind} {
+    set pins [all_registers -$kind]
+    if {$prefix eq ""} {
+        return $pins
+    }
+    return [lmap pin $pins { expr {[string first $prefix [get_full_name $pin]] == 0 ? $pin : [continue]} }]
+}
+
+proc result_line {kind check corner level instance result} {
+    lassign $result start end slack
+    return "$kind $check $corner $level $instance $slack $start $end"
+}
+
 set out [open $::env(CORR_OUT) w]
 set file [open $::env(CORR_PATHS)]
 foreach line [split [string trim [read $file]] \n] {
-    lassign $line check corner level start end
-    if {$check ni {setup hold} || $corner ni {slow fast} || $end eq ""} {
+    lassign $line check corner level kind start end
+    if {$check ni {setup hold} || $corner ni {slow fast} || $kind ni {register worst} || $end eq ""} {
         fail "unreadable path line '$line'"
     }
-    set prefixes [expr {$level eq "arc_lane" && $reading eq "flat" ? [lmap lane $lanes { string cat $lane / }] : {""}}]
-    set worst ""
+    set per_lane [expr {$level eq "arc_lane" && $reading eq "flat"}]
+    set prefixes [expr {$per_lane ? [lmap lane $lanes { string cat $lane / }] : {""}}]
     foreach prefix $prefixes {
+        set instance [expr {$per_lane ? [string trimright $prefix /] : "-"}]
+        if {$kind eq "register"} {
+            set result [slack_of $check $corner {*}[register_options $prefix$start $prefix$end]]
+            if {$result eq ""} {
+                fail "no $check path from $prefix$start to $prefix$end in $reading"
+            }
+            puts $out [result_line same $check $corner $level $instance $result]
+            set own [slack_of $check $corner -from [register_pins $prefix clock_pins] -to [register_pins $prefix data_pins]]
+            if {$own eq ""} {
+                fail "no $check path between the registers of ${prefix}arc_lane in $reading"
+            }
+            puts $out [result_line own_register $check $corner $level $instance $own]
+            continue
+        }
         set from [objects $prefix$start]
         set to [objects $prefix$end]
         if {![llength $from] || ![llength $to]} {
             fail "$prefix$start or $prefix$end is not in the design"
         }
-        # The top ties some lane inputs (the north halo of the north lane, the south halo of the south
-        # one), so a lane path from such a port exists only in the other lanes.
         set result [slack_of $check $corner {*}[endpoint_option -from $from] {*}[endpoint_option -to $to]]
         if {$result eq ""} {
-            continue
+            fail "no $check path from $prefix$start to $prefix$end in $reading"
         }
-        if {$worst eq "" || [lindex $result 2] < [lindex $worst 2]} {
-            set worst $result
-        }
+        puts $out [result_line same $check $corner $level $instance $result]
     }
-    if {$worst eq ""} {
-        fail "no $check path from $start to $end in $reading"
-    }
-    puts $out "same $check $corner $level [lindex $worst 2] [lindex $worst 0] [lindex $worst 1]"
 }
 close $file
 
 # Each reading's own worst path over the whole design.
 foreach check {setup hold} corner {slow fast} {
     set result [slack_of $check $corner]
-    puts $out "own $check $corner all [lindex $result 2] [lindex $result 0] [lindex $result 1]"
+    puts $out [result_line own $check $corner all - $result]
 }
 close $out
 puts "correlate_timing: done, $reading"

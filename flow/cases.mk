@@ -10,7 +10,7 @@ CASE_MAKE := $(MAKE) --no-print-directory LANE_RTL="$(LANE_RTL)" TOP_RTL="$(TOP_
 CASE_LAYOUTS := $(CASES_DIR)/layouts
 CASE_TARGETS := case-spares-lane case-spares-top case-decap-lane case-decap-top case-utilization-lane \
 	case-clock-lane case-tm2-top case-antenna-top case-scan-sim case-reset-sim case-bench-four-state \
-	case-design-files case-cases-check case-correlate
+	case-design-files case-cases-check case-correlate case-ports-top case-ports-unread
 
 .PHONY: check-cases case-layouts $(CASE_TARGETS) fault-stack-vdd-taps
 check-cases: $(CASE_TARGETS) extra-rules-clips-case
@@ -163,3 +163,25 @@ case-correlate:
 		--signoff $(CASES_DIR)/correlate_clean/signoff --out $(CASES_DIR)/correlate_clean/out)
 	@$(call expect_failure,$@,$(PYTHON) scripts/correlate_timing.py --stage table --grade 118mhz \
 		--signoff $(CASES_DIR)/correlate_off/signoff --out $(CASES_DIR)/correlate_off/out)
+
+# LANE PORT BUDGETS
+# Four lanes of a few pins each, read at both grades and corners, and the lane's plain SDC of each grade.
+# in_valid arrives 2.5 ns after the lanes' mean clock at slow, against 3.7 ns in the clean case and a
+# budget narrowed to 2.0 ns at 130 MHz in the bad one. In the unread case u_lane1's in_valid has no time
+# at 118 MHz and the fast corner.
+ports_case = $(PYTHON) scripts/check_lane_ports.py $(foreach grade,118mhz 130mhz,--lane-sdc $(grade)=$(1)/lane_func_$(grade).sdc \
+	$(foreach corner,slow fast,--reading $(grade):$(corner)=$(1)/reading_$(grade)_$(corner).tsv)) --report $(1)/ports.txt --pins $(1)/ports.tsv
+
+case-ports-top_SAYS := check_lane_ports: u_lane2/in_valid setup at 130mhz slow: -0.500 ns against its budget
+case-ports-top:
+	@rm -rf $(CASES_DIR)/ports_clean $(CASES_DIR)/ports_narrow
+	@$(PYTHON) tests/cases/ports/write_case.py --out $(CASES_DIR)/ports_clean
+	@$(PYTHON) tests/cases/ports/write_case.py --out $(CASES_DIR)/ports_narrow --budget-ns 2.0
+	@$(call expect_pass,$@,$(call ports_case,$(CASES_DIR)/ports_clean))
+	@$(call expect_failure,$@,$(call ports_case,$(CASES_DIR)/ports_narrow))
+
+case-ports-unread_SAYS := check_lane_ports: u_lane1/in_valid is neither excluded nor read at 118mhz fast (untimed)
+case-ports-unread:
+	@rm -rf $(CASES_DIR)/ports_unread
+	@$(PYTHON) tests/cases/ports/write_case.py --out $(CASES_DIR)/ports_unread --unread
+	@$(call expect_failure,$@,$(call ports_case,$(CASES_DIR)/ports_unread))

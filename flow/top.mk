@@ -9,7 +9,7 @@ TOP_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('des
 endif
 TOP_TARGETS := synth-top floorplan-top scan-swap-top pdn-top place-global-top scan-stitch-top place-top ir-top \
 	cts-top finish-place-top route-top eco-top final-top gds-top picture-placed-top picture-top \
-	check-top check-tm2-top check-timing-top check-ir-top check-spares-top check-decap-top check-antenna-top \
+	check-top check-tm2-top check-timing-top check-ports-top check-ir-top check-spares-top check-decap-top check-antenna-top \
 	views-top rc-top sdc-top correlate top-help
 
 $(TOP_TARGETS): export DESIGN_NAME := $(TOP)
@@ -222,6 +222,41 @@ check-timing-top:
 	@mkdir -p $(TOP_CHECKS)
 	@$(foreach mode,func shift capture,$(foreach corner,slow fast,$(call flat_timing,$(mode),$(corner));)) true
 
+# LANE PORT BUDGETS
+# Every pin of every lane, read flat in the functional mode at each grade and corner, against the port
+# delays that the lane's constraints set at that grade. The budgets come from the lane's plain SDC of the
+# grade, written from its final database, and the die is read with the top's plain SDC of each grade and
+# corner, as in the flat timing check. Shift and capture are left to the flat timing check, because the
+# lane keeps its functional budgets there while the top times pix_rst_n at 40% of 40 ns into each lane's
+# rst_n (budget 2.5 ns).
+PORTS_DIR := $(TOP_CHECKS)/ports
+PORTS_GRADES := 118mhz 130mhz
+# $(call lane_budget_sdc,grade)
+lane_budget_sdc = env DESIGN_NAME=$(LANE) RESULTS_DIR=$(LANE_DIR) REPORTS_DIR=$(LANE_DIR)/reports \
+		SDC_FILE=flow/$(LANE).sdc ADDITIONAL_LEFS=$(PLATFORM_DIR)/lef/$(SRAM).lef LIB_FILES="$(call lane_libs,slow)" \
+		SDC_MODE=func SIGNOFF_MODE=func $(SDC_GRADE_func_$(1)) ODB_IN=$(LANE_DIR)/final.odb \
+		VIEW_SPEF=$(LANE_DIR)/corners/final_slow.spef SDC_OUT=$(PORTS_DIR)/lane_func_$(1).sdc \
+		$(PNR_TIMING_RUN) flow/write_sdc.tcl > $(PORTS_DIR)/lane_func_$(1)_sdc.log 2>&1 || \
+		{ tail -5 $(PORTS_DIR)/lane_func_$(1)_sdc.log; echo "check_lane_ports: FAIL, no plain SDC of the lane at $(1)"; exit 1; }
+# $(call lane_ports_reading,grade,corner)
+lane_ports_reading = env SIGNOFF_MODE=func $(SDC_GRADE_func_$(1)) LIB_FILES="$(call top_libs,$(2))" \
+		ODB_IN=$(TOP_DIR)/final.odb VIEW_SPEF=$(TOP_DIR)/corners/final_$(2).spef SDC_OUT=$(PORTS_DIR)/top_func_$(1)_$(2).sdc \
+		$(PNR_TIMING_RUN) flow/write_sdc.tcl > $(PORTS_DIR)/top_func_$(1)_$(2)_sdc.log 2>&1 || \
+		{ tail -5 $(PORTS_DIR)/top_func_$(1)_$(2)_sdc.log; echo "check_lane_ports: FAIL, no plain SDC of the top at $(1), $(2)"; exit 1; }; \
+	env PORTS_CORNER=$(2) TOP_NETLIST=$(TOP_DIR)/final.v LANE_NETLIST=$(LANE_FINAL)/final.v LIBS="$(FLAT_LIBS_$(2))" \
+		TOP_SPEF=$(TOP_DIR)/corners/final_$(2).spef LANE_SPEF=$(LANE_FINAL)/corners/final_$(2).spef \
+		SDC_FILE=$(PORTS_DIR)/top_func_$(1)_$(2).sdc PORTS_READING=$(PORTS_DIR)/reading_$(1)_$(2).tsv \
+		$(PNR_TIMING_RUN) scripts/check_lane_ports.tcl > $(PORTS_DIR)/reading_$(1)_$(2).log 2>&1 || \
+		{ tail -5 $(PORTS_DIR)/reading_$(1)_$(2).log; exit 1; }
+
+check-ports-top:
+	@rm -rf $(PORTS_DIR) && mkdir -p $(PORTS_DIR)
+	@$(foreach grade,$(PORTS_GRADES),$(call lane_budget_sdc,$(grade)) && \
+		$(foreach corner,slow fast,$(call lane_ports_reading,$(grade),$(corner)) &&)) true
+	@$(PYTHON) scripts/check_lane_ports.py $(foreach grade,$(PORTS_GRADES),--lane-sdc $(grade)=$(PORTS_DIR)/lane_func_$(grade).sdc \
+		$(foreach corner,slow fast,--reading $(grade):$(corner)=$(PORTS_DIR)/reading_$(grade)_$(corner).tsv)) \
+		--report $(PORTS_DIR)/ports.txt --pins $(PORTS_DIR)/ports.tsv
+
 check-ir-top:
 	@mkdir -p $(TOP_CHECKS)
 	env CHECK_ODB=$(TOP_DIR)/final.odb CHECK_SLITS=$(TOP_DIR)/slits.txt CHECK_DIR=$(TOP_CHECKS)/ir LIMIT_PCT=$(TOP_IR_LIMIT_PCT) \
@@ -287,6 +322,8 @@ top-help:
 	@echo "make views-top             top abstract and slow, typical and fast timing views"
 	@echo "make ir-top                static IR drop of the placed top from the ten taps"
 	@echo "make check-top             TopMetal2 spacing, flat timing, IR and the strict antenna deck"
+	@echo "make check-ports-top       every lane pin read flat against the lane's port budgets, both grades and corners"
+	@echo "make correlate             the sign-off's worst paths as the flow and the flat timing read them"
 	@echo "Top variables: TOP_NETLIST TOP_LANE_LEF TOP_LANE_LIB TOP_LANE_FAST_LIB TOP_LANE_GDS"
 
 # TIMING CORRELATION

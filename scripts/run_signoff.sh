@@ -126,10 +126,13 @@ for target in check-lane check-top check-resets-lane check-resets-top scan-sim r
     report $target
 done
 
-# TIMING CORRELATION
-# The sign-off's worst paths read again as the flow and the flat timing read them.
+# TIMING CORRELATION AND LANE PORT BUDGETS
+# The sign-off's worst paths read again as the flow and the flat timing read them, and every lane pin of
+# the flat die held to the lane's port budgets.
 timed correlate make --no-print-directory correlate PYTHON="$PYTHON"
 report correlate
+timed check-ports-top make --no-print-directory check-ports-top PYTHON="$PYTHON"
+report check-ports-top
 
 # POWER BY GROUP AND BY LANE UNIT
 # Read from the four sign-off runs' own instance tables.

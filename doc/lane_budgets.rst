@@ -118,6 +118,18 @@ In shift mode the period is 40 ns, so this leaves the lane 22 ns less 1.2 ns of 
 The top's figures rest on the lanes' timing views of release 1.2 and are estimates.
 The top's sign-off times each path from end to end through those views, so a top share over its budget shows there and not at the lane.
 
+Check at the top
+----------------
+
+The lane's sign-off holds the lane to these budgets, and the lane port check (``make check-ports-top``) holds the top to them.
+It reads the die flat in the functional mode at both grades and at the slow and fast corners, and takes each lane pin's latest and earliest arrival (inputs) or setup and hold required time (outputs) from the top's real drivers and loads.
+Each time is counted from the mean clock arrival at that lane's own registers, memories and clock gates left out, at its late value for setup and its early value for hold, since the sign-off's timer takes the reference register's clock in the same way.
+At an input the top's side is the arrival less that mean.
+At an output it is the period plus that mean less the setup uncertainty and the required time for setup, and the mean plus the hold uncertainty less the required time for hold.
+The top's side must lie at or under the port's maximum delay at the grade for setup, and at or over its minimum delay for hold.
+The pins that the top ties or leaves open (``u_lane0``'s north halo, ``u_lane3``'s south halo, ``edge_north``, ``edge_south``), ``scan_en`` and ``test_mode`` under case analysis, and ``clk`` are excluded with their reasons, and any other pin without a time fails the check.
+Shift and capture keep the functional budgets and are not checked at the ports, because the top times ``pix_rst_n`` at 40% of 40 ns into each lane's ``rst_n``, whose budget is 2.5 ns. The flat timing check's end-to-end slack decides in those modes.
+
 Sign-off entries
 ----------------
 

@@ -22,28 +22,42 @@ foreach inst [$block getInsts] {
 remove_fillers
 
 # RESET REMOVAL IN SHIFT MODE
-# In shift mode the port reset passes the bypassed stages and is timed as an input of pix_clk, so its
-# release can reach a pixel reset stage's flop ahead of the 2.3 ns clock tree and miss removal at the fast
-# corner. The seven first stages stand at the pin, where that path is shortest, and each gets the shortest
-# delay cell before its reset pin (about 0.08 ns at fast and 0.18 ns at slow): release 2.2's cell of twice
-# that left removal 0.27 ns or more at fast, and took from the port's recovery bound at 7.69 ns as much at
-# slow. The second stages stand at the strips and lane pins, whose route from the pin already covers
-# removal (0.42 to 0.64 ns at fast with the cell in release 2.2), and get none.
-set reset_stages {}
-foreach inst [$block getInsts] {
-    if {[regexp {^(u_pix_reset_(west|north|east)|u_lane[0-3]_reset)\.first_stage} [$inst getName]]
-        && [$inst findITerm RESET_B] ne "NULL"} {
-        lappend reset_stages [$inst getName]
-    }
-}
-if {[llength $reset_stages] != 7} {
-    error "eco: expected the seven first-stage flops of the pixel reset synchronizers, found [llength $reset_stages]"
+# In shift and capture the port reset passes the bypassed stages and is timed as an input of pix_clk, so its
+# release can reach a synchronizer flop ahead of the clock tree and miss removal at the fast corner, while in
+# the functional mode the same pin-to-clear path counts inside the port's recovery bound of one period at
+# slow. Each flop gets its own delay cells before its reset pin, budgeted on its own path at both corners
+# against the lane view of this release (sd1 adds about 0.08 ns at fast and 0.19 ns at slow, sd2 0.12 and
+# 0.26 ns): the budgets and readings are in the run record of release 2.4. The first stages stand at the pin.
+set reset_delays {
+    u_pix_reset_west.first_stage   {sg13g2_dlygate4sd1_1}
+    u_pix_reset_north.first_stage  {sg13g2_dlygate4sd1_1}
+    u_pix_reset_east.first_stage   {sg13g2_dlygate4sd1_1}
+    u_lane0_reset.first_stage      {sg13g2_dlygate4sd1_1}
+    u_lane1_reset.first_stage      {sg13g2_dlygate4sd1_1}
+    u_lane2_reset.first_stage      {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1}
+    u_lane3_reset.first_stage      {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1}
+    u_pix_reset_west.second_stage  {sg13g2_dlygate4sd1_1}
+    u_pix_reset_north.second_stage {sg13g2_dlygate4sd1_1}
+    u_pix_reset_east.second_stage  {sg13g2_dlygate4sd1_1}
+    u_lane1_reset.second_stage     {sg13g2_dlygate4sd1_1}
+    u_lane2_reset.second_stage     {sg13g2_dlygate4sd2_1}
 }
 set reset_index 0
-foreach name $reset_stages {
-    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins "$name/RESET_B"] \
-        -buffer_name eco_reset_delay_$reset_index -net_name eco_reset_delayed_$reset_index
-    incr reset_index
+foreach {stage cells} $reset_delays {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[regexp "^[string map {. \.} $stage](\\\$|\$)" [$inst getName]] && [$inst findITerm RESET_B] ne "NULL"} {
+            lappend found [$inst getName]
+        }
+    }
+    if {[llength $found] != 1} {
+        error "eco: expected one flop $stage with a reset pin, found [llength $found]"
+    }
+    foreach cell $cells {
+        insert_buffer -buffer_cell $cell -load_pins [get_pins "[lindex $found 0]/RESET_B"] \
+            -buffer_name eco_reset_delay_$reset_index -net_name eco_reset_delayed_$reset_index
+        incr reset_index
+    }
 }
 detailed_placement
 

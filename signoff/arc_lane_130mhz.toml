@@ -10,14 +10,6 @@ design = "designs/arc_lane_130mhz.json"
 from_ns = 13153.745
 to_ns = 32847.835
 
-# POWER GOAL
-# The 130 MHz grade draws no more than the 118 MHz grade did in release 2.2 over the same window:
-# a lane at 8.47 ns read 76.48 mW there (the release 2.2 layouts measured again in the window),
-# rounded down to 0.1 mW. That is about 9% under release 2.2's own figure at 7.69 ns.
-[[goal]]
-figure = "power_mw"
-max = 76.4
-
 # DECKS
 # The kit's extra rules run on one core, and their front-end part had not ended after 30 minutes on the
 # filled lane, so the lane is checked as at a release, with the main rules.

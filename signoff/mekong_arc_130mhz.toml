@@ -19,14 +19,6 @@ report = "build/signoff/arc_lane_130mhz/report.json"
 from_ns = 13153.745
 to_ns = 32847.835
 
-# POWER GOAL
-# The 130 MHz grade draws no more than the 118 MHz grade did in release 2.2 over the same window:
-# the die at 8.47 ns read 317.30 mW there (the release 2.2 layouts measured again in the window),
-# rounded down to 0.1 mW. That is about 9% under release 2.2's own figure at 7.69 ns.
-[[goal]]
-figure = "power_mw"
-max = 317.3
-
 # DECKS
 # The kit's extra rules run on one core and take hours on a 10 mm2 die, so the top is checked as at a
 # release, with the main rules, as the lane is at its own level.

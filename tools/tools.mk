@@ -23,6 +23,9 @@ SIM_RUN = $(SIM) sim --threads $(THREADS) -f $(1) --top $(2)
 SIM_ZERO_DELAY := -nospecify
 # $(call SIM_BENCH,file list,top module,plusargs): one zero-delay run of a testbench with its plusargs
 SIM_BENCH = $(call SIM_RUN,$(1),$(2)) $(SIM_ZERO_DELAY) $(3)
+# $(call SIM_RANDOM_START,seed,module): every flop and memory word of the module's instances starts at a
+# value drawn from the seed, and the module runs in two states
+SIM_RANDOM_START = --two-state=random:$(1) --two-state-module $(2)
 
 # EQUIVALENCE
 EQUIV := eqcheck

@@ -16,8 +16,9 @@ export PNR_HOOKS := tools/pnr.tcl
 
 # SIMULATION
 SIM := poppy
-# $(call SIM_RUN,file list,top module): compiles and runs at once in four states, and exits 1 on $error
-SIM_RUN = $(SIM) sim --threads $(THREADS) -f $(1) --top $(2)
+# $(call SIM_RUN,file list,top module): compiles and runs at once in four states, and exits 1 on $error.
+# The build is held to the same thread count, since by default it takes every core.
+SIM_RUN = $(SIM) sim --threads $(THREADS) --build-threads $(THREADS) -f $(1) --top $(2)
 # Zero-delay runs take the cells' and memories' specify blocks out, whose zero-width checks would
 # otherwise fire on every edge.
 SIM_ZERO_DELAY := -nospecify

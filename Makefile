@@ -439,6 +439,9 @@ include flow/handoff.mk
 # POWER BREAKDOWN
 include flow/power.mk
 
+# MINIMUM RESET LENGTH
+include flow/reset_minimum.mk
+
 # SIGN-OFF
 # Every level rebuilt to GDS, the sign-off run on the lane and then on the top, and the project's own
 # checks of what the sign-off does not measure.

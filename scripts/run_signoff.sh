@@ -87,7 +87,7 @@ report build
 
 # PROJECT CHECKS, BESIDE THE SIGN-OFF
 project_checks() {
-    for target in check-lane check-top check-resets-lane check-resets-top scan-sim reset-sim; do
+    for target in check-lane check-top check-resets-lane check-resets-top scan-sim reset-sim reset-x3 reset-x4 reset-minimum; do
         timed $target make --no-print-directory $target PYTHON="$PYTHON" THREADS=2
     done
 }
@@ -122,7 +122,7 @@ report signoff_mekong_arc
 report signoff_mekong_arc_130mhz
 
 wait $checks
-for target in check-lane check-top check-resets-lane check-resets-top scan-sim reset-sim; do
+for target in check-lane check-top check-resets-lane check-resets-top scan-sim reset-sim reset-x3 reset-x4 reset-minimum; do
     report $target
 done
 

@@ -87,6 +87,19 @@ for run in $bench_runs; do
 done
 record bench_four_state $status
 
+# RESET TESTS
+# Rows X3 and X4 and each reset at its minimum length, each with its planted faults. Leaving test mode runs
+# on the placed netlists here, whose chains are stitched, and on the final ones in make signoff.
+make --no-print-directory reset-x3 case-reset-x3 PYTHON="$PYTHON" THREADS="$THREADS" > "$LOGS/reset_x3.log" 2>&1
+record reset_x3 $?
+make --no-print-directory reset-x4 case-reset-x4 PYTHON="$PYTHON" THREADS="$THREADS" \
+    X4_TOP_NETLIST=build/mekong_arc/place_detail.v X4_LANE_NETLIST=build/arc_lane/place_detail.v \
+    > "$LOGS/reset_x4.log" 2>&1
+record reset_x4 $?
+make --no-print-directory reset-minimum case-reset-minimum PYTHON="$PYTHON" THREADS="$THREADS" \
+    > "$LOGS/reset_minimum.log" 2>&1
+record reset_minimum $?
+
 # EARLY SIGN-OFF
 signoff run signoff/arc_lane.toml --early build/arc_lane/early.def -j "$THREADS" \
     --out build/signoff/ci_lane_early > "$LOGS/early_lane.log" 2>&1 && signoff_ok "$LOGS/early_lane.log"

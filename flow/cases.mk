@@ -10,7 +10,7 @@ CASE_MAKE := $(MAKE) --no-print-directory LANE_RTL="$(LANE_RTL)" TOP_RTL="$(TOP_
 CASE_LAYOUTS := $(CASES_DIR)/layouts
 CASE_TARGETS := case-spares-lane case-spares-top case-decap-lane case-decap-top case-utilization-lane \
 	case-clock-lane case-tm2-top case-antenna-top case-scan-sim case-reset-sim case-bench-four-state \
-	case-design-files case-cases-check case-correlate case-ports-top case-ports-unread
+	case-design-files case-cases-check case-correlate case-ports-top case-ports-unread case-channels-top
 
 .PHONY: check-cases case-layouts $(CASE_TARGETS) fault-stack-vdd-taps
 check-cases: $(CASE_TARGETS) extra-rules-clips-case
@@ -185,3 +185,11 @@ case-ports-unread:
 	@rm -rf $(CASES_DIR)/ports_unread
 	@$(PYTHON) tests/cases/ports/write_case.py --out $(CASES_DIR)/ports_unread --unread
 	@$(call expect_failure,$@,$(call ports_case,$(CASES_DIR)/ports_unread))
+
+# A flop between the lanes must fail the channel check, and a repeater there and a flop in a strip must pass.
+case-channels-top_SAYS := check_top_channels: FAIL, 1 cells of other logic between the lanes
+case-channels-top:
+	@$(call expect_pass,$@,$(PYTHON) scripts/check_top_channels.py --def tests/cases/channels/good.def \
+		--lef tests/cases/channels/lane.lef)
+	@$(call expect_failure,$@,$(PYTHON) scripts/check_top_channels.py --def tests/cases/channels/bad.def \
+		--lef tests/cases/channels/lane.lef)

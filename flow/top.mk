@@ -42,7 +42,6 @@ $(TOP_TARGETS): export CTS_MAX_SLEW := 0.2
 
 # Wires between the strips run up to 3.5 mm, so they get a repeater at least every 1 mm (in um)
 $(TOP_TARGETS): export MAX_WIRE_LENGTH := 1000
-$(TOP_TARGETS): export EAST_RESET_STAGE_REACH := 700
 
 # Setup slack kept in hand at global route, for what extraction adds on long top-level wires
 $(TOP_TARGETS): export ROUTE_SETUP_MARGIN := 0.3
@@ -61,7 +60,7 @@ $(TOP_TARGETS): export SPARE_AREA_PCT := 1.7
 SPARE_FINAL_PCT := 1.5
 $(TOP_TARGETS): export SPARE_REACH := 150
 
-TOP_INPUTS := flow/common.tcl $(PNR_HOOKS) flow/$(TOP).sdc $(TECH_LEF) $(SC_LEF) $(TOP_LANE_LEF) $(TOP_LANE_LIB)
+TOP_INPUTS := flow/common.tcl flow/top/channels.tcl $(PNR_HOOKS) flow/$(TOP).sdc $(TECH_LEF) $(SC_LEF) $(TOP_LANE_LEF) $(TOP_LANE_LIB)
 TOP_VARS := $(PNR_VARS) NETLIST MIN_ROUTING_LAYER MAX_ROUTING_LAYER MAX_WIRE_LENGTH TM2_STRAP_WIDTH
 
 .PHONY: $(TOP_TARGETS)
@@ -97,7 +96,7 @@ pdn-top: scan-swap-top
 		env ODB_IN=$(TOP_DIR)/scan_swap.odb ODB_OUT=$(TOP_DIR)/pdn.odb $(PNR_RUN) flow/top/pdn.tcl)
 
 place-global-top: pdn-top
-	@$(call run_stage,$(TOP),place_global,$(TOP_DIR)/pdn.odb flow/top/place_global.tcl $(TOP_INPUTS),$(TOP_VARS) EAST_RESET_STAGE_REACH, \
+	@$(call run_stage,$(TOP),place_global,$(TOP_DIR)/pdn.odb flow/top/place_global.tcl $(TOP_INPUTS),$(TOP_VARS), \
 		$(TOP_DIR)/place_global.odb $(TOP_DIR)/reports/place_global.txt, \
 		env ODB_IN=$(TOP_DIR)/pdn.odb ODB_OUT=$(TOP_DIR)/place_global.odb $(PNR_RUN) flow/top/place_global.tcl)
 
@@ -196,6 +195,10 @@ LANE_FINAL := $(BUILD)/arc_lane
 FLAT_SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 FLAT_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 
+# Between the lanes only repeaters, clock buffers, diodes, fill and decap, as the floorplan allows.
+check-channels-top:
+	$(PYTHON) scripts/check_top_channels.py --def $(TOP_DIR)/final.def --lef $(TOP_LANE_LEF)
+
 check-tm2-top:
 	@mkdir -p $(TOP_CHECKS)
 	env CHECK_ODB=$(TOP_DIR)/final.odb $(PNR_RUN) scripts/check_top_tm2.tcl > $(TOP_CHECKS)/tm2.log 2>&1; \
@@ -277,7 +280,7 @@ check-spares-top:
 check-decap-top:
 	$(PYTHON) scripts/check_lane_final.py decap --def $(TOP_DIR)/final.def $(TOP_LEFS) --min-pct 50
 
-check-top: check-tm2-top check-timing-top check-ir-top check-spares-top check-decap-top check-antenna-top
+check-top: check-channels-top check-tm2-top check-timing-top check-ir-top check-spares-top check-decap-top check-antenna-top
 
 ir-top: place-top
 	@$(call run_stage,$(TOP),ir,$(TOP_DIR)/place_detail.odb flow/top/ir.tcl $(TOP_INPUTS),$(TOP_VARS), \

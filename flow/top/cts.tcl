@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/top/channels.tcl
 source flow/top/corners.tcl
 load_design
 # Estimates follow the extraction rules, so that repair sees the long top-level wires as extraction will.
@@ -13,7 +14,11 @@ estimate_parasitics -placement
 # builder put a buf_4 at the root and a buf_1 on the trunk, which made the registers that the pixel reset's
 # port budget counts from 0.77 ns later and failed that recovery path by 0.33 ns at 130 MHz.
 set clock_cells {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16}
-build_clock_tree $::env(CTS_MAX_SKEW) $::env(CTS_MAX_SLEW) -sink_clustering_size 8 -buf_list $clock_cells
+# The root drives the trunk from the west pin into the middle of the die. Left to choose, the builder took an
+# inv_4 there after a placement change, and the whole tree came 0.6 ns later (the top's flops at 2.79 against
+# 2.12 ns at slow, which the pixel reset's recovery bound counts from), so the root is an inv_16.
+build_clock_tree $::env(CTS_MAX_SKEW) $::env(CTS_MAX_SLEW) -sink_clustering_size 8 -buf_list $clock_cells \
+    -root_buf sg13g2_inv_16
 report_cts -out_file $reports/cts_tree.txt
 
 # Port delays follow the built tree, so the constraints are read again.
@@ -34,6 +39,7 @@ estimate_parasitics -placement
 repair_timing_in_place -setup -skip_pin_swap
 repair_timing_in_place -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
+clear_channels
 optimize_mirroring
 check_placement
 estimate_parasitics -placement

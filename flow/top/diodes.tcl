@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/top/channels.tcl
 source flow/top/corners.tcl
 load_design
 # Estimates follow the extraction rules, so that repair sees the long top-level wires as extraction will.
@@ -86,6 +87,7 @@ foreach lane [$block getInsts] {
 
 global_connect
 detailed_placement
+clear_channels
 check_placement
 estimate_parasitics -placement
 

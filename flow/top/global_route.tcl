@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/top/channels.tcl
 source flow/top/corners.tcl
 load_design
 # Estimates follow the extraction rules, so that repair sees the long top-level wires as extraction will.
@@ -32,6 +33,7 @@ repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 repair_timing_in_place -setup -skip_pin_swap -setup_margin $::env(ROUTE_SETUP_MARGIN)
 repair_timing_in_place -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
+clear_channels
 global_route -end_incremental
 estimate_parasitics -global_routing
 
@@ -39,6 +41,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_MARGIN)
 detailed_placement
+clear_channels
 global_route -end_incremental
 check_placement
 

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/top/channels.tcl
 
 load_design
 
@@ -78,6 +79,7 @@ repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 repair_timing -setup
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 detailed_placement
+clear_channels
 optimize_mirroring
 check_placement -verbose
 

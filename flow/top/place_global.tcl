@@ -97,23 +97,17 @@ set host_stages [concat [instances_named {^u_host_reset_pix\.first_stage(\$|$)}]
 if {[llength $host_stages] != 2} {
     error "place_global: expected the two flops of u_host_reset_pix, found [llength $host_stages]"
 }
-place_at_port pix_rst_n $first_stages
-place_at_port hresetn $host_stages
-
-# The east strip's second stage is pinned on the pin's own channel, EAST_RESET_STAGE_REACH um in. Left to the
-# placer, it went as far as the die's middle in another channel (2.5 mm of route, 1.11 ns at slow), and the
-# pin's input delay counts inside its recovery bound of one period. Its release to the east strip has a whole
-# period from the flop, and the route from the pin keeps enough delay at fast for removal in shift.
+# The east strip's second stage stands at the pin with the first stages. Its recovery bound from the pin is
+# one period less the input delay and the tree's latency at the reference register (about 1.1 ns of route at
+# 7.69 ns), which no row of the east strip is within, and the channels between the lanes hold no logic.
+# Left to the placer it went 2.5 mm into a channel and read +0.11 ns. Its release to the east strip has a
+# whole period from the flop.
 set east_stage [instances_named {^u_pix_reset_east\.second_stage(\$|$)}]
 if {[llength $east_stage] != 1} {
     error "place_global: expected one flop u_pix_reset_east.second_stage, found [llength $east_stage]"
 }
-set reset_pin [lindex [[[ord::get_db_block] findBTerm pix_rst_n] getBPins] 0]
-set pin_box [$reset_pin getBBox]
-set reach [expr {int($::env(EAST_RESET_STAGE_REACH) * [[ord::get_db_block] getDefUnits])}]
-place_near "pix_rst_n + $::env(EAST_RESET_STAGE_REACH) um" \
-    [odb::new_Rect [expr {[$pin_box xMin] + $reach}] [$pin_box yMin] [expr {[$pin_box xMax] + $reach}] [$pin_box yMax]] \
-    $east_stage
+place_at_port pix_rst_n [concat $first_stages $east_stage]
+place_at_port hresetn $host_stages
 
 for {set lane 0} {$lane < 4} {incr lane} {
     set lane_stage [instances_named "^u_lane${lane}_reset\\.second_stage(\\$|$)"]

@@ -5,9 +5,13 @@ SIM_COMMAND = $(call SIM_RUN,{files},{top}) $(SIM_ZERO_DELAY)
 
 .PHONY: scan-sim reset-sim
 
-# Scan shift through every chain of the placed lane, and of the top once its chains are stitched
+# Scan shift through every chain of the placed lane, and of the top once its chains are stitched.
+# SCAN_SIM_STAGE=final shifts the final netlists instead, with the clock tree, its gate copies and the
+# repair buffers in.
+SCAN_SIM_STAGE ?= place_detail
 scan-sim:
-	$(PYTHON) scripts/scan_shift_sim --build $(BUILD) --out $(BUILD)/scan_sim --simulator '$(SIM_COMMAND)'
+	$(PYTHON) scripts/scan_shift_sim --build $(BUILD) --out $(BUILD)/scan_sim_$(SCAN_SIM_STAGE) --simulator '$(SIM_COMMAND)' \
+		--lane-netlist $(BUILD)/arc_lane/$(SCAN_SIM_STAGE).v --top-netlist $(BUILD)/mekong_arc/$(SCAN_SIM_STAGE).v
 
 # RTL top from an unknown start through both resets and a few hundred clocks of traffic
 reset-sim:

@@ -88,7 +88,7 @@ report build
 # PROJECT CHECKS, BESIDE THE SIGN-OFF
 project_checks() {
     for target in check-lane check-top check-resets-lane check-resets-top scan-sim reset-sim reset-x3 reset-x4 reset-minimum; do
-        timed $target make --no-print-directory $target PYTHON="$PYTHON" THREADS=2
+        timed $target make --no-print-directory $target PYTHON="$PYTHON" THREADS=2 SCAN_SIM_STAGE=final
     done
 }
 project_checks &

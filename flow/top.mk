@@ -227,7 +227,8 @@ check-timing-top:
 # Every pin of every lane, read flat in the functional mode at each grade and corner, against the port
 # delays that the lane's constraints set at that grade. The budgets come from the lane's plain SDC of the
 # grade, written from its final database, and the die is read with the top's plain SDC of each grade and
-# corner, as in the flat timing check. Shift and capture are left to the flat timing check, because the
+# corner, as in the flat timing check. The summary gives the top's side of the path behind the worst pin
+# of each group outside its budget. Shift and capture are left to the flat timing check, because the
 # lane keeps its functional budgets there while the top times pix_rst_n at 40% of 40 ns into each lane's
 # rst_n (budget 2.5 ns).
 PORTS_DIR := $(TOP_CHECKS)/ports

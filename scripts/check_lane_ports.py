@@ -102,6 +102,7 @@ def lane_budgets(path):
 def flat_reading(path):
     references = {}
     pins = {}
+    paths = {}
     corner = None
     end = None
     for number, line in enumerate(read_lines(path), 1):
@@ -120,6 +121,12 @@ def flat_reading(path):
                 pins[lane, port] = {"direction": direction, "kind": kind, "leaves": leaves,
                                     "setup": None if setup == "-" else float(setup),
                                     "hold": None if hold == "-" else float(hold)}
+            elif (fields[0] == "path" and len(fields) == 11 and fields[3] in ("setup", "hold")
+                  and fields[4] in ("register", "port")):
+                _, lane, port, check, kind, far, clock, cell, wire, library, time = fields
+                paths[lane, port, check] = {"kind": kind, "far": far, "clock": float(clock), "cell": float(cell),
+                                            "wire": float(wire), "time": float(time),
+                                            "library": None if library == "-" else float(library)}
             else:
                 raise ValueError
         except ValueError:
@@ -128,7 +135,7 @@ def flat_reading(path):
         fail(f"{path} is incomplete: no corner, no pin or no end line that counts them")
     if sorted(references) != sorted(LANES) or sorted({lane for lane, _ in pins}) != sorted(LANES):
         fail(f"{path} does not read exactly the lanes {', '.join(LANES)}")
-    return corner, references, pins
+    return corner, references, pins, paths
 
 
 def exclusion(lane, port):
@@ -149,7 +156,8 @@ def group_of(port):
 # An input's share of the period is its arrival after the reference. An output's is what the top's
 # required time leaves of the period after the reference, which is the delay that the lane's constraints
 # would have to set for the top's side to just fit. The margin is the budget less that share at setup,
-# and the share less the budget at hold.
+# and the share less the budget at hold. The reference is taken late at setup and early at hold in both
+# directions, as the sign-off's timer takes the clock at a port delay's reference pin.
 def margins(pin, budget, reference, clock):
     if pin["direction"] == "input":
         setup_share = pin["setup"] - reference["late"]
@@ -178,6 +186,8 @@ problems = []
 outside = []
 rows = []
 worst = {}
+behind = {}
+figures = {}
 matched = {}
 counts = {"checked": 0, "excluded": 0}
 means = {}
@@ -188,7 +198,7 @@ for entry in args.reading:
     if grade not in sdc or corner not in ("slow", "fast"):
         fail(f"reading {entry} names no known grade and corner")
     budgets, clock = sdc[grade]
-    read_corner, references, pins = flat_reading(path)
+    read_corner, references, pins, paths = flat_reading(path)
     if read_corner != corner:
         fail(f"{path} was read at {read_corner}, not {corner}")
     means[grade, corner] = references
@@ -228,13 +238,36 @@ for entry in args.reading:
                      budget["max"], setup_margin, hold_share, budget["min"], hold_margin))
         for check, margin in (("setup", setup_margin), ("hold", hold_margin)):
             cell = (grade, corner, group, lane, check)
-            if cell not in worst or margin < worst[cell][0]:
+            if cell not in worst or margin < worst[cell][0] or (margin == worst[cell][0] and (lane, port, check) in paths):
                 worst[cell] = (margin, port)
+                behind[cell] = paths.get((lane, port, check))
+                figures[cell] = pin[check]
             if margin < 0:
                 outside.append((grade, corner, group, f"{name} {check} at {grade} {corner}: {margin:+.3f} ns against its budget"))
     for row, (lanes, pattern, _) in enumerate(EXCLUDED):
         if row not in matched.get(key, {}):
             problems.append(f"exclusion {lanes} {pattern} matches no pin at {grade} {corner}")
+
+# PATHS BEHIND THE WORST PINS
+# The reading gives the path behind the worst pin of each bus, which must give the pin's own time.
+for cell, (margin, port) in sorted(worst.items()):
+    grade, corner, group, lane, check = cell
+    path = behind[cell]
+    if path is None:
+        problems.append(f"{lane}/{port} has no {check} path in the reading at {grade} {corner}")
+    elif abs(path["time"] - figures[cell]) > 0.0005:
+        problems.append(f"the {check} path behind {lane}/{port} at {grade} {corner} gives {path['time']:.4f} ns "
+                        f"at the pin, not its time of {figures[cell]:.4f} ns")
+
+
+def far_end(path, reference, check):
+    if path["kind"] == "port" and path["library"] is None:
+        return f"port {path['far']}", f"arrives {path['clock']:.3f}", "-"
+    clock = path["clock"] - reference["late" if check == "setup" else "early"]
+    library = "-" if path["library"] is None else f"{path['library']:+.3f}"
+    name = path["far"] if path["kind"] == "register" else f"port {path['far']}, reference"
+    return name, f"{path['clock']:.3f} ({clock:+.3f})", library
+
 
 # PIN FIGURES
 with open(args.pins, "w") as handle:
@@ -269,6 +302,21 @@ for grade, corner in readings:
                                  if cell[:2] == (grade, corner) and cell[4] == check)
         lines.append(f"worst {check}: {lane}/{port} {margin:+.3f} ns")
     lines.append("")
+lines.append("Groups outside the budget: the worst pin and the top's side of its path, in ns. The far end is the top's")
+lines.append("register (its clock pin for an input, its data pin for an output) or port, with its clock arrival or the")
+lines.append("reference latency of the port's delay, and in parentheses that arrival less the lane's reference.")
+lines.append("Library is the setup or hold time of the top's register, or the output delay of the top's port.")
+lines.append(f"{'reading':14}{'lane':9}{'group':24}{'check':7}{'pin':18}{'margin':>8}  {'far end':54}"
+             f"{'clock':>17}{'cell':>8}{'wire':>8}{'library':>9}")
+for cell, (margin, port) in sorted(worst.items(), key=lambda item: (item[0][0], item[0][1] != "slow", item[0][2:])):
+    grade, corner, group, lane, check = cell
+    path = behind[cell]
+    if margin >= 0 or path is None:
+        continue
+    name, clock, library = far_end(path, means[grade, corner][lane], check)
+    lines.append(f"{grade + ' ' + corner:14}{lane:9}{group:24}{check:7}{port:18}{margin:+8.3f}  {name:54}"
+                 f"{clock:>17}{path['cell']:8.3f}{path['wire']:8.3f}{library:>9}")
+lines.append("")
 lines.append("Excluded pins (pins matched at each reading)")
 first = matched.get(args.reading[0].partition("=")[0], {})
 for row, (lanes, pattern, reason) in enumerate(EXCLUDED):

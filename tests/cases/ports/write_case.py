@@ -74,4 +74,7 @@ for grade, (period, uncertainty) in GRADES.items():
                         hold_time = early + HOLD_UNCERTAINTY - hold
                     handle.write(f"pin\t{lane}\t{port}\t{direction}\ttimed\t{setup_time:.6f}\t{hold_time:.6f}\t"
                                  f"{lane}/leaf_{port}\n")
+                    for check, time in (("setup", setup_time), ("hold", hold_time)):
+                        handle.write(f"path\t{lane}\t{port}\t{check}\tregister\tu_top/far_{port}/CLK\t{late:.6f}\t"
+                                     f"0.500000\t0.100000\t-\t{time:.6f}\n")
             handle.write(f"end\t{len(LANES) * (5 + len(PORTS))}\n")

@@ -10,7 +10,7 @@ CASE_MAKE := $(MAKE) --no-print-directory LANE_RTL="$(LANE_RTL)" TOP_RTL="$(TOP_
 CASE_LAYOUTS := $(CASES_DIR)/layouts
 CASE_TARGETS := case-spares-lane case-spares-top case-decap-lane case-decap-top case-utilization-lane \
 	case-clock-lane case-tm2-top case-antenna-top case-scan-sim case-reset-sim case-bench-four-state \
-	case-design-files case-cases-check case-correlate case-ports-top case-ports-unread
+	case-design-files case-cases-check case-correlate case-ports-top case-ports-unread case-ports-reference
 
 .PHONY: check-cases case-layouts $(CASE_TARGETS) fault-stack-vdd-taps
 check-cases: $(CASE_TARGETS) extra-rules-clips-case
@@ -168,7 +168,9 @@ case-correlate:
 # Four lanes of a few pins each, read at both grades and corners, and the lane's plain SDC of each grade.
 # in_valid arrives 2.5 ns after the lanes' mean clock at slow, against 3.7 ns in the clean case and a
 # budget narrowed to 2.0 ns at 130 MHz in the bad one. In the unread case u_lane1's in_valid has no time
-# at 118 MHz and the fast corner.
+# at 118 MHz and the fast corner. In the reference case u_lane2's out_valid lies 50 ps outside its budget
+# at 130 MHz and slow, at setup and at hold, and 150 ps inside it with the lane's reference taken the way
+# a capture clock is (early for setup, late for hold), so both checks must fail.
 ports_case = $(PYTHON) scripts/check_lane_ports.py $(foreach grade,118mhz 130mhz,--lane-sdc $(grade)=$(1)/lane_func_$(grade).sdc \
 	$(foreach corner,slow fast,--reading $(grade):$(corner)=$(1)/reading_$(grade)_$(corner).tsv)) --report $(1)/ports.txt --pins $(1)/ports.tsv
 
@@ -185,3 +187,9 @@ case-ports-unread:
 	@rm -rf $(CASES_DIR)/ports_unread
 	@$(PYTHON) tests/cases/ports/write_case.py --out $(CASES_DIR)/ports_unread --unread
 	@$(call expect_failure,$@,$(call ports_case,$(CASES_DIR)/ports_unread))
+
+case-ports-reference_SAYS := check_lane_ports: FAIL, pin checks outside their budgets: 2, other problems: 0
+case-ports-reference:
+	@rm -rf $(CASES_DIR)/ports_reference
+	@$(PYTHON) tests/cases/ports/write_case.py --out $(CASES_DIR)/ports_reference --capture-reference
+	@$(call expect_failure,$@,$(call ports_case,$(CASES_DIR)/ports_reference))

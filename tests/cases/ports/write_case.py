@@ -27,6 +27,9 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--out", required=True)
 parser.add_argument("--budget-ns", type=float, default=3.7, help="maximum input delay of in_valid at 130 MHz")
 parser.add_argument("--unread", action="store_true", help="u_lane1's in_valid has no time at 118 MHz and fast")
+parser.add_argument("--capture-reference", action="store_true",
+                    help="u_lane2's out_valid fits its budget at 130 MHz and slow only with the reference taken as a "
+                         "capture clock, early for setup and late for hold")
 args = parser.parse_args()
 os.makedirs(args.out, exist_ok=True)
 
@@ -61,12 +64,16 @@ for grade, (period, uncertainty) in GRADES.items():
             for lane in LANES:
                 for port in ("clk", "scan_en", "test_mode", "edge_north", "edge_south"):
                     handle.write(f"pin\t{lane}\t{port}\tinput\t{untimed[lane, port]}\t-\t-\t-\n")
-                for port, direction, _, setup_slow, setup_fast, hold in PORTS:
+                for port, direction, delay, setup_slow, setup_fast, hold in PORTS:
                     share = setup_slow if corner == "slow" else setup_fast
                     if (lane, port) in untimed or (args.unread and (lane, port, grade, corner) ==
                                                    ("u_lane1", "in_valid", "118mhz", "fast")):
                         handle.write(f"pin\t{lane}\t{port}\t{direction}\tuntimed\t-\t-\t-\n")
                         continue
+                    if args.capture_reference and (lane, port, grade, corner) == ("u_lane2", "out_valid", "130mhz", "slow"):
+                        # 50 ps over the budget at setup and under it at hold, and 150 ps inside it at both with the
+                        # reference 200 ps the other way
+                        share, hold = delay + 0.05, -0.05
                     if direction == "input":
                         setup_time, hold_time = late + share, early + hold
                     else:

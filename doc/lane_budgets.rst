@@ -123,12 +123,106 @@ Check at the top
 
 The lane's sign-off holds the lane to these budgets, and the lane port check (``make check-ports-top``) holds the top to them.
 It reads the die flat in the functional mode at both grades and at the slow and fast corners, and takes each lane pin's latest and earliest arrival (inputs) or setup and hold required time (outputs) from the top's real drivers and loads.
-Each time is counted from the mean clock arrival at that lane's own registers, memories and clock gates left out, at its late value for setup and its early value for hold, since the sign-off's timer takes the reference register's clock in the same way.
-At an input the top's side is the arrival less that mean.
-At an output it is the period plus that mean less the setup uncertainty and the required time for setup, and the mean plus the hold uncertainty less the required time for hold.
+An input counts only the transitions that reach a check, so the fall of ``rst_n`` is left out.
+Each time is counted from the mean clock arrival at that lane's own registers, memories and clock gates left out.
+
+The mean is taken as the sign-off's timer takes the clock at a port delay's reference pin, that is as at the data's launch: late for setup and early for hold, at inputs and outputs alike, and with no reconvergence credit against the other register's clock.
+We reproduced one setup and one hold slack of each direction from the lane's 130 MHz sign-off at both corners in the place-and-route tool's timer, within 0.6 ps (run record "Lane port check conventions").
+That timer takes an output delay's reference as a capture clock, early for setup and late for hold, and credits reconvergence.
+The check therefore sets the top's own output delays with a reference pin (its ``scan_out`` ports) again as plain delays less that register's latency, and reads with reconvergence credit turned off.
+
+At an input the top's side is the arrival less the mean.
+At an output it is the period plus the mean less the setup uncertainty and the required time for setup, and the mean plus the hold uncertainty less the required time for hold.
 The top's side must lie at or under the port's maximum delay at the grade for setup, and at or over its minimum delay for hold.
-The pins that the top ties or leaves open (``u_lane0``'s north halo, ``u_lane3``'s south halo, ``edge_north``, ``edge_south``), ``scan_en`` and ``test_mode`` under case analysis, and ``clk`` are excluded with their reasons, and any other pin without a time fails the check.
-Shift and capture keep the functional budgets and are not checked at the ports, because the top times ``pix_rst_n`` at 40% of 40 ns into each lane's ``rst_n``, whose budget is 2.5 ns. The flat timing check's end-to-end slack decides in those modes.
+For the worst pin of each group outside its budget, the check reports the top's side of the path: the top's register or port at the far end with its clock arrival, and the cell and wire delay between it and the lane's own leaf.
+
+``scan_in`` and ``scan_out`` are read in the functional mode too.
+``scan_en`` is held at 0 there, but the kit's scan flop checks setup and hold on ``SCD`` without a condition, so the link from ``scan_in`` to a chain's first flop is timed in every mode, as is the one from its last flop to ``scan_out``.
+The lane's own sign-off times both against their budgets in this mode (at 130 MHz and slow ``scan_in[4]`` setup +2.840 ns, ``scan_out[4]`` +2.555 ns).
+Shift and capture keep the functional budgets and are not checked at the ports, because the top times ``pix_rst_n`` at 40% of 40 ns into each lane's ``rst_n``, whose budget is 2.5 ns.
+The flat timing check's end-to-end slack decides in those modes.
+
+These pins carry no time and are excluded, and any other pin without a time fails the check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - lanes
+     - reason
+   * - ``halo_n_in``, ``halo_n_out``
+     - ``u_lane0``
+     - tied to 0 and left open by the top, since no lane lies north
+   * - ``halo_s_in``, ``halo_s_out``
+     - ``u_lane3``
+     - tied to 0 and left open by the top, since no lane lies south
+   * - ``edge_north``, ``edge_south``
+     - all
+     - tied by the top
+   * - ``scan_en``, ``test_mode``
+     - all
+     - held at 0 by case analysis
+   * - ``clk``
+     - all
+     - the reference of every other pin
+
+On the release 2.4 development layouts the check fails with 1,266 of 7,664 pin readings outside their budgets, none at both checks.
+``rst_n``, ``cfg_rdata``, ``cfg_busy`` and the halo ports keep within theirs, and at the fast corner only hold fails.
+The 118 MHz readings equal the 130 MHz ones but for the scan ports, whose budget is 45% of the longer period.
+The groups outside, at 130 MHz:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group, check, corner
+     - pins outside
+     - worst margin
+     - worst pin
+     - the top's side of its path
+   * - ``in_*``, setup, slow
+     - 3, in ``u_lane0``
+     - -0.384 ns
+     - ``u_lane0/in_ref_ok[2]``
+     - from ``u_sequencer.in_ref_ok[2]``, clocked 0.241 ns after the lane's late mean, through 3.596 ns of cells and 0.246 ns of wire
+   * - ``cfg_address``, ``cfg_wdata``, setup, slow
+     - 26, in ``u_lane2`` (-0.084 ns) and ``u_lane3``
+     - -0.881 ns
+     - ``u_lane3/cfg_wdata[16]``
+     - from ``u_pix_regs.cfg_wdata[16]``, clocked 0.171 ns after the mean, through five ``sg13g2_buf_1`` (4.756 ns of cells) and 0.154 ns of wire
+   * - ``out_*``, hold, slow
+     - 268 of 284
+     - -0.373 ns (-0.353 ns in the best lane)
+     - ``u_lane1/out_data[52]``
+     - into ``u_result_merge.res_data[116]``, 2 ps of wire away, clocked 0.357 ns after the lane's late mean and 0.616 ns after its early mean, hold time -0.241 ns
+   * - ``out_*``, hold, fast
+     - 271 of 284
+     - -0.174 ns
+     - ``u_lane3/out_data[52]``
+     - into ``u_result_merge.res_data[244]``, clocked 0.155 ns after the late mean and 0.268 ns after the early mean, hold time -0.093 ns
+   * - ``stat_*``, hold, slow
+     - 12, in ``u_lane1`` to ``u_lane3``
+     - -0.393 ns
+     - ``u_lane2/stat_offset[17]``
+     - into ``u_pix_regs.offset_read[81]``, clocked 0.627 ns after the early mean, hold time -0.234 ns
+   * - ``stat_*``, hold, fast
+     - 17, in ``u_lane1`` to ``u_lane3``
+     - -0.181 ns
+     - ``u_lane2/stat_offset[10]``
+     - into ``u_pix_regs.offset_read[73]``, clocked 0.281 ns after the early mean
+   * - ``scan_in``, setup, slow
+     - 20 of 20
+     - -0.261 ns (-0.222 ns at 118 MHz)
+     - ``u_lane0/scan_in[4]``
+     - from the top's ``scan_in[4]``, whose 40% counts from the top's reference register, clocked 0.257 ns after the lane's late mean, through 0.381 ns of buffer and wire
+   * - ``scan_out``, setup, slow
+     - 16 of 20
+     - -0.314 ns (-0.275 ns at 118 MHz)
+     - ``u_lane1/scan_out[1]``
+     - to the top's ``scan_out[6]``, whose 40% counts from the same register (0.263 ns after the mean), through a buffer and a delay cell (0.958 ns)
+
+Every group outside is the top's.
+Its capturing flops at the lanes' outputs are clocked later than the lanes' registers, its slowest configuration and sequencer wires are built of weak buffers, and its scan ports count from a reference 0.26 ns later than the lanes'.
+Read from end to end, the paths behind two of the worst pins have positive slack (hold into ``res_data[116]`` +1.523 ns and setup to ``scan_out[6]`` +2.577 ns at slow), so these are misses of the budgets rather than of timing.
 
 Sign-off entries
 ----------------

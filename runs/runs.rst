@@ -547,3 +547,13 @@ Each run with a record has its own note in this folder.
      - DRC with density and LVS clean at both levels; the kit's extra rules 0 markers on both GDS files
      - 536,790 (lane), 269,342 (top)
      - Release 2.3
+   * - lane port check, the lane's reference taken as at sign-off
+     - die
+     - ``make check-ports-top`` on the release 2.4 development layouts, both grades and corners
+     - -0.881 (margin, ``u_lane3/cfg_wdata[16]``)
+     - \-
+     - -0.393 (margin, ``u_lane2/stat_offset[17]``)
+     - \-
+     - \-
+     - \-
+     - Lane port check conventions

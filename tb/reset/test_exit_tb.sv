@@ -11,7 +11,7 @@ module test_exit_tb;
 
   localparam real SHIFT_PERIOD = 40.0;
   localparam real HCLK_PERIOD  = 10.0;
-  localparam real RESET_HOLD   = 50.0;     // resets held after test_mode falls
+  localparam real RESET_HOLD   = 40.0;     // resets held after test_mode falls, the minimum
   localparam int  HANG_CYCLES  = 500;      // the slowest access ends after 20 wait states
   localparam int  LEVEL_GAP    = 100;      // hclk cycles between the two level reads without resets
   localparam int  HANG_LEVEL   = 27;       // write and read pointers as loaded

@@ -131,7 +131,7 @@ route-top: finish-place-top ir-top
 	@$(call top_stage,global_route,spares,ANTENNA_MARGIN DECAP_SHARE ROUTE_SETUP_MARGIN, \
 		$(TOP_DIR)/reports/global_route_congestion.rpt,$(TOP_DIR)/VDD.vsrc)
 	@cat $(TOP_DIR)/reports/global_route.txt
-	@$(call top_stage,detailed_route,global_route,ANTENNA_MARGIN,$(TOP_DIR)/reports/detailed_route_drc.rpt)
+	@$(call top_stage,detailed_route,global_route,ANTENNA_MARGIN,$(TOP_DIR)/reports/detailed_route_drc.rpt,flow/top/lane_antennas.tcl)
 	@cat $(TOP_DIR)/reports/detailed_route.txt
 
 # ECO
@@ -151,7 +151,7 @@ $(TOP_TARGETS): export ECO_HOLD_MARGIN := 0.13
 
 eco-top: route-top
 	@$(call top_stage,eco,detailed_route,ECO_CLOCK_SLEW ECO_SINK_SLEW REPAIR_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ROUTE_THREADS \
-		$(SIGNOFF_RC_VARS),$(TOP_DIR)/reports/eco_rounds.txt,$(SIGNOFF_RC_FILES))
+		$(SIGNOFF_RC_VARS),$(TOP_DIR)/reports/eco_rounds.txt,$(SIGNOFF_RC_FILES) flow/top/lane_antennas.tcl)
 	@cat $(TOP_DIR)/reports/eco.txt $(TOP_DIR)/reports/eco_rounds.txt
 
 final-top: eco-top

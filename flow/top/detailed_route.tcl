@@ -1,6 +1,8 @@
 source flow/common.tcl
 source flow/top/corners.tcl
+source flow/top/lane_antennas.tcl
 load_design
+lane_pin_gates
 # Estimates follow the extraction rules, so that repair sees the long top-level wires as extraction will.
 estimates_follow_extraction
 use_lef_resistance

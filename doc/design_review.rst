@@ -240,12 +240,12 @@ The reviewer worked the cases in short RTL simulations of their own: 312 accesse
      - ``pix_rst_n`` alone asserted in the cycle before the edge that ends a FIFO register read's address phase: ``fifo_alive`` samples the assertion only at that edge, so the read is answered OKAY with 0 from a read side already in reset. Only the bench's comment stated this window.
      - medium
      - Stated, not removed: the specification and the interface note give the reply (OKAY with 0, nothing popped) and extend the unhandled path to it. Refusing it would need the asynchronous reset in the slave's decision flops or a wait state on every FIFO read, against row R4's drain rate.
-     - ``resets`` and ``arming`` accept OKAY there and do not compare the word; no run places the assertion at chosen times before the edge
+     - ``make reset-x3`` (release 2.4): each FIFO register read with a 40 ns pixel reset stepped by 0.25 ns from two ``hclk`` periods before the edge that ends its address phase to 2 ns past its data phase, at both grades, with the FIFO holding words other than 0; the two-cycle ERROR, OKAY with 0 and OKAY with the word are each seen at their own offsets. ``make case-reset-x3`` (``fifo_alive`` taking the reset one edge late) fails it. A read side cleared one edge late, with ``fifo_alive`` on time, still passes (row AB list)
    * - X4
      - Leaving test mode without a reset: scan leaves arbitrary state, and the logic does not recover from all of it (a request left high with the slave idle hangs the next pixel-domain access; unequal FIFO pointers read as a level of 27). Nothing required a reset when ``test_mode`` falls.
      - medium
      - The specification, the interface note and the integration notes require both resets asserted while ``test_mode`` and ``scan_en`` change and for 40 ns after ``test_mode`` falls.
-     - Reading only; no run leaves test mode from a scan-loaded state
+     - ``make reset-x4`` (release 2.4), on the final netlists: a seeded state with the held request high and the slave idle and FIFO pointers 27 apart shifted through all 24 chains; with both resets every flop is at its reset value but the three that take none, and the bus accesses and a played case match the model; without them ``SUM_LEVEL`` holds 27 and a pixel-domain read hangs. ``make case-reset-x4`` (a cut reset pin, and a state without the hang) fails both
    * - X5
      - The specification cited row W1, which this document lacked, and row V1 still said that the FIFO registers answer from the first cycle after ``hresetn`` alone.
      - medium

@@ -300,7 +300,7 @@ Single bits cross with ``arc_sync`` (two flip-flops); the register port's reques
 The FIFO pointers cross in Gray code.
 Crossings are bounded in the SDC by ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``.
 
-``pix_rst_n`` is asserted asynchronously and released in the pixel domain through seven ``arc_reset_sync`` synchronizers, one for each strip (``u_pix_reset_west``, ``u_pix_reset_north``, ``u_pix_reset_east``) and one for each lane's ``rst_n`` pin (``u_lane0_reset`` to ``u_lane3_reset``). Their first stages stand together at the pin, and their second stages by the logic that they release, so every pixel-domain register leaves reset on the same edge, two pixel clocks after the pin rises.
+``pix_rst_n`` is asserted asynchronously and released in the pixel domain through seven ``arc_reset_sync`` synchronizers, one for each strip (``u_pix_reset_west``, ``u_pix_reset_north``, ``u_pix_reset_east``) and one for each lane's ``rst_n`` pin (``u_lane0_reset`` to ``u_lane3_reset``). Their first stages stand together at the pin. The west and north strips' second stages stand by the logic that they release and each lane's at the lane's ``rst_n`` pin. From release 2.4 the east strip's second stage stands on the pin's own channel, 700 um from the pin, because the pin's input delay counts inside its recovery bound of one pixel period and the placer had taken it 2.5 mm away; its release to the east strip has a whole pixel period from the flop. Every pixel-domain register leaves reset on the same edge, two pixel clocks after the pin rises.
 Each synchronizer is cleared by the pin, so assertion stays asynchronous everywhere.
 ``hresetn`` is released synchronously to ``hclk``, as AHB-Lite requires, and resets the register port directly, so that an access in the first cycle after it is captured; from release 2.2 the FIFO registers are refused in that cycle (Both resets, below).
 The FIFO's two sides are reset by either reset, so the pointers always start equal. ``hresetn`` clears the read side directly, as it clears the register port, and ``pix_rst_n`` reaches it through an ``arc_reset_sync`` in ``hclk`` (``u_summary_fifo.u_read_reset``). The write side is released by the north strip's pixel reset stage ANDed with ``hresetn`` synchronized into the pixel clock at the ``hresetn`` pin (``u_host_reset_pix``). Both inputs of that AND are pixel-clock flops that rise only on a clock edge, so the combined release cannot glitch.
@@ -328,6 +328,8 @@ Reset of one domain alone
 
 Minimum reset lengths: ``pix_rst_n`` and ``hresetn`` are each held low for at least 40 ns (4 ``hclk`` cycles, 4.7 pixel clocks at 118 MHz and 5.2 at 130 MHz).
 This covers the two-stage synchronizers of the other clock, and lets the register port drop a request at least two pixel clocks before the pixel side leaves reset, so the pixel side never takes a stale request.
+
+While ``hresetn`` is low, ``hreadyout`` is 1 and ``hresp`` 0. A pixel reset clears ``res_data_0`` to ``res_data_3`` to 0, and they stay 0 until the first result word after it. A reset that asserts after an access's reply, while its handshake returns to 0, leaves the next access after the release at its undisturbed timing.
 
 The outcomes below are exact when the reset asserts away from the edges named, and a testbench checks them as stated.
 Each is stated by the edge at which the assertion reaches the flops that sample it: ``u_pix_ready`` and ``u_summary_fifo.u_read_reset`` for a bus access, the FIFO's write-side readiness for a push.
@@ -367,7 +369,7 @@ A bus access when ``hresetn`` asserts is lost, and the bus master, which ``hrese
 
 ``SUM_POP`` when an entry becomes visible. Let ``V`` be the ``hclk`` edge at which the synchronized write pointer (``u_summary_fifo.g_pointer_sync*.u_write_to_read.data_out``) first shows the entry; ``SUM_LEVEL`` counts it from ``V``. The head registers and the registered empty flag load together one edge later, at ``V+1``, and a pop acts on the flag that its own read returned. A ``SUM_POP`` whose data phase ends at ``V+1`` returns 0 and removes nothing; one whose data phase starts at ``V+1`` returns the entry and removes it. No summary is removed unread.
 
-The FIFO registers when ``pix_rst_n`` asserts. The assertion clears ``u_summary_fifo.u_read_reset`` and the read side at once, and ``u_ahb_slave.fifo_alive`` samples it at the next ``hclk`` edge ``A``. A ``SUM_LEVEL``, ``SUM_HEAD`` or ``SUM_POP`` whose address phase ends after ``A``, while ``fifo_alive`` shows the read side in reset, gets the two-cycle ERROR and pops nothing. One whose address phase ends at ``A`` itself is taken, because the slave decides at ``A`` from what ``fifo_alive`` sampled one edge earlier: it is answered OKAY with no wait state and 0, the emptied read side's word, and pops nothing. ``u_read_reset`` releases at the second ``hclk`` edge after ``pix_rst_n`` rises and ``fifo_alive`` follows at the third, so an address phase that ends at the third edge or earlier gets ERROR, and from the fourth edge on these registers read an empty FIFO until summaries are written again. A read of one of them in whose data phase the assertion falls is answered OKAY with an undefined word, since ``hrdata`` is a function of read-side registers that the reset clears during that data phase (below). After ``hresetn`` alone the read side leaves reset on the same edge as the register port, but ``fifo_alive`` leaves it one edge later, so these registers get the two-cycle ERROR in the first cycle and answer OKAY from the second (Both resets, below).
+The FIFO registers when ``pix_rst_n`` asserts. The assertion clears ``u_summary_fifo.u_read_reset`` and the read side at once, and ``u_ahb_slave.fifo_alive`` samples it at the next ``hclk`` edge ``A``. A ``SUM_LEVEL``, ``SUM_HEAD`` or ``SUM_POP`` whose address phase ends after ``A``, while ``fifo_alive`` shows the read side in reset, gets the two-cycle ERROR and pops nothing. One whose address phase ends at ``A`` itself is taken, because the slave decides at ``A`` from what ``fifo_alive`` sampled one edge earlier: it is answered OKAY with no wait state and 0, the emptied read side's word, and pops nothing. ``u_read_reset`` releases at the second ``hclk`` edge after ``pix_rst_n`` rises and ``fifo_alive`` follows at the third, so an address phase that ends at the third edge or earlier gets ERROR, and from the fourth edge on these registers read an empty FIFO until summaries are written again. Since the reset empties both sides of the FIFO, "pops nothing" shows only as an empty FIFO from the fourth edge and the next summaries read from the first one in order. A read of one of them in whose data phase the assertion falls is answered OKAY with an undefined word, since ``hrdata`` is a function of read-side registers that the reset clears during that data phase (below). After ``hresetn`` alone the read side leaves reset on the same edge as the register port, but ``fifo_alive`` leaves it one edge later, so these registers get the two-cycle ERROR in the first cycle and answer OKAY from the second (Both resets, below).
 
 Both resets, and the first cycles after ``hresetn``
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -562,6 +564,7 @@ The sign-off's crossing entries for capture name each reset port as an asynchron
 Leaving test mode. Shift and capture leave arbitrary values in every scan flip-flop, and the logic does not recover from every such state by itself (a request left high with the slave idle, unequal FIFO pointers, a lane's ``slot_pointer`` with no bit or more than one bit set), and each synchronizer output switches from the pin to its scan-loaded second stage when ``test_mode`` falls.
 ``test_mode`` and ``scan_en`` therefore change only while ``pix_rst_n`` and ``hresetn`` are both asserted, and both resets stay asserted for at least 40 ns after ``test_mode`` falls and are then released as in functional mode.
 Every synchronizer output is low on both sides of the switch, so the switch cannot glitch, and the registers without reset are not used until an access loads them.
+Left without the resets, the states above persist: a request left high with the slave idle is acknowledged and never dropped, so the next pixel-domain access keeps ``hreadyout`` low until ``hresetn``. FIFO pointers ``n`` apart read as a ``SUM_LEVEL`` of ``n`` mod 32 (27, for example) until either reset, and a ``slot_pointer`` with no bit or two bits set corrupts the result bytes until ``pix_rst_n`` (design review, row Z2).
 
 Speed grades
 ------------
@@ -633,7 +636,7 @@ The families and their fixes are:
 - Register read. The lane's threshold read now leaves a flop inside the lane (``cfg_rdata`` is registered, one pixel clock after ``cfg_address``), so the read no longer makes a combinational round trip through half the lane. In the top the read is pipelined inside the handshake: the offset groups are taken at the lanes' east edges on the execute edge as before, one pre-select register stands by each group of data (thresholds with the status and the framing, line and miss counters in the west, offsets with the drop and align counters in the east, whose select and load strobe are copies one clock behind the west ones), and the final select into the read data register is made on the edge on which the acknowledge rises. No single-cycle path runs from the held address to the read data across the die, and no wait state is added, because the bus side takes the read data only after the acknowledge has crossed its two-stage synchronizer (interface note, Access timing).
 - Counter clears. Each counter's clear strobe, ``clear_all`` from ``CONTROL`` bit 1 included, is registered beside its counter. A counter is then zeroed one pixel clock after the write's execute edge, on the edge on which the write's acknowledge rises, so the bus still sees the write end after the zeroing.
 - Bus read data. ``SUM_HEAD``, ``SUM_POP`` and ``SUM_LEVEL`` are read from ``hclk`` registers that are loaded from the FIFO once its synchronized write pointer shows an entry, with the next entry fetched on a pop, so that a pop followed at once by a head read costs no wait state. A ``SUM_HEAD`` read sees an entry 4 ``hclk`` cycles after it was written instead of 3, while ``SUM_LEVEL`` still counts it after 3, and every read after the ``SUM_LEVEL`` read that counted an entry finds it. A pop acts on the registered empty flag that its own read returned, so a pop never removes a summary that it did not return.
-- Pixel reset release. Each strip (west, north, east) and each lane's ``rst_n`` pin has a two-stage synchronizer of its own. The seven first stages sit together at the ``pix_rst_n`` pin and each second stage by the logic that it releases, so every release path is local to its strip, and each first stage feeds only its own second stage, as a synchronizer must. Each synchronizer is asserted asynchronously by the pin. The FIFO's write side is released by the north strip's synchronizer ANDed with ``hresetn`` synchronized into the pixel clock at the ``hresetn`` pin. Each reset path is bounded by the clock of the synchronizer that it reaches, and the lanes' ``rst_n`` has a budget of its own.
+- Pixel reset release. Each strip (west, north, east) and each lane's ``rst_n`` pin has a two-stage synchronizer of its own. The seven first stages sit together at the ``pix_rst_n`` pin and each second stage by the logic that it releases (from release 2.4 the east strip's on the pin's channel, Clocks and resets), and each first stage feeds only its own second stage, as a synchronizer must. Each synchronizer is asserted asynchronously by the pin. The FIFO's write side is released by the north strip's synchronizer ANDed with ``hresetn`` synchronized into the pixel clock at the ``hresetn`` pin. Each reset path is bounded by the clock of the synchronizer that it reaches, and the lanes' ``rst_n`` has a budget of its own.
 - Offset estimator. It keeps its four stages, because reference 3's result must be ready on the edge before line 1's word 0 takes it. Its long path, from the rises beside the minimum to the final count, is shortened inside the stages: the third stage passes the larger and the smaller rise with their order, so the fourth stage makes four compares and reads the fraction from them as a thermometer code, and the neighbour picks are decoded one stage earlier.
 - Correlation. The flow's last repair rounds at each level time each corner against the capacitance that the sign-off uses there (1.12 times the extraction at slow, 0.88 times at fast), extracted again after each round, so that the flow, the flat timing and the sign-off agree on the worst paths.
 

@@ -378,3 +378,45 @@ Not read: the testbench, the model, the flow scripts other than the scan stitch,
      - low
      - No RTL change. If the mutants check draws one, it is an equivalent mutant and is listed with that reason, not answered with a test.
      - The mutants check of both levels, not run in this review
+
+Review of release 2.4
+---------------------
+
+Release 2.4 restores the margins that release 2.3 lost and runs the reset tests that waited for the testbench.
+Its plan was read by one reviewer with no part in it, against release 2.3's record, port budgets, clock tree notes, the top's constraints for resets and test mode, the specification of resets and leaving test mode, and rows X3, X4 and Z1 to Z11 (rows AA1 to AA5).
+The change as built was then read by another reviewer who had no part in it (rows AB1 and on).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - AA1
+     - A random start loaded through the scan chains cannot serve a single reset: loading needs ``test_mode`` at 1, leaving test mode needs both resets, and with the synchronizers bypassed both resets clear every flop before the reset under test, so that reset starts from reset values with no transfer in flight. The X4 check "every register at its reset value" is false for ``u_pix_regs.rdata`` and the held request, which take no reset.
+     - high
+     - The random start for both resets together is power-up with every flop random (the simulator's random start, seed recorded); for each reset alone and for both, the starts are states reached by random traffic, threshold writes, FIFO fill and bus accesses of random length and phase. Scan-loaded states serve X4 only, with the registers that take no reset left out of its reset-value check.
+     - ``make reset-minimum`` (16 seeded runs, 7,808 cases) and ``make case-reset-minimum``; ``make reset-x4`` and ``make case-reset-x4``
+   * - AA2
+     - Bringing the lane's latest register under 1.9 ns gives the top nothing by itself: the top balances its tree to the views' ``max_clock_tree_path`` (1.777 ns in release 2.3, 1.568 ns in release 2.2). Recovery into ``u_pix_reset_east.second_stage`` gains only from an earlier top clock, while the second stages' removal at fast wants delay on the same path, which costs about twice as much at slow.
+     - high
+     - Both figures are targets: the latest register within 1.9 ns and the views' insertion back to about 1.57 ns. Each second stage's delay cell is budgeted at both corners on its own path, against the new lane view, before it is built.
+     - ``make check-lane`` (1.606 ns); the lane views (1.421 ns at slow); the top's sign-off at both grades (run record "Release 2.4")
+   * - AA3
+     - Placing gates at their sinks moves buffers and wire from behind a gate that opens one clock in nine onto the part of the tree that toggles every clock, and adds gate clock pins that toggle every clock. The die had 2.9 mW in hand in release 2.3, about 0.7 mW a lane.
+     - medium
+     - Each tree change is costed from the register-group model and measured on the routed lane with the power check before the top work, and kept only where the lane stays at or under 76.4 mW and four lanes with the top at or under 317.3 mW.
+     - The lane's power check in the window at 130 MHz (76.19 mW) and the register-group tables of release 2.3 and 2.4 (run record "Release 2.4")
+   * - AA4
+     - A lane port budget check in every mode fails on a sound die: in shift and capture the top times ``pix_rst_n`` at 40% of 40 ns into each lane's ``rst_n``, whose budget is 2.5 ns in every mode, and the tied halo and edge pins and the pins under case analysis have no arrival.
+     - medium
+     - The port check runs in the functional mode at each grade and both corners, with tied and constant pins listed as exclusions with their reason; shift and capture are decided by the flat check's end-to-end slack.
+     - ``make correlate`` and ``make check-ports-top``, each with its case targets
+   * - AA5
+     - An X3 sweep across only the one ``hclk`` period before the address-phase edge lands every step on one reply (OKAY with 0) in RTL, so a slave with a window one cycle longer would pass.
+     - medium
+     - The sweep runs from two ``hclk`` periods before that edge to the end of the data phase, finer than the pixel period, and checks each of the three replies at its own offsets.
+     - ``make reset-x3`` and ``make case-reset-x3``

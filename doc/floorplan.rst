@@ -220,7 +220,8 @@ The ``pix_clk`` chains hold 749 flops each, under the plan's 1,000.
 The flow reads the constraints without a mode, which times the functional clocks with ``scan_en`` left free, so that the shift paths get hold repair.
 
 The seven pixel reset synchronizers' first stages and both flops of ``u_host_reset_pix`` are locked at their pins before global placement, and each lane's second stage at the lane's ``rst_n`` pin.
-From release 2.4 the east strip's second stage is locked on the pin's channel, 700 um from the pin (``EAST_RESET_STAGE_REACH``), since the placer had taken it 2.5 mm away and its recovery from the pin, whose input delay counts inside the one-period bound, fell to +0.11 ns at 7.69 ns.
+From release 2.4 the east strip's second stage is locked at the pin with them, since the placer had taken it 2.5 mm into a channel and its recovery from the pin, whose input delay and the tree's latency count inside the one-period bound, fell to +0.11 ns at 7.69 ns.
+The channels between the lanes hold only repeaters, clock buffers, diodes, fill and decap: each stage that legalizes moves other cells out (``flow/top/channels.tcl``), and ``make check-channels-top`` reads the final DEF. Release 2.3's layout had 181 other cells there, spare groups included.
 The ECO then puts delay cells before the reset pins of these flops from a table, each budgeted on its own path at both corners (run record "Release 2.4").
 
 Every port that switches gets a buffer of its own before global placement.
@@ -233,6 +234,7 @@ Clock tree
 
 The trees of ``pix_clk`` and ``hclk`` are built with leaves of eight sinks at most (the kit's fanout limit), a skew bound of 0.15 ns and a slew aim of 0.2 ns at the slow corner, which keeps the registers' clock pins under 150 ps at the typical corner.
 The lanes' clock pins count with the insertion delay that their timing views give (1.421 ns at slow, 0.641 ns at fast from release 2.4), so the tree reaches each lane that much before the top's flops.
+The root of ``pix_clk`` is an inv_16, because it drives the trunk from the west pin into the middle of the die, and an inv_4 that the builder took after a placement change made the whole tree 0.6 ns later.
 After the tree the constraints are read again, so that the port budgets follow it, and setup and hold are repaired at the slow and the fast corner with a hold margin of 0.15 ns.
 The margin covers the lanes' scan inputs, which come straight from the ports and were 0.13 ns short of hold at the fast corner with a margin of 0.05 ns once sign-off took the minimum wire capacitance.
 

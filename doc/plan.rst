@@ -300,7 +300,7 @@ Single bits cross with ``arc_sync`` (two flip-flops); the register port's reques
 The FIFO pointers cross in Gray code.
 Crossings are bounded in the SDC by ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``.
 
-``pix_rst_n`` is asserted asynchronously and released in the pixel domain through seven ``arc_reset_sync`` synchronizers, one for each strip (``u_pix_reset_west``, ``u_pix_reset_north``, ``u_pix_reset_east``) and one for each lane's ``rst_n`` pin (``u_lane0_reset`` to ``u_lane3_reset``). Their first stages stand together at the pin. The west and north strips' second stages stand by the logic that they release and each lane's at the lane's ``rst_n`` pin. From release 2.4 the east strip's second stage stands on the pin's own channel, 700 um from the pin, because the pin's input delay counts inside its recovery bound of one pixel period and the placer had taken it 2.5 mm away; its release to the east strip has a whole pixel period from the flop. Every pixel-domain register leaves reset on the same edge, two pixel clocks after the pin rises.
+``pix_rst_n`` is asserted asynchronously and released in the pixel domain through seven ``arc_reset_sync`` synchronizers, one for each strip (``u_pix_reset_west``, ``u_pix_reset_north``, ``u_pix_reset_east``) and one for each lane's ``rst_n`` pin (``u_lane0_reset`` to ``u_lane3_reset``). Their first stages stand together at the pin. The west and north strips' second stages stand by the logic that they release and each lane's at the lane's ``rst_n`` pin. From release 2.4 the east strip's second stage stands at the pin with the first stages, because the pin's input delay and the clock tree's latency at the register that the port delays count from lie inside its recovery bound of one pixel period, no row of the east strip is within the rest, and the channels between the lanes hold no logic; its release to the east strip has a whole pixel period from the flop. Every pixel-domain register leaves reset on the same edge, two pixel clocks after the pin rises.
 Each synchronizer is cleared by the pin, so assertion stays asynchronous everywhere.
 ``hresetn`` is released synchronously to ``hclk``, as AHB-Lite requires, and resets the register port directly, so that an access in the first cycle after it is captured; from release 2.2 the FIFO registers are refused in that cycle (Both resets, below).
 The FIFO's two sides are reset by either reset, so the pointers always start equal. ``hresetn`` clears the read side directly, as it clears the register port, and ``pix_rst_n`` reaches it through an ``arc_reset_sync`` in ``hclk`` (``u_summary_fifo.u_read_reset``). The write side is released by the north strip's pixel reset stage ANDed with ``hresetn`` synchronized into the pixel clock at the ``hresetn`` pin (``u_host_reset_pix``). Both inputs of that AND are pixel-clock flops that rise only on a clock edge, so the combined release cannot glitch.
@@ -636,7 +636,7 @@ The families and their fixes are:
 - Register read. The lane's threshold read now leaves a flop inside the lane (``cfg_rdata`` is registered, one pixel clock after ``cfg_address``), so the read no longer makes a combinational round trip through half the lane. In the top the read is pipelined inside the handshake: the offset groups are taken at the lanes' east edges on the execute edge as before, one pre-select register stands by each group of data (thresholds with the status and the framing, line and miss counters in the west, offsets with the drop and align counters in the east, whose select and load strobe are copies one clock behind the west ones), and the final select into the read data register is made on the edge on which the acknowledge rises. No single-cycle path runs from the held address to the read data across the die, and no wait state is added, because the bus side takes the read data only after the acknowledge has crossed its two-stage synchronizer (interface note, Access timing).
 - Counter clears. Each counter's clear strobe, ``clear_all`` from ``CONTROL`` bit 1 included, is registered beside its counter. A counter is then zeroed one pixel clock after the write's execute edge, on the edge on which the write's acknowledge rises, so the bus still sees the write end after the zeroing.
 - Bus read data. ``SUM_HEAD``, ``SUM_POP`` and ``SUM_LEVEL`` are read from ``hclk`` registers that are loaded from the FIFO once its synchronized write pointer shows an entry, with the next entry fetched on a pop, so that a pop followed at once by a head read costs no wait state. A ``SUM_HEAD`` read sees an entry 4 ``hclk`` cycles after it was written instead of 3, while ``SUM_LEVEL`` still counts it after 3, and every read after the ``SUM_LEVEL`` read that counted an entry finds it. A pop acts on the registered empty flag that its own read returned, so a pop never removes a summary that it did not return.
-- Pixel reset release. Each strip (west, north, east) and each lane's ``rst_n`` pin has a two-stage synchronizer of its own. The seven first stages sit together at the ``pix_rst_n`` pin and each second stage by the logic that it releases (from release 2.4 the east strip's on the pin's channel, Clocks and resets), and each first stage feeds only its own second stage, as a synchronizer must. Each synchronizer is asserted asynchronously by the pin. The FIFO's write side is released by the north strip's synchronizer ANDed with ``hresetn`` synchronized into the pixel clock at the ``hresetn`` pin. Each reset path is bounded by the clock of the synchronizer that it reaches, and the lanes' ``rst_n`` has a budget of its own.
+- Pixel reset release. Each strip (west, north, east) and each lane's ``rst_n`` pin has a two-stage synchronizer of its own. The seven first stages sit together at the ``pix_rst_n`` pin and each second stage by the logic that it releases (from release 2.4 the east strip's at the pin, Clocks and resets), and each first stage feeds only its own second stage, as a synchronizer must. Each synchronizer is asserted asynchronously by the pin. The FIFO's write side is released by the north strip's synchronizer ANDed with ``hresetn`` synchronized into the pixel clock at the ``hresetn`` pin. Each reset path is bounded by the clock of the synchronizer that it reaches, and the lanes' ``rst_n`` has a budget of its own.
 - Offset estimator. It keeps its four stages, because reference 3's result must be ready on the edge before line 1's word 0 takes it. Its long path, from the rises beside the minimum to the final count, is shortened inside the stages: the third stage passes the larger and the smaller rise with their order, so the fourth stage makes four compares and reads the fraction from them as a thermometer code, and the neighbour picks are decoded one stage earlier.
 - Correlation. The flow's last repair rounds at each level time each corner against the capacitance that the sign-off uses there (1.12 times the extraction at slow, 0.88 times at fast), extracted again after each round, so that the flow, the flat timing and the sign-off agree on the worst paths.
 

@@ -300,7 +300,7 @@ Single bits cross with ``arc_sync`` (two flip-flops); the register port's reques
 The FIFO pointers cross in Gray code.
 Crossings are bounded in the SDC by ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``.
 
-``pix_rst_n`` is asserted asynchronously and released in the pixel domain through seven ``arc_reset_sync`` synchronizers, one for each strip (``u_pix_reset_west``, ``u_pix_reset_north``, ``u_pix_reset_east``) and one for each lane's ``rst_n`` pin (``u_lane0_reset`` to ``u_lane3_reset``). Their first stages stand together at the pin. The west and north strips' second stages stand by the logic that they release and each lane's at the lane's ``rst_n`` pin. From release 2.4 the east strip's second stage stands at the pin with the first stages, because the pin's input delay and the clock tree's latency at the register that the port delays count from lie inside its recovery bound of one pixel period, no row of the east strip is within the rest, and the channels between the lanes hold no logic; its release to the east strip has a whole pixel period from the flop. Every pixel-domain register leaves reset on the same edge, two pixel clocks after the pin rises.
+``pix_rst_n`` is asserted asynchronously and released in the pixel domain through seven ``arc_reset_sync`` synchronizers, one for each strip (``u_pix_reset_west``, ``u_pix_reset_north``, ``u_pix_reset_east``) and one for each lane's ``rst_n`` pin (``u_lane0_reset`` to ``u_lane3_reset``). Their first stages stand together at the pin. The west and north strips' second stages stand by the logic that they release and each lane's at the lane's ``rst_n`` pin. From release 2.4 the east strip's second stage stands at the pin with the first stages, because the pin's input delay and the clock tree's latency at the register that the port delays count from lie inside its recovery bound of one pixel period, no row of the east strip is within the rest, and the channels between the lanes hold no logic; its release to the east strip has a whole pixel period from the flop. Every pixel-domain register leaves reset two pixel clocks after the pin rises. Where the pin rises within the setup and hold window of a pixel clock edge, the seven synchronizers can resolve on neighbouring edges, and the unequal delay cells before their clear pins (release 2.4) widen that window by about 0.19 ns at slow, so the strips and lanes leave reset within one edge of each other. The review of release 2.4 traced the pixel path and found no loss when a lane leaves reset one edge after the band split (design review, row AB11); no run places the release in that window.
 Each synchronizer is cleared by the pin, so assertion stays asynchronous everywhere.
 ``hresetn`` is released synchronously to ``hclk``, as AHB-Lite requires, and resets the register port directly, so that an access in the first cycle after it is captured; from release 2.2 the FIFO registers are refused in that cycle (Both resets, below).
 The FIFO's two sides are reset by either reset, so the pointers always start equal. ``hresetn`` clears the read side directly, as it clears the register port, and ``pix_rst_n`` reaches it through an ``arc_reset_sync`` in ``hclk`` (``u_summary_fifo.u_read_reset``). The write side is released by the north strip's pixel reset stage ANDed with ``hresetn`` synchronized into the pixel clock at the ``hresetn`` pin (``u_host_reset_pix``). Both inputs of that AND are pixel-clock flops that rise only on a clock edge, so the combined release cannot glitch.

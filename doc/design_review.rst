@@ -240,7 +240,7 @@ The reviewer worked the cases in short RTL simulations of their own: 312 accesse
      - ``pix_rst_n`` alone asserted in the cycle before the edge that ends a FIFO register read's address phase: ``fifo_alive`` samples the assertion only at that edge, so the read is answered OKAY with 0 from a read side already in reset. Only the bench's comment stated this window.
      - medium
      - Stated, not removed: the specification and the interface note give the reply (OKAY with 0, nothing popped) and extend the unhandled path to it. Refusing it would need the asynchronous reset in the slave's decision flops or a wait state on every FIFO read, against row R4's drain rate.
-     - ``make reset-x3`` (release 2.4): each FIFO register read with a 40 ns pixel reset stepped by 0.25 ns from two ``hclk`` periods before the edge that ends its address phase to 2 ns past its data phase, at both grades, with the FIFO holding words other than 0; the two-cycle ERROR, OKAY with 0 and OKAY with the word are each seen at their own offsets. ``make case-reset-x3`` (``fifo_alive`` taking the reset one edge late) fails it. A read side cleared one edge late, with ``fifo_alive`` on time, still passes (row AB list)
+     - ``make reset-x3`` (release 2.4): each FIFO register read with a 40 ns pixel reset stepped by 0.25 ns from two ``hclk`` periods before the edge that ends its address phase to 2 ns past its data phase, at both grades, with the FIFO holding words other than 0; the two-cycle ERROR, OKAY with 0 and OKAY with the word are each seen at their own offsets. ``make case-reset-x3`` (``fifo_alive`` taking the reset one edge late) fails it. A read side cleared one edge late, with ``fifo_alive`` on time, still passes (row AB6)
    * - X4
      - Leaving test mode without a reset: scan leaves arbitrary state, and the logic does not recover from all of it (a request left high with the slave idle hangs the next pixel-domain access; unequal FIFO pointers read as a level of 27). Nothing required a reset when ``test_mode`` falls.
      - medium
@@ -420,3 +420,63 @@ The change as built was then read by another reviewer who had no part in it (row
      - medium
      - The sweep runs from two ``hclk`` periods before that edge to the end of the data phase, finer than the pixel period, and checks each of the three replies at its own offsets.
      - ``make reset-x3`` and ``make case-reset-x3``
+   * - AB1
+     - The channels between the lanes held logic, which the floorplan forbids: in the built top, 51 cells of other logic (the east strip's reset second stage, its test mux, all 32 flops of ``u_pix_regs.east_word``, address and clear flops, a clock gate) and two spare groups, and in release 2.3's layout 181. No check looked.
+     - high
+     - Each top stage that legalizes moves other cells out of the channels (the cells that may stay are locked and the channels blocked hard for one legalization, ``flow/top/channels.tcl``), the east strip's second stage stands at the pin, and ``make check-channels-top`` reads the final DEF in ``make check-top``.
+     - ``make check-channels-top`` (23,249 cells between the lanes, every one a repeater, clock buffer, diode, fill or decap) and ``make case-channels-top``
+   * - AB2
+     - The pixel reset's recovery bound from the pin leaves about 1.1 ns of route at 7.69 ns, not the 4.29 ns that the plan derived, because the input delay counts from the reference register's clock arrival (3.0 ns at slow) and ``-ignore_clock_latency`` drops only the capture latency.
+     - medium
+     - Stated, not changed: every port budget counts from the registers' mean clock arrival, as the sign-off requires, and no constraint is eased. The east strip's second stage stands at the pin, and the pixel clock's root is an inv_16, which brought the top's tree 0.6 ns earlier than the builder's own choice.
+     - The top's sign-off (recovery +0.297 ns at 7.69 ns and slow at the worst second stage)
+   * - AB3
+     - The lane port check was thought to take the output reference clock backwards (late for setup, early for hold), which would understate every output margin by the reference's early-late spread.
+     - medium
+     - Settled by reproducing the lane's sign-off: it takes the reference as a launch clock at outputs as at inputs, with no reconvergence credit, within 0.6 ps at both corners, so the convention stays. Two faults in reading the top's side were fixed (the top's own scan output delays, and 0.068 ns of reconvergence credit at the lanes' outputs).
+     - ``make case-ports-reference``; run record "Lane port check conventions"
+   * - AB4
+     - The port check compares times only, so the top's real drive and load fall on the lane's side unbudgeted: ``u_lane0/in_word[0]`` sees 0.662 ns of slew flat against 0.099 ns in the lane's own timing (+0.288 ns unseen), and ``out_valid``'s driver drives 127 fF against the 20 fF budgeted.
+     - medium
+     - Open: the check does not yet hold input slews and output loads to the driver and load that the budgets assume.
+     - None yet
+   * - AB5
+     - No project shift simulation ran on the final netlists, so the gate copies' test enables, the tree and the repair buffers were never shifted by the project, and the sign-off's equivalence holds ``scan_en`` at 0.
+     - medium
+     - ``make signoff`` shifts the final netlists of both levels (``SCAN_SIM_STAGE=final``), and CI keeps the placed ones. No case plants a fault in a copy.
+     - ``make scan-sim SCAN_SIM_STAGE=final`` (5 and 24 chains pass)
+   * - AB6
+     - The X3 sweep has blind spots: a read side cleared on the first ``hclk`` edge after the fall with ``fifo_alive`` on time passes all 387 steps and the minimum-length runs; ``u_read_reset`` releasing one edge early passes X3 at 8.47 ns and only the minimum-length runs catch it; "pops nothing" cannot be seen, since the reset empties the FIFO.
+     - medium
+     - Open: probing the read side just after each fall and reading at edges 1 to 4 after each release would show both faults. The specification now says what "pops nothing" shows.
+     - ``make reset-minimum`` for the early release; none for the synchronous clear
+   * - AB7
+     - The tree change cost power (lane 76.19 mW against 75.55, clock network 7.20 mW against 6.67, the 41 copies 0.19 mW), and gates that open rarely were split too (``u_sad_bank.u_snapshot_gate`` in six, the hold and halo gates in two or three).
+     - medium
+     - The cost is recorded from the register-group model and the power checks (run record "Release 2.4"); both goals hold (lane 76.19 mW against 76.4, die within 317.3 mW). Splitting only the gates that are open most of the window was not tried.
+     - The sign-off's power check of ``arc_lane_130mhz`` and ``mekong_arc_130mhz``
+   * - AB8
+     - The scan ports were thought to be untimed in the functional mode, so their readings in the port check would be artifacts.
+     - low
+     - They are timed: the kit's scan flop checks setup and hold on its scan data pin with no condition, and the lane's own sign-off times them against their budgets in that mode. They stay checked.
+     - ``make check-ports-top``
+   * - AB9
+     - The X4 run holds both resets 50 ns after ``test_mode`` falls, so the 40 ns minimum is not run; the run without resets leaves the ``slot_pointer`` corruption unchecked; one seed and one release phase.
+     - low
+     - Open.
+     - ``make reset-x4`` as it stands
+   * - AB10
+     - The minimum-length runs start their pixel-reset access cases from a drained pipeline, do not assert the new rules on ``hreadyout`` while ``hresetn`` is low and on the result data after a pixel reset, and no planted fault shows that 40 ns itself matters.
+     - low
+     - Open.
+     - ``make reset-minimum`` as it stands
+   * - AB11
+     - Lanes 2 and 3 get two delay cells before their first stages' clear pins and the others one, about 0.19 ns apart at slow, so a release in that window puts lanes 2 and 3 one edge behind; seven synchronizers could already resolve apart near an edge.
+     - low
+     - The specification now says that strips and lanes leave reset within one edge of each other. The reviewer traced the pixel path and found no loss. The cells were not equalized.
+     - Reading
+   * - AB12
+     - Records were stale: the pending row quoted release 2.3's port figures, and the README and integration notes still gave 2.010 and 1.777 ns.
+     - low
+     - The pending row, the README, the integration notes and the run record "Release 2.4" were written from the release 2.4 layouts.
+     - Reading

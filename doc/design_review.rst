@@ -463,7 +463,7 @@ The change as built was then read by another reviewer who had no part in it (row
    * - AB9
      - The X4 run holds both resets 50 ns after ``test_mode`` falls, so the 40 ns minimum is not run; the run without resets leaves the ``slot_pointer`` corruption unchecked; one seed and one release phase.
      - low
-     - Open.
+     - The resets are now held exactly 40 ns after ``test_mode`` falls, and the run and its planted faults behave as before. The ``slot_pointer`` check and more seeds and phases are open.
      - ``make reset-x4`` as it stands
    * - AB10
      - The minimum-length runs start their pixel-reset access cases from a drained pipeline, do not assert the new rules on ``hreadyout`` while ``hresetn`` is low and on the result data after a pixel reset, and no planted fault shows that 40 ns itself matters.

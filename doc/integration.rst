@@ -8,6 +8,19 @@ The block takes its supply from ten taps on TopMetal2.
 This note gives what chip integration needs to place the block and close the die around it.
 Behaviour, ports and registers are in the Mekong-ARC specification and the interface note.
 
+Release 2.4
+-----------
+
+Release 2.4 keeps the outline, pins, pin order, supply taps, port delays, both grades, the latency of 14 pixel clocks and the register map of release 2.3, on new layouts at both levels.
+The function does not change.
+
+What changes for the chip:
+
+- The lane's clock insertion is back under its budget: the latest register at 1.606 ns at slow and 0.711 ns at fast (2.010 and 0.854 ns in release 2.3), and the lane's timing views give the top 1.421 ns at slow, 0.924 ns at typical and 0.641 ns at fast at the lane's clock pin (1.777, 1.133 and 0.769 ns in release 2.3, 1.568 ns at slow in release 2.2).
+- The top's tree is balanced to that figure, so the top's flops are clocked about 0.45 ns earlier than in release 2.3 (2.12 against 2.57 ns at slow). A chip that times a path into or out of the block against its clock arrival must take the new views.
+- The pixel reset's recovery at 7.69 ns is at least +0.268 ns and its removal in shift and capture at fast at least +0.254 ns (+0.153 and +0.034 ns in release 2.3), with every synchronizer stage's delay cell budgeted on its own path. The strips and lanes leave reset within one pixel clock edge of each other (specification, Clocks and resets).
+- Power in the full-line-rate window: a lane 69.18 and 76.19 mW, the die 287.22 and 316.27 mW at 118 and 130 MHz (release 2.3: 68.60 and 75.55 mW, 285.52 and 314.40 mW). The 130 MHz grade stays within the 118 MHz grade's release 2.2 figures (76.4 and 317.3 mW).
+
 Release 2.3
 -----------
 
@@ -880,67 +893,67 @@ Corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C
    * - setup, func
      - lane
      - at least 0 ns at 8.47 and at 7.69 ns
-     - 2.3: slow +1.076, typical +2.215, fast +2.865 ns at 8.47 ns; slow +0.320, typical +1.459, fast +2.109 ns at 7.69 ns. 2.2: slow +0.919 and +0.163 ns
+     - 2.4: slow +1.031, typical +2.210, fast +2.856 ns at 8.47 ns; slow +0.275, typical +1.454, fast +2.100 ns at 7.69 ns. 2.3: slow +1.076 and +0.320 ns. 2.2: slow +0.919 and +0.163 ns
      - lane sign-off
    * - hold, func
      - lane
      - at least 0 ns
-     - 2.3: slow +0.406, typical +0.228, fast +0.132 ns at both grades. 2.2: fast +0.097 ns
+     - 2.4: slow +0.299, typical +0.170, fast +0.103 ns at both grades. 2.3: fast +0.132 ns. 2.2: fast +0.097 ns
      - lane sign-off
    * - setup, shift
      - lane
      - at least 0 ns at 40 ns
-     - 2.3: slow +19.290, typical +19.897, fast +20.240 ns
+     - 2.4: slow +19.357, typical +19.937, fast +20.266 ns. 2.3: slow +19.290 ns
      - lane sign-off
    * - hold, shift
      - lane
      - at least 0 ns
-     - 2.2: slow +0.220, typical +0.143, fast +0.097 ns
+     - 2.4: slow +0.299, typical +0.170, fast +0.103 ns. 2.2: fast +0.097 ns
      - lane sign-off
    * - setup, capture
      - lane
      - at least 0 ns at 40 ns
-     - 2.3: slow +19.290, typical +19.897, fast +20.240 ns
+     - 2.4: slow +19.357, typical +19.937, fast +20.266 ns. 2.3: slow +19.290 ns
      - lane sign-off
    * - hold, capture
      - lane
      - at least 0 ns
-     - 2.2: slow +0.220, typical +0.143, fast +0.097 ns
+     - 2.4: slow +0.299, typical +0.170, fast +0.103 ns. 2.2: fast +0.097 ns
      - lane sign-off
    * - setup, func
      - top
      - at least 0 ns at 8.47 and at 7.69 ns (``hclk`` 10.0 ns)
-     - 2.3: slow +0.790, typical +2.378, fast +2.755 ns at 8.47 ns; slow +0.153, typical +1.598, fast +1.975 ns at 7.69 ns (the pixel reset's recovery into ``u_pix_reset_east.second_stage``). 2.2: slow +0.801 and +0.021 ns
+     - 2.4: slow +1.048, typical +2.428, fast +2.787 ns at 8.47 ns; slow +0.268, typical +1.648, fast +2.007 ns at 7.69 ns (the pixel reset's recovery into ``u_lane3_reset.second_stage``). 2.3: slow +0.790 and +0.153 ns. 2.2: slow +0.801 and +0.021 ns
      - top sign-off
    * - hold, func
      - top
      - at least 0 ns
-     - 2.3: slow +0.419, typical +0.251, fast +0.147 ns at both grades. 2.2: fast +0.120 ns
+     - 2.4: slow +0.245, typical +0.258, fast +0.160 ns at both grades. 2.3: fast +0.147 ns. 2.2: fast +0.120 ns
      - top sign-off
    * - setup, shift
      - top
      - at least 0 ns at 40 ns
-     - 2.3: slow +15.121, typical +18.114, fast +19.756 ns
+     - 2.4: slow +15.875, typical +18.494, fast +19.944 ns. 2.3: slow +15.121 ns
      - top sign-off
    * - hold, shift
      - top
      - at least 0 ns
-     - 2.3: slow +0.222, typical +0.096, fast +0.034 ns (the pixel reset's removal at the strips' and lanes' second stages, which lost their delay cell). 2.2: fast +0.120 ns
+     - 2.4: slow +0.245, typical +0.258, fast +0.160 ns (between registers; the pixel reset's removal +0.254 ns at fast). 2.3: fast +0.034 ns (the pixel reset's removal). 2.2: fast +0.120 ns
      - top sign-off
    * - setup, capture
      - top
      - at least 0 ns at 40 ns
-     - 2.3: slow +15.121, typical +18.114, fast +19.756 ns
+     - 2.4: slow +15.875, typical +18.494, fast +19.944 ns. 2.3: slow +15.121 ns
      - top sign-off
    * - hold, capture
      - top
      - at least 0 ns
-     - 2.3: slow +0.222, typical +0.096, fast +0.034 ns (the pixel reset's removal at the strips' and lanes' second stages, which lost their delay cell). 2.2: fast +0.120 ns
+     - 2.4: slow +0.245, typical +0.258, fast +0.160 ns (between registers; the pixel reset's removal +0.254 ns at fast). 2.3: fast +0.034 ns (the pixel reset's removal). 2.2: fast +0.120 ns
      - top sign-off
    * - flat timing, both netlists
      - die
      - at least 0 ns
-     - 2.3, on each corner's parasitics at 7.69 ns, over all endpoints: func setup +0.153 ns at slow (the pixel reset's recovery), hold +0.407 ns at slow and +0.136 ns at fast; shift met, hold +0.034 ns at fast (the pixel reset's removal). 2.2: func setup +0.021 ns, hold +0.180 ns at slow
+     - 2.4, on each corner's parasitics at 7.69 ns, over all endpoints: func setup +0.267 ns at slow, hold +0.245 ns at slow and +0.138 ns at fast; shift and capture setup +15.874 ns, hold +0.138 ns at fast. 2.3: func setup +0.153 ns, shift hold +0.034 ns. 2.2: func setup +0.021 ns, hold +0.180 ns at slow
      - ``make check-timing-top``
    * - flat timing, capture
      - die

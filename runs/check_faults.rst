@@ -144,6 +144,36 @@ Results
      - ``case-bench-four-state``
      - ``edges`` fails with ``OFFSET_0 reads X0000000, expected 00000000`` in window 16
      - ``make case-bench-four-state``, 2026-12-27, about 2 s
+   * - correlation of the lanes' register paths (``make correlate``, release 2.4)
+     - readings of one grade with the flat reading of ``u_lane2``'s register hold path 30 ps from the sign-off's, and a lane endpoint at a port 100 ps lower in both
+     - ``case-correlate``, clean readings first
+     - ``correlate_timing: FAIL, 1 of 14 readings over 20 ps from the sign-off``
+     - ``make check-cases``, 2026-12-27 (release 2.4 work copy)
+   * - lane port budgets (``make check-ports-top``)
+     - flat readings with ``in_valid`` 2.5 ns after the mean clock against a budget narrowed to 2.0 ns; a pin without a time; ``out_valid`` 50 ps outside its budget at setup and hold
+     - ``case-ports-top``, ``case-ports-unread``, ``case-ports-reference``
+     - ``u_lane2/in_valid setup at 130mhz slow: -0.500 ns against its budget``; the unread pin named; ``pin checks outside their budgets: 2, other problems: 0``
+     - ``make check-cases``, 2026-12-27, under 1 s each
+   * - channels between the lanes (``make check-channels-top``)
+     - four blocks of 100 x 50 um with a flop in a channel (a buffer there and a flop beside the lanes in the clean case)
+     - ``case-channels-top``, clean case first
+     - ``check_top_channels: FAIL, 1 cells of other logic between the lanes``
+     - ``make check-cases``, 2026-12-27, under 1 s; release 2.3's top fails it with 181 cells
+   * - FIFO registers against a pixel reset (``make reset-x3``)
+     - a copy of the RTL in which ``fifo_alive`` takes the reset one edge late
+     - ``case-reset-x3``
+     - ``SUM_LEVEL, pixel reset at -19.75 ns: OKAY 0x00000000, expected two-cycle ERROR``
+     - ``make case-reset-x3``, 2026-12-27, about 2 s
+   * - leaving test mode (``make reset-x4``)
+     - a copy of the top's netlist with the held request's reset pin tied high; a loaded state without the hang
+     - ``case-reset-x4``
+     - ``u_ahb_slave.request: Q 1 and RESET_B 1 with both resets held``; ``STATUS answered with response 0``
+     - ``make case-reset-x4``, 2026-12-27, about 17 s
+   * - each reset at its minimum length (``make reset-minimum``)
+     - RTL copies with a FIFO read pointer kept through reset, and with reset synchronizers one stage short
+     - ``case-reset-minimum``
+     - ``after power-up: SUM_LEVEL: OKAY 0000000c``; ``SUM_LEVEL ... at P+2: OKAY ... expected two-cycle ERROR``
+     - ``make case-reset-minimum``, 2026-12-27, about 3 s
 
 Checks that do not fail
 -----------------------

@@ -557,3 +557,83 @@ Each run with a record has its own note in this folder.
      - \-
      - \-
      - Lane port check conventions
+   * - lane, synthesis at high effort
+     - lane
+     - placement
+     - +0.179 (7.69 ns)
+     - 0.00
+     - \-
+     - 0
+     - \-
+     - 504,267 (placed; 505,390 before)
+     - Release 2.4
+   * - lane, clock tree without gate copies (two netlists)
+     - lane
+     - clock tree
+     - latest register 1.890 and 1.750 ns at slow
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Release 2.4
+   * - lane, gate copies of at most 32 to 128 sinks (two netlists)
+     - lane
+     - clock tree
+     - latest register 1.531 to 1.843 ns at slow; 64 sinks 1.608 and 1.531
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Release 2.4
+   * - lane, gate copies of at most 64 sinks, routed, --record
+     - lane
+     - sign-off at both grades
+     - +1.031 / +0.275
+     - 0.00
+     - +0.103
+     - 0
+     - DRC with density and LVS clean; the kit's extra rules passed
+     - 539,095
+     - Release 2.4
+   * - top, east reset stage 700 um along the pin's channel, per-flop reset cells
+     - top
+     - sign-off slack at 7.69 ns
+     - +0.321
+     - 0.00
+     - +0.134
+     - 0
+     - \-
+     - \-
+     - Release 2.4
+   * - top, channels cleared, east stage at the pin, root left to the builder (inv_4)
+     - top
+     - sign-off slack at 7.69 ns
+     - -0.262 (the pixel reset's recovery)
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - Release 2.4
+   * - top, root inv_16
+     - top
+     - sign-off at both grades
+     - +0.251 at 7.69 ns
+     - 0.00
+     - +0.160
+     - 0
+     - antenna miss at u_lane0/in_word[0] (ratio 281)
+     - 272,552
+     - Release 2.4
+   * - top, lane pin gate areas on their pin layers, --record
+     - top
+     - sign-off at both grades
+     - +1.048 / +0.268
+     - 0.00
+     - +0.160
+     - 0
+     - DRC with density and LVS clean, antennas clean
+     - 272,517
+     - Release 2.4

@@ -8,7 +8,39 @@ Ports, pins, pin order, outlines, memories, channels, taps, port delays, the thr
 Verdicts
 --------
 
-{RELEASE_RUN}
+The release run was ``make signoff RELEASE=1 THREADS=8`` on a fresh clone of commit 265ee58 with an empty build folder, from its start to its end with no change of checkout. 265ee58 is release 2.4.
+It printed:
+
+.. code-block:: text
+
+   PASS  build (677 s, peak 4449 MiB)
+   PASS  signoff_arc_lane (966 s, peak 8641 MiB)
+   PASS  signoff_arc_lane_130mhz (908 s, peak 10323 MiB)
+   PASS  signoff_mekong_arc (2272 s, peak 12599 MiB)
+   PASS  signoff_mekong_arc_130mhz (2083 s, peak 11614 MiB)
+   PASS  check-lane (12 s, peak 190 MiB)
+   PASS  check-top (1342 s, peak 4100 MiB)
+   PASS  check-resets-lane (3 s, peak 271 MiB)
+   PASS  check-resets-top (3 s, peak 126 MiB)
+   PASS  scan-sim (5 s, peak 858 MiB)
+   PASS  reset-sim (1 s, peak 3 MiB)
+   PASS  reset-x3 (7 s, peak 466 MiB)
+   PASS  reset-x4 (12 s, peak 2900 MiB)
+   PASS  reset-minimum (24 s, peak 477 MiB)
+   PASS  correlate (17 s, peak 1174 MiB)
+   FAIL  check-ports-top (14 s, peak 572 MiB, log: build/signoff_logs/check-ports-top.log)
+         check_lane_ports: u_lane0/in_ref_ok[1] setup at 118mhz slow: -0.096 ns against its budget
+         check_lane_ports: u_lane0/in_ref_ok[2] setup at 118mhz slow: -0.535 ns against its budget
+         (18 more lines of the same form)
+         check_lane_ports: FAIL, pin checks outside their budgets: 1303, other problems: 0, in 4 readings
+   PASS  power_breakdown (11 s, peak 527 MiB)
+   PASS  endpoints (3 s, peak 608 MiB)
+   signoff: 17 passed, 1 failed, 3961 s, peak 23325 MiB
+
+Each configuration ended on SIGNOFF PASS under the release bars (``arc_lane`` 31 checks, ``arc_lane_130mhz`` 30, ``mekong_arc`` 32, ``mekong_arc_130mhz`` 31), with the ``goals`` check holding the two 130 MHz power goals, the ``record`` check passing against ``runs/signoff.csv`` and the planted faults failing as they must. Excerpts are in ``runs/``.
+The build from the empty folder gave every final DEF, netlist and GDS of the working build byte for byte (lane GDS ``5c38a3b7...``, top GDS ``8b5aca0e...``), and ``make handoff`` wrote its manifest.
+
+One of the project's own steps failed, and stays open in ``tb/pending``: ``check-ports-top``, the new lane port check (below), with 1,303 of 7,664 pin readings outside the lanes' budgets, all on the top's side. Every other step passed, the lane's clock check and the correlation among them.
 
 Lane clock tree
 ---------------
@@ -245,8 +277,8 @@ On the release 2.4 layouts every reading is within 20 ps of the sign-off at both
 
 ``make check-ports-top`` reads the die flat in the functional mode at both grades and corners and holds each lane pin's arrival or required time from the top's real drivers and loads inside the lane's port budgets, from the mean clock arrival at that lane's registers as the sign-off counts it (run record "Lane port check conventions").
 Tied and constant pins are listed as exclusions with their reason.
-It fails on the release 2.4 layouts, and stays listed in ``tb/pending``: 1,305 of 7,664 pin readings are outside the budgets, all on the top's side.
-The top's flops that capture the lanes' ``out_*`` and ``stat_*`` are clocked later than the lanes' registers, so those pins miss their hold budget of 0 ns (-0.506 ns at slow, -0.261 ns at fast), and ``cfg_wdata`` reaches ``u_lane3`` 1.2 ns after its budget at slow over weak buffers from ``u_pix_regs``.
+It fails on the release 2.4 layouts, and stays listed in ``tb/pending``: 1,303 of 7,664 pin readings are outside the budgets in the release run, all on the top's side.
+The top's flops that capture the lanes' ``out_*`` and ``stat_*`` are clocked later than the lanes' registers, so those pins miss their hold budget of 0 ns (``out_*`` -0.493 ns at slow and -0.265 ns at fast, ``stat_*`` -0.593 and -0.304 ns), and ``cfg_wdata`` reaches ``u_lane3`` 1.18 ns after its budget at slow over weak buffers from ``u_pix_regs``.
 The die's flat timing meets every endpoint in every mode, so these are misses of the budgets, not of the die; closing them needs either the top's capture clocks moved or the budgets derived again with the lane's side of each path.
 
 Reset tests
@@ -372,7 +404,7 @@ Everything else
      - unchanged, in CI
      - same
    * - the kit's extra DRC rules
-     - lane 862 rules passed (4,278 s); top @TOP_EXTRA@
+     - run to the end on the working build's GDS files, which the release run rebuilt byte for byte: lane 862 rules, 0 markers (4,278 s); top 862 rules, 4 markers of M2.d at the lanes' edge, where the top's run takes the lanes as black boxes, and 0 on the flattened clips with the lanes' shapes in (2,664 s, ``make extra-rules-clips``)
      - 0 markers on both
 
 

@@ -637,3 +637,13 @@ Each run with a record has its own note in this folder.
      - DRC with density and LVS clean, antennas clean
      - 272,517
      - Release 2.4
+   * - Release 2.4, make signoff RELEASE=1 on a fresh clone (265ee58)
+     - lane and top
+     - sign-off of all four configurations passing with both power goals; the lane port check failed, listed (3,961 s, peak 22.8 GiB)
+     - lane +1.031 / +0.275, top +1.048 / +0.268 (118 / 130 MHz)
+     - 0.00
+     - +0.103 (lane), +0.160 (top)
+     - 0
+     - DRC with density and LVS clean at both levels; the kit's extra rules 0 markers on both GDS files (the top's 4 at the lanes' edge cleared on clips)
+     - 539,095 (lane), 272,517 (top)
+     - Release 2.4

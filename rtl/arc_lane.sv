@@ -58,6 +58,7 @@ module arc_lane
   logic [2:0]  sample_q [1:7];           // line index mod 8
   logic [2:0]  ref_ok_q [1:8];
   logic [10:1] arm_q;
+  logic [8:1]  clear_q;                  // history clear ahead of this stage's word
   logic [1:0]  memory_q [1:3];
   logic [6:1]  toggle_q;                 // line parity, never restarted
 
@@ -69,6 +70,7 @@ module arc_lane
       line_q <= '0;
       sector_q <= '0;
       arm_q <= '0;
+      clear_q <= '0;
       toggle_q <= '0;
       for (int s = 1; s <= 10; s++) word_q[s] <= '0;
       for (int s = 1; s <= 7; s++) sample_q[s] <= '0;
@@ -82,6 +84,7 @@ module arc_lane
       sample_q[1] <= in_index[2:0];
       ref_ok_q[1] <= in_ref_ok;
       arm_q[1] <= in_arm;
+      clear_q[1] <= in_clear;
       memory_q[1] <= in_memory;
       toggle_q[1] <= toggle_q[1] ^ (in_valid & in_line);
 
@@ -89,6 +92,7 @@ module arc_lane
       line_q[12:2] <= line_q[11:1];
       sector_q[12:2] <= sector_q[11:1];
       arm_q[10:2] <= arm_q[9:1];
+      clear_q[8:2] <= clear_q[7:1];
       toggle_q[6:2] <= toggle_q[5:1];
       for (int s = 2; s <= 10; s++) word_q[s] <= word_q[s-1];
       for (int s = 2; s <= 7; s++) sample_q[s] <= sample_q[s-1];
@@ -253,31 +257,35 @@ module arc_lane
   // SUMS OF ABSOLUTE DIFFERENCES
   logic [2:0][SHIFTS-1:0][SUM_BITS-1:0] sums;
   logic [2:0][SHIFTS-1:0][SUM_BITS-1:0] snapshot;
-  logic [2:0]                           dirty;
+  logic [2:0]                           snapshot_valid;
+  logic [2:0]                           snapshot_saturated;
 
   arc_sad_bank u_sad_bank (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .diff_clk   (stage_clk[8]),
-    .sum_clk    (stage_clk[9]),
-    .window     (window),
-    .pixel      (pixel_q[7]),
-    .sample     (sample_q[7]),
-    .valid      (valid_q[8]),
-    .restart    (sector_q[8]),
-    .ref_ok     (ref_ok_q[8]),
-    .clear      (in_clear),
-    .sums       (sums),
-    .snapshot   (snapshot),
-    .dirty      (dirty),
-    .saturated  (stat_saturated)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .diff_clk           (stage_clk[8]),
+    .sum_clk            (stage_clk[9]),
+    .window             (window),
+    .pixel              (pixel_q[7]),
+    .sample             (sample_q[7]),
+    .valid              (valid_q[8]),
+    .restart            (sector_q[8]),
+    .ref_ok             (ref_ok_q[8]),
+    .clear              (clear_q[8]),
+    .sums               (sums),
+    .snapshot           (snapshot),
+    .snapshot_valid     (snapshot_valid),
+    .snapshot_saturated (snapshot_saturated)
   );
 
   // OFFSET ESTIMATES
-  // A clear zeroes the offsets at the next line start into the window stage
-  // and holds every estimate in progress in reset until then.
+  // The clear travels down the stages with the word after it, so that it acts on the marks and line
+  // starts in word order. At stage 6 it zeroes the offsets at its own or the next line start, and the
+  // estimator is killed one edge later, which also catches the starts of marks still in stages 7 and 8.
   logic                              clear_pending;
+  logic                              clear_seen;
+  logic                              kill;
   logic                              line_start;
   logic [2:0]                        estimate_ready;
   logic [2:0]                        estimate_take;
@@ -285,45 +293,47 @@ module arc_lane
   logic [2:0]                        estimate_valid;
   logic [2:0][OFFSET_BITS-1:0]       offset;
   logic [2:0]                        offset_valid;
+  logic [2:0]                        saturated;
 
   assign line_start = line_q[6];
+  assign clear_seen = clear_pending | clear_q[6];
 
   arc_offset_estimator u_estimator (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .start        (sector_q[8]),
-    .start_valid  (~dirty),
+    .start_valid  (snapshot_valid),
     .sums         (sums[0]),
     .snapshot     (snapshot),
-    .kill         (clear_pending),
+    .kill         (kill),
     .take         (estimate_take),
     .ready        (estimate_ready),
     .result       (estimate),
     .result_valid (estimate_valid)
   );
 
-  assign estimate_take = {3{line_start & ~clear_pending}} & estimate_ready;
+  assign estimate_take = {3{line_start & ~clear_seen & ~kill}} & estimate_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_pending <= 1'b0;
+      kill <= 1'b0;
       offset <= '0;
       offset_valid <= '0;
+      saturated <= '0;
     end else begin
-      if (in_clear) begin
-        clear_pending <= 1'b1;
-      end else if (line_start) begin
-        clear_pending <= 1'b0;
-      end
+      clear_pending <= clear_seen & ~line_start;
+      kill <= clear_seen;
 
       for (int r = 0; r < 3; r++) begin
-        if (line_start && clear_pending) begin
+        if (line_start && clear_seen) begin
           offset[r] <= '0;
           offset_valid[r] <= 1'b0;
         end else if (estimate_take[r]) begin
           offset[r] <= estimate[r];
           offset_valid[r] <= estimate_valid[r];
+          saturated[r] <= snapshot_saturated[r];
         end
       end
     end
@@ -331,6 +341,7 @@ module arc_lane
 
   assign stat_offset = offset;
   assign stat_offset_valid = offset_valid;
+  assign stat_saturated = saturated;
 
   // INTERPOLATION
   logic [2:0][63:0] aligned;

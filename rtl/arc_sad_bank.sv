@@ -15,11 +15,11 @@ module arc_sad_bank
   input  logic                                 valid,      // stage 8
   input  logic                                 restart,    // stage 8, word 0 of a sector
   input  logic [2:0]                           ref_ok,     // stage 8
-  input  logic                                 clear,
+  input  logic                                 clear,      // stage 8, ahead of this stage's word
   output logic [2:0][SHIFTS-1:0][SUM_BITS-1:0] sums,
   output logic [2:0][SHIFTS-1:0][SUM_BITS-1:0] snapshot,
-  output logic [2:0]                           dirty,
-  output logic [2:0]                           saturated
+  output logic [2:0]                           snapshot_valid,  // at restart
+  output logic [2:0]                           snapshot_saturated
 );
 
   localparam logic [SUM_BITS-1:0] SUM_MAX = '1;
@@ -84,15 +84,22 @@ module arc_sad_bank
   end
 
   // VALIDITY
+  // A clear with a mark's word falls in the sector that the mark ends, not in the one it starts.
+  logic [2:0] dirty;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dirty <= '1;
+    end else if (valid && restart) begin
+      dirty <= ~ref_ok;
     end else if (clear) begin
       dirty <= '1;
     end else if (valid) begin
-      dirty <= (restart ? 3'b000 : dirty) | ~ref_ok;
+      dirty <= dirty | ~ref_ok;
     end
   end
+
+  assign snapshot_valid = ~(dirty | {3{clear}});
 
   // SATURATION
   // No run of 512 summed words or fewer can reach the limit, so the flag also
@@ -103,7 +110,7 @@ module arc_sad_bank
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_count <= '0;
-      saturated <= '0;
+      snapshot_saturated <= '0;
     end else if (valid) begin
       if (restart) begin
         word_count <= 10'd1;
@@ -111,7 +118,7 @@ module arc_sad_bank
           logic at_limit;
           at_limit = 1'b0;
           for (int s = 0; s < SHIFTS; s++) at_limit = at_limit | (sums[r][s] == SUM_MAX);
-          saturated[r] <= (word_count == 10'd513) & at_limit;
+          snapshot_saturated[r] <= (word_count == 10'd513) & at_limit;
         end
       end else if (word_count != 10'd513) begin
         word_count <= word_count + 10'd1;

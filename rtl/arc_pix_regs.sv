@@ -50,6 +50,7 @@ module arc_pix_regs (
 
   state_t      state;
   logic        request_seen;
+  logic        abandoned;
   logic [6:0]  address;
   logic        write;
   logic        take;
@@ -227,9 +228,12 @@ module arc_pix_regs (
 
   // ACCESS SEQUENCE
   // A request that falls before the access ends was abandoned by a reset of the hclk side, so the access stops.
+  // A CONTROL write that has already zeroed the counters still waits for its history clear, so that it takes
+  // both effects, and it is not acknowledged to a request that rises again meanwhile.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
+      abandoned <= 1'b0;
       acknowledge <= 1'b0;
       clear_request <= 1'b0;
       cfg_write <= 4'd0;
@@ -252,9 +256,12 @@ module arc_pix_regs (
           state <= DONE;
         end
         CLEAR_WAIT: begin
-          if (clear_taken || !request_seen) begin
+          if (clear_taken || (!request_seen && !clear_all)) begin
             clear_request <= 1'b0;
-            state <= request_seen ? DONE : IDLE;
+            abandoned <= 1'b0;
+            state <= (request_seen && !abandoned) ? DONE : IDLE;
+          end else if (!request_seen) begin
+            abandoned <= 1'b1;
           end
         end
         BOUNDARY_WAIT: begin

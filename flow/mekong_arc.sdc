@@ -151,9 +151,13 @@ if {!$functional} {
 }
 
 # RESETS
-# Both resets are asserted at any time and released with no relation to either clock. With test_mode at 0
-# they reach only the clear pins of reset synchronizers, so each path is bounded by the period of the clock
-# of the synchronizer it reaches and takes no removal check. The port's input delay counts inside the bound.
+# pix_rst_n is asserted and released with no relation to either clock. With test_mode at 0 it reaches only
+# the clear pins of reset synchronizers, so each of its paths is bounded by the period of the clock of the
+# synchronizer it reaches and takes no removal check. The port's input delay counts inside the bound.
+# hresetn is different: it is released on an hclk edge, clears u_ahb_slave and the FIFO's read side
+# directly, and is timed as an hclk input with recovery and removal under AHB-LITE PORT. Only its path into
+# pix_clk, which ends at u_host_reset_pix, is bounded here without a hold check, so no exception below may
+# be widened to its hclk paths.
 # The releases from the synchronizers to the flops they clear are ordinary recovery and removal paths.
 if {$functional} {
     set_input_delay {*}$pixel_side -max 3.4 [get_ports pix_rst_n]

@@ -175,11 +175,11 @@ The ``in_`` group is driven by the top's west port registers, and the ``out_`` g
    * - ``in_arm``
      - in
      - 1
-     - defect flags of this line are enabled
+     - defect flags of this line are enabled. It is high only with ``in_ref_ok`` = 111, and the flags follow ``in_arm`` alone
    * - ``in_clear``
      - in
      - 1
-     - history clear; may come with ``in_valid`` low
+     - history clear. It acts between the word sampled with it and the word before, and may come with ``in_valid`` low
    * - ``out_data``
      - out
      - 64
@@ -215,7 +215,7 @@ The ``in_`` group is driven by the top's west port registers, and the ``out_`` g
    * - ``cfg_wdata``, ``cfg_rdata``
      - in, out
      - 32
-     - write data; read data of word ``cfg_address`` as in effect, from a register, valid one clock after ``cfg_address`` changes
+     - write data; read data of word ``cfg_address`` as in effect, from a register, valid one clock after ``cfg_address`` changes. A written word shows from the clock after ``cfg_busy`` falls
    * - ``cfg_busy``
      - out
      - 1
@@ -231,7 +231,7 @@ The ``in_`` group is driven by the top's west port registers, and the ``out_`` g
    * - ``stat_saturated``
      - out
      - 3
-     - bit ``r-1``: a sum of reference ``r`` saturated in the last completed sector
+     - bit ``r-1``: a sum of reference ``r`` equalled 131071 at the snapshot whose offsets are in effect. It changes with ``stat_offset``
    * - ``scan_en``, ``test_mode``
      - in
      - 1
@@ -379,6 +379,8 @@ Access timing
 For a pixel-domain register the port raises a request, which reaches the pixel clock through a two-flop synchronizer.
 The pixel side takes the request on the second pixel clock edge after the first edge that samples it high, and raises its acknowledge a fixed number of edges after the take.
 The acknowledge returns through a two-flop synchronizer in ``hclk``, and the port ends the data phase once it has passed.
+The port raises the request in data-phase cycle 2 once its synchronizer shows the previous access's acknowledge low, so an access whose address phase ends at the edge that ends the previous pixel-domain access takes up to 2 more wait states than the table, and one whose address phase ends at the next edge up to 1 more.
+The take, and every edge counted from it, follows the request.
 Where the table gives two counts, the access takes either, depending on the phase between the clocks.
 
 .. list-table::
@@ -397,15 +399,21 @@ Where the table gives two counts, the access takes either, depending on the phas
      - 2
      - 8 or 9
      - 8
+   * - write of ``CONTROL`` with bit 0 at 1 while no line is in progress
+     - 3
+     - 9 or 10
+     - 8 or 9
    * - write of a threshold while no line is in progress
      - 15
      - 19 or 20
      - 18
 
-A read returns the thresholds and offsets as they are at the first edge after the take, and the status and counters as they are at the second.
+A read returns the thresholds and offsets as the first edge after the take samples them, and the status and counters as the second edge samples them.
 A write to a counter zeroes it, and a write of 1 to bit 1 of ``CONTROL`` zeroes all five, at the second edge after the take, which for a counter write is the edge on which acknowledge rises.
-A write of 1 to bit 0 of ``CONTROL`` is acknowledged once the history clear has taken effect, and a threshold write waits for a line boundary as described under lane ports, so both take longer while lines are in progress.
-The wait states were measured in the simulator with both clocks running and no pixel input.
+While lines are in progress, the acknowledge of a write of 1 to bit 0 of ``CONTROL`` rises one edge after the clear's edge.
+A threshold write is presented to the lane at the first edge, from the second after the take, at which the west register takes no word 0 to 6 of a line, and its acknowledge rises 13 edges later.
+A run of lines shorter than 8 words with no gap gives no such edge, so it holds either write, and the bus, until it ends.
+The wait states were measured in the simulator with both clocks running, no pixel input, and accesses at least two cycles apart.
 
 Outcomes where requests meet
 ----------------------------
@@ -414,10 +422,12 @@ Outcomes where requests meet
 - A configuration write at a line start: as above; no line ever uses two values of one threshold.
 - ``CONTROL`` clear during traffic: the clear acts between two words at the west ports, like a framing error found there, during the access.
 - A count in the pixel clock in which its counter is zeroed, by a write to the counter or by bit 1 of ``CONTROL``: the zeroing wins and the count is lost. A count in the next clock is kept.
+  ``FRAMING_ERRORS``, ``LINE_ERRORS`` and ``HISTORY_MISSES`` count on the edge after the west port edge that samples the word or gap that reveals the error, and the ``STATUS`` fields change on that west port edge.
 - Bit 1 of ``CONTROL`` and a write to one of the counters: they are separate accesses, one after the other, and each zeroes at its own clock. The counter written last also loses the counts that came between the two.
 - A ``CONTROL`` write that ``pix_rst_n`` interrupts before its last wait state gets ERROR, as any pixel-domain access that the reset interrupts does, and the reset zeroes every counter asynchronously whichever bits were written.
 - ``SUM_DROPS`` timing (from release 2.1). A summary that is offered to the FIFO in the clock ending at pixel edge ``e`` and not written is counted from edge ``e+2``, and summaries abandoned by a mark in the clock ending at ``e`` are counted from ``e+2`` as well: one pixel clock later than in release 2.0, because the drop decision passes one flop of the summary writer (``u_summary.drop_taken``), so that a reset's fall of the FIFO's readiness reaches one flop alone. The number counted is unchanged. The outcome of a count meeting a zeroing is as above, taken at the clock in which the count reaches the counter. The model gives each such count the edge one after its summary's own, with the usual lag.
 - A set of four summaries meeting a FIFO left with 13, 14 or 15 entries and a stalled reader: lanes 0 to 2, 0 to 1, or lane 0 are written, and ``SUM_DROPS`` counts the other 1, 2 or 3. Readiness is not delayed, so no summary is ever lost uncounted.
+- A summary offered to a full FIFO in a clock that ends at the third pixel edge after the ``hclk`` edge that ends a ``SUM_POP``'s data phase, or later, finds the popped entry free. One offered earlier is dropped and counted.
 - A summary read while one is written: the FIFO has independent pointers. A summary whose last word was written at least 3 ``hclk`` cycles before the address phase of a ``SUM_LEVEL`` read is counted by it, and one written at least 4 cycles before the address phase of a ``SUM_HEAD`` read is seen by it. A later one may or may not be. Every summary that ``SUM_LEVEL`` counts is seen by the ``SUM_HEAD`` and ``SUM_POP`` reads that follow it. A read never returns a partly written summary.
 - ``SUM_POP`` on an empty FIFO returns 0 and removes nothing. An entry becomes visible to ``SUM_HEAD`` and ``SUM_POP`` one ``hclk`` edge after the first edge at which ``SUM_LEVEL`` counts it. A ``SUM_POP`` whose data phase ends at that edge returns 0 and removes nothing; one whose data phase starts at that edge returns the entry and removes it.
 - A read of ``SUM_LEVEL``, ``SUM_HEAD`` or ``SUM_POP`` in whose data phase ``pix_rst_n`` asserts is answered OKAY with an undefined word, since the reset empties the FIFO's read side during it. One whose address phase ends at the first ``hclk`` edge after the assertion is answered OKAY with 0 and pops nothing, because the slave has not yet sampled the reset. Later ones get the two-cycle ERROR while the read side is in reset, from the first address phase that ends after the slave's sampling flop ``fifo_alive`` has seen the reset to the one that ends at the third ``hclk`` edge after ``pix_rst_n`` rises, and then read an empty FIFO until summaries are written again. From release 2.2 they get the two-cycle ERROR in the first cycle after ``hresetn`` rises, with or without ``pix_rst_n``, and after ``hresetn`` alone they answer from the second cycle.
@@ -427,5 +437,6 @@ Outcomes where requests meet
 - An access to a pixel-domain register whose data phase ``pix_rst_n`` asserts in gets ERROR, in its two-cycle form, if the reset comes before the last wait state (the cycle in which the acknowledge has passed its synchronizer), and OKAY with the register's word if it comes in that wait state or later; never a one-cycle ERROR or a torn word. An ERROR whose reset came in the wait state before the last one ends one cycle later than the undisturbed reply would have. The specification gives the cycles.
 - An access to a pixel-domain register in the first cycle after ``hresetn`` rises, while ``u_pix_ready`` has not released (``pix_rst_n`` still low, or risen with fewer than two ``hclk`` edges between its rise and that of ``hresetn``), gets ERROR after one wait state more than other refused accesses, since ``pix_alive``, which ``hresetn`` sets, shows the pixel reset one cycle later.
 - An access that ``hresetn`` interrupts is lost. A write to a pixel-domain register that it interrupts either takes effect with its own address and data or does not take effect: not if ``hresetn`` asserts before the request rises (in the address phase or the first two data-phase cycles), and it has if ``hresetn`` asserts in the last wait state or later. No reset changes the held address, write flag or data.
+  A ``CONTROL`` write of bits 0 and 1 that it interrupts after the take has both effects, since the counters are zeroed at the second edge after the take: the pixel side still waits for the line boundary and applies the history clear, and takes the next access only after that. A write of bit 0 alone, and a threshold write that has not yet been presented to its lane, are dropped with no effect.
 - ``hresetn`` alone while summaries are pushed: the FIFO is emptied, summaries offered from the assertion until the FIFO's write side leaves reset (the second or third pixel edge after ``hresetn`` rises) are dropped and counted once each, and ``SUM_DROPS`` is not reset. The specification gives the edges.
-- Words at the west ports in the first pixel clocks after ``pix_rst_n`` rises are ignored until the release has passed the two reset stages (2 clocks). Every pixel-domain register, the lanes included, leaves reset on that same edge. The first word that counts is the first word 0 of a sector after that.
+- Words sampled at the first two pixel edges after ``pix_rst_n`` rises are dropped, and the word at the third edge is the first taken. Every pixel-domain register, the lanes included, leaves reset as the release passes the two reset stages. Words before the first ``pix_line`` after that pass to the east ports with ``res_valid`` and flag 0 and are not counted, and the sequencer stays idle until the first word 0 of a sector.

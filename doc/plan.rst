@@ -95,7 +95,7 @@ Broken lines
 A line is broken if it has fewer than 8 words (a new ``pix_line`` or a gap comes early), or if valid words arrive without a ``pix_line`` (such words form one broken line until the next ``pix_line``).
 A broken line is counted once in ``LINE_ERRORS``, passes through at the same latency with its flags forced to 0, and clears the history.
 The history clear follows from the case in which a broken line was stored at shifted addresses and compared in later sectors as if intact.
-A ``pix_sector`` without ``pix_line`` is ignored.
+A ``pix_sector`` without ``pix_line`` is ignored, and its result word has ``res_sector`` low.
 
 Reference alignment
 ^^^^^^^^^^^^^^^^^^^
@@ -116,6 +116,7 @@ Reference ``r``'s snapshot is valid if every word summed since the previous mark
 3. Otherwise, with ``num = S[s*-1] - S[s*+1]`` and ``den = S[s*-1] - 2 S[s*] + S[s*+1]``, the fraction ``q`` is 0 if ``den`` is 0, and else ``sign(num) * min(4, floor((8 |num| + den) / (2 den)))``. The offset is ``8 s* + q``.
 
 The new offsets take effect from line 1 of the new sector; line 0 keeps the previous ones.
+``stat_offset`` changes 6 edges after the lane samples line 1's word 0 on ``in_``, 7 after the west ports sample it.
 An offset whose snapshot is invalid takes effect as 0 and invalid.
 ``OFFSET_L`` shows the offsets in effect, and their valid bits.
 
@@ -163,7 +164,7 @@ Framing:
 
 - A short line that is ended by a ``pix_sector`` word clears the history first, so that mark starts sector 1 of a new epoch and no framing error is counted for it.
 - Valid words without ``pix_line`` form one broken line until the next ``pix_line``, and a gap does not end them. Words that follow a gap inside a line start such a line, so the interrupted line and the words after it count as two broken lines.
-- After a pixel reset, words before the first ``pix_line`` are ignored and not counted.
+- Words sampled at the first two pixel edges after ``pix_rst_n`` rises are dropped, and the word at the third edge is the first taken. Words before the first ``pix_line`` after that pass to the east ports with ``res_valid`` and flag 0 and are not counted, and the sequencer stays idle until the first word 0 of a sector.
 - The current memory number increments at every sector mark, also while the sequencer is idle and at a mark that finds a framing error. A history clear leaves it as it is, and a pixel reset sets it to 0.
 - The line index keeps counting past 63 in a long sector. Memory addresses use its low six bits, lines from 64 on are not written, and a reference holds a line only if the full index is below its count. ``HISTORY_MISSES`` counts once a line, at its start.
 - A history clear written to ``CONTROL`` takes effect at the first clock edge at which the west register does not hold word 0 to 6 of a line. The word registered at that edge is the first one after the clear.
@@ -171,7 +172,7 @@ Framing:
 Sums and offsets:
 
 - Every valid word adds to the sums, whether or not the references hold its line. Only a sector mark or a pixel reset restarts them; a history clear only marks the snapshot invalid.
-- A saturation bit is set when any of a reference's sums equals 131071 at the snapshot. It changes with the offsets at line 1 and holds until the next snapshot takes effect. A history clear leaves it as it is, and a pixel reset clears it.
+- A saturation bit is set when any of a reference's sums equals 131071 at the snapshot. It changes with the offsets at line 1 and holds until the next snapshot takes effect. A history clear leaves it as it is, and a pixel reset clears it. A clear that cancels the estimate leaves the saturation bits as they were.
 - Neither a reset nor a history clear writes the memories. A memory word that has not been written since power-up has no defined value, and a reference line that is not held can contain such words. A sum that takes one in is undefined. No offset depends on it, because the snapshot of a reference that did not hold every line is invalid.
 - A snapshot of sums over 512 valid words or fewer (since the last mark or pixel reset) sets no saturation bit, whatever the memories hold, since 512 samples of at most 255 stay below 131071. After more words a bit is 1 if its sums over written words alone reach 131071. Otherwise it is undefined if the sums took in an unwritten word.
 - When ``num`` is 0 the fraction is 0. The flag compares the full 9-bit ``|d|`` with the threshold.
@@ -336,7 +337,7 @@ Each is stated by the edge at which the assertion reaches the flops that sample 
 In an RTL simulation that is the instant of the assertion at the pin. In the layout the pin's paths to those flops are bounded, not zero (``pix_rst_n`` into ``hclk`` by 10.0 - 3.4 = 6.6 ns after the pin, ``hresetn`` into the pixel clock by 7.69 - 5.0 = 2.69 ns plus the synchronizer's clear to output), so a simulation of the netlist with delays places each assertion at least that far before the edge it names.
 Where a reset asserts within a flop's setup and hold window of such an edge, either of the two outcomes on each side of the edge can occur, each in its own exact form: no count is off by more than the one summary of that edge, and no reply of a pixel-domain register is torn.
 
-Edges of a summary push. Let ``m`` be the pixel edge at which a result word with ``res_sector`` leaves the east ports.
+Edges of a summary push. Let ``m`` be the edge at which the east port register launches a result word with ``res_sector``, one edge before the classifier samples it.
 The four summaries of the sector that it ends are offered to the FIFO one a clock, lane ``L`` in the clock that ends at edge ``m+3+L``, and a summary is written at that edge if the FIFO's write side is ready during that clock.
 A summary that is not written is counted in ``SUM_DROPS`` from edge ``m+5+L`` (``m+4+L`` in release 2.0): the drop decision is taken into ``u_summary.drop_taken`` at ``m+3+L``, added to the writer's ``drops`` at ``m+4+L``, and to the counter at ``m+5+L``.
 A mark that arrives while a set is still being offered abandons it: if the next ``res_sector`` leaves the east ports at ``m' = m+1+j``, lane ``j`` of the first set is still offered in the clock that ends at ``m+3+j``, lanes ``j+1`` to 3 are abandoned and counted (3 - ``j`` summaries, from edge ``m'+4``, ``m'+3`` in release 2.0), and the new set's lane ``L`` is offered in the clock that ends at ``m'+3+L``.

@@ -182,17 +182,31 @@ def check_pins(check, layout, macros, memory_width, min_layer, max_layer):
                          0.2 * die[3] < pin["y"] < 0.8 * die[3], f"pin {name} is not in the middle of the west edge")
 
 
-def check_chains(check, layout, chains, expected, limit):
-    components = layout["components"]
-    nets = layout["nets"]
+def connections(layout):
     pin_net = {}
-    for net, connections in nets.items():
-        for inst, pin in connections:
+    drivers = {}
+    for net, pins in layout["nets"].items():
+        for inst, pin in pins:
             pin_net[(inst, pin)] = net
-    check.expect(len(chains) == expected, f"{len(chains)} chains, expected {expected}")
-    lengths = [len(chain["flops"]) for chain in chains]
-    check.expect(all(length <= limit for length in lengths), f"chain lengths {lengths} exceed {limit}")
-    check.expect(max(lengths) - min(lengths) <= 1, f"chains are not balanced: {lengths}")
+            if pin in ("GCLK", "X", "Y") and inst != "PIN":
+                drivers[net] = inst
+    return pin_net, drivers
+
+
+def clock_port(layout, pin_net, drivers, flop):
+    net = pin_net.get((flop, "CLK"))
+    for _ in range(64):
+        ports = [pin for inst, pin in layout["nets"].get(net, []) if inst == "PIN"]
+        if ports or net not in drivers:
+            return ports[0] if ports else None
+        inst = drivers[net]
+        net = pin_net.get((inst, "CLK")) or pin_net.get((inst, "A"))
+    return None
+
+
+def check_links(check, layout, chains):
+    components = layout["components"]
+    pin_net, drivers = connections(layout)
     scan_flops = {name for name, item in components.items() if SCAN_FLOP.match(item["master"])}
     listed = [def_name(flop) for chain in chains for flop in chain["flops"]]
     check.expect(len(listed) == len(set(listed)), "a flop is listed in two chains")
@@ -200,12 +214,6 @@ def check_chains(check, layout, chains, expected, limit):
                  f"chains list {len(set(listed))} flops, the layout has {len(scan_flops)} scan flops")
 
     # Each link of each chain is a wire in the layout, through buffers and delay cells that repair added.
-    drivers = {}
-    for net, connections in nets.items():
-        for inst, pin in connections:
-            if pin in ("GCLK", "X", "Y") and inst != "PIN":
-                drivers[net] = inst
-
     # Repair may feed a link from the other output through an inverter, so polarity is followed too.
     def source(net):
         inverted = False
@@ -240,17 +248,18 @@ def check_chains(check, layout, chains, expected, limit):
         check.expect("first_stage" not in chain["flops"][-1],
                      f"chain from {chain['input']} ends on a synchronizer's first stage")
 
+
+def check_chains(check, layout, chains, expected, limit):
+    check.expect(len(chains) == expected, f"{len(chains)} chains, expected {expected}")
+    lengths = [len(chain["flops"]) for chain in chains]
+    check.expect(all(length <= limit for length in lengths), f"chain lengths {lengths} exceed {limit}")
+    check.expect(max(lengths) - min(lengths) <= 1, f"chains are not balanced: {lengths}")
+    check_links(check, layout, chains)
+
     # One clock domain: every chain flop's clock traces back to the same port.
-    domains = set()
-    for name in scan_flops:
-        net = pin_net.get((name, "CLK"))
-        for _ in range(64):
-            ports = [pin for inst, pin in nets.get(net, []) if inst == "PIN"]
-            if ports or net not in drivers:
-                domains.add(ports[0] if ports else None)
-                break
-            inst = drivers[net]
-            net = pin_net.get((inst, "CLK")) or pin_net.get((inst, "A"))
+    pin_net, drivers = connections(layout)
+    domains = {clock_port(layout, pin_net, drivers, name) for name, item in layout["components"].items()
+               if SCAN_FLOP.match(item["master"])}
     check.expect(len(domains) == 1 and None not in domains, f"scan flops are clocked from {sorted(map(str, domains))}")
 
 

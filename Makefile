@@ -319,6 +319,13 @@ check-floorplan-lane:
 		--utilization $(CORE_UTILIZATION) --halo $(MACRO_HALO) --chains-expected $(SCAN_CHAINS) \
 		--chain-limit $(SCAN_CHAIN_LIMIT) --min-layer $(MIN_ROUTING_LAYER) --max-layer $(MAX_ROUTING_LAYER)
 
+# The top's settings reach this target through its place in TOP_TARGETS (flow/top.mk).
+check-floorplan-top:
+	$(PYTHON) scripts/check_floorplan_top.py --design $(TOP) --placed-def $(TOP_DIR)/place_detail.def \
+		--chains $(TOP_DIR)/scan_chains.txt $(TOP_LEFS) --floorplan flow/top/floorplan.tcl \
+		--first-chain $(SCAN_FIRST_CHAIN) --chains-expected $(SCAN_CHAINS) --chain-limit $(SCAN_CHAIN_LIMIT) \
+		--min-layer $(MIN_ROUTING_LAYER) --max-layer $(MAX_ROUTING_LAYER)
+
 # FINAL CHECKS
 # The spare and decap shares are of the final layout. Port skew and insertion delay are held against the
 # 130 MHz period, the tighter of the two grades on the one layout: the insertion to a quarter of it at
@@ -508,6 +515,7 @@ help:
 	@echo "make views-lane            lane abstract and slow, typical and fast timing views"
 	@echo "make early-lane            DEF for the sign-off's early run"
 	@echo "make check-floorplan-lane  placed lane against its floorplan and scan targets"
+	@echo "make check-floorplan-top   placed top against its floorplan and scan targets (pin edges, lanes, channels)"
 	@echo "make cts-lane              lane clock tree, timing repaired at slow and fast"
 	@echo "make route-lane            lane routed, antennas repaired, decap inserted"
 	@echo "make final-lane            lane filled, final DEF, netlist and parasitics"

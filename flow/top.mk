@@ -10,7 +10,7 @@ endif
 TOP_TARGETS := synth-top floorplan-top scan-swap-top pdn-top place-global-top scan-stitch-top place-top ir-top \
 	cts-top finish-place-top route-top eco-top final-top gds-top picture-placed-top picture-top \
 	check-top check-tm2-top check-timing-top check-ports-top check-ir-top check-spares-top check-decap-top check-antenna-top \
-	views-top rc-top sdc-top correlate top-help
+	views-top rc-top sdc-top correlate check-floorplan-top top-help
 
 $(TOP_TARGETS): export DESIGN_NAME := $(TOP)
 $(TOP_TARGETS): export RESULTS_DIR := $(TOP_DIR)

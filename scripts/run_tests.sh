@@ -59,6 +59,8 @@ record flow $?
 
 make --no-print-directory check-floorplan-lane PYTHON="$PYTHON" THREADS="$THREADS" > "$LOGS/floorplan.log" 2>&1
 record floorplan $?
+make --no-print-directory check-floorplan-top PYTHON="$PYTHON" THREADS="$THREADS" > "$LOGS/floorplan_top.log" 2>&1
+record floorplan_top $?
 
 # RESET-DOMAIN CROSSINGS OF THE PLACED NETLISTS
 make --no-print-directory check-resets-lane check-resets-top PYTHON="$PYTHON" \

@@ -11,7 +11,7 @@ CASE_LAYOUTS := $(CASES_DIR)/layouts
 CASE_TARGETS := case-spares-lane case-spares-top case-decap-lane case-decap-top case-utilization-lane \
 	case-clock-lane case-tm2-top case-antenna-top case-scan-sim case-reset-sim case-bench-four-state \
 	case-design-files case-cases-check case-correlate case-ports-top case-ports-unread case-ports-reference \
-	case-channels-top
+	case-channels-top case-floorplan-top case-floorplan-order
 
 .PHONY: check-cases case-layouts $(CASE_TARGETS) fault-stack-vdd-taps
 check-cases: $(CASE_TARGETS) extra-rules-clips-case
@@ -202,3 +202,28 @@ case-channels-top:
 		--lef tests/cases/channels/lane.lef)
 	@$(call expect_failure,$@,$(PYTHON) scripts/check_top_channels.py --def tests/cases/channels/bad.def \
 		--lef tests/cases/channels/lane.lef)
+
+# TOP FLOORPLAN
+# Copies of the placed top's DEF from the build folder, one as it is, one with res_data_1 mirrored onto the
+# west edge at the same heights and one with u_lane1 and u_lane2 changing places. Each copy goes in a case
+# folder with the top's chains and is read through the check's own target. The cases need the placed top
+# (make place-top) and fail without it.
+FLOORPLAN_CASES := $(CASES_DIR)/floorplan_top
+# $(call floorplan_case,case,options of the DEF writer)
+floorplan_case = rm -rf $(FLOORPLAN_CASES)/$(1) && mkdir -p $(FLOORPLAN_CASES)/$(1)/$(TOP) && \
+	cp $(TOP_DIR)/scan_chains.txt $(FLOORPLAN_CASES)/$(1)/$(TOP)/ && \
+	$(PYTHON) tests/cases/floorplan_top.py --def $(TOP_DIR)/place_detail.def \
+		--out $(FLOORPLAN_CASES)/$(1)/$(TOP)/place_detail.def $(2)
+floorplan_check = $(CASE_MAKE) check-floorplan-top BUILD=$(FLOORPLAN_CASES)/$(1) TOP_LANE_LEF=$(TOP_LANE_LEF)
+
+case-floorplan-top_SAYS := FAIL east edge beside u_lane1: 64 of 69 pins elsewhere
+case-floorplan-top:
+	@$(call floorplan_case,clean,)
+	@$(call floorplan_case,bus_west,--bus-west res_data_1)
+	@$(call expect_pass,$@,$(call floorplan_check,clean))
+	@$(call expect_failure,$@,$(call floorplan_check,bus_west))
+
+case-floorplan-order_SAYS := FAIL u_lane1 lies south of u_lane2, expected u_lane0 at the north to u_lane3 at the south
+case-floorplan-order:
+	@$(call floorplan_case,lanes_swapped,--swap u_lane1 u_lane2)
+	@$(call expect_failure,$@,$(call floorplan_check,lanes_swapped))

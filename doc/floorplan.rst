@@ -355,7 +355,10 @@ Top-level checks
      - decap in at least half of the row space that cells leave free (final DEF)
    * - ``make check-top``
      - all six
+   * - ``make check-floorplan-top``
+     - the placed DEF, in ``make test``: every signal port on the edge, span and layer of the pins table above, the four lanes FIXED in R0 at one x from ``u_lane0`` at the north to ``u_lane3`` at the south, channels over 0 and at most 40 um, each lane with its 10 um keep-outs inside the core and free of cells, chains 20 to 23 within 1,000 flops, each in one clock and balanced within it, and signals on Metal2 to TopMetal1
 
 Every check fails when its input is missing.
+The floorplan check reads the channel, keep-out and north strip sizes from the floorplan script, and prints the rows' use by cells without holding it, since the flow sets no utilization for the top.
 The port budgets count from the mean clock arrival at the top's own registers, as at sign-off, where the lanes are timed by their views.
 A flat reading of the source SDC would take that mean over the lanes' registers too, so the flat check first writes each mode's constraints as plain SDC from the top's database with the lanes' views of the corner, one corner a session as at sign-off, and times the flat netlists against that.

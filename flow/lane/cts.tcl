@@ -5,9 +5,11 @@ estimate_parasitics -placement
 
 # CLOCK GATES AT THEIR SINKS
 # A gate with hundreds of sinks sat five levels above them, and the tree was balanced to that depth
-# everywhere. Each gate is therefore split into copies of at most CLOCK_GATE_SINKS sinks (eight leaf
+# everywhere. Each gate is therefore split into copies of at most CLOCK_GATE_SINKS sinks (twelve leaf
 # clusters of eight, the cell's fanout limit), one for each patch of its sinks and placed at its centre,
-# so that a copy takes the place of the level above the leaves.
+# so that a copy stands a level or two above the leaves. The builder's depth is sensitive to how many
+# copies it balances: with 64 sinks a copy it put one level more over the current netlist (1.78 ns at
+# slow after the tree), and 80 to 128 gave 1.51 to 1.58 ns.
 set block [ord::get_db_block]
 set clone_limit $::env(CLOCK_GATE_SINKS)
 proc split_sinks {sinks limit} {

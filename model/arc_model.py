@@ -305,10 +305,10 @@ class Model:
         self.pending_arm = False
         self.previous_length = None
         self.sum_valid[:] = False
+        # The offsets in effect stay until the next line start, where the zero load closes the read window.
         if not framing:
             self.epoch = False
             self.pending_load = ("zero", None)
-            self.offset_change(t)
 
     def open_window(self, t, entry=None):
         """Registers loaded at the line start t can be read from t + OFFSET_EARLY on."""
@@ -368,7 +368,7 @@ class Model:
         if self.pending_load is not None:
             zeroed = self.pending_load[0] == "zero"
             self.load_offsets(t)
-            if zeroed and self.waiting is None and not sector:
+            if zeroed and (sector or self.waiting is None):
                 self.open_window(t)
         if sector:
             self.sector_mark(t)

@@ -188,6 +188,52 @@ def test_history_clear_opens_a_window_of_zero_offsets():
     assert cleared["end"] > cleared["start"]
 
 
+def clocks_of(stimulus, words, sector=False, pixels=None):
+    if pixels is None:
+        pixels = np.full((arc.LANES, arc.WORDS), 100, dtype=np.uint8)
+    for k in range(words):
+        stimulus.clock(valid=True, line=k == 0, sector=sector and k == 0, data=pixels)
+
+
+def test_gap_after_a_broken_line_keeps_the_offsets_until_the_next_line():
+    stimulus = arc.Stimulus()
+    for sector in range(4):
+        for line in range(4):
+            words = 3 if sector == 3 and line == 2 else arc.WORDS
+            clocks_of(stimulus, words, sector=line == 0)
+            if words < arc.WORDS:
+                for _ in range(200):
+                    stimulus.clock()
+    result = arc.simulate(stimulus, np.full((arc.LANES, arc.BAND), 255))
+    next_line = 3 * 32 + 2 * arc.WORDS + 3 + 200
+    marked = [entry for entry in result.offsets if entry["mark"] == 3 * 32][0]
+    assert marked["value"][0] >> 24 & 7 == 3
+    assert marked["start"] == 3 * 32 + arc.WORDS + arc.OFFSET_EARLY
+    assert marked["end"] == next_line - arc.OFFSET_LATE
+    cleared = result.offsets[-1]
+    assert cleared["value"] == [0] * arc.LANES
+    assert cleared["start"] == next_line + arc.OFFSET_EARLY
+
+
+def test_mark_after_a_short_mark_line_shows_zero_offsets_until_its_line_1():
+    stimulus = arc.Stimulus()
+    for sector in range(4):
+        for line in range(4):
+            clocks_of(stimulus, arc.WORDS, sector=line == 0)
+    clocks_of(stimulus, 3, sector=True)
+    mark = len(stimulus)
+    clocks_of(stimulus, arc.WORDS, sector=True)
+    for _ in range(120):
+        stimulus.clock()
+    line_1 = len(stimulus)
+    clocks_of(stimulus, arc.WORDS)
+    result = arc.simulate(stimulus, np.full((arc.LANES, arc.BAND), 255))
+    zeroed = [entry for entry in result.offsets if entry["start"] == mark + arc.OFFSET_EARLY]
+    assert len(zeroed) == 1
+    assert zeroed[0]["value"] == [0] * arc.LANES
+    assert zeroed[0]["end"] == line_1 - arc.OFFSET_LATE
+
+
 # COUNTER CLEAR
 
 def sectors_with_writes(lengths, writes):

@@ -581,19 +581,29 @@ class Model:
 
     def summaries(self):
         pushed = []
+        edges = self.result.summary_edges
         resets = list(self.result.resets)
         sector = None
         tally = None
+        offered = None
         for record in self.result.records:
             while resets and resets[0] < record.t:
                 resets.pop(0)
                 sector = None
                 tally = None
+                offered = None
             if record.sector:
+                # A mark 1 to 3 clocks after the one before abandons the lanes of its set not yet offered.
+                if offered is not None and record.t - offered[0] < LANES:
+                    first = offered[1] + record.t - offered[0]
+                    del pushed[first:offered[1] + LANES]
+                    del edges[first:offered[1] + LANES]
+                offered = None
                 if sector is not None and self.push_allowed(record.t):
+                    offered = (record.t, len(pushed))
                     for lane in range(LANES):
                         pushed.append(summary_words(sector, lane, *tally[lane]))
-                        self.result.summary_edges.append(record.t + LATENCY + lane)
+                        edges.append(record.t + LATENCY + lane)
                 sector = 0 if sector is None else (sector + 1) % SECTOR_MODULUS
                 tally = [[0, 0, 0, 0] for _ in range(LANES)]
             if tally is None or not record.flags.any():

@@ -234,6 +234,28 @@ def test_mark_after_a_short_mark_line_shows_zero_offsets_until_its_line_1():
     assert zeroed[0]["end"] == line_1 - arc.OFFSET_LATE
 
 
+# SUMMARIES
+
+def test_mark_soon_after_a_mark_abandons_the_rest_of_its_set():
+    stimulus = arc.Stimulus()
+    for sector in range(3):
+        for line in range(2):
+            clocks_of(stimulus, arc.WORDS, sector=line == 0)
+    clocks_of(stimulus, 1, sector=True)
+    clocks_of(stimulus, 3, sector=True)
+    for sector in range(2):
+        for line in range(2):
+            clocks_of(stimulus, arc.WORDS, sector=line == 0)
+    for _ in range(20):
+        stimulus.clock()
+    result = arc.simulate(stimulus, np.full((arc.LANES, arc.BAND), 255))
+    sets = [(head >> 16 & 0x7FFF, head >> 14 & 3) for head, _ in result.summaries]
+    full = [0, 1, 2, 3]
+    assert [lane for _, lane in sets] == full + full + [0] + [0, 1, 2] + full + full
+    assert [sector for sector, _ in sets] == [0] * 4 + [1] * 4 + [2] + [3] * 3 + [4] * 4 + [5] * 4
+    assert len(result.summary_edges) == len(sets)
+
+
 # COUNTER CLEAR
 
 def sectors_with_writes(lengths, writes):

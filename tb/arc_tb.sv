@@ -1984,6 +1984,28 @@ module arc_tb;
     check_reg(ALIGN_ERRORS,   32'h0, COUNT_MASK);
   endtask
 
+  // A mark 1 to 3 clocks after another abandons the lanes of the other's set not yet offered, and
+  // SUM_DROPS counts them. The first mark after a reset pushes no set.
+  function automatic int abandoned_summaries();
+    int count;
+    int last;
+    bit seen;
+    count = 0;
+    last  = -1;
+    seen  = 0;
+    for (int t = 0; t < n_stim; t++) begin
+      if (stim[t][259]) begin
+        last = -1;
+        seen = 0;
+      end else if (stim[t][258] && stim[t][257] && stim[t][256]) begin
+        if (last >= 0 && t - last < 4) count += 4 - (t - last);
+        last = seen ? t : -1;
+        seen = 1;
+      end
+    end
+    return count;
+  endfunction
+
   // A stalled FIFO as the bench expects it: indices of the summaries held, in
   // order, and the drops counted so far.
   int  held_q[$];
@@ -2223,7 +2245,7 @@ module arc_tb;
       check_stalled_fifo();
     end else if (!loose_summaries) begin
       if (sum_index != n_sum) complain($sformatf("%0d of %0d summaries read", sum_index, n_sum));
-      check_reg(SUM_DROPS, 32'h0, COUNT_MASK);
+      check_reg(SUM_DROPS, 32'(abandoned_summaries()), COUNT_MASK);
     end else begin
       $display("%0d summaries read, all in order among the %0d expected", sum_taken, n_sum);
     end

@@ -383,7 +383,52 @@ def case_offsets():
     traffic.idle(150)
     traffic.close(faint, faint_drift, tail=80)
     levels = thresholds(rng, 22, 28)
+    history_clears(traffic)
     return traffic, levels
+
+
+def history_clears(traffic):
+    """History clears close to a mark, each after an armed epoch of lines that drift between sectors."""
+    rng = traffic.rng
+    textures = {period: Texture(rng, period, sigma=2.0, amplitude=45.0) for period in (2, 4, 6)}
+    steps = np.array([[0.375, -0.75, 0.625, -0.25], [-0.5, 0.875, -0.375, 0.5]])
+    drift = np.zeros(arc.LANES)
+
+    def epoch(sectors, period, gaps=None):
+        nonlocal drift
+        for j in range(sectors):
+            traffic.sector(textures[period], period, drift, gaps=gaps if j == 0 else None)
+            drift = drift + steps[j % 2]
+
+    # Two mark lines of one word each, a gap, then sectors of 2 lines. Line 1 of the first comes late,
+    # so the offsets in effect from its mark are read.
+    for gap in (40, 300):
+        epoch(7, 4)
+        pixels = traffic.render(textures[4], 0, drift)
+        traffic.words(pixels, count=1, sector=True)
+        traffic.words(pixels, count=1, sector=True)
+        traffic.idle(gap)
+        epoch(1, 2, gaps={0: 120})
+        epoch(3, 2)
+
+    # A short mark line ended by the next mark. Line 1 of the sector that the second mark starts is
+    # followed by a gap, so its offsets are read.
+    for words, period in ((1, 4), (3, 4), (7, 6)):
+        epoch(6, period)
+        traffic.words(traffic.render(textures[period], 0, drift), count=words, sector=True)
+        epoch(1, period, gaps={1: 120})
+        epoch(2, period)
+
+    # A broken line ended by a gap keeps the offsets until the next line start.
+    for words in (1, 5):
+        epoch(5, 4)
+        for index in range(2):
+            traffic.line(traffic.render(textures[4], index, drift), sector=index == 0)
+        traffic.words(traffic.render(textures[4], 2, drift), count=words)
+        traffic.idle(200)
+
+    epoch(6, 4)
+    traffic.close(textures[4], drift)
 
 
 def case_broken():

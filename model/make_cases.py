@@ -576,6 +576,23 @@ def case_edges():
     for shift in (-1, 2, -3):
         traffic.sector(comb_texture(64, shift), 64, 0.0)
     traffic.sector(flat_texture(70, 255), 70, 0.0)
+
+    # Against the sector at 255, reference 1 saturates over 65 lines at 0. A short line ended by the next
+    # mark clears the history first, so that mark is no framing error. It and the marks below are read
+    # between line 0 and a late line 1, and the first again after its line 1. A mark line of 7 words is
+    # then broken by the next mark, whose clear cancels the first estimate, so the saturation bits hold
+    # until line 1 of the second.
+    dark = flat_texture(66, 0)
+    grey = flat_texture(4, 100)
+    traffic.sector(dark, 65, 0.0)
+    traffic.words(traffic.render(dark, 65, 0.0), count=3)
+    for late in (2, 1, 1):
+        for index in range(4):
+            traffic.line(traffic.render(grey, index, 0.0), sector=index == 0)
+            if index < late:
+                traffic.idle(120)
+        if late == 2:
+            traffic.words(traffic.render(grey, 0, 0.0), count=7, sector=True)
     traffic.noise = noise
     texture = Texture(rng, 16, sigma=2.0, amplitude=50.0)
     traffic.sector(texture, 16, 0.0)

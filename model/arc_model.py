@@ -711,3 +711,10 @@ def event_lines(result):
 
 def write_lines(writes):
     return ["%08x%08x%08x%08x" % write for write in writes]
+
+
+def cut_lines(cuts):
+    """A cut write's line, the line after which its outcome is read, the cut in ps after the request rises,
+    and STATUS at that line if the write is not taken."""
+    return ["%08x%08x%08x%08x" % (write, judge, int(round(1000 * delay)), status)
+            for write, judge, delay, status in cuts]

@@ -101,6 +101,7 @@ class Traffic:
         self.noise = noise
         self.marks = []
         self.writes = []
+        self.cuts = []
 
     @property
     def now(self):
@@ -523,7 +524,67 @@ def case_resets():
             traffic.words(traffic.render(texture, 0, 0.0), count=words, sector=True)
     traffic.close(texture, 0.0)
     levels = thresholds(rng, 22, 28)
+    control_cuts(traffic, levels)
     return traffic, levels
+
+
+def status_at(stimulus, levels, t):
+    """STATUS after the first t clocks of the stimulus, with no register write."""
+    head = arc.Stimulus()
+    for name in ("reset", "valid", "line", "sector", "data"):
+        setattr(head, name, getattr(stimulus, name)[:t])
+    return arc.simulate(head, levels).status
+
+
+def control_cuts(traffic, levels):
+    """Lines at which the bench writes 0x3 to CONTROL and asserts hresetn in data-phase cycle 3 of the write.
+
+    The model takes no write, so the results and STATUS are those of a write that does not take effect, and
+    every result is the same either way: each cut falls in the first sectors of an epoch, where no line is
+    flag-enabled or held by all three references, and a broken line ends that epoch.
+    """
+    rng = traffic.rng
+    textures = {period: Texture(rng, period, sigma=2.5, amplitude=45.0) for period in (2, 3, 4, 6)}
+    cuts = []
+
+    def render(period, index):
+        return traffic.render(textures[period], index, 0.0)
+
+    # A one-line sector, so that the next mark is a framing error and FRAMING_ERRORS is not 0 at the cut.
+    def framing_error(period):
+        traffic.line(render(period, 0), sector=True)
+
+    def broken_line(period):
+        traffic.words(render(period, 0), count=3)
+        traffic.idle(60)
+
+    # 8-word lines. The cut falls in the third sector, which runs long so that the reads fit in it.
+    for period, delay in ((2, 9.5), (4, 7.0), (6, 4.0), (4, 1.0)):
+        framing_error(period)
+        traffic.sector(textures[period], period, 0.0)
+        traffic.sector(textures[period], period, 0.0)
+        mark = traffic.now
+        traffic.sector(textures[period], 32, 0.0)
+        cuts.append((mark + 5 * arc.WORDS, mark + 13 * arc.WORDS, delay))
+        broken_line(period)
+
+    # A run of single-word lines holds a clear off until word 7 of the mark line after it. Had the
+    # history not been cleared there, the next mark would end sector 1 of the epoch that the first starts.
+    for period, delay in ((4, 9.5), (3, 5.0)):
+        framing_error(period)
+        traffic.sector(textures[period], period, 0.0)
+        start = traffic.now
+        for index in range(40):
+            traffic.words(render(period, index), count=1)
+        traffic.sector(textures[period], period, 0.0)
+        mark = traffic.now
+        traffic.sector(textures[period], 32, 0.0)
+        cuts.append((start + 2, mark + 3 * arc.WORDS, delay))
+        broken_line(period)
+
+    traffic.close(textures[4], 0.0)
+    traffic.cuts = [(write, judge, delay, status_at(traffic.stimulus, levels, judge))
+                    for write, judge, delay in cuts]
 
 
 def case_registers():
@@ -774,6 +835,14 @@ def check_writes(name, traffic, result):
                                  % (name, counter, t, start))
 
 
+def check_cuts(name, traffic, levels):
+    """The outcome of a cut is read from STATUS after its judging line, so STATUS must hold there."""
+    for write, judge, delay, status in traffic.cuts:
+        if status_at(traffic.stimulus, levels, judge + 6 * arc.WORDS) != status:
+            raise SystemExit("%s: STATUS changes after the judging line %d of the cut at %d"
+                             % (name, judge, write))
+
+
 def write(path, lines):
     with open(path, "w") as handle:
         handle.write("".join(line + "\n" for line in lines))
@@ -796,6 +865,10 @@ def build(name, maker, directory=CASES):
     write(base + ".cnt.hex", arc.counter_lines(result))
     if traffic.writes:
         write(base + ".reg.hex", arc.write_lines(traffic.writes))
+    if traffic.cuts:
+        check_cuts(name, traffic, levels)
+        write(base + ".cut.hex", arc.cut_lines(traffic.cuts))
+    if traffic.writes or traffic.cuts:
         write(base + ".evt.hex", arc.event_lines(result))
     return stimulus, result
 

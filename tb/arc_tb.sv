@@ -9,6 +9,7 @@ module arc_tb;
   localparam int MAX_MARKS   = 4096;
   localparam int MAX_WRITES  = 128;
   localparam int MAX_EVENTS  = 8192;
+  localparam int MAX_CUTS    = 32;
   localparam int LATENCY     = 14;
   localparam int ERROR_LIMIT = 40;
   localparam int LATE_READ_SPAN = 64;  // shortest offset window read twice
@@ -35,6 +36,7 @@ module arc_tb;
   localparam logic [31:0] STATUS_MASK     = 32'h0000_37FF;
   localparam logic [31:0] COUNT_MASK      = 32'h0000_FFFF;
   localparam logic [31:0] OFFSET_MASK     = 32'h777F_7F7F;
+  localparam logic [31:0] SATURATION_MASK = 32'h7000_0000;
   localparam logic [31:0] HEAD_MASK       = 32'hFFFF_DFFF;
   localparam logic [31:0] POP_MASK        = 32'h0007_FFFF;
 
@@ -154,6 +156,7 @@ module arc_tb;
   logic [32:0]  counts [4];
   logic [128:0] writes [MAX_WRITES];
   logic [64:0]  events [MAX_EVENTS];
+  logic [128:0] cuts [MAX_CUTS];
 
   int n_stim;
   int n_exp;
@@ -164,6 +167,7 @@ module arc_tb;
   int n_cnt;
   int n_writes;
   int n_events;
+  int n_cuts;
 
   // RUN SELECTION
   string this_files[$];
@@ -172,6 +176,7 @@ module arc_tb;
   bit    full_rate_reader;
   bit    loose_summaries;   // pixel and bus resets remove summaries
   bit    timed_writes;
+  bit    cut_writes;
 
   string test;
   string base;
@@ -216,6 +221,7 @@ module arc_tb;
     foreach (counts[i])     counts[i]     = {1'b1, 32'h0};
     foreach (writes[i])     writes[i]     = {1'b1, 128'h0};
     foreach (events[i])     events[i]     = {1'b1, 64'h0};
+    foreach (cuts[i])       cuts[i]       = {1'b1, 128'h0};
 
     foreach (this_files[i]) begin
       name = {base, this_files[i]};
@@ -230,11 +236,10 @@ module arc_tb;
     $readmemh({base, ".thr.hex"},  thresholds);
     $readmemh({base, ".sum.hex"},  summaries);
     $readmemh({base, ".cnt.hex"},  counts);
-    if (read_offsets) $readmemh({base, ".off.hex"}, offsets);
-    if (timed_writes) begin
-      $readmemh({base, ".reg.hex"}, writes);
-      $readmemh({base, ".evt.hex"}, events);
-    end
+    if (read_offsets || cut_writes) $readmemh({base, ".off.hex"}, offsets);
+    if (timed_writes) $readmemh({base, ".reg.hex"}, writes);
+    if (timed_writes || cut_writes) $readmemh({base, ".evt.hex"}, events);
+    if (cut_writes) $readmemh({base, ".cut.hex"}, cuts);
 
     n_stim = 0; while (n_stim < MAX_LINES && stim[n_stim][264] === 1'b0) n_stim++;
     n_exp  = 0; while (n_exp  < MAX_LINES && expected[n_exp][296] === 1'b0) n_exp++;
@@ -245,6 +250,7 @@ module arc_tb;
     n_cnt  = 0; while (n_cnt  < 4 && counts[n_cnt][32] === 1'b0) n_cnt++;
     n_writes = 0; while (n_writes < MAX_WRITES && writes[n_writes][128] === 1'b0) n_writes++;
     n_events = 0; while (n_events < MAX_EVENTS && events[n_events][64] === 1'b0) n_events++;
+    n_cuts = 0; while (n_cuts < MAX_CUTS && cuts[n_cuts][128] === 1'b0) n_cuts++;
 
     $display("case %s: %0d stimulus lines, %0d results, %0d summaries, %0d sector marks",
              base, n_stim, n_exp, n_sum, n_off);
@@ -254,6 +260,7 @@ module arc_tb;
     if (n_cnt != 4) complain($sformatf("%0d counter lines, 4 expected", n_cnt));
     if (read_offsets && n_off == 0) complain("no sector marks in the offset file");
     if (timed_writes && n_writes == 0) complain("no writes in the write file");
+    if (cut_writes && n_cuts == 0) complain("no cuts in the cut file");
     for (int i = 0; i < n_exp; i++) begin
       if (expected[i][258] !== 1'b1) complain($sformatf("result line %0d lacks its valid bit", i));
       if (i > 0 && expected[i][295:264] <= expected[i-1][295:264])
@@ -1890,37 +1897,44 @@ module arc_tb;
     join
   endtask
 
-  function automatic void count_bracket(input int counter, input int read_start, input int read_end,
-                                        output int low, output int high);
+  function automatic void count_range(input int counter, input int from, input int to, input int read_start,
+                                      input int read_end, output int low, output int high);
     int t;
     low  = 0;
     high = 0;
     for (int i = 0; i < n_events; i++) begin
       if (events[i][11:0] != COUNTER_REGS[counter]) continue;
       t = int'(events[i][63:32]);
-      if (t > zero_end[counter] && t + COUNT_LAG < read_start) low++;
-      if (t + COUNT_LAG > zero_start[counter] && t <= read_end) high++;
+      if (t > to && t + COUNT_LAG < read_start) low++;
+      if (t + COUNT_LAG > from && t <= read_end) high++;
     end
   endfunction
 
-  task automatic check_counter_reads(input string when);
+  function automatic void count_bracket(input int counter, input int read_start, input int read_end,
+                                        output int low, output int high);
+    count_range(counter, zero_start[counter], zero_end[counter], read_start, read_end, low, high);
+  endfunction
+
+  task automatic check_counter_reads(input string when, input int first, input int last);
     int low;
     int high;
+    int n;
     string line;
+    n = last - first + 1;
     u_ahb.acquire();
     u_ahb.clear_replies();
-    foreach (COUNTER_REGS[c]) u_ahb.push_read(COUNTER_REGS[c]);
-    run_timed(5);
+    for (int c = first; c <= last; c++) u_ahb.push_read(COUNTER_REGS[c]);
+    run_timed(n);
     u_ahb.release_bus();
     line = "";
-    foreach (COUNTER_REGS[c]) begin
-      count_bracket(c, access_start[c], access_end[c], low, high);
-      expect_okay(COUNTER_NAMES[c], u_ahb.reply_resp[c]);
-      if (u_ahb.reply_rdata[c][31:16] !== 16'h0 || int'(u_ahb.reply_rdata[c][15:0]) < low
-          || int'(u_ahb.reply_rdata[c][15:0]) > high)
+    for (int c = first; c <= last; c++) begin
+      count_bracket(c, access_start[c - first], access_end[c - first], low, high);
+      expect_okay(COUNTER_NAMES[c], u_ahb.reply_resp[c - first]);
+      if (u_ahb.reply_rdata[c - first][31:16] !== 16'h0 || int'(u_ahb.reply_rdata[c - first][15:0]) < low
+          || int'(u_ahb.reply_rdata[c - first][15:0]) > high)
         complain($sformatf("%s: %s reads %h, expected %0d to %0d", when, COUNTER_NAMES[c],
-                           u_ahb.reply_rdata[c], low, high));
-      line = {line, $sformatf(" %0d [%0d, %0d]", u_ahb.reply_rdata[c][15:0], low, high)};
+                           u_ahb.reply_rdata[c - first], low, high));
+      line = {line, $sformatf(" %0d [%0d, %0d]", u_ahb.reply_rdata[c - first][15:0], low, high)};
     end
     $display("counters %s:%s", when, line);
   endtask
@@ -1965,7 +1979,7 @@ module arc_tb;
         complain($sformatf("writes from line %0d ended at line %0d, after line %0d", start,
                            access_end[last - first], finish));
 
-      check_counter_reads($sformatf("after the writes at line %0d", start));
+      check_counter_reads($sformatf("after the writes at line %0d", start), 0, 4);
       if (history) begin
         check_reg(STATUS, 32'h0, 32'h0000_07FF);
         check_reg(CONTROL, 32'h0, 32'hFFFF_FFFF);
@@ -1973,6 +1987,167 @@ module arc_tb;
       first = last + 1;
     end
     writes_done = 1;
+  endtask
+
+  // CONTROL WRITES CUT BY HRESETN
+  // Each write of 0x3 to CONTROL is cut by hresetn in data-phase cycle 3, after the request has risen.
+  // The write may take both effects or neither. Its outcome is read after the cut's judging line from
+  // FRAMING_ERRORS, which the case leaves with a count from before the write and none after it. LINE_ERRORS,
+  // STATUS and the offsets must then agree with it. The read data is loaded with STATUS before the write,
+  // and a threshold is read right after the release, so that a reply that the cut write's acknowledge
+  // completed would show.
+  int cuts_taken;
+  int cuts_dropped;
+  bit cuts_done;
+
+  function automatic string kept_or_zeroed(input bit zeroed);
+    if (zeroed) return "zeroed";
+    return "kept";
+  endfunction
+
+  function automatic int window_over(input int from, input int to);
+    for (int j = 0; j < n_off; j++)
+      if (int'(offsets[j][191:160]) <= from && to <= int'(offsets[j][159:128])) return j;
+    return -1;
+  endfunction
+
+  task automatic one_control_cut(input int index);
+    int          write_line;
+    int          judge_line;
+    real         delay;
+    logic [31:0] status_kept;
+    int          zero_from;
+    int          zero_to;
+    bit          cut;
+    realtime     cut_time;
+    int          low [2][2];
+    int          high [2][2];
+    bit          fits [2];
+    bit          taken;
+    int          window;
+    logic [31:0] want;
+    logic [31:0] status_read;
+    string       what;
+
+    write_line  = int'(cuts[index][127:96]);
+    judge_line  = int'(cuts[index][95:64]);
+    delay       = real'(cuts[index][63:32]) / 1000.0;
+    status_kept = cuts[index][31:0];
+    what = $sformatf("CONTROL write at line %0d cut %0.1f ns into cycle 3", write_line, delay);
+
+    // read data loaded with STATUS
+    while (cyc < write_line - 30) @(posedge hclk);
+    bus_wanted = 1;
+    u_ahb.acquire();
+    u_ahb.clear_replies();
+    u_ahb.push_read(STATUS);
+    u_ahb.run();
+    expect_okay({what, ": STATUS ahead of the write"}, u_ahb.reply_resp[0]);
+    if (cyc >= write_line) complain($sformatf("%s: the bus was not free in time", what));
+    while (cyc < write_line) @(posedge hclk);
+
+    // cut write
+    u_ahb.clear_replies();
+    cut = 0;
+    fork
+      begin
+        u_ahb.push_write(CONTROL, 32'h0000_0003);
+        u_ahb.run();
+      end
+      begin
+        @(u_ahb.accepted);
+        zero_from = cyc;
+        #(2.0 * HCLK_PERIOD + delay);
+        if (u_ahb.replies() == 0) begin
+          cut = 1;
+          cut_time = $realtime;
+          u_ahb.assert_reset();
+        end
+      end
+    join
+    if (!cut) complain($sformatf("%s: the write ended before the cut", what));
+
+    // first access after the release
+    if ($realtime < cut_time + 40.0) #(cut_time + 40.0 - $realtime);
+    u_ahb.release_pending = 1;
+    u_ahb.clear_replies();
+    u_ahb.push_read(threshold_addr(0, 0));
+    u_ahb.run();
+    zero_to = cyc;
+    expect_okay({what, ": read after the release"}, u_ahb.reply_resp[0]);
+    if (u_ahb.reply_rdata[0] !== threshold_now(0))
+      complain($sformatf("%s: THRESHOLD_0_0 reads %h after the release, expected %h", what, u_ahb.reply_rdata[0],
+                         threshold_now(0)));
+
+    // outcome
+    while (cyc < judge_line) @(posedge hclk);
+    u_ahb.clear_replies();
+    u_ahb.push_read(FRAMING_ERRORS);
+    u_ahb.push_read(LINE_ERRORS);
+    u_ahb.push_read(STATUS);
+    for (int lane = 0; lane < 4; lane++) u_ahb.push_read(OFFSET_BASE + 12'(4 * lane));
+    run_timed(7);
+    status_read = u_ahb.reply_rdata[2];
+    for (int i = 0; i < 7; i++) expect_okay({what, ": read of the outcome"}, u_ahb.reply_resp[i]);
+    for (int c = 0; c < 2; c++) begin
+      count_bracket(c + 1, access_start[c], access_end[c], low[0][c], high[0][c]);
+      count_range(c + 1, zero_from, zero_to, access_start[c], access_end[c], low[1][c], high[1][c]);
+    end
+    for (int k = 0; k < 2; k++)
+      fits[k] = int'(u_ahb.reply_rdata[0]) >= low[k][0] && int'(u_ahb.reply_rdata[0]) <= high[k][0];
+    if (fits[0] == fits[1]) begin
+      complain($sformatf("%s: FRAMING_ERRORS reads %0d, %0d to %0d if kept and %0d to %0d if zeroed", what,
+                         u_ahb.reply_rdata[0], low[0][0], high[0][0], low[1][0], high[1][0]));
+      taken = 0;
+    end else begin
+      taken = fits[1];
+      if (int'(u_ahb.reply_rdata[1]) < low[taken][1] || int'(u_ahb.reply_rdata[1]) > high[taken][1])
+        complain($sformatf("%s: LINE_ERRORS reads %0d, expected %0d to %0d as FRAMING_ERRORS was %s", what,
+                           u_ahb.reply_rdata[1], low[taken][1], high[taken][1], kept_or_zeroed(taken)));
+      want = taken ? status_kept & 32'h0000_3000 : status_kept;
+      if (((status_read ^ want) & STATUS_MASK) !== 32'h0)
+        complain($sformatf("%s: STATUS reads %h with the counters %s, expected %h", what, status_read,
+                           kept_or_zeroed(taken), want));
+      window = window_over(access_start[3], access_end[6]);
+      if (window < 0) complain($sformatf("%s: no offset window over lines %0d to %0d", what, access_start[3],
+                                         access_end[6]));
+      for (int lane = 0; lane < 4 && window >= 0; lane++) begin
+        want = offsets[window][32*lane +: 32];
+        if (taken) want = want & SATURATION_MASK;
+        if (((u_ahb.reply_rdata[3 + lane] ^ want) & OFFSET_MASK) !== 32'h0)
+          complain($sformatf("%s: OFFSET_%0d reads %h with the counters %s, expected %h", what, lane,
+                             u_ahb.reply_rdata[3 + lane], kept_or_zeroed(taken), want));
+      end
+    end
+    u_ahb.release_bus();
+    bus_wanted = 0;
+
+    if (taken) begin
+      cuts_taken++;
+      foreach (zero_start[c]) begin
+        zero_start[c] = zero_from;
+        zero_end[c]   = zero_to;
+      end
+    end else begin
+      cuts_dropped++;
+    end
+    $display("%s: counters %s, STATUS %h", what, kept_or_zeroed(taken), status_read);
+  endtask
+
+  // The counters count from the last pixel reset of the stimulus ahead of the cuts.
+  task automatic cut_control_writes();
+    int last_reset;
+    last_reset = -(1 << 20);
+    for (int t = 0; t < int'(cuts[0][127:96]); t++) if (stim[t][259]) last_reset = t;
+    foreach (zero_start[c]) begin
+      zero_start[c] = last_reset;
+      zero_end[c]   = last_reset;
+    end
+    cuts_taken   = 0;
+    cuts_dropped = 0;
+    for (int i = 0; i < n_cuts; i++) one_control_cut(i);
+    $display("cut CONTROL writes: %0d zeroed the counters, %0d kept them", cuts_taken, cuts_dropped);
+    cuts_done = 1;
   endtask
 
   // END OF RUN
@@ -2057,7 +2232,7 @@ module arc_tb;
     end
     u_ahb.release_bus();
     if (timed_writes) begin
-      check_counter_reads("after play");
+      check_counter_reads("after play", 0, 4);
     end else begin
       dropped = drops_expected > 65535 ? 65535 : drops_expected;
       check_reg(SUM_DROPS, 32'(dropped), COUNT_MASK);
@@ -2157,6 +2332,8 @@ module arc_tb;
     full_rate_reader = 0;
     loose_summaries  = 0;
     timed_writes     = 0;
+    cut_writes       = 0;
+    cuts_done        = 0;
     hresetn_line     = 0;
     refill_done      = 0;
     pushes_done      = 0;
@@ -2177,7 +2354,13 @@ module arc_tb;
         full_rate_reader = 1;
       end
       "fifo_stalled": poll_reader = 0;
-      "resets": loose_summaries = 1;
+      "resets": begin
+        loose_summaries = 1;
+        cut_writes      = 1;
+        this_files.push_back(".off.hex");
+        this_files.push_back(".evt.hex");
+        this_files.push_back(".cut.hex");
+      end
       "counter_clear": begin
         poll_reader  = 0;
         timed_writes = 1;
@@ -2224,6 +2407,7 @@ module arc_tb;
       if (test == "resets") bus_reset_in_traffic();
       if (test == "resets") hresetn_in_pushes();
       if (timed_writes) clear_in_traffic();
+      if (cut_writes) cut_control_writes();
     join_none
     play_request = 1;
     while (!play_done()) @(posedge pix_clk);
@@ -2232,13 +2416,20 @@ module arc_tb;
     if (poll_reader || full_rate_reader) stop_reader();
     else wait_hclk(1);
     if (timed_writes) wait (writes_done);
+    if (cut_writes) wait (cuts_done);
     if (test == "resets") wait (pushes_done);
 
     if (exp_index != n_exp)
       complain($sformatf("%0d of %0d expected results seen", exp_index, n_exp));
 
     // counters and summaries
-    check_counters();
+    if (cut_writes) begin
+      check_reg(STATUS, counts[3][31:0], STATUS_MASK);
+      check_reg(ALIGN_ERRORS, 32'h0, COUNT_MASK);
+      check_counter_reads("after play", 1, 3);
+    end else begin
+      check_counters();
+    end
     if (test == "fifo_stalled" || timed_writes) begin
       if (pause_line < n_stim) wait (refill_done);
       else stall_from_empty(n_sum);

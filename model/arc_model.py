@@ -305,10 +305,10 @@ class Model:
         self.pending_arm = False
         self.previous_length = None
         self.sum_valid[:] = False
+        # The offsets in effect stay until the next line start, where the zero load closes the read window.
         if not framing:
             self.epoch = False
             self.pending_load = ("zero", None)
-            self.offset_change(t)
 
     def open_window(self, t, entry=None):
         """Registers loaded at the line start t can be read from t + OFFSET_EARLY on."""
@@ -368,7 +368,7 @@ class Model:
         if self.pending_load is not None:
             zeroed = self.pending_load[0] == "zero"
             self.load_offsets(t)
-            if zeroed and self.waiting is None and not sector:
+            if zeroed and (sector or self.waiting is None):
                 self.open_window(t)
         if sector:
             self.sector_mark(t)
@@ -581,19 +581,29 @@ class Model:
 
     def summaries(self):
         pushed = []
+        edges = self.result.summary_edges
         resets = list(self.result.resets)
         sector = None
         tally = None
+        offered = None
         for record in self.result.records:
             while resets and resets[0] < record.t:
                 resets.pop(0)
                 sector = None
                 tally = None
+                offered = None
             if record.sector:
+                # A mark 1 to 3 clocks after the one before abandons the lanes of its set not yet offered.
+                if offered is not None and record.t - offered[0] < LANES:
+                    first = offered[1] + record.t - offered[0]
+                    del pushed[first:offered[1] + LANES]
+                    del edges[first:offered[1] + LANES]
+                offered = None
                 if sector is not None and self.push_allowed(record.t):
+                    offered = (record.t, len(pushed))
                     for lane in range(LANES):
                         pushed.append(summary_words(sector, lane, *tally[lane]))
-                        self.result.summary_edges.append(record.t + LATENCY + lane)
+                        edges.append(record.t + LATENCY + lane)
                 sector = 0 if sector is None else (sector + 1) % SECTOR_MODULUS
                 tally = [[0, 0, 0, 0] for _ in range(LANES)]
             if tally is None or not record.flags.any():
@@ -701,3 +711,10 @@ def event_lines(result):
 
 def write_lines(writes):
     return ["%08x%08x%08x%08x" % write for write in writes]
+
+
+def cut_lines(cuts):
+    """A cut write's line, the line after which its outcome is read, the cut in ps after the request rises,
+    and STATUS at that line if the write is not taken."""
+    return ["%08x%08x%08x%08x" % (write, judge, int(round(1000 * delay)), status)
+            for write, judge, delay, status in cuts]

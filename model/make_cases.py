@@ -101,6 +101,7 @@ class Traffic:
         self.noise = noise
         self.marks = []
         self.writes = []
+        self.cuts = []
 
     @property
     def now(self):
@@ -383,7 +384,52 @@ def case_offsets():
     traffic.idle(150)
     traffic.close(faint, faint_drift, tail=80)
     levels = thresholds(rng, 22, 28)
+    history_clears(traffic)
     return traffic, levels
+
+
+def history_clears(traffic):
+    """History clears close to a mark, each after an armed epoch of lines that drift between sectors."""
+    rng = traffic.rng
+    textures = {period: Texture(rng, period, sigma=2.0, amplitude=45.0) for period in (2, 4, 6)}
+    steps = np.array([[0.375, -0.75, 0.625, -0.25], [-0.5, 0.875, -0.375, 0.5]])
+    drift = np.zeros(arc.LANES)
+
+    def epoch(sectors, period, gaps=None):
+        nonlocal drift
+        for j in range(sectors):
+            traffic.sector(textures[period], period, drift, gaps=gaps if j == 0 else None)
+            drift = drift + steps[j % 2]
+
+    # Two mark lines of one word each, a gap, then sectors of 2 lines. Line 1 of the first comes late,
+    # so the offsets in effect from its mark are read.
+    for gap in (40, 300):
+        epoch(7, 4)
+        pixels = traffic.render(textures[4], 0, drift)
+        traffic.words(pixels, count=1, sector=True)
+        traffic.words(pixels, count=1, sector=True)
+        traffic.idle(gap)
+        epoch(1, 2, gaps={0: 120})
+        epoch(3, 2)
+
+    # A short mark line ended by the next mark. Line 1 of the sector that the second mark starts is
+    # followed by a gap, so its offsets are read.
+    for words, period in ((1, 4), (3, 4), (7, 6)):
+        epoch(6, period)
+        traffic.words(traffic.render(textures[period], 0, drift), count=words, sector=True)
+        epoch(1, period, gaps={1: 120})
+        epoch(2, period)
+
+    # A broken line ended by a gap keeps the offsets until the next line start.
+    for words in (1, 5):
+        epoch(5, 4)
+        for index in range(2):
+            traffic.line(traffic.render(textures[4], index, drift), sector=index == 0)
+        traffic.words(traffic.render(textures[4], 2, drift), count=words)
+        traffic.idle(200)
+
+    epoch(6, 4)
+    traffic.close(textures[4], drift)
 
 
 def case_broken():
@@ -478,7 +524,67 @@ def case_resets():
             traffic.words(traffic.render(texture, 0, 0.0), count=words, sector=True)
     traffic.close(texture, 0.0)
     levels = thresholds(rng, 22, 28)
+    control_cuts(traffic, levels)
     return traffic, levels
+
+
+def status_at(stimulus, levels, t):
+    """STATUS after the first t clocks of the stimulus, with no register write."""
+    head = arc.Stimulus()
+    for name in ("reset", "valid", "line", "sector", "data"):
+        setattr(head, name, getattr(stimulus, name)[:t])
+    return arc.simulate(head, levels).status
+
+
+def control_cuts(traffic, levels):
+    """Lines at which the bench writes 0x3 to CONTROL and asserts hresetn in data-phase cycle 3 of the write.
+
+    The model takes no write, so the results and STATUS are those of a write that does not take effect, and
+    every result is the same either way: each cut falls in the first sectors of an epoch, where no line is
+    flag-enabled or held by all three references, and a broken line ends that epoch.
+    """
+    rng = traffic.rng
+    textures = {period: Texture(rng, period, sigma=2.5, amplitude=45.0) for period in (2, 3, 4, 6)}
+    cuts = []
+
+    def render(period, index):
+        return traffic.render(textures[period], index, 0.0)
+
+    # A one-line sector, so that the next mark is a framing error and FRAMING_ERRORS is not 0 at the cut.
+    def framing_error(period):
+        traffic.line(render(period, 0), sector=True)
+
+    def broken_line(period):
+        traffic.words(render(period, 0), count=3)
+        traffic.idle(60)
+
+    # 8-word lines. The cut falls in the third sector, which runs long so that the reads fit in it.
+    for period, delay in ((2, 9.5), (4, 7.0), (6, 4.0), (4, 1.0)):
+        framing_error(period)
+        traffic.sector(textures[period], period, 0.0)
+        traffic.sector(textures[period], period, 0.0)
+        mark = traffic.now
+        traffic.sector(textures[period], 32, 0.0)
+        cuts.append((mark + 5 * arc.WORDS, mark + 13 * arc.WORDS, delay))
+        broken_line(period)
+
+    # A run of single-word lines holds a clear off until word 7 of the mark line after it. Had the
+    # history not been cleared there, the next mark would end sector 1 of the epoch that the first starts.
+    for period, delay in ((4, 9.5), (3, 5.0)):
+        framing_error(period)
+        traffic.sector(textures[period], period, 0.0)
+        start = traffic.now
+        for index in range(40):
+            traffic.words(render(period, index), count=1)
+        traffic.sector(textures[period], period, 0.0)
+        mark = traffic.now
+        traffic.sector(textures[period], 32, 0.0)
+        cuts.append((start + 2, mark + 3 * arc.WORDS, delay))
+        broken_line(period)
+
+    traffic.close(textures[4], 0.0)
+    traffic.cuts = [(write, judge, delay, status_at(traffic.stimulus, levels, judge))
+                    for write, judge, delay in cuts]
 
 
 def case_registers():
@@ -531,6 +637,23 @@ def case_edges():
     for shift in (-1, 2, -3):
         traffic.sector(comb_texture(64, shift), 64, 0.0)
     traffic.sector(flat_texture(70, 255), 70, 0.0)
+
+    # Against the sector at 255, reference 1 saturates over 65 lines at 0. A short line ended by the next
+    # mark clears the history first, so that mark is no framing error. It and the marks below are read
+    # between line 0 and a late line 1, and the first again after its line 1. A mark line of 7 words is
+    # then broken by the next mark, whose clear cancels the first estimate, so the saturation bits hold
+    # until line 1 of the second.
+    dark = flat_texture(66, 0)
+    grey = flat_texture(4, 100)
+    traffic.sector(dark, 65, 0.0)
+    traffic.words(traffic.render(dark, 65, 0.0), count=3)
+    for late in (2, 1, 1):
+        for index in range(4):
+            traffic.line(traffic.render(grey, index, 0.0), sector=index == 0)
+            if index < late:
+                traffic.idle(120)
+        if late == 2:
+            traffic.words(traffic.render(grey, 0, 0.0), count=7, sector=True)
     traffic.noise = noise
     texture = Texture(rng, 16, sigma=2.0, amplitude=50.0)
     traffic.sector(texture, 16, 0.0)
@@ -712,6 +835,14 @@ def check_writes(name, traffic, result):
                                  % (name, counter, t, start))
 
 
+def check_cuts(name, traffic, levels):
+    """The outcome of a cut is read from STATUS after its judging line, so STATUS must hold there."""
+    for write, judge, delay, status in traffic.cuts:
+        if status_at(traffic.stimulus, levels, judge + 6 * arc.WORDS) != status:
+            raise SystemExit("%s: STATUS changes after the judging line %d of the cut at %d"
+                             % (name, judge, write))
+
+
 def write(path, lines):
     with open(path, "w") as handle:
         handle.write("".join(line + "\n" for line in lines))
@@ -734,6 +865,10 @@ def build(name, maker, directory=CASES):
     write(base + ".cnt.hex", arc.counter_lines(result))
     if traffic.writes:
         write(base + ".reg.hex", arc.write_lines(traffic.writes))
+    if traffic.cuts:
+        check_cuts(name, traffic, levels)
+        write(base + ".cut.hex", arc.cut_lines(traffic.cuts))
+    if traffic.writes or traffic.cuts:
         write(base + ".evt.hex", arc.event_lines(result))
     return stimulus, result
 

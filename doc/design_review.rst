@@ -480,3 +480,42 @@ The change as built was then read by another reviewer who had no part in it (row
      - low
      - The pending row, the README, the integration notes and the run record "Release 2.4" were written from the release 2.4 layouts.
      - Reading
+
+Review of release 2.5
+---------------------
+
+Release 2.5 mends three faults: a history clear close behind a mark or a line start, which the lane applied before the earlier words' marks and line starts had acted; saturation bits that changed at the mark instead of with the offsets; and a ``CONTROL`` write of bits 0 and 1 that ``hresetn`` cut after its counters were zeroed.
+The change as built was read by a reviewer who had no part in it.
+The reviewer compared every change of the four lanes' ``stat_offset``, ``stat_offset_valid`` and ``stat_saturated`` with the model's offset loads, edge by edge, over the twelve cases and over short lines of 1 to 7 words ended by a line start or a gap, broken line 1s, marks 1 to 8 words apart, two clears one clock apart, ``CONTROL`` clears around marks and lines, and cancelled estimates with saturation set.
+The reviewer also cut ``CONTROL`` writes of 1, 2 and 3 with ``hresetn`` at every nanosecond of the data phase at both grades, with idle input, with 8-word lines and with 7-word lines that hold the clear back.
+No fault of the change was shown. The rows below are weaknesses that the change did not cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - AC1
+     - A mark that finds a framing error comes with the clear, so the lane zeroes the offsets from that mark's line 0, where the model keeps the previous ones until line 1 (79 such marks in the twelve cases, the first in ``edges`` at line 530). Every release has done the same, and no bench read falls in that line 0.
+     - low
+     - Open. The lane cannot tell a framing error's clear from a short line's, which also comes with the mark and which the model zeroes from line 0, so the model and the specification are to follow the design: a clear with a mark's word zeroes the offsets from that mark's own line.
+     - None yet
+   * - AC2
+     - A sector of more than 512 words whose sums took in unwritten memory has saturation bits that the specification calls undefined, and the design shows X in four states, but the model calls them known 0 where the known part stays under 131071 (``framing`` case, 65-line sector, X from edge 2653).
+     - low
+     - Open. The model is to mark such a bit unknown once more than 512 words are summed and any of them is unknown. The ``framing`` run reads no offsets, so no run fails on it.
+     - None yet
+   * - AC3
+     - The model pushes a full set of summaries for every mark, where a mark 1 to 3 words behind another abandons lanes of the first set as the specification says and as the design does. No case has marks that close, so cases with close marks need a relaxed summary check.
+     - low
+     - The model now leaves those summaries out, and the testbench wants ``SUM_DROPS`` to count them, from the stimulus, where it wanted 0. The model's counts file does not list those drops yet.
+     - ``offsets``, whose close marks abandon 10 summaries, and the model's unit test with marks 1 and 3 clocks apart
+   * - AC4
+     - No project run failed on the faults: the twelve runs pass on release 2.4's RTL, since their offset reads missed the stretches in which the faults show, and the bench's read windows also missed some wrong orderings that the edge-by-edge comparison found (a short line, a short gap, a broken line 1, two clears close together).
+     - medium
+     - ``offsets`` reads seven clears close to a mark (two one-word marks and a gap, mark lines of 1, 3 and 7 words broken by the next mark, lines of 1 and 5 words ended by a gap), each in a late line 1 or in the gap, with the model's windows held open until the next line start. ``edges`` reads four marks between line 0 and a late line 1 after sums that saturate, one of them with an estimate that the next mark cancels. ``resets`` cuts six ``CONTROL`` writes of 3 with ``hresetn`` in data-phase cycle 3 and wants both effects or neither, and its own reply for the next access. Each fails on release 2.4's RTL. The edge-by-edge comparison is not part of the bench.
+     - ``offsets``, ``edges`` and ``resets`` at both grades (testbench note)

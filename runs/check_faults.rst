@@ -174,6 +174,28 @@ Results
      - ``case-reset-minimum``
      - ``after power-up: SUM_LEVEL: OKAY 0000000c``; ``SUM_LEVEL ... at P+2: OKAY ... expected two-cycle ERROR``
      - ``make case-reset-minimum``, 2026-12-27, about 3 s
+   * - top floorplan (``make check-floorplan-top``)
+     - a copy of the placed top's DEF with ``res_data_1`` mirrored onto the west edge, and one with ``u_lane1`` and ``u_lane2`` swapped (the unchanged copy first, which passes with 727 items)
+     - ``case-floorplan-top``, ``case-floorplan-order``
+     - ``FAIL east edge beside u_lane1: 64 of 69 pins elsewhere, such as ['res_data_1[0] on the west edge at (0.36 1698.06) on Metal3']``; ``FAIL u_lane1 lies south of u_lane2, expected u_lane0 at the north to u_lane3 at the south``
+     - ``make check-cases``, 2026-12-28, under 2 s each
+   * - testbench ``offsets``, history clears close to a mark
+     - release 2.4's RTL, whose lanes applied a clear before the marks and line starts of earlier words
+     - by hand, ``scripts/bench_sim --rtl`` on that RTL at both grades
+     - ``offset window 31, read at line 5293: OFFSET_0 reads 04180000, expected 00000000`` (all seven new clears fail)
+     - 2026-12-28, about 2 s each
+   * - testbench ``edges``, saturation bits between a mark and its line 1
+     - release 2.4's RTL, whose saturation bits changed at the mark
+     - by hand, as above
+     - ``offset window 20, read at line 3721: OFFSET_0 reads 10000000, expected 70000000``
+     - 2026-12-28, about 2 s each
+   * - testbench ``resets``, ``CONTROL`` writes cut by ``hresetn``
+     - release 2.4's RTL, which zeroed the counters and dropped the clear; and a copy of release 2.5's RTL whose pixel side acknowledges a request that rises again while the cut write waits for its clear
+     - by hand, as above
+     - ``CONTROL write at line 6452 cut 9.5 ns into cycle 3: STATUS reads 00001202 with the counters zeroed, expected 00001000``; for the copy, the threshold read after the release gets the ``STATUS`` word
+     - 2026-12-28, about 3 s each
+
+The three testbench rows were run by hand on a copy of the older RTL, and no case target repeats them.
 
 Checks that do not fail
 -----------------------

@@ -11,7 +11,8 @@ CASE_LAYOUTS := $(CASES_DIR)/layouts
 CASE_TARGETS := case-spares-lane case-spares-top case-decap-lane case-decap-top case-utilization-lane \
 	case-clock-lane case-tm2-top case-antenna-top case-scan-sim case-reset-sim case-bench-four-state \
 	case-design-files case-cases-check case-correlate case-ports-top case-ports-unread case-ports-reference \
-	case-channels-top case-floorplan-top case-floorplan-order
+	case-channels-top case-floorplan-top case-floorplan-order case-bench-clear case-bench-saturation \
+	case-bench-control-cut
 
 .PHONY: check-cases case-layouts $(CASE_TARGETS) fault-stack-vdd-taps
 check-cases: $(CASE_TARGETS) extra-rules-clips-case
@@ -125,6 +126,28 @@ case-bench-four-state:
 	@patch -s -p1 -d $(CASES_DIR)/bench < tests/cases/saturation_guard_at_512.patch
 	@$(call expect_failure,$@,$(PYTHON) scripts/bench_sim --test edges --period 8.47 \
 		--out $(CASES_DIR)/bench/edges --rtl $(CASES_DIR)/bench/rtl --simulator '$(BENCH_SIM_COMMAND)')
+
+# PLANTED FAULTS OF THE TESTBENCH RUNS
+# Each patch brings back one fault that release 2.5 mended, on a copy of the RTL, and the run that tests
+# it must fail: the lane's clear acting at its input stage, ahead of earlier words' marks and line starts;
+# the saturation bits taken from the snapshot at the mark; and a cut CONTROL write that drops its clear.
+# $(call bench_fault,case,patch,run)
+bench_fault = rm -rf $(CASES_DIR)/$(1) && mkdir -p $(CASES_DIR)/$(1) && cp -r rtl $(CASES_DIR)/$(1)/rtl && \
+	patch -s -p1 -d $(CASES_DIR)/$(1) < tests/cases/$(2).patch && \
+	$(call expect_failure,$(1),$(PYTHON) scripts/bench_sim --test $(3) --period 8.47 \
+		--out $(CASES_DIR)/$(1)/$(3) --rtl $(CASES_DIR)/$(1)/rtl --simulator '$(BENCH_SIM_COMMAND)')
+
+case-bench-clear_SAYS := offset window 31, read at line 5293: OFFSET_0 reads 04180000, expected 00000000
+case-bench-clear:
+	@$(call bench_fault,$@,clear_at_input,offsets)
+
+case-bench-saturation_SAYS := offset window 20, read at line 3721: OFFSET_0 reads 10000000, expected 70000000
+case-bench-saturation:
+	@$(call bench_fault,$@,saturation_at_mark,edges)
+
+case-bench-control-cut_SAYS := cut 9.5 ns into cycle 3: STATUS reads 00001202 with the counters zeroed, expected 00001000
+case-bench-control-cut:
+	@$(call bench_fault,$@,cut_drops_clear,resets)
 
 # DESIGN FILE PAIR
 # The grade's copy has a second bench run besides its pixel clock.

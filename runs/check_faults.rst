@@ -9,7 +9,7 @@ The runs were made on 2026-12-26 between 21:12 and 21:34 UTC, with at most 3 thr
 
 Two ways are used:
 
-- A case target of ``flow/cases.mk``. It runs the check's own make target unchanged with ``BUILD`` pointing at a case folder under ``build/check_cases``, and passes only when the check fails with the message in the table. Where the table names a clean input, the check must pass on it first. ``make check-cases`` runs all thirteen cases in 37 s.
+- A case target of ``flow/cases.mk``. It runs the check's own make target unchanged with ``BUILD`` pointing at a case folder under ``build/check_cases``, and passes only when the check fails with the message in the table. Where the table names a clean input, the check must pass on it first. ``make check-cases`` runs every case.
 - A ``[[fault]]`` of the sign-off, in ``signoff/arc_lane.faults.toml`` and ``signoff/mekong_arc.faults.toml``, for checks that need the whole build. Its build step damages one built file by relative path, and its command is the check's make target. Each was run by hand in a copy of the project whose build folder links to the real one, with the damaged file as a copy of its own, and the same command was run on an undamaged copy.
 
 Results
@@ -180,22 +180,22 @@ Results
      - ``FAIL east edge beside u_lane1: 64 of 69 pins elsewhere, such as ['res_data_1[0] on the west edge at (0.36 1698.06) on Metal3']``; ``FAIL u_lane1 lies south of u_lane2, expected u_lane0 at the north to u_lane3 at the south``
      - ``make check-cases``, 2026-12-28, under 2 s each
    * - testbench ``offsets``, history clears close to a mark
-     - release 2.4's RTL, whose lanes applied a clear before the marks and line starts of earlier words
-     - by hand, ``scripts/bench_sim --rtl`` on that RTL at both grades
+     - release 2.4's RTL, whose lanes applied a clear before the marks and line starts of earlier words, and a copy of release 2.5's RTL whose lanes take the clear at their input stage (``tests/cases/clear_at_input.patch``)
+     - by hand on release 2.4's RTL at both grades; ``case-bench-clear`` on the copy
      - ``offset window 31, read at line 5293: OFFSET_0 reads 04180000, expected 00000000`` (all seven new clears fail)
      - 2026-12-28, about 2 s each
    * - testbench ``edges``, saturation bits between a mark and its line 1
-     - release 2.4's RTL, whose saturation bits changed at the mark
-     - by hand, as above
+     - release 2.4's RTL, whose saturation bits changed at the mark, and a copy of release 2.5's RTL that shows the snapshot's bits (``saturation_at_mark.patch``)
+     - by hand on release 2.4's RTL; ``case-bench-saturation`` on the copy
      - ``offset window 20, read at line 3721: OFFSET_0 reads 10000000, expected 70000000``
      - 2026-12-28, about 2 s each
    * - testbench ``resets``, ``CONTROL`` writes cut by ``hresetn``
-     - release 2.4's RTL, which zeroed the counters and dropped the clear; and a copy of release 2.5's RTL whose pixel side acknowledges a request that rises again while the cut write waits for its clear
-     - by hand, as above
+     - release 2.4's RTL, which zeroed the counters and dropped the clear, a copy of release 2.5's RTL that drops it again (``cut_drops_clear.patch``), and a copy whose pixel side acknowledges a request that rises again while the cut write waits for its clear
+     - by hand on release 2.4's RTL and the second copy; ``case-bench-control-cut`` on the first copy
      - ``CONTROL write at line 6452 cut 9.5 ns into cycle 3: STATUS reads 00001202 with the counters zeroed, expected 00001000``; for the copy, the threshold read after the release gets the ``STATUS`` word
      - 2026-12-28, about 3 s each
 
-The three testbench rows were run by hand on a copy of the older RTL, and no case target repeats them.
+Each of the three planted faults gives the same message as release 2.4's RTL. The copy that acknowledges a second request was run by hand only.
 
 Checks that do not fail
 -----------------------

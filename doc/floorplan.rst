@@ -187,7 +187,7 @@ Runs 5 and 6 use the placed lane's LEF.
 Placement and scan
 ------------------
 
-The top's own flops (2,354) are swapped for their scan twins after the floorplan, with the test enable on ``scan_en``.
+The top's own flops (2,413) are swapped for their scan twins after the floorplan, with the test enable on ``scan_en``.
 After global placement they are stitched by location into four chains, each within one clock domain.
 
 .. list-table::
@@ -198,16 +198,16 @@ After global placement they are stitched by location into four chains, each with
      - flops
    * - 20
      - ``pix_clk``
-     - 749
+     - 748
    * - 21
      - ``pix_clk``
-     - 749
+     - 748
    * - 22
      - ``pix_clk``
      - 749
    * - 23
      - ``hclk``
-     - 107
+     - 168
 
 The flops of a domain are ordered along a ring that starts at the middle of the north edge and runs west, south, east and back north.
 The domain is cut into runs of equal length along the ring, and each run goes out along the outer half of its strip and back along the inner half, so both ends of a chain lie near the north strip, where the scan ports are.

@@ -518,154 +518,154 @@ Pin positions are y in um on the west (in) and east (out) edges.
      - 2,447.34
      - 2,496.90
      - ``pix_clk``
-     - 963
+     - 989
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
      - 2,446.50
      - 2,497.74
      - ``pix_clk``
-     - 963
+     - 989
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
      - 2,445.66
      - 2,496.06
      - ``pix_clk``
-     - 964
+     - 990
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
      - 2,444.82
      - 2,498.58
      - ``pix_clk``
-     - 964
+     - 990
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
      - 2,359.14
      - 2,499.42
      - ``pix_clk``
-     - 964
+     - 990
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
      - 1,783.74
      - 1,833.30
      - ``pix_clk``
-     - 963
+     - 989
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
      - 1,782.90
      - 1,834.14
      - ``pix_clk``
-     - 963
+     - 989
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
      - 1,782.06
      - 1,832.46
      - ``pix_clk``
-     - 964
+     - 990
    * - 8
      - ``scan_in[8]``
      - ``scan_out[8]``
      - 1,781.22
      - 1,834.98
      - ``pix_clk``
-     - 964
+     - 990
    * - 9
      - ``scan_in[9]``
      - ``scan_out[9]``
      - 1,695.54
      - 1,835.82
      - ``pix_clk``
-     - 964
+     - 990
    * - 10
      - ``scan_in[10]``
      - ``scan_out[10]``
      - 1,120.14
      - 1,169.70
      - ``pix_clk``
-     - 963
+     - 989
    * - 11
      - ``scan_in[11]``
      - ``scan_out[11]``
      - 1,119.30
      - 1,170.54
      - ``pix_clk``
-     - 963
+     - 989
    * - 12
      - ``scan_in[12]``
      - ``scan_out[12]``
      - 1,118.46
      - 1,168.86
      - ``pix_clk``
-     - 964
+     - 990
    * - 13
      - ``scan_in[13]``
      - ``scan_out[13]``
      - 1,117.62
      - 1,171.38
      - ``pix_clk``
-     - 964
+     - 990
    * - 14
      - ``scan_in[14]``
      - ``scan_out[14]``
      - 1,031.94
      - 1,172.22
      - ``pix_clk``
-     - 964
+     - 990
    * - 15
      - ``scan_in[15]``
      - ``scan_out[15]``
      - 456.54
      - 506.10
      - ``pix_clk``
-     - 963
+     - 989
    * - 16
      - ``scan_in[16]``
      - ``scan_out[16]``
      - 455.70
      - 506.94
      - ``pix_clk``
-     - 963
+     - 989
    * - 17
      - ``scan_in[17]``
      - ``scan_out[17]``
      - 454.86
      - 505.26
      - ``pix_clk``
-     - 964
+     - 990
    * - 18
      - ``scan_in[18]``
      - ``scan_out[18]``
      - 454.02
      - 507.78
      - ``pix_clk``
-     - 964
+     - 990
    * - 19
      - ``scan_in[19]``
      - ``scan_out[19]``
      - 368.34
      - 508.62
      - ``pix_clk``
-     - 964
+     - 990
    * - 20
      - ``scan_in[20]``
      - ``scan_out[20]``
      - 2,753.10
      - 2,750.58
      - ``pix_clk``
-     - 749
+     - 748
    * - 21
      - ``scan_in[21]``
      - ``scan_out[21]``
      - 2,752.26
      - 2,751.42
      - ``pix_clk``
-     - 749
+     - 748
    * - 22
      - ``scan_in[22]``
      - ``scan_out[22]``
@@ -679,7 +679,7 @@ Pin positions are y in um on the west (in) and east (out) edges.
      - 2,753.94
      - 2,753.10
      - ``hclk``
-     - 107
+     - 168
 
 The shift-mode SDC runs both clocks at 40 ns, with ``scan_en`` and ``test_mode`` at 1.
 The scan ports are budgeted at 40% of the period against their chain's clock, 16 ns in shift mode.

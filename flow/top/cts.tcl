@@ -17,8 +17,12 @@ set clock_cells {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_
 # The root drives the trunk from the west pin into the middle of the die. Left to choose, the builder took an
 # inv_4 there after a placement change, and the whole tree came 0.6 ns later (the top's flops at 2.79 against
 # 2.12 ns at slow, which the pixel reset's recovery bound counts from), so the root is an inv_16.
+# The levels between the root and the leaves are buf_16s. Left to choose, the builder ran the trunk through
+# inv_4s, out 800 um east and back, after the lane's views and the top's netlist changed (five levels to
+# the lanes' clock pins where three served): the pins at 1.09 ns and the top's flops at 2.70 ns at slow,
+# against 0.48 and 1.83 ns with buf_16s.
 build_clock_tree $::env(CTS_MAX_SKEW) $::env(CTS_MAX_SLEW) -sink_clustering_size 8 -buf_list $clock_cells \
-    -root_buf sg13g2_inv_16
+    -root_buf sg13g2_inv_16 -tree_buf sg13g2_buf_16
 report_cts -out_file $reports/cts_tree.txt
 
 # Port delays follow the built tree, so the constraints are read again.

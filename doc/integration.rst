@@ -769,7 +769,7 @@ The die must drive each input at least as hard as a ``sg13g2_buf_4`` at the pin 
 
 The delays are not taken from the clock ports.
 They refer to the mean clock arrival at the block's own registers, and the written SDC carries this as a reference pin at the register nearest that mean.
-The top's whole sign-off measured these means:
+The top's whole sign-off of release 2.5 measured these means:
 
 .. list-table::
    :header-rows: 1
@@ -779,15 +779,15 @@ The top's whole sign-off measured these means:
      - typical (ns)
      - fast (ns)
    * - ``pix_clk``
-     - 3.227
-     - 2.039
-     - 1.352
+     - 2.102
+     - 1.394
+     - 0.980
    * - ``hclk``
-     - 0.879
-     - 0.537
-     - 0.339
+     - 0.728
+     - 0.461
+     - 0.309
 
-A west input must therefore arrive at its pin no later than 3.4 ns after the pixel clock edge reaches the top's registers, which is 3.23 ns after the edge enters ``pix_clk`` at the slow corner.
+A west input must therefore arrive at its pin no later than 3.4 ns after the pixel clock edge reaches the top's registers, which at the slow corner is 2.10 ns after the edge enters ``pix_clk``, so 5.50 ns after that edge.
 The die balances its own tree to these arrivals, or moves the budgets by the difference, and must not let its registers at the block's edge be clocked later than these arrivals unless the path's own minimum delay covers the difference.
 
 Sign-off checklist

@@ -37,12 +37,12 @@ LANE_UNITS = {
     "arc_lane": (
         ("Memories", ("u_memories", "memory_address", "memory_enable", "memory_write")),
         ("SAD bank", ("u_sad_bank",)),
-        ("Offset estimator", ("u_estimator", "offset", "offset_valid", "clear_pending")),
+        ("Offset estimator", ("u_estimator", "offset", "offset_valid", "saturated", "clear_pending", "kill")),
         ("Interpolation", ("g_interpolator",)),
         ("Median and threshold", ("median_q", "u_thresholds", "result_q", "flags_q")),
         ("Window and control", ("u_window", "rotation", "current_q", "current_q1", "current_q10",
                                 "slot", "slot_pointer", "g_slot", "pixel_q", "valid_q", "line_q", "sector_q", "word_q",
-                                "sample_q", "ref_ok_q", "arm_q", "memory_q", "toggle_q", "g_stage_gate",
+                                "sample_q", "ref_ok_q", "arm_q", "clear_q", "memory_q", "toggle_q", "g_stage_gate",
                                 "out_data", "out_defects", "spare_*")),
     ),
 }

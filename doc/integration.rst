@@ -8,6 +8,19 @@ The block takes its supply from ten taps on TopMetal2.
 This note gives what chip integration needs to place the block and close the die around it.
 Behaviour, ports and registers are in the Mekong-ARC specification and the interface note.
 
+Release 2.5
+-----------
+
+Release 2.5 keeps the outline, pins, pin order, supply taps, port delays, both grades, the latency of 14 pixel clocks and the register map of release 2.4, on new layouts at both levels.
+
+What changes for the chip:
+
+- Function, as the specification and the interface note give it: a history clear close behind a mark or a line start now acts in word order, the saturation bits of ``OFFSET_L`` change with the offsets at line 1, and a ``CONTROL`` write of bits 0 and 1 that ``hresetn`` cuts after the take takes both effects, so an access issued after such a reset can wait for the line boundary that the clear needs. A driver that reads ``OFFSET_L`` sees no change beyond these rules.
+- Scan: the lane's chains hold 989 and 990 flip-flops (987 and 988 in release 2.4) and the top's 748, 748, 749 and 168 (Scan). A test controller must take the new lengths from the table.
+- Clocks: the lane's timing views give the top 1.432 ns at slow, 0.923 ns at typical and 0.646 ns at fast at the lane's clock pin (1.421, 0.924 and 0.641 ns in release 2.4), and the top's registers are clocked at a mean of 2.102 ns at slow (Boundary timing), about 0.02 ns earlier than in release 2.4.
+- Reset: the pixel reset's removal into the top's own flops in shift and capture at fast is at least +0.085 ns (+0.160 ns in release 2.4), at ``u_pix_regs.east_word[19]``; its recovery at 7.69 ns is at least +0.459 ns.
+- Power in the full-line-rate window: a lane 69.11 and 76.12 mW, the die 286.71 and 315.72 mW at 118 and 130 MHz (release 2.4: 69.18 and 76.19 mW, 287.22 and 316.27 mW).
+
 Release 2.4
 -----------
 

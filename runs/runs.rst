@@ -647,3 +647,43 @@ Each run with a record has its own note in this folder.
      - DRC with density and LVS clean at both levels; the kit's extra rules 0 markers on both GDS files (the top's 4 at the lanes' edge cleared on clips)
      - 539,095 (lane), 272,517 (top)
      - Release 2.4
+   * - lane, twelve flip-flops more, gate copies of up to 64 sinks
+     - lane
+     - routed
+     - +0.247 at 7.69 ns (flow)
+     - 0.00
+     - +0.134
+     - 0
+     - \-
+     - \-
+     - Release 2.5 (latest register 1.94 ns, over the 1.9 ns budget)
+   * - lane, gate copies of up to 96 sinks
+     - lane
+     - sign-off at both grades
+     - +1.034 / +0.278
+     - 0.00
+     - +0.118
+     - 0
+     - DRC with density and LVS clean, antennas clean
+     - 538,425
+     - Release 2.5
+   * - top, inv_16 root, tree cells left to the builder
+     - top
+     - routed, repaired
+     - -0.009 at 7.69 ns (flow)
+     - \-
+     - +0.158
+     - 0
+     - \-
+     - \-
+     - Release 2.5 (the top's flops at 2.70 ns at slow)
+   * - top, buf_16 tree cells, make signoff RECORD=1 (8300172)
+     - top
+     - sign-off at both grades
+     - +1.239 / +0.459
+     - 0.00
+     - +0.085
+     - 0
+     - DRC with density and LVS clean, antennas clean
+     - 270,806
+     - Release 2.5

@@ -654,6 +654,19 @@ def case_edges():
                 traffic.idle(120)
         if late == 2:
             traffic.words(traffic.render(grey, 0, 0.0), count=7, sector=True)
+
+    # Reference 3 just under the limit
+    # One more grey sector makes the memory of the sector at 255 reference 3, with rows 0 to 3 at 100
+    # from the grey sectors. Against it, 67 lines sum 131080 at every shift, at 0 where its rows hold
+    # 255 and at 255 where they hold 100. One sampled pixel 13 lower leaves 131067 (0x1FFFB), which
+    # differs from the limit in bit 2 alone, and the mark that ends the sector must not set the
+    # saturation bit. The gap after the grey sector keeps its mark's read window open for 56 clocks.
+    traffic.sector(grey, 4, 0.0)
+    traffic.idle(96)
+    rows = [0 if 4 <= index < arc.MAX_PERIOD else 255 for index in range(67)]
+    near = Texture(None, 67, profiles=[np.full(LINE_WIDTH + 2 * MARGIN, float(level)) for level in rows])
+    notch = {66: [(lane, arc.sample_position(7, 66), 1, -13) for lane in range(arc.LANES)]}
+    traffic.sector(near, 67, 0.0, notch)
     traffic.noise = noise
     texture = Texture(rng, 16, sigma=2.0, amplitude=50.0)
     traffic.sector(texture, 16, 0.0)

@@ -6,6 +6,7 @@ import pytest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import arc_model as arc  # noqa: E402
+import make_cases  # noqa: E402
 
 
 def sums_with(values):
@@ -327,3 +328,31 @@ def test_counter_write_zeroes_only_its_own():
                                            (9, 1): [(arc.FRAMING_ERRORS, 0)]})
     assert result.framing_errors == 0
     assert result.history_misses == 1
+
+
+# CASES
+
+class SnapshotModel(arc.Model):
+    def __init__(self, stimulus, thresholds):
+        super().__init__(stimulus, thresholds)
+        self.snapshots = []
+
+    def snapshot(self, t):
+        self.snapshots.append((t, self.sum_known.copy(), self.sum_unknown.copy()))
+        super().snapshot(t)
+
+
+def test_edges_holds_reference_3_in_lane_0_at_bit_2_under_the_limit():
+    traffic, levels = make_cases.case_edges()
+    model = SnapshotModel(traffic.stimulus, levels)
+    result = model.run()
+    near = [snapshot for snapshot in model.snapshots if snapshot[1][0, 2, 5] == arc.SUM_MAX - 4]
+    assert len(near) == 1
+    mark, known, unknown = near[0]
+    assert (known[0, 2] < arc.SUM_MAX).all()
+    assert unknown[0, 2] == 0
+    previous = max(t for t, _, _ in model.snapshots if t < mark)
+    assert sum(traffic.stimulus.valid[previous:mark]) > 512
+    windows = [entry for entry in result.offsets if entry["mark"] == mark]
+    assert len(windows) == 1 and windows[0]["end"] > windows[0]["start"]
+    assert windows[0]["value"][0] >> 30 & 1 == 0

@@ -5,6 +5,39 @@ Release 2.5 mends three faults: a history clear close behind a mark or a line st
 It adds the top's floorplan check to CI, tests for the three faults with planted faults, and the documents' edges and rules for verification.
 Ports, pins, pin order, outlines, memories, channels, taps, port delays, the three modes, full scan, the power window, throughput and the latency of exactly 14 pixel clocks are as in release 2.4, and both grades sign off on one layout at each level.
 
+Release run
+-----------
+
+The release run was ``make signoff RELEASE=1 THREADS=8`` on a fresh clone of commit 8efa933 with an empty build folder, from its start to its end with no change of checkout. 8efa933 is release 2.5.
+It printed:
+
+.. code-block:: text
+
+   PASS  build (1033 s, peak 4316 MiB)
+   PASS  signoff_arc_lane (1391 s, peak 9274 MiB)
+   PASS  signoff_arc_lane_130mhz (1392 s, peak 9378 MiB)
+   PASS  signoff_mekong_arc (2641 s, peak 11535 MiB)
+   PASS  signoff_mekong_arc_130mhz (2553 s, peak 11220 MiB)
+   PASS  check-lane (24 s, peak 206 MiB)
+   PASS  check-top (1873 s, peak 4144 MiB)
+   PASS  check-resets-lane (3 s, peak 237 MiB)
+   PASS  check-resets-top (3 s, peak 129 MiB)
+   PASS  scan-sim (4 s, peak 872 MiB)
+   PASS  reset-sim (2 s, peak 16 MiB)
+   PASS  reset-x3 (7 s, peak 530 MiB)
+   PASS  reset-x4 (12 s, peak 3515 MiB)
+   PASS  reset-minimum (23 s, peak 593 MiB)
+   PASS  correlate (17 s, peak 1210 MiB)
+   FAIL  check-ports-top (11 s, peak 566 MiB, log: build/signoff_logs/check-ports-top.log)
+         check_lane_ports: FAIL, pin checks outside their budgets: 571, other problems: 0, in 4 readings
+   PASS  power_breakdown (9 s, peak 524 MiB)
+   PASS  endpoints (3 s, peak 586 MiB)
+   signoff: 17 passed, 1 failed, 5107 s, peak 21241 MiB
+
+Each configuration ended on SIGNOFF PASS under the release bars (``arc_lane`` 31 checks, ``arc_lane_130mhz`` 30, ``mekong_arc`` 32, ``mekong_arc_130mhz`` 31), with the ``goals`` check holding the two 130 MHz power goals, the ``record`` check passing against ``runs/signoff.csv`` and the planted faults failing as they must.
+The build from the empty folder gave every final DEF, netlist and GDS of the working build byte for byte (lane GDS ``babaa824...``, top GDS ``6a8a57b5...``, SHA-256), and ``make handoff`` wrote its manifest.
+One of the project's own steps failed, and stays open in ``tb/pending``: ``check-ports-top``, with the same 571 readings as on the working build.
+
 Working build
 -------------
 
@@ -159,6 +192,6 @@ The earlier top tree moved most ``out_*`` hold readings at slow inside their bud
 Not run
 -------
 
-- The kit's extra DRC rules were not run on this release's GDS files (release 2.4's ran clean on its own files).
+- The kit's extra DRC rules ran on the working build's GDS files, which the release run rebuilt byte for byte, outside the sign-off (``make extra-rules-top``: 862 rules, 0 markers, 3,450 s, with the lanes as black boxes; release 2.4 had 4 markers of M2.d at the lanes' edge there). On the lane's GDS: 862 rules, 0 markers, 5,543 s (``make extra-rules-lane``).
 - The edge-by-edge comparison of the lanes' offset outputs with the model ran in the review only, not in the bench.
 - ``make register-groups`` was not run again.

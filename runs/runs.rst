@@ -687,3 +687,13 @@ Each run with a record has its own note in this folder.
      - DRC with density and LVS clean, antennas clean
      - 270,806
      - Release 2.5
+   * - Release 2.5, make signoff RELEASE=1 on a fresh clone (8efa933)
+     - lane and top
+     - sign-off of all four configurations passing with both power goals; the lane port check failed, listed (5,107 s, peak 20.7 GiB)
+     - lane +1.034 / +0.278, top +1.239 / +0.459 (118 / 130 MHz)
+     - 0.00
+     - +0.118 (lane), +0.085 (top)
+     - 0
+     - DRC with density and LVS clean at both levels; the kit's extra rules 0 markers on the top's GDS and on the lane's
+     - 538,425 (lane), 270,806 (top)
+     - Release 2.5

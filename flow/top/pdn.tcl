@@ -197,6 +197,37 @@ proc strap_span {column} {
     return [list [expr {$middle - $reach}] [expr {$middle - $reach + [um $::strap_width]}]]
 }
 
+# The strip grid's columns next to a lane have straps that reach away from their partner, towards the lane.
+# A lane's TopMetal2 fill starts 3 um inside its outline and keeps clear only of the corridors of its own
+# columns, and the kit asks 3 um from TopMetal2 to TopMetal2 fill (TM2Fil.c), so these straps end 1 um outside
+# the outline. They still cover their column, and their TopVia2 arrays are those of a full strap.
+set lanes_x0 ""
+set lanes_x1 ""
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$lanes_x0 eq "" || [$box xMin] < $lanes_x0} { set lanes_x0 [$box xMin] }
+    if {$lanes_x1 eq "" || [$box xMax] > $lanes_x1} { set lanes_x1 [$box xMax] }
+}
+set outline_clearance [um 1.0]
+set clipped 0
+proc clip_to_strip {column span} {
+    lassign $column x0 x1
+    lassign $span strap_x0 strap_x1
+    if {$x1 <= $::lanes_x0 && $strap_x1 > $::lanes_x0 - $::outline_clearance} {
+        set strap_x1 [expr {$::lanes_x0 - $::outline_clearance}]
+    } elseif {$x0 >= $::lanes_x1 && $strap_x0 < $::lanes_x1 + $::outline_clearance} {
+        set strap_x0 [expr {$::lanes_x1 + $::outline_clearance}]
+    } else {
+        return $span
+    }
+    if {$strap_x0 > $x0 || $strap_x1 < $x1} {
+        error "pdn: the strap of the column at [to_um $x0] um can't cover it and keep [to_um $::outline_clearance] um off the lanes"
+    }
+    incr ::clipped
+    return [list $strap_x0 $strap_x1]
+}
+
 set second [dict create]
 lassign [dict get $bars north VSS] north_inner_y0 north_inner_y1
 lassign [dict get $bars south VDD] south_inner_y0 south_inner_y1
@@ -204,7 +235,7 @@ lassign [dict get $bars north VDD] - north_outer_y1
 lassign [dict get $bars south VSS] south_outer_y0
 foreach column $columns {
     lassign $column x0 x1 net
-    lassign [strap_span $column] strap_x0 strap_x1
+    lassign [clip_to_strip $column [strap_span $column]] strap_x0 strap_x1
     if {$net eq "VDD"} {
         set strap [list $strap_x0 $south_inner_y0 $strap_x1 [expr {$north_inner_y0 - $gap}]]
         set jumper [list $x0 [expr {$north_inner_y0 - $gap - [um $jumper_overlap]}] $x1 $north_outer_y1]
@@ -440,6 +471,7 @@ close $taps
 set report [open $::env(REPORTS_DIR)/pdn.txt w]
 puts $report "lane supply pins [to_um $pin_width] um wide, pitch [to_um $pitch] um"
 puts $report "TopMetal2 straps $strap_width um over [llength $columns] columns, bars $bar_width um, gap $bar_gap um"
+puts $report "strip straps narrowed to end [to_um $outline_clearance] um outside the lanes $clipped"
 puts $report "TopVia2 arrays $via_count"
 puts $report "channel bridges $bridge_count, TopVia1 arrays $via1_count"
 puts $report "grid shapes taken out at the halo crossings $removed"

@@ -432,6 +432,26 @@ extra-rules-clips-case:
 	cat $(CLIPS_CASE_DIR)/missing.log
 	@echo "extra-rules-clips-case: the clip script failed on the Metal2 island and on the missing GDS"
 
+# LANE INTERFACE DRC
+# The top's sign-off takes the lanes as black boxes and keeps only their drawn metal near the top's shapes,
+# not their fill. This check cuts windows across every lane outline, and the whole die on its top metals,
+# out of the top's GDS, flattens them with the lanes' shapes in, and runs the kit's main and extra decks on
+# each, with the options of the sign-off's own runs (one thread, flat, recommended rules in).
+MAIN_RULES_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/ihp-sg13g2.drc
+INTERFACE_GDS ?= $(BUILD)/mekong_arc/final.gds
+INTERFACE_DIR ?= $(BUILD)/interface_drc
+# $(call interface_drc,gds,top cell,block cell,folder,name prefix of the kit's macros)
+interface_drc = $(PYTHON) scripts/check_interface_drc.py --gds $(1) --top $(2) --block $(3) --out $(4) \
+	--deck main=$(MAIN_RULES_DECK) --deck extra=$(EXTRA_RULES_DECK) --klayout $(KLAYOUT) \
+	--band 12 --length 400 --edge 2 --top-layers 126,133,134 $(if $(5),--kit-macro $(5)) --jobs $(THREADS) \
+	--deck-option threads=1 --deck-option run_mode=flat --deck-option no_recommended=false
+
+.PHONY: check-interface-top
+check-interface-top:
+	@test -f $(INTERFACE_GDS) || { echo "check-interface-top: $(INTERFACE_GDS) is missing"; exit 1; }
+	rm -rf $(INTERFACE_DIR)
+	$(call interface_drc,$(INTERFACE_GDS),mekong_arc,arc_lane,$(INTERFACE_DIR),RM_IHPSG13_1P_)
+
 # TOP
 -include flow/top.mk
 

@@ -12,7 +12,7 @@ CASE_TARGETS := case-spares-lane case-spares-top case-decap-lane case-decap-top 
 	case-clock-lane case-tm2-top case-antenna-top case-scan-sim case-reset-sim case-bench-four-state \
 	case-design-files case-cases-check case-correlate case-ports-top case-ports-unread case-ports-reference \
 	case-channels-top case-floorplan-top case-floorplan-order case-bench-clear case-bench-saturation \
-	case-bench-control-cut
+	case-bench-control-cut case-interface-top
 
 .PHONY: check-cases case-layouts $(CASE_TARGETS) fault-stack-vdd-taps
 check-cases: $(CASE_TARGETS) extra-rules-clips-case
@@ -250,3 +250,11 @@ case-floorplan-order_SAYS := FAIL u_lane1 lies south of u_lane2, expected u_lane
 case-floorplan-order:
 	@$(call floorplan_case,lanes_swapped,--swap u_lane1 u_lane2)
 	@$(call expect_failure,$@,$(call floorplan_check,lanes_swapped))
+
+# A block whose TopMetal2 fill lies 0.73 um from a strap of the top that reaches into its outline; the clean
+# layout ends the strap 1 um outside it.
+case-interface-top_SAYS := check_interface_drc: FAIL, markers TM2Fil.c 8 in 2 window runs
+case-interface-top:
+	@rm -rf $(CASES_DIR)/interface && $(PYTHON) tests/cases/tm2_fill_edge.py --out $(CASES_DIR)/interface
+	@$(call expect_pass,$@,$(call interface_drc,$(CASES_DIR)/interface/tm2_fill_edge_clean.gds,tm2_fill_edge,block_case,$(CASES_DIR)/interface/clean))
+	@$(call expect_failure,$@,$(call interface_drc,$(CASES_DIR)/interface/tm2_fill_edge_bad.gds,tm2_fill_edge,block_case,$(CASES_DIR)/interface/bad))

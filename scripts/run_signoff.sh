@@ -94,6 +94,11 @@ project_checks() {
 project_checks &
 checks=$!
 
+# The kit's decks across the lane outlines of the top's GDS, which the top's sign-off reads with the lanes
+# as black boxes; a step of its own, since its windows run side by side.
+timed check-interface-top make --no-print-directory check-interface-top PYTHON="$PYTHON" THREADS=4 &
+interface=$!
+
 # SIGN-OFF, LANE FIRST
 # Each level is signed off at both grades on the same layout, the two grades side by side with half the
 # threads each. The tops read the lane's views and GDS, so they start once both lane runs have passed.
@@ -121,7 +126,8 @@ wait "${runs[@]}"
 report signoff_mekong_arc
 report signoff_mekong_arc_130mhz
 
-wait $checks
+wait $checks $interface
+report check-interface-top
 for target in check-lane check-top check-resets-lane check-resets-top scan-sim reset-sim reset-x3 reset-x4 reset-minimum; do
     report $target
 done

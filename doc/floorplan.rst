@@ -88,7 +88,7 @@ The current of each lane therefore reaches it from TopMetal2 directly above, and
    * - lane supply pins (TopMetal1)
      - 4 um wide, VDD and VSS 14 um apart in pairs at a 75.6 um pitch
    * - top straps (TopMetal2)
-     - 14 um wide, one over each of the 94 columns
+     - 14 um wide, one over each of the 94 columns (the lanes' 86 and the strip grid's 8); the two next to the lanes 7.86 and 8.66 um wide
    * - collector bars (TopMetal2)
      - 40 um wide, two on each of the north and south edges, 5 um apart
    * - strip grid
@@ -100,6 +100,9 @@ The current of each lane therefore reaches it from TopMetal2 directly above, and
 
 The two straps of a pair cannot both be centred on their pins, because their centres are only 14 um apart.
 Each strap therefore covers its pin and reaches away from the other rail's pin, which leaves 5 um between the two straps of a pair and 42.6 um between pairs.
+The strip grid continues the lanes' pattern, and its two columns next to the lanes (x = 149.24 and 3,461.64 um, 2.36 and 3.16 um outside the outlines) reach towards them.
+Their straps end 1 um outside the lane outlines (x = 144.74 to 152.60 um and 3,457.48 to 3,466.14 um), so they still cover their columns and take full TopVia2 arrays.
+A lane's TopMetal2 fill keeps clear only of its own columns' corridors and starts 3 um inside its outline, and the kit asks 3 um from TopMetal2 to TopMetal2 fill (TM2Fil.c), so no top TopMetal2 but the straps over the lanes' own columns enters a lane outline.
 
 On the north edge the VDD bar is outer and the VSS bar inner, and on the south edge the reverse.
 A strap of the outer rail stops 5 um short of the inner bar, drops to TopMetal1 under it and joins its own bar from below.

@@ -265,7 +265,7 @@ Routing over the block
 Nothing of the die may be routed over the block, on TopMetal2 or below.
 
 - The top's LEF obstructs every layer from Metal1 to TopMetal2 over the whole outline, and the kit has no routing layer above TopMetal2.
-- TopMetal2 over the die carries the top's straps, one over each of the lanes' 94 supply columns, its four bars, and fill. Each lane's GDS holds TopMetal2 fill between the straps' corridors, which the lane's LEF does not show, so a lane is only placed by the top's flow. The top's sign-off measured TopMetal2 at 65.85% of the die, against the kit's maximum of 70%.
+- TopMetal2 over the die carries the top's straps, one over each of the die's 94 supply columns (the lanes' 86 and the strip grid's 8), its four bars, and fill. Over a lane only the straps of the lane's own columns lie; each lane's GDS holds TopMetal2 fill between their corridors, from 3 um inside its outline, which the lane's LEF does not show, so a lane is only placed by the top's flow, and every other TopMetal2 shape of the die keeps outside the outline (the strip grid's straps next to the lanes end 1 um outside it). The top's sign-off measured TopMetal2 at 65.85% of the die, against the kit's maximum of 70%.
 - Metal1 to TopMetal1 are filled in the free area to the kit's global minimum, and the block's DRC and density were signed off on the block alone (figures under Sign-off checklist).
 
 Metal and Activ fill stop 2 um inside the outline, and the signal pins sit on it.
@@ -275,7 +275,7 @@ Supply
 ------
 
 The lanes bring VDD and VSS as TopMetal1 pins in pairs 14 um apart, at a pitch of 75.6 um.
-The top runs a TopMetal2 strap north to south over each of these 94 columns and joins it to the pin with TopVia2 arrays, so each lane is fed from directly above.
+The top runs a TopMetal2 strap north to south over each of these 86 columns, and over the strip grid's 8 columns on the same pattern, and joins each to its TopMetal1 with TopVia2 arrays, so each lane is fed from directly above.
 The straps end on two 40 um TopMetal2 bars along each of the north and south edges, 5 um apart, from x = 11.08 to 3,599.00 um.
 At the north the VDD bar is the outer one, at the south the VSS bar.
 The top floorplan note derives the grid in its Power grid section.

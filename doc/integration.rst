@@ -8,6 +8,18 @@ The block takes its supply from ten taps on TopMetal2.
 This note gives what chip integration needs to place the block and close the die around it.
 Behaviour, ports and registers are in the Mekong-ARC specification and the interface note.
 
+Release 2.6
+-----------
+
+Release 2.6 keeps the outline, pins, pin order, supply taps, port delays, both grades, the latency of 14 pixel clocks and the register map of release 2.5, and the lane's layout byte for byte; the top's layout is new from its grid stage on.
+
+What changes for the chip:
+
+- TopMetal2: the strip grid's two straps next to the lanes end 1 um outside the lane outlines, so no TopMetal2 of the die but the straps over the lanes' own columns lies over a lane, and the lanes' TopMetal2 fill keeps the kit's 3 um from all of it (TM2Fil.c; Routing over the block). TopMetal2 covers 65.18% of the die.
+- Clocks: the top's registers are clocked at a mean of 2.098 ns at slow (Boundary timing), 4 ps earlier than in release 2.5; the lane's views are unchanged.
+- Reset: the pixel reset's removal into the top's own flops in shift and capture at fast is at least +0.085 ns, now at ``u_pix_reset_west.second_stage``; its recovery at 7.69 ns is at least +0.345 ns (+0.459 ns in release 2.5).
+- Power in the full-line-rate window: a lane 69.11 and 76.12 mW, the die 286.75 and 315.77 mW at 118 and 130 MHz (release 2.5: 286.71 and 315.72 mW).
+
 Release 2.5
 -----------
 
@@ -265,7 +277,7 @@ Routing over the block
 Nothing of the die may be routed over the block, on TopMetal2 or below.
 
 - The top's LEF obstructs every layer from Metal1 to TopMetal2 over the whole outline, and the kit has no routing layer above TopMetal2.
-- TopMetal2 over the die carries the top's straps, one over each of the die's 94 supply columns (the lanes' 86 and the strip grid's 8), its four bars, and fill. Over a lane only the straps of the lane's own columns lie; each lane's GDS holds TopMetal2 fill between their corridors, from 3 um inside its outline, which the lane's LEF does not show, so a lane is only placed by the top's flow, and every other TopMetal2 shape of the die keeps outside the outline (the strip grid's straps next to the lanes end 1 um outside it). The top's sign-off measured TopMetal2 at 65.85% of the die, against the kit's maximum of 70%.
+- TopMetal2 over the die carries the top's straps, one over each of the die's 94 supply columns (the lanes' 86 and the strip grid's 8), its four bars, and fill. Over a lane only the straps of the lane's own columns lie; each lane's GDS holds TopMetal2 fill between their corridors, from 3 um inside its outline, which the lane's LEF does not show, so a lane is only placed by the top's flow, and every other TopMetal2 shape of the die keeps outside the outline (the strip grid's straps next to the lanes end 1 um outside it). The top's sign-off measured TopMetal2 at 65.18% of the die, against the kit's maximum of 70%.
 - Metal1 to TopMetal1 are filled in the free area to the kit's global minimum, and the block's DRC and density were signed off on the block alone (figures under Sign-off checklist).
 
 Metal and Activ fill stop 2 um inside the outline, and the signal pins sit on it.
@@ -782,7 +794,7 @@ The die must drive each input at least as hard as a ``sg13g2_buf_4`` at the pin 
 
 The delays are not taken from the clock ports.
 They refer to the mean clock arrival at the block's own registers, and the written SDC carries this as a reference pin at the register nearest that mean.
-The top's whole sign-off of release 2.5 measured these means:
+The top's whole sign-off of release 2.6 measured these means:
 
 .. list-table::
    :header-rows: 1
@@ -792,13 +804,13 @@ The top's whole sign-off of release 2.5 measured these means:
      - typical (ns)
      - fast (ns)
    * - ``pix_clk``
-     - 2.102
-     - 1.394
+     - 2.098
+     - 1.392
      - 0.980
    * - ``hclk``
-     - 0.728
-     - 0.461
-     - 0.309
+     - 0.722
+     - 0.458
+     - 0.307
 
 A west input must therefore arrive at its pin no later than 3.4 ns after the pixel clock edge reaches the top's registers, which at the slow corner is 2.10 ns after the edge enters ``pix_clk``, so 5.50 ns after that edge.
 The die balances its own tree to these arrivals, or moves the budgets by the difference, and must not let its registers at the block's edge be clocked later than these arrivals unless the path's own minimum delay covers the difference.
@@ -836,7 +848,7 @@ Corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C
    * - fill density
      - top
      - kit's global minimum and maximum per layer, whole die
-     - clean: Activ 36.13%, GatPoly 25.15%, Metal1 to Metal5 37.54, 37.67, 36.11, 46.08 and 44.53%, TopMetal1 39.69%, TopMetal2 65.85% (maximum 70%)
+     - clean: Activ 36.28%, GatPoly 24.90%, Metal1 to Metal5 37.90, 37.06, 36.27, 45.64 and 44.39%, TopMetal1 40.18%, TopMetal2 65.18% (maximum 70%)
      - top sign-off
    * - decap share
      - lane

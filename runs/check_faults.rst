@@ -104,6 +104,11 @@ Results
      - ``extra-rules-clips-case``, an existing case, now in ``check-cases``
      - ``extra_rules_clips: FAIL, markers of M2.d on the merged layout in clip_1``; ``extra_rules_clips: FAIL, ... missing.gds is missing``
      - ``make check-cases``, 21:33
+   * - lane interface DRC (``check-interface-top``)
+     - a block whose TopMetal2 fill lies 0.73 um from a 14 um TopMetal2 strap of the top that reaches 5.14 um into its outline (``tests/cases/tm2_fill_edge.py``); the clean layout ends the strap 1 um outside it
+     - ``case-interface-top``, clean input first, in ``check-cases``
+     - ``check_interface_drc: FAIL, markers TM2Fil.c 8 in 2 window runs``; on release 2.5's top GDS (``6a8a57b5...``), through ``make check-interface-top INTERFACE_GDS=...``: ``check_interface_drc: FAIL, markers TM2Fil.c 754 in 17 window runs``
+     - ``make case-interface-top`` and ``make check-interface-top``, 2026-12-28 (run record "Release 2.6")
    * - design-file pair (``scripts/check_design_files.py``)
      - a grade's copy with a bench run that its base lacks
      - ``case-design-files``

@@ -697,3 +697,23 @@ Each run with a record has its own note in this folder.
      - DRC with density and LVS clean at both levels; the kit's extra rules 0 markers on the top's GDS and on the lane's
      - 538,425 (lane), 270,806 (top)
      - Release 2.5
+   * - top, strip straps next to the lanes ending 1 um outside them, make signoff RECORD=1 (e72001b)
+     - top
+     - sign-off at both grades; lane interface check passing
+     - +1.101 / +0.345
+     - 0.00
+     - +0.085
+     - 0
+     - DRC with density and LVS clean, antennas clean; the kit's main and extra rules on flattened windows across the lane outlines 0 markers
+     - 272,343
+     - Release 2.6
+   * - Release 2.6, make signoff RELEASE=1 on a fresh clone (1f79f99)
+     - lane and top
+     - sign-off of all four configurations passing with both power goals; lane interface check passing; the lane port check failed, listed (4,920 s, peak 22.4 GiB)
+     - lane +1.034 / +0.278, top +1.101 / +0.345 (118 / 130 MHz)
+     - 0.00
+     - +0.118 (lane), +0.085 (top)
+     - 0
+     - DRC with density and LVS clean at both levels; the kit's extra rules passing on the top's GDS; the lane interface check 0 markers
+     - 538,425 (lane), 272,343 (top)
+     - Release 2.6
